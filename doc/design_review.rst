@@ -1,0 +1,147 @@
+Seoul-HST histogram engine: design review
+=========================================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan added cases P1 to P5. Each row gives the failing case as it stood in the
+plan, its severity, the change made, and the test or run that covers it. A
+row stays open until that test or run exists and passes, and the status
+column names the run that closed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 14 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R1
+     - With the laser p quarters late and a fixed TDC reference, a photon at
+       T = 156 ps falls in coarse bins 0, 0, 1, 1 in sub-frames 0 to 3. With
+       f = 4c + p these land in fine bins 0, 1, 6, 7, two clusters with a gap,
+       and the fitted position errs by up to 213 ps, non-monotonically.
+     - high
+     - f = 4c + q with q = 3 - p. The lane register attaches q and the bank
+       map uses it. The constant 187.5 ps offset goes into calibration.
+     - ``model/r1_sweep.py``; bench run ``test=r1_sweep``
+     - open
+   * - R2
+     - The fits of local zone 3 run about 1,040 to 1,120 cycles after readout
+       starts, possibly after the next frame has started. A threshold,
+       offset or gain written for frame N+1 then applies to four zones of
+       frame N, and a live frame counter labels them N+1.
+     - medium
+     - A frame copy of ``THRESHOLD``, taps, offsets, gains and frame number is
+       loaded at readout start, and the fit unit reads only the copy.
+     - bench run ``test=config``
+     - open
+   * - R3
+     - Three hits on bin 20 in frame N leave a forwarding register holding
+       (bin 20, 3). Readout clears the word, and the first hit on bin 20 in
+       frame N+1 matches the old entry and writes 4 instead of 1.
+     - medium
+     - Each forwarding entry has a valid bit that ages one stage a cycle.
+       Entries are invalid when no hit was written and at readout start.
+     - bench run ``test=forward``; assertion in the bank pipeline
+     - open
+   * - R4
+     - A row is 9 Metal5 tracks and the reserved lines repeat every 4, so a
+       stock via stack at every rail lands on reserved tracks or leaves rails
+       floating, at both levels.
+     - high
+     - Vertical Metal4 straps tie all rails of a net. Via4, TopVia1 and
+       Metal5 stripes sit only in the legal windows between reserved lines.
+     - reserved-track report of the flow; signoff grid and ir
+     - open
+   * - R5
+     - In an 850 x 1,290 um slice at 48%, band C would carry about
+       302,000 um2 of cells in 425,000 um2, about 70%.
+     - medium
+     - Band heights follow the cell split, and band C stays at or below
+       about 60%.
+     - floorplan check, utilization per band from the placed slice
+     - open
+   * - R6
+     - A hit taken in the last guard cycle writes about 6 cycles later, but a
+       readout started one cycle after the guard reads and clears the first
+       words 3 to 6 cycles later. The hit lands in a cleared word, and a hit
+       write can meet a clear.
+     - medium
+     - The hit gate closes at the end of the last guard and readout starts a
+       fixed ``DRAIN`` of 10 cycles later. Later hits are dropped and
+       counted.
+     - bench run ``test=guard``
+     - open
+   * - R7
+     - ``presetn`` asserted during a write clears the held address and data
+       while the core is one edge from decoding them. A core reset during a
+       read clears the read data before the slave samples it.
+     - high
+     - The held address, data, strobe and write registers and the core's
+       read-data register are hold-only, loaded only at their handshake step.
+     - bench run ``test=apb_reset``
+     - open
+   * - R8
+     - With a request raised at 0 ns and ``core_rst_n`` low from 2 to 22 ns,
+       the core executes the write at about 52 ns while the slave's lagging
+       copy of the reset answers ``apb_pslverr``.
+     - medium
+     - Only an access that starts while the copy is set gets an error. A
+       raised request is always served once the core's reset ends. The copy
+       is not reset by ``presetn``.
+     - bench run ``test=core_reset``
+     - open
+   * - P1
+     - With ``GUARD`` 4 and a TDC latency of 10, hits from the last six
+       cycles of one window arrive in the next window and are credited with
+       the next sub-frame's q. Fine bin 83 becomes 82 and nothing is counted.
+     - high
+     - The next window opens only when max(``GUARD``, ``LATENCY``) cycles have
+       passed since the previous one closed. Hits in the gap are dropped and
+       counted.
+     - bench run ``test=guard``
+     - open
+   * - P2
+     - With ``WINDOW`` 5 and ``GUARD`` 8 in continuous mode, the next readout
+       can start 62 cycles after the previous one ends, while zones 11 and 15
+       are still being fitted. They take the next frame's copy, and the room
+       check ignores them, so 18 words can be due for 16 places.
+     - medium
+     - A frame starts only after the previous frame's last result is in the
+       buffer, and readout waits for an empty buffer.
+     - bench runs ``test=config`` and ``test=stall``
+     - open
+   * - P3
+     - The slave's copy of the core reset is set asynchronously and steers
+       the choice between a request and an error. Set near a ``pclk`` edge,
+       it can be seen differently by the request and state flops, which hangs
+       the bus or reports an error for a write that is executed.
+     - medium
+     - The copy passes through two more ``pclk`` flops without a set before
+       the slave's logic reads it.
+     - crossings check of signoff; bench run ``test=core_reset``
+     - open
+   * - P4
+     - The output budget of 3.75 ns is measured from the flop, while the
+       clock reaches that flop up to 5.1 ns after the ``clk_core`` pin. An
+       integrator who reads the delays from the clock pin builds an interface
+       that fails by 1.35 ns.
+     - medium
+     - Every port budget counts from the mean clock arrival at the port
+       registers, and the interface requires the neighbours' clocks to arrive
+       with the same latency. The timing views give the latency.
+     - signoff timing (clocks and sdc checks)
+     - open
+   * - P5
+     - A write raises the request at 0 ns and ``presetn`` clears the request
+       flop at 1 ns. The next core edge samples 0 and the write is lost,
+       although the plan says it is executed.
+     - medium
+     - The request flop and the acknowledge synchronizer are reset only when
+       both resets are asserted. Under ``presetn`` alone the handshake runs to
+       completion.
+     - bench run ``test=apb_reset``
+     - open

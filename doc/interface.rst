@@ -1,0 +1,486 @@
+Seoul-HST histogram engine: interface
+=====================================
+
+This document gives everything that can be seen at the ports and registers of
+the two levels, ``hst_top`` and ``hst_slice``. You can verify the block from it
+alone. Times are in ``clk_core`` cycles unless a unit is given. A cycle is
+named by the rising edge that ends it, so a signal "in cycle t" is sampled at
+edge t.
+
+Top level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock, 137.5 MHz (7.272 ns).
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously. Released inside the
+       block through a two-flop synchronizer on ``clk_core``.
+   * - ``tdc_valid``
+     - in
+     - 4
+     - Lane k carries a timestamp in this cycle. No handshake: a timestamp is
+       either taken or dropped and counted.
+   * - ``tdc_zone``
+     - in
+     - 8
+     - Zone within the lane, lane k in bits ``2k+1:2k``. The global zone is
+       ``4k + tdc_zone[2k+1:2k]``.
+   * - ``tdc_bin``
+     - in
+     - 28
+     - Coarse bin c (0 to 127) of 250 ps, lane k in bits ``7k+6:7k``.
+   * - ``tdc_gate``
+     - out
+     - 1
+     - TDC window enable. High for exactly ``WINDOW`` cycles in each sub-frame.
+   * - ``lt_phase``
+     - out
+     - 2
+     - Phase code p of the current sub-frame to the laser timing block.
+   * - ``lt_strobe``
+     - out
+     - 1
+     - One-cycle pulse in the first window cycle of each sub-frame.
+   * - ``res_valid``
+     - out
+     - 1
+     - A result word is offered on ``res_data``.
+   * - ``res_ready``
+     - in
+     - 1
+     - The receiver takes the word. A word moves at each edge with both high.
+   * - ``res_data``
+     - out
+     - 48
+     - Result word, see `Result word`_.
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 50 MHz, asynchronous to ``clk_core``.
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer on ``pclk``.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB4 control.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address. Bits 1:0 are ignored.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data.
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - Write byte strobes. A byte whose strobe is low keeps its value.
+   * - ``apb_pprot``
+     - in
+     - 3
+     - Accepted and ignored.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data, valid in the cycle with ``apb_pready`` high.
+   * - ``apb_pready``
+     - out
+     - 1
+     - Ends the access phase. Every access has wait states.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Error, valid with ``apb_pready``.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Holds every SRAM enable low.
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode. Bypasses both reset synchronizers.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 11 each
+     - Scan chains. Chains 0 to 7 run through the slices (two each, slice k
+       on chains ``2k`` and ``2k+1``), chains 8 and 9 through the top's
+       ``clk_core`` registers and chain 10 through its ``pclk`` registers.
+
+Port timing
+~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's own port
+registers, not from the ``clk_core`` or ``pclk`` pin. The chip's clock tree
+must therefore deliver the clock of the TDC array, the laser timing block and
+the result receiver with the same latency as the block's port registers at
+every corner, within the skew that the chip allows. The block reports that
+latency for each corner in its timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Outside delay (func)
+     - Left inside the block
+   * - ``tdc_*`` inputs
+     - south, centre
+     - 4.7 ns
+     - 2.35 ns to the capture flops
+   * - ``tdc_gate``, ``lt_*`` outputs
+     - south
+     - 4.7 ns
+     - 2.35 ns from the flops
+   * - ``res_*``
+     - north, centre
+     - 3.3 ns
+     - 3.75 ns
+   * - ``apb_*``
+     - north
+     - 9 ns on ``pclk``
+     - 10.78 ns
+   * - ``scan_*``, and every port in shift and capture
+     - west and east for scan
+     - 25% of the 40 ns period
+     -
+
+Every output of the top comes straight from a flip-flop, except the scan
+outputs in shift mode.
+
+Slice ports
+-----------
+
+The slice is placed four times. Instance ``u_slice<k>`` serves lane k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - The top's synchronized core reset, active low.
+   * - ``ts_valid``
+     - in
+     - 1
+     - A hit is offered in this cycle. Taken every cycle without condition.
+   * - ``ts_zone``
+     - in
+     - 2
+     - Local zone z.
+   * - ``ts_bin``
+     - in
+     - 7
+     - Coarse bin c.
+   * - ``ts_q``
+     - in
+     - 2
+     - Phase offset q = 3 - p of the sub-frame the hit belongs to.
+   * - ``seq_readout``
+     - in
+     - 1
+     - One-cycle pulse that starts readout and clear of all 2,048 bins.
+   * - ``cfg_taps``
+     - in
+     - 8 x ``TAPS``
+     - Filter coefficients, tap i in bits ``8i+7:8i``, signed. Must not change
+       from one cycle before ``seq_readout`` until ``st_busy`` falls.
+   * - ``st_ready``
+     - out
+     - 1
+     - Low after reset while the slice clears its SRAMs, then high.
+   * - ``st_busy``
+     - out
+     - 1
+     - High from the cycle after ``seq_readout`` until the last clear of that
+       readout is written.
+   * - ``ro_valid``
+     - out
+     - 1
+     - A pair of filter outputs is presented.
+   * - ``ro_zone``
+     - out
+     - 2
+     - Local zone of the pair.
+   * - ``ro_index``
+     - out
+     - 8
+     - Pair index m. The pair holds fine bins 2m and 2m+1.
+   * - ``ro_data0``, ``ro_data1``
+     - out
+     - 28 each
+     - Filter outputs y[2m] and y[2m+1], signed.
+   * - ``ro_sat``
+     - out
+     - 1
+     - The raw count of bin 2m or 2m+1 is 65,535.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Holds the SRAM enables low and opens clock gates.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - Scan chains, stitched after synthesis.
+
+``ro_valid`` is high for exactly 1,024 cycles after each ``seq_readout``, in
+four runs of 256 (zone 0 to 3, ``ro_index`` 0 to 255 in order). The runs of
+one readout are back to back. The first ``ro_valid`` follows ``seq_readout``
+by a fixed latency, which the plan gives.
+
+Slice port timing
+~~~~~~~~~~~~~~~~~
+
+The slice's ports face the top's strips and nothing else. ``ts_*`` and
+``seq_readout`` come from flops in the south strip, and the ``ro_*`` outputs
+go to flops in the north strip, so the slice leaves each of them half a
+period (3.6 ns) outside. ``cfg_taps`` is static during readout and has the
+same budget.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reserved bits and unmapped
+addresses read as zero and ignore writes, and an access to them gets no error.
+Values written during a frame take effect as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function and when a write takes effect
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x48535401
+     - Block identification.
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``RUN``: start frames back to back while set. Bit 1 ``ONCE``:
+       writing 1 requests one frame. Reads as 0. Clearing ``RUN`` lets the
+       current frame finish. Takes effect at once.
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - Bit 0 ``READY``: all four slices have cleared their SRAMs. Bit 1
+       ``BUSY``: a frame is being acquired, read out or fitted. Bits 13:8
+       ``FRAME``: number of the next frame to be read out, modulo 64.
+       Bit 16 ``LATE``: sticky, a hit was dropped. Bit 17 ``SAT``: sticky, a
+       result carried the saturated flag. Writing 1 clears a sticky bit. A
+       set and a clear in the same cycle leave the bit set.
+   * - 0x00C
+     - ``WINDOW``
+     - RW
+     - 256
+     - Bits 15:0, TDC window length in cycles. 0 acts as 1. Next frame start.
+   * - 0x010
+     - ``GUARD``
+     - RW
+     - 16
+     - Bits 5:0, cycles after each window in which hits are still taken. A
+       value above 32 in bits 5:0 is stored as 32. Next frame start.
+   * - 0x014
+     - ``LATENCY``
+     - RW
+     - 32
+     - Bits 5:0, the TDC array's largest hit latency in cycles. The next
+       window opens only when this many cycles, and ``GUARD``, have passed
+       since the previous window closed. Next frame start.
+   * - 0x018
+     - ``THRESHOLD``
+     - RW
+     - 64
+     - Bits 23:0, smallest peak amplitude above ambient that marks a target
+       valid. Next readout start.
+   * - 0x01C
+     - ``LATE_COUNT``
+     - RO, write clears
+     - 0
+     - Bits 15:0, dropped hits over all lanes, saturating at 65,535. Any
+       write with a strobe set clears it. A hit dropped in the cycle of the
+       clear is not counted.
+   * - 0x020 + 4k
+     - ``HITS0`` to ``HITS3``
+     - RO
+     - 0
+     - Bits 23:0, hits taken on lane k since the current or last frame
+       started. Cleared at each frame start.
+   * - 0x040 + 4w
+     - ``TAPS0`` to ``TAPS2``
+     - RW
+     - triangle
+     - Byte b of word w is tap 4w + b, signed. Taps at or beyond ``TAPS``
+       read as zero. Reset value of tap i: min(i + 1, ``TAPS`` - i). Next
+       readout start.
+   * - 0x080 + 4z
+     - ``OFFSET0`` to ``OFFSET15``
+     - RW
+     - 0
+     - Bits 15:0, signed calibration offset of zone z in 1/256 fine bin. Next
+       readout start.
+   * - 0x0C0 + 4z
+     - ``GAIN0`` to ``GAIN15``
+     - RW
+     - 0x0100
+     - Bits 15:0, unsigned amplitude gain of zone z, 8 fraction bits. Next
+       readout start.
+
+Result word
+-----------
+
+One word per zone and frame, 16 a frame, in the order of global zones 0, 4,
+8, 12, 1, 5, 9, 13, 2, 6, 10, 14, 3, 7, 11, 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Content
+   * - 47:44
+     - zone
+     - Global zone number.
+   * - 43
+     - valid
+     - The amplitude before gain reaches ``THRESHOLD``.
+   * - 42
+     - saturated
+     - A raw count of this zone reached 65,535 in this frame.
+   * - 41
+     - dropped
+     - A hit of this zone was dropped at the pins between the first window
+       cycle of this frame and the last ``DRAIN`` cycle after its last guard.
+   * - 40
+     - edge
+     - The peak lies at fine bin 0 or 511. The offset is then 0.
+   * - 39:24
+     - amplitude
+     - Peak above ambient, after gain, saturated to 16 bits.
+   * - 23:18
+     - frame
+     - Frame number, modulo 64. The first frame after reset is 0.
+   * - 17:0
+     - position
+     - Peak position in 1/256 fine bin after calibration, clamped at 0.
+
+The arithmetic behind each field is given in the plan, section Top
+processing.
+
+Requests that meet
+------------------
+
+Every case below has a defined outcome, and the testbench checks each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Hits on one fine bin 1, 2 or 3 cycles apart on one lane
+     - Each hit counts once. The two newest writes are forwarded, so the
+       distance makes no difference.
+   * - Hits on the two fine bins of one word, any distance
+     - Each counts once in its own half.
+   * - A count at 65,535 and another hit
+     - The count stays at 65,535.
+   * - A hit and a clear on one word
+     - Cannot meet. The hit gate closes ``DRAIN`` (10) cycles before readout
+       starts, and later hits are dropped and counted.
+   * - A hit during the post-reset clear
+     - Cannot happen. No frame starts until every slice is ready, and hits
+       outside a frame are dropped and counted.
+   * - A hit in the last guard cycle, or one to three cycles after it
+     - The first is counted in the histogram, the others are dropped and
+       counted in ``LATE_COUNT``.
+   * - A hit after a guard and before the next window
+     - Dropped and counted, never credited to the next sub-frame.
+   * - ``WINDOW``, ``GUARD`` or ``LATENCY`` written during a frame
+     - The running frame keeps its values. The next frame uses the new ones.
+   * - ``THRESHOLD``, taps, offsets or gains written during acquisition,
+       readout or the fits
+     - A frame uses the values present when its readout started, for every
+       zone, even if its last fits run after the next frame has started.
+   * - ``res_ready`` held low for longer than a frame
+     - The buffer holds one frame (16 words). The next readout waits until
+       the buffer is empty, so no result is lost. Hits of that frame that
+       arrive after its last guard are dropped and counted.
+   * - A frame requested while the previous frame's results are still being
+       fitted
+     - The new frame starts only once the previous frame's last word is in
+       the buffer.
+   * - ``LATE_COUNT`` cleared in a cycle with a dropped hit
+     - The clear wins.
+   * - A sticky ``STATUS`` bit set and cleared in one cycle
+     - The bit stays set.
+
+Resets and the APB port
+-----------------------
+
+The two resets are independent. Assert both together at power-up. After that
+either can be asserted alone at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Outcome
+   * - ``core_rst_n`` asserted
+     - The sequencer, slices, fit unit, result buffer and register file
+       return to their reset values at once. ``res_valid``, ``tdc_gate`` and
+       ``lt_strobe`` go low and ``lt_phase`` to 0. TDC hits are ignored and
+       not counted. After release each slice clears its SRAMs for 256 cycles
+       before ``READY`` is set.
+   * - ``core_rst_n`` and an APB access
+     - The slave keeps a copy of the core reset in the ``pclk`` domain. It is
+       set two ``pclk`` edges after ``core_rst_n`` falls and released four
+       ``pclk`` edges after ``core_rst_n`` rises. An access whose access phase
+       starts while the copy is set completes with ``apb_pslverr`` high, read
+       data 0 and no effect. An access that started before the copy was set
+       waits for the acknowledge. If the core reset came after the core
+       executed it but before the slave saw the acknowledge, the core executes
+       it again once its reset ends, so it takes effect once, on the register
+       file's reset values.
+   * - ``presetn`` asserted
+     - Only the APB slave's bus state returns to reset. A request already
+       passed to the core is still executed once with the address, data and
+       strobes it presented. The slave starts no new request until the
+       acknowledge of the old one has gone low.
+   * - First access after either reset ends
+     - Served normally. If the core is still clearing, the register file
+       answers. Only ``READY`` shows the clearing.
+
+The core executes each APB access exactly once, or not at all when it ended
+with ``apb_pslverr``. An access whose completion is cut off by ``presetn`` is
+still executed, and its result is not reported.

@@ -1,0 +1,446 @@
+Seoul-HST histogram engine: specification
+=========================================
+
+The engine builds the time-of-flight histograms of a 16-zone SPAD sensor and
+reports one distance result per zone and frame. It runs on ``clk_core`` at
+137.5 MHz (7.272 ns) in IHP SG13G2, with an APB4 port on its own asynchronous
+``pclk`` at 50 MHz. It is built as two levels: the hardened slice
+``hst_slice``, placed four times as ``u_slice0`` to ``u_slice3``, and the top
+``hst_top``. Ports and registers are specified in *Seoul-HST histogram engine:
+interface*.
+
+Frame and data flow
+-------------------
+
+A frame has four sub-frames with phase codes p = 0 to 3. In sub-frame p the
+laser fires p quarters of a 250 ps TDC bin (62.5 ps) late while the TDC's
+reference stays put. A photon with time of flight T therefore lands in coarse
+bin c = floor((T + 62.5 p) / 250), and its fine bin is
+
+    f = 4c + q,   q = 3 - p
+
+which interleaves the four sub-frames into 512 fine bins of 62.5 ps per zone.
+Each fine bin spans 250 ps of T and is offset by 187.5 ps, which the zone's
+calibration offset absorbs. The lane register attaches q to each hit.
+
+Sequencer
+~~~~~~~~~
+
+A frame starts when ``RUN`` is set or a ``ONCE`` request is pending, all four
+slices are ready, and the previous frame's last result is in the result
+buffer. At the start the sequencer copies ``WINDOW`` (W), ``GUARD`` (G) and
+``LATENCY`` (L) and clears the ``HITS`` counters and the dropped-hit flags.
+
+Sub-frame p opens its window in cycle S_p. ``tdc_gate`` is high in cycles S_p
+to S_p + W - 1, ``lt_strobe`` is high in cycle S_p alone, and ``lt_phase``
+changes to p in cycle S_p. A hit present at the ``tdc_*`` pins in cycle t is
+taken for sub-frame p when
+
+    S_p <= t <= S_p + W + G - 1
+
+and dropped otherwise. Every dropped hit is counted in ``LATE_COUNT``.
+Between sub-frames the window stays shut for max(G, L) cycles after it
+closes, so the next one opens at
+
+    S_(p+1) = S_p + W + max(G, L)
+
+A hit that the TDC array delivers later than G cycles after its window is
+therefore dropped as long as L covers the array's latency, and it can never be
+credited to the next sub-frame with the wrong q. Set L to the TDC array's
+largest latency.
+
+After the fourth guard the hit gate stays shut and the sequencer waits a fixed
+``DRAIN`` of 10 cycles, longer than the hit pipeline, and then until the
+result buffer is empty. It then starts readout: it pulses ``seq_readout`` to
+all slices, loads the frame copy and advances the frame number. The earliest
+readout start is cycle S_3 + W + G + 10. A dropped hit of zone z sets the
+zone's dropped flag when it is at the pins between S_0 and the last
+``DRAIN`` cycle, S_3 + W + G + 9.
+
+The frame copy holds ``THRESHOLD``, the taps, the 16 offsets, the 16 gains,
+the frame number and the dropped flags. The slices' ``cfg_taps`` and the fit
+unit read only the copy, so a write during a frame changes nothing until the
+next readout start.
+
+Bank map
+~~~~~~~~
+
+Each slice owns 2,048 bins (four zones of 512) in four two-port SRAMs of
+256 words by 32 bits, one per bank. A word holds two 16-bit saturating counts.
+Port A only reads and port B only writes. For a hit of zone z, coarse bin c
+and phase offset q:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - bank
+     - (c[1:0] + 2 q[1]) mod 4
+   * - word address
+     - {z[1:0], c[6:2], q[1]}
+   * - half
+     - q[0]; 0 selects bits 15:0, 1 selects bits 31:16
+
+Fine bins 2j and 2j + 1 share a word. Within a sub-frame consecutive coarse
+bins go to consecutive banks, so a lane that sweeps c spreads over all four.
+
+Hit pipeline
+~~~~~~~~~~~~
+
+Each edge below is one cycle. A hit taken at the pins in cycle t is written at
+edge t + 7, which is edge 8 counted from the capture flop, against the
+requirement of at most 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Stage
+   * - 1
+     - top, south strip, centre
+     - ``tdc_*`` captured in flops next to the pins
+   * - 2
+     - top, south strip, under slice k
+     - lane register, gated by the hit gate, q attached
+   * - 3
+     - slice, band S
+     - slice input register
+   * - 4
+     - slice
+     - bank map; hit in its bank queue register
+   * - 5
+     - bank logic
+     - read request register drives port A address
+   * - 6
+     - SRAM
+     - port A samples the address
+   * - 7
+     - bank logic
+     - A_DOUT captured with no logic ahead of the flop
+   * - 8
+     - bank logic
+     - half selected, forwarded value chosen, saturating +1, port B writes
+       with a 16-bit mask
+
+A bank accepts one hit every cycle and never stalls, so its queue is one
+register deep. The SRAM has no read-during-write bypass: port A reads the old
+word when port B writes the same address at the same edge. The count a hit
+reads is therefore stale when its bank wrote the same fine bin one cycle
+earlier (the write lands at the edge that captures this read) or two cycles
+earlier (it lands at the edge that samples this read). Two forwarding entries
+hold the value, bin and a valid bit of the last two writes. The newest entry
+is loaded at every edge, valid only when a hit was written there, and the
+older entry takes the newest one's contents at the same edge, so an entry
+serves only the hit one or two cycles behind it. Both are cleared at
+readout start. The newer entry wins when both match. The loop from the newest
+entry through the compare, the select and the increment back to that entry
+closes in one cycle.
+
+A count saturates at 65,535.
+
+Readout and the matched filter
+------------------------------
+
+Readout reads one word per cycle through port A, zone by zone and in fine-bin
+order, so word j of zone z (fine bins 2j and 2j + 1, j = 0 to 255) comes from
+coarse bin c = j >> 1 and q[1] = j[0]. Bank and address follow from the bank
+map. Each bank is touched at most every other cycle. Port B clears each word,
+with all mask bits set, two cycles after its read. A slice reads 2,048 bins in
+1,024 cycles. No hit write can meet a clear, because the hit gate closed at
+least ``DRAIN`` cycles earlier.
+
+The matched filter is a centred FIR with ``TAPS`` signed 8-bit coefficients
+h[i]. For zone z and fine bin n of 0 to 511,
+
+    y[n] = sum over i = 0 .. TAPS - 1 of h[i] x[n + i - floor((TAPS - 1) / 2)]
+
+where x is the count of that zone and fine bin, and reads as zero outside 0 to
+511. Note that this is a correlation: an impulse in bin b appears at
+y[b + floor((TAPS - 1) / 2) - i] through tap i, so asymmetric taps act
+mirrored compared with a convolution. With even ``TAPS`` the window is one
+bin longer after n than before it, so a symmetric filter reports a peak half
+a bin early. Together with the 187.5 ps of the phase offset this is a
+constant that the calibration offset absorbs. It produces y[2m] and y[2m + 1] in each cycle, each 28-bit signed, with
+2 ``TAPS`` multipliers and two adder trees. With ``TAPS`` up to 12 the largest
+magnitude is 12 x 65,535 x 128, below 2^27. ``TAPS`` is a package parameter
+(8, allowed 6 to 12). It changes area and latency, never throughput.
+
+After reset each slice clears its four SRAMs through port B (256 cycles,
+banks in parallel) and then raises ``st_ready``. While ``scan_en`` is high the
+SRAM enables are held low. The SRAMs' BIST inputs are tied inactive, and
+A_DLY and B_DLY are tied to 1 as the datasheet requires.
+
+Top processing
+--------------
+
+A peak lane above each slice takes its two outputs per cycle. For each zone it
+forms
+
+- the sum S of the 512 outputs, 37-bit signed,
+- the first maximum y0 and its bin k (a later output replaces it only when it
+  is strictly greater),
+- the neighbours y- = y[k - 1] and y+ = y[k + 1], each 0 where the bin does
+  not exist,
+- the saturated flag, set when ``ro_sat`` was high in the zone.
+
+At the end of each zone the lane hands these to one shared fit unit, which
+works on slices 0 to 3 in turn, in at most 20 cycles each. Per zone it
+computes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+   * - ambient
+     - S >>> 9 (floor of S / 512)
+   * - A
+     - y0 - ambient, 29-bit signed
+   * - valid
+     - A >= ``THRESHOLD``
+   * - edge
+     - k = 0 or k = 511
+   * - D
+     - 2 y0 - y- - y+, used only away from the edges, where it is at least 1
+       because y0 is the first maximum
+   * - Q
+     - floor(128 |y+ - y-| / D), from a serial divider of 8 steps. Q is at
+       most 128 because |y+ - y-| <= D.
+   * - offset
+     - 0 at an edge; otherwise +Q when y+ > y-, and -Q when y+ <= y-
+   * - position
+     - 256 k + offset + ``OFFSET``\ z, clamped at 0 (the largest value is
+       511 x 256 + 128 + 32,767 = 163,711, inside the 18-bit field)
+   * - amplitude
+     - 0 when A <= 0; otherwise min(65,535, (A x ``GAIN``\ z) >> 8)
+
+A zone whose outputs are all equal (a dark zone) has its peak at k = 0, so it
+reports the edge flag and a position equal to its offset.
+
+The vertex of a parabola through (k - 1, y-), (k, y0), (k + 1, y+) lies at
+k + (y+ - y-) / (2 D) bins, so offset is that fraction in 1/256 bin. Results
+enter a 16-word buffer in the order in which their zones finish and leave on
+the valid/ready stream.
+
+Frame report time
+~~~~~~~~~~~~~~~~~
+
+With ``res_ready`` held high, the last word of a frame leaves within this many
+cycles of the last window cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - ``GUARD`` (at most)
+     - 32
+   * - ``DRAIN``
+     - 10
+   * - readout of 4 x 256 words
+     - 1,024
+   * - read, filter, peak lane and hand-over
+     - 16
+   * - fits of the last four zones
+     - 4 x 20
+   * - buffer and stream
+     - 4
+   * - total
+     - 1,166, against 1,200
+
+The readout start waits for an empty buffer, and a frame starts only after
+the previous frame's last result is in the buffer, so with the stream ready
+neither wait costs a cycle.
+
+Resets and crossings
+--------------------
+
+``core_rst_n`` and ``presetn`` are each asserted asynchronously and released
+through a two-flop synchronizer in their own domain. In ``test_mode`` both
+synchronizers are bypassed so that the resets are controlled from the pins.
+
+The register file lives in the ``clk_core`` domain. The APB slave on ``pclk``
+hands each access across with a four-phase request and acknowledge, with
+two-flop synchronizers on both. The address, data, strobe and write registers
+on the ``pclk`` side and the read-data register on the core side are
+hold-only: no reset clears them, each is loaded only at its handshake step,
+and each is stable while the other domain samples it.
+
+The slave keeps a copy of the core reset. It is set asynchronously by
+``core_rst_n``, released after two ``pclk`` edges, and then passes through
+two more ``pclk`` flops without a set before the slave's logic reads it, so
+the decision between raising a request and answering with ``apb_pslverr`` is
+taken on a synchronous signal. An access admitted in the meantime waits for
+the acknowledge, which the core gives once its reset ends. ``presetn`` does
+not reset the copy.
+
+The request flop and the acknowledge synchronizer on the ``pclk`` side are
+reset only when both resets are asserted, which happens at power-up. Under
+``presetn`` alone they keep running, so a request already raised completes
+its handshake and the core executes it with the values it presented.
+
+The crossings are the request, the acknowledge, the held buses (qualified by
+the request), the read data (qualified by the acknowledge) and the copy of
+the core reset. Each synchronized signal crosses with at most one period of
+``clk_core`` of skew, bounded by a maximum delay.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk_core``
+     - ``pclk``
+   * - func
+     - 0
+     - 0
+     - 7.272 ns
+     - 20 ns
+   * - shift
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns
+   * - capture
+     - 0
+     - 1
+     - 40 ns
+     - 40 ns
+
+Uncertainty is 0.22 ns for setup and 0.05 ns for hold on every clock, with 5%
+OCV derates on cells and nets. Setup is signed off at slow (1.08 V, 125 C)
+and hold at slow and fast. Every flop is a scan flop. Clock gates are the
+kit's ``sg13g2_slgcp_1`` behind the wrapper ``hst_clock_gate``, with
+``scan_en`` on the test enable. Each slice has two chains, and the top two on
+``clk_core`` and one on ``pclk``, 11 in all at the top's ports.
+
+The clock tree of ``clk_core`` runs on Metal4 and Metal5 above the leaf nets,
+for at least 95% of its length at each level. Insertion delay from the port to
+every sink is at most 5.1 ns, and the spread of arrivals over all sinks of the
+flat design (flops, clock gates and SRAM clock pins) at most 0.6 ns. The SRAMs
+need about 0.9 ns of address hold and 1.0 to 1.07 ns of data and mask hold at
+the slow corner (0.34 to 0.40 ns at fast) and have negative setup, so their
+clock pins are clocked about 0.3 ns ahead of the bank flops, within that
+spread. Delay cells make up the rest of the hold.
+
+Floorplan
+---------
+
+The top is a rectangle of about 2.5:1 with the four slices in a row, west to
+east, all R0, with plain channels of at most 40 um between them, a south strip
+and a north strip. The south strip holds the TDC capture flops and the
+sequencer at the centre and each lane register under its slice. The north
+strip holds each peak lane over its slice and, at the centre, the fit unit,
+result buffer, register file and APB slave. Data flows south to north
+through each slice.
+
+Slice bands, south to north, follow the data. The SRAMs (702.83 x 136.97 um)
+keep R0 or MX, with their pins facing a logic band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Content
+     - Orientation
+   * - S
+     - slice input register, bank 0 queue and pipeline
+     -
+   * - SRAM0
+     - bank 0
+     - R0, pins face band S
+   * - SRAM1
+     - bank 1
+     - MX, pins face band C
+   * - C
+     - bank map, banks 1 and 2, readout sequencer, matched filter
+     -
+   * - SRAM2
+     - bank 2
+     - R0, pins face band C
+   * - SRAM3
+     - bank 3
+     - MX, pins face band N
+   * - N
+     - bank 3, readout output registers
+     -
+
+Side channels about 70 um wide on both sides carry the vertical nets between
+bands. Band heights follow the cell area of their logic, so that no band is
+much denser than the others. The sizes below are derived from the first
+synthesis, in section Sizes.
+
+Utilization of the slice is the standard-cell area without fill over the core
+area less the SRAM footprints. The target is 48% in the routed slice. The
+side channels and the gaps between SRAMs count in that area, so the bands run
+nearer 55 to 60%, and band C must stay at or below about 60%.
+
+Layers and reserved tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice routes on Metal1 to Metal5 and TopMetal1, the top up to TopMetal2.
+Metal5 tracks lie at y = 0.42 i um from each level's die origin, and every
+track with i a multiple of 4 carries a 0.20 um chip line. Every Metal5 shape
+of the block keeps the kit's Metal5 spacing to that line: 0.21 um for shapes
+under 0.39 um wide, 0.24 um for wider ones and 0.60 um for shapes 10 um wide
+or more. A minimum-width wire on the neighbouring tracks is legal. Each slice
+sits at a y offset that is a multiple of 1.68 um, and the abstracts leave the
+lines open.
+
+Padding
+~~~~~~~
+
+One site is kept free on each side of ``sg13g2_sdfrbp_*``,
+``sg13g2_sdfrbpq_*``, ``sg13g2_sdfbbp_1``, ``sg13g2_mux4_1`` and
+``sg13g2_a221oi_1`` at every legalization. The kit has no full-adder cell.
+
+Power
+-----
+
+A row is 3.78 um tall, nine Metal5 tracks, and the reserved lines repeat
+every four tracks, so every fourth rail of a net lies under a reserved line.
+A TopVia1 pad (0.62 um) fits only in a window about 0.84 um above a line. The
+grid therefore never relies on a via stack at every rail. Vertical Metal4
+straps tie all rails of a net together, and Via4, TopVia1 and narrow Metal5
+stripes sit only in the legal windows between reserved lines, over the rows
+and over the SRAMs' Metal4 supply pins. TopMetal1 straps are the slice's
+supply pins. The top has the same structure under its own logic and joins the
+slices from TopMetal2, whose straps are its pins. ``VDDARRAY`` joins ``VDD``.
+The static IR-drop budget of 3% is split into 2.0% in the slice and 1.0% in
+the top, because the drops of the two levels add.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - TDC input, pin to capture flop
+     - 7.272 - 4.7 - 0.22 = 2.35 ns
+   * - result outputs, flop to pin
+     - 7.272 - 3.3 - 0.22 = 3.75 ns
+   * - SRAM read, A_CLK to capture flop
+     - 5.3 ns access, 5% derate, setup and 0.22 ns leave about 1.1 ns
+   * - hit latency, pins to SRAM write
+     - 8 edges, at most 10
+   * - frame report
+     - 1,166 cycles, at most 1,200
+   * - size
+     - 18,000 cells a slice and 11,000 in the top
+   * - IR drop
+     - 2.0% slice, 1.0% top
+
+Sizes
+-----
+
+The first cut, from the estimates, is a slice of about 850 x 1,290 um and a
+top of about 3,560 x 1,450 um. The first synthesis of each level resets these
+figures, and this section is updated with them.

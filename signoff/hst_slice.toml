@@ -1,0 +1,62 @@
+# Histogram slice sign-off
+include = "signoff/hst_slice.limits.toml"
+design = "designs/hst_slice.json"
+patience = 3
+
+[files]
+synth = "build/hst_slice/synth.v"
+odb = "build/hst_slice/final.odb"
+gds = "build/hst_slice/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hst_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hst_slice_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hst_slice_capture.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Port budgets
+# Every slice port faces a flop in the top's south or north strip, so each
+# side of the boundary has half the period.
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after placement"
+
+# Activity for power
+[power]
+workload = "test=workload"
