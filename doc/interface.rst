@@ -206,8 +206,8 @@ The slice is placed four times. Instance ``u_slice<k>`` serves lane k.
    * - ``cfg_taps``
      - in
      - 8 x ``TAPS``
-     - Filter coefficients, tap i in bits ``8i+7:8i``, signed. Must not change
-       from one cycle before ``seq_readout`` until ``st_busy`` falls.
+     - Filter coefficients, tap i in bits ``8i+7:8i``, signed. Sampled in the
+       ``seq_readout`` cycle and held inside the slice for the readout.
    * - ``st_ready``
      - out
      - 1
@@ -248,8 +248,15 @@ The slice is placed four times. Instance ``u_slice<k>`` serves lane k.
 
 ``ro_valid`` is high for exactly 1,024 cycles after each ``seq_readout``, in
 four runs of 256 (zone 0 to 3, ``ro_index`` 0 to 255 in order). The runs of
-one readout are back to back. The first ``ro_valid`` follows ``seq_readout``
-by a fixed latency, which the plan gives.
+one readout are back to back. With ``seq_readout`` in cycle T the first
+``ro_valid`` is in cycle T + 11 for ``TAPS`` of 6 to 8 (T + 12 for 9, T + 13
+for 10 to 12). The other ``ro_*`` outputs hold their last values while
+``ro_valid`` is low and are undefined before the first readout.
+
+A hit while ``st_ready`` is low, while ``st_busy`` is high or in the
+``seq_readout`` cycle, and a ``seq_readout`` during the clear or a readout,
+break the slice's protocol. The top never does either, and assertions in the
+slice catch them in simulation.
 
 Slice port timing
 ~~~~~~~~~~~~~~~~~
