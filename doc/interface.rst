@@ -48,7 +48,8 @@ Top level ports
    * - ``lt_phase``
      - out
      - 2
-     - Phase code p of the current sub-frame to the laser timing block.
+     - Phase code p of the current sub-frame to the laser timing block. Holds
+       3 between frames.
    * - ``lt_strobe``
      - out
      - 1
@@ -293,8 +294,9 @@ Values written during a frame take effect as the last column says.
      - RW
      - 0
      - Bit 0 ``RUN``: start frames back to back while set. Bit 1 ``ONCE``:
-       writing 1 requests one frame. Reads as 0. Clearing ``RUN`` lets the
-       current frame finish. Takes effect at once.
+       writing 1 requests one frame, and a request written in the cycle of a
+       frame start asks for another frame. Reads as 0. Clearing ``RUN`` lets
+       the current frame finish. Takes effect at once.
    * - 0x008
      - ``STATUS``
      - RO, W1C
@@ -303,7 +305,7 @@ Values written during a frame take effect as the last column says.
        ``BUSY``: a frame is being acquired, read out or fitted. Bits 13:8
        ``FRAME``: number of the next frame to be read out, modulo 64.
        Bit 16 ``LATE``: sticky, a hit was dropped. Bit 17 ``SAT``: sticky, a
-       result carried the saturated flag. Writing 1 clears a sticky bit. A
+       fitted result carried the saturated flag. Writing 1 clears a sticky bit. A
        set and a clear in the same cycle leave the bit set.
    * - 0x00C
      - ``WINDOW``
@@ -484,9 +486,13 @@ either can be asserted alone at any time.
        passed to the core is still executed once with the address, data and
        strobes it presented. The slave starts no new request until the
        acknowledge of the old one has gone low.
-   * - First access after either reset ends
-     - Served normally. If the core is still clearing, the register file
-       answers. Only ``READY`` shows the clearing.
+   * - First access after ``presetn`` ends
+     - Served normally.
+   * - First access after ``core_rst_n`` ends
+     - Ends with ``apb_pslverr`` while the slave's copy of the core reset is
+       still set, up to four ``pclk`` edges after the release. Later accesses
+       are served normally, also while the slices are still clearing. Only
+       ``READY`` shows the clearing.
 
 The core executes each APB access exactly once, or not at all when it ended
 with ``apb_pslverr``. An access whose completion is cut off by ``presetn`` is
