@@ -164,8 +164,9 @@ bin longer after n than before it, so a symmetric filter reports a peak half
 a bin early. Together with the 187.5 ps of the phase offset this is a
 constant that the calibration offset absorbs. It produces y[2m] and y[2m + 1] in each cycle, each 28-bit signed, with
 2 ``TAPS`` multipliers and two adder trees. With ``TAPS`` up to 12 the largest
-magnitude is 12 x 65,535 x 128, below 2^27. ``TAPS`` is a package parameter
-(8, allowed 6 to 12). It changes area and latency, never throughput.
+magnitude is 12 x 65,535 x 128, below 2^27. ``TAPS`` is a package parameter,
+allowed from 6 to 12. It changes area and latency, never throughput, and is
+set to 7 from the trial synthesis of the slice (section Sizes).
 
 After reset each slice clears its four SRAMs through port B (256 cycles,
 banks in parallel) and then raises ``st_ready``. While ``scan_en`` is high the
@@ -441,6 +442,31 @@ Budgets
 Sizes
 -----
 
-The first cut, from the estimates, is a slice of about 850 x 1,290 um and a
+The first cut, from the estimates, was a slice of about 850 x 1,290 um and a
 top of about 3,560 x 1,450 um. The first synthesis of each level resets these
-figures, and this section is updated with them.
+figures.
+
+``TAPS`` was chosen by synthesizing the slice with the flow's own script at
+several values and taking the one nearest the planned 18,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - Cells
+     - Cells without buffers
+   * - 6
+     - 17,706
+     - 16,934
+   * - 7
+     - 18,019
+     - 17,381
+   * - 8
+     - 20,617
+     - 19,829
+   * - 10
+     - 25,227
+     - 24,294
+
+With 7 taps the filter is symmetric about the output bin, so it adds no
+half-bin offset.

@@ -6,7 +6,15 @@ from dataclasses import dataclass
 from pathlib import Path
 
 # package constants
-TAPS = 8
+def package_taps():
+    text = (Path(__file__).resolve().parent.parent / "rtl" / "hst_pkg.sv").read_text()
+    found = re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;", text)
+    if found is None:
+        raise RuntimeError("TAPS not found in the RTL package")
+    return int(found.group(1))
+
+
+TAPS = package_taps()
 TAPS_MIN = 6
 TAPS_MAX = 12
 DRAIN = 10

@@ -226,11 +226,16 @@ def test_result_word():
     check(hm.Result.unpack(word) == result, "unpack round trip")
 
 
+def reset_word(index):
+    taps = hm.reset_taps() + [0] * 12
+    return sum((taps[4 * index + byte] & 0xFF) << (8 * byte) for byte in range(4))
+
+
 def test_registers():
     registers = hm.Registers()
     reset = {hm.ADDR_ID: 0x48535401, hm.ADDR_CTRL: 0, hm.ADDR_STATUS: 1,
              hm.ADDR_WINDOW: 256, hm.ADDR_GUARD: 16, hm.ADDR_LATENCY: 32,
-             hm.ADDR_THRESHOLD: 64, hm.ADDR_TAPS: 0x04030201, hm.ADDR_TAPS + 4: 0x01020304,
+             hm.ADDR_THRESHOLD: 64, hm.ADDR_TAPS: reset_word(0), hm.ADDR_TAPS + 4: reset_word(1),
              hm.ADDR_TAPS + 8: 0, hm.ADDR_OFFSET + 60: 0, hm.ADDR_GAIN + 60: 0x100,
              0x100: 0, 0xFFC: 0}
     for address, value in reset.items():
@@ -247,7 +252,8 @@ def test_registers():
     registers.write(hm.ADDR_TAPS + 8, 0x7F7F7F7F)
     check(registers.read(hm.ADDR_TAPS + 8) == 0, "taps beyond TAPS")
     registers.write(hm.ADDR_TAPS + 4, 0x80FF0000, 0xC)
-    check(registers.taps[4:] == [4, 3, -1, -128], f"taps {registers.taps}")
+    check(registers.taps[4:6] == hm.reset_taps()[4:6] and registers.taps[6:8] == [-1, -128][:hm.TAPS - 6],
+          f"taps {registers.taps}")
     wide = hm.Registers(12)
     wide.write(hm.ADDR_TAPS + 8, 0x807F01FE)
     check(wide.taps[8:] == [-2, 1, 127, -128], f"taps {wide.taps}")

@@ -3,7 +3,7 @@
 package hst_pkg;
 
   // filter length, 6 to 12
-  localparam int TAPS = 8;
+  localparam int TAPS = 7;
 
   // cycles from the last guard to readout start
   localparam int DRAIN = 10;
