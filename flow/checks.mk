@@ -1,0 +1,50 @@
+# Checks and continuous integration
+
+SIGNOFF := signoff run -j 8
+CHECK_OUT := $(BUILD)/checks
+ODB_CHECK := openroad -no_init -no_splash -threads 8 -python -exit scripts/check_floorplan.py
+
+.PHONY: ci vectors model-check function-check slice-function-check top-function-check
+.PHONY: floorplan-check early-check
+
+ci: model-check function-check floorplan-check early-check
+	@echo "ci: every check passed"
+
+# Regenerate the vector cases from the reference model
+vectors:
+	python3 model/gen_vectors.py
+
+# Reference model, committed vectors and the R1 sweep
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_vectors.py --check
+	python3 model/r1_sweep.py
+
+# Design, bench and mutants at both levels
+function-check: slice-function-check top-function-check
+
+top-function-check:
+	$(SIGNOFF) signoff/hst_top.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/hst_top_function
+
+slice-function-check:
+	$(SIGNOFF) signoff/hst_slice.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/hst_slice_function
+
+# Placed slice against the floorplan and scan targets, and the check seen to fail
+floorplan-check: $(BUILD)/hst_slice/place.odb
+	@mkdir -p $(CHECK_OUT)
+	$(ODB_CHECK) --level hst_slice --db $< --settings flow/config/hst_slice.tcl
+	openroad -no_init -no_splash -threads 8 -python -exit flow/check_lines.py $< $(CHECK_OUT)/place_lines.rpt
+	@for fault in orientation pin; do \
+	  if $(ODB_CHECK) --level hst_slice --db $< --settings flow/config/hst_slice.tcl --fault $$fault \
+	      > $(CHECK_OUT)/floorplan_$$fault.log 2>&1; then \
+	    echo "floorplan check passed a planted $$fault fault"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL" $(CHECK_OUT)/floorplan_$$fault.log \
+	    || { echo "floorplan check failed without a FAIL line on $$fault"; exit 1; }; \
+	  echo "floorplan check caught a planted $$fault fault"; \
+	done
+
+# Constraints and taps of the placed slice and the synthesized top
+early-check: $(BUILD)/hst_slice/place.odb $(BUILD)/hst_top/synth.v
+	$(SIGNOFF) signoff/hst_slice.toml --early $(BUILD)/hst_slice/place.odb --out $(CHECK_OUT)/hst_slice_early
+	$(SIGNOFF) signoff/hst_top.toml --early $(BUILD)/hst_top/synth.v --out $(CHECK_OUT)/hst_top_early
