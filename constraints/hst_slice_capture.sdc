@@ -6,6 +6,7 @@ set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # Mode
+# Capture cycles run with the scan enable low.
 set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation

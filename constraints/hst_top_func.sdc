@@ -11,7 +11,9 @@ set_clock_uncertainty -setup 0.22 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # Mode
+# Functional timing holds the scan enable low.
 set_case_analysis 0 [get_ports scan_en]
+# Functional timing keeps the reset synchronizers in the path.
 set_case_analysis 0 [get_ports test_mode]
 
 # On-chip variation

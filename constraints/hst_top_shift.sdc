@@ -11,7 +11,9 @@ set_clock_uncertainty -setup 0.22 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # Mode
+# Shift timing holds the scan enable high.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
