@@ -1,0 +1,72 @@
+# Histogram slice settings
+
+# Synthesis
+set clock_period 7.272
+set black_box_libs [list $sram_lib(slow_1p08V_125C)]
+set slang_options {}
+
+# Views
+set macro_lefs [list $sram_lef]
+foreach corner $corners {
+  set macro_libs($corner) [list $sram_lib($corner)]
+}
+
+# Floorplan
+set core_margin 10.08
+set side_channel 70.0
+set sram_pair_gap 10.0
+set sram_halo 2.0
+set routed_utilization 0.48
+set band_limit 0.60
+# scan, tree and timing repair over the synthesized area without buffers, and
+# at least the tree and timing repair over the scan netlist
+set growth 0.20
+set repair_growth 0.10
+
+# Bands south to north with the instance prefixes of the logic each holds;
+# the bank map and the readout word select stay in band C
+set bands {
+  S {hit_ g_bank[0].}
+  SRAM0 {}
+  SRAM1 {}
+  C {g_bank[1]. g_bank[2]. u_readout. u_filter.}
+  SRAM2 {}
+  SRAM3 {}
+  N {g_bank[3].}
+}
+set default_band C
+
+# Pins by edge, west to east
+set south_pins {clk_core rst_n scan_en scan_in seq_readout ts_valid ts_zone ts_bin ts_q st_ready st_busy}
+set north_pins {scan_out ro_valid ro_zone ro_index ro_sat ro_data0 ro_data1 cfg_taps}
+set pin_layers {Metal2 Metal4}
+set pin_pitch 0.96
+
+# Power grid
+set rail_width 0.44
+# Metal4 straps every 86.4 um leave the placed drop at 0.85% of the 2.0% budget,
+# and every Metal4 track they free goes to routing
+set strap_width 1.2
+set strap_spacing 3.6
+set strap_pitch 86.4
+# Metal5 stripes in every sixth window between chip lines
+set stripe_width 1.0
+set stripe_pitch 10.08
+# layer, width, spacing, pitch, offset; the last are the level's supply pins
+set upper_straps {{TopMetal1 4.0 6.0 91.2 22.8}}
+set macro_halo $sram_halo
+set macro_connects [dict create $sram {Metal4 Metal5}]
+set grid_keepouts [dict create]
+
+# Placement
+set routing_top_layer Metal5
+# Thinned tracks for the routability estimate, Metal2 the most crowded
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3}
+set place_density 0.62
+
+# Scan chains: clock and port index, stitched in bins along the sweep and in
+# bands split at wide gaps across it
+set scan_chains {{clk_core 0} {clk_core 1}}
+set synchronizer_first_stages {}
+set scan_bin 20.0
+set scan_band_gap 100.0

@@ -1,0 +1,80 @@
+# Histogram engine top settings
+
+# Synthesis
+set clock_period 7.272
+set slice_dir build/hst_slice
+set black_box_libs [list $slice_dir/hst_slice_slow.lib]
+set slang_options {}
+
+# Views
+set macro_lefs [list $slice_dir/hst_slice.lef]
+foreach corner $corners {
+  set view [lindex [split $corner _] 0]
+  set macro_libs($corner) [list $slice_dir/hst_slice_$view.lib]
+}
+
+# Floorplan
+set core_margin 10.08
+set slice_channel 30.24
+set slice_halo 5.04
+set strip_utilization 0.55
+set min_strip_rows 8
+# scan, tree and timing repair over the synthesized area without buffers, and
+# at least the tree and timing repair over the scan netlist
+set growth 0.20
+set repair_growth 0.10
+
+# Strips with the instance prefixes of the logic each holds
+set strips {
+  south {u_tdc_capture. u_sequencer. g_lane[ u_core_reset.}
+  north {g_peak[ u_fit. u_result_buffer. u_regfile. u_frame_copy. u_apb_slave. u_apb_reset.}
+}
+set default_strip north
+
+# Pins: centred groups on the north and south edges, scan on the sides
+set south_pins {tdc_valid tdc_zone tdc_bin clk_core core_rst_n tdc_gate lt_phase lt_strobe}
+set north_pins {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb apb_pprot
+  apb_prdata apb_pready apb_pslverr res_valid res_ready res_data}
+set west_pins {scan_en test_mode scan_in}
+set east_pins {scan_out}
+# Beside the strip of the slices' own scan pins, clear of the slices' sides
+set west_pin_strip south
+set east_pin_strip north
+set pin_layers {Metal2 Metal4}
+set side_pin_layers {Metal3}
+set pin_pitch 0.96
+set side_pin_pitch 0.84
+
+# Power grid, the slice's structure under the strips
+set rail_width 0.44
+# Metal4 straps every 86.4 um leave the placed drop at 0.25% of the 1.0% budget,
+# and every Metal4 track they free goes to routing
+set strap_width 1.2
+set strap_spacing 3.6
+set strap_pitch 86.4
+# Metal5 stripes in every sixth window between chip lines
+set stripe_width 1.0
+set stripe_pitch 10.08
+# layer, width, spacing, pitch, offset; the last are the level's supply pins.
+# A TopMetal2 pair sits in the south strip, 8 um above the core's edge.
+set upper_straps {{TopMetal1 4.0 6.0 91.2 22.8} {TopMetal2 4.0 4.0 100.8 8.0}}
+set macro_halo $slice_halo
+set macro_connects [dict create hst_slice {TopMetal1 TopMetal2}]
+# The slices' abstracts block only their own shapes, so the top's grid is kept
+# off them below TopMetal2
+set grid_keepouts [dict create hst_slice {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}]
+
+# Placement
+set routing_top_layer Metal5
+# Thinned tracks for the routability estimate, Metal2 the most crowded
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3}
+# The centre units crowd the north strip: at 0.62 the placer spilled peak lane
+# cells into the south strip, 1.2 mm from their loads
+set place_density 0.72
+
+# Scan chains: clock and port index, stitched in bins along the sweep and in
+# bands split at wide gaps across it; the slices' chains 0 to 7 pass through
+set scan_chains {{clk_core 8} {clk_core 9} {pclk 10}}
+set synchronizer_first_stages {*.meta$*}
+set scan_bin 40.0
+set scan_band_gap 100.0

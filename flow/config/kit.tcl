@@ -1,0 +1,38 @@
+# IHP SG13G2 views
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set rc_script $platform/setRC.tcl
+
+# Corners, slow first
+set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+foreach corner $corners {
+  set cell_lib($corner) $platform/lib/sg13g2_stdcell_$corner.lib
+}
+
+# Two-port SRAM, whose fast view is characterized at -55 C
+set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_lef $sram_dir/lef/$sram.lef
+set sram_lib(slow_1p08V_125C) $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+set sram_lib(typ_1p20V_25C) $sram_dir/lib/${sram}_typ_1p20V_25C.lib
+set sram_lib(fast_1p32V_m40C) $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+
+# Cells kept out of mapping and sizing
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set supply_voltage 1.2
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# Cells kept one site apart at every legalization
+set padded_masters {sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_mux4_1 sg13g2_a221oi_1}
+
+# Reserved Metal5 chip lines
+set line_pitch 1.68
+set line_width 0.20
+# Metal5 spacing to a line by the shape's width: from width, spacing
+set line_spacing {0.0 0.21 0.39 0.24 10.0 0.60}

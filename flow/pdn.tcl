@@ -1,0 +1,117 @@
+# Power grid
+
+source flow/common.tcl
+load_stage floorplan
+set block [ord::get_db_block]
+
+# Join every supply pin to its net, the SRAM array supply to VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Centre stripes in the window 0.84 um above a chip line; pdngen offsets the centre line
+proc window_offset {origin} {
+  global line_pitch
+  set offset [expr {fmod($line_pitch / 2 - $origin, $line_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $line_pitch}]
+  }
+  return [format %.3f $offset]
+}
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set pair_spacing [expr {$line_pitch - $stripe_width}]
+
+# Rails, Metal4 straps, Metal5 stripes and the straps above over the rows
+define_pdn_grid -name core -voltage_domains Core -pins [lindex $upper_straps end 0]
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal4 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_stripe -grid core -layer Metal5 -width $stripe_width -spacing $pair_spacing \
+  -pitch $stripe_pitch -offset [window_offset $core_y]
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+set below Metal5
+foreach strap $upper_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset
+  add_pdn_connect -grid core -layers [list $below $layer]
+  set below $layer
+}
+
+# Join each macro's supply pins to the grid layer that crosses them
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [[$inst getMaster] getName]
+  }
+}
+set macros [lsort -unique $macros]
+foreach macro $macros {
+  define_pdn_grid -macro -name $macro -cells $macro -grid_over_boundary -voltage_domains Core \
+    -halo $macro_halo
+  add_pdn_connect -grid $macro -layers [dict get $macro_connects $macro]
+}
+# Keep the core grid off the macros on the layers they route themselves
+set keepouts {}
+foreach inst [$block getInsts] {
+  set macro [[$inst getMaster] getName]
+  if {![dict exists $grid_keepouts $macro]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set margin [expr {round($macro_halo * $dbu)}]
+  foreach layer [dict get $grid_keepouts $macro] {
+    lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+progress "power grid over [join $macros {, }], [llength $keepouts] keepouts"
+pdngen
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+
+# Reserve the chip lines on Metal5 for the router, after pdngen, which trims
+# its stripes wrongly next to these obstructions
+set die [$block getDieArea]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set pitch [expr {round($line_pitch * $dbu)}]
+set half [expr {round($line_width * $dbu) / 2}]
+set lines 0
+for {set y [$die yMin]} {$y <= [$die yMax]} {incr y $pitch} {
+  odb::dbObstruction_create $block $metal5 [$die xMin] [expr {max($y - $half, [$die yMin])}] \
+    [$die xMax] [expr {min($y + $half, [$die yMax])}]
+  incr lines
+}
+progress "$lines chip lines reserved on Metal5"
+
+# Check that every shape of each net joins its pins, cells not placed yet
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $out/pdn_$net.rpt
+}
+
+set report [open $out/pdn.rpt w]
+puts $report "rails             Metal1 $rail_width um, on every row"
+puts $report "straps            Metal4 $strap_width um, VDD and VSS $strap_spacing um apart, every $strap_pitch um"
+puts $report "stripes           Metal5 $stripe_width um centred 0.84 um above each chip line, VDD and VSS\
+  $line_pitch um apart, every $stripe_pitch um, over rows and macros"
+foreach strap $upper_straps {
+  lassign $strap layer width spacing pitch offset
+  puts $report [format "%-18s%s um, VDD and VSS %s um apart, every %s um" $layer $width $spacing $pitch]
+}
+puts $report "pins              [lindex $upper_straps end 0]"
+foreach macro $macros {
+  puts $report "macro             $macro, [join [dict get $macro_connects $macro] { to }]"
+}
+puts $report "chip lines        $lines reserved on Metal5"
+close $report
+
+write_db $out/pdn.odb

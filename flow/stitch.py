@@ -1,0 +1,168 @@
+# Scan stitching by location
+
+import fnmatch
+import os
+import sys
+
+sys.path.insert(0, "flow")
+import odb  # noqa: E402
+from floorplan_common import Floorplan, plain_name, progress  # noqa: E402
+
+plan = Floorplan("gplace")
+block = plan.block
+chains = [line.split() for line in plan.words("scan_chains") if line]
+first_stages = plan.words("synchronizer_first_stages")
+bin_size = plan.to_dbu(plan.number("scan_bin"))
+band_gap = plan.to_dbu(plan.number("scan_band_gap"))
+
+
+def port_net(name):
+    bterm = block.findBTerm(name)
+    if bterm is None:
+        raise RuntimeError(f"no port {name}")
+    return bterm
+
+
+# Trace a clock pin back through clock gates and buffers to its port
+def clock_root(iterm):
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        bterms = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if bterms:
+            return bterms[0].getName()
+        drivers = [each for each in net.getITerms() if each.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        inputs = [each for each in inst.getITerms() if each.isInputSignal() and each.getNet() is not None
+                  and each.getMTerm().getName() in ("CLK", "A")]
+        if not inputs:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+# Collect the scan flops of each clock
+flops = {}
+for inst in block.getInsts():
+    shift_in = inst.findITerm("SCD")
+    if shift_in is None or inst.getMaster().getName().startswith("sg13g2_slgcp"):
+        continue
+    if shift_in.getNet() is not None:
+        raise RuntimeError(f"{plain_name(inst)} already has shift data")
+    root = clock_root(inst.findITerm("CLK"))
+    flops.setdefault(root, []).append(inst)
+for root, members in flops.items():
+    progress(f"{len(members)} scan flops on {root}")
+unknown = [root for root in flops if root not in {clock for clock, _ in chains}]
+if unknown:
+    raise RuntimeError(f"scan flops on clocks without a chain: {unknown}")
+
+
+# Free an output port from the tie cell that drives it
+def release(bterm):
+    old = bterm.getNet()
+    if old is None:
+        return
+    bterm.disconnect()
+    loads = list(old.getITerms())
+    if list(old.getBTerms()) or any(not each.getInst().getMaster().getName().startswith("sg13g2_tie")
+                                    for each in loads):
+        return
+    for iterm in loads:
+        odb.dbInst.destroy(iterm.getInst())
+    odb.dbNet.destroy(old)
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def pin_centre(bterm):
+    box = bterm.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def is_first_stage(inst):
+    name = plain_name(inst)
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in first_stages if pattern)
+
+
+total_length = 0
+for clock in sorted(flops):
+    indices = [int(index) for each_clock, index in chains if each_clock == clock]
+    ins = {index: port_net(f"scan_in[{index}]") for index in indices}
+    outs = {index: port_net(f"scan_out[{index}]") for index in indices}
+
+    # Sweep from the shift inputs towards the shift outputs
+    start = [sum(pin_centre(ins[i])[axis] for i in indices) / len(indices) for axis in (0, 1)]
+    end = [sum(pin_centre(outs[i])[axis] for i in indices) / len(indices) for axis in (0, 1)]
+    along = 0 if abs(end[0] - start[0]) > abs(end[1] - start[1]) else 1
+    across = 1 - along
+    forward = end[along] >= start[along]
+
+    # Split the flops across the sweep into one group a chain, in pin order
+    members = sorted(flops[clock], key=lambda inst: centre(inst)[across])
+    indices.sort(key=lambda i: pin_centre(ins[i])[across])
+    size = -(-len(members) // len(indices))
+    for part, index in enumerate(indices):
+        group = members[part * size:(part + 1) * size]
+
+        # Split the group at wide gaps across the sweep, then snake through
+        # bins along the sweep, turning back in every other band
+        group.sort(key=lambda inst: centre(inst)[across])
+        bands = [[group[0]]] if group else []
+        for inst in group[1:]:
+            if centre(inst)[across] - centre(bands[-1][-1])[across] > band_gap:
+                bands.append([])
+            bands[-1].append(inst)
+        order = []
+        for number, band in enumerate(bands):
+            ahead = forward if number % 2 == 0 else not forward
+
+            def key(inst):
+                position = centre(inst)
+                step = position[along] // bin_size
+                step = step if ahead else -step
+                side = position[across] if step % 2 == 0 else -position[across]
+                return step, side
+            order += sorted(band, key=key)
+
+        # Never end a chain on a synchronizer's first stage
+        if order and is_first_stage(order[-1]):
+            swap = next(i for i in range(len(order) - 2, -1, -1) if not is_first_stage(order[i]))
+            order[-1], order[swap] = order[swap], order[-1]
+
+        # Connect shift data from the port through every flop
+        source = ins[index].getNet()
+        if source is None:
+            source = odb.dbNet_create(block, f"scan_in_{index}")
+            ins[index].connect(source)
+        length = 0
+        previous = pin_centre(ins[index])
+        for inst in order:
+            inst.findITerm("SCD").connect(source)
+            here = centre(inst)
+            length += abs(here[0] - previous[0]) + abs(here[1] - previous[1])
+            previous = here
+            output = inst.findITerm("Q")
+            source = output.getNet()
+            if source is None:
+                source = odb.dbNet_create(block, f"scan_{index}_{plain_name(inst)}")
+                output.connect(source)
+
+        # Drive the shift output port from the last flop, dropping its tie
+        release(outs[index])
+        outs[index].connect(source)
+        end_point = pin_centre(outs[index])
+        length += abs(end_point[0] - previous[0]) + abs(end_point[1] - previous[1])
+        total_length += length
+        plan.report(f"chain {index:<3} {clock:<9} {len(order):>5} flops, {plan.to_um(length):>8.0f} um, "
+                    f"{plain_name(order[0])} to {plain_name(order[-1])}")
+
+plan.report(f"chains            {len(chains)}, {plan.to_um(total_length):.0f} um in all")
+plan.write("stitch")
+progress("stitching done")
