@@ -33,8 +33,8 @@ set core_outside [at_mean_arrival clk_core]
 set apb_outside [at_mean_arrival pclk]
 
 # TDC lanes and laser timing
-set_input_delay {*}$core_outside -max 4.7 [get_ports tdc_*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports tdc_*]
+set_input_delay {*}$core_outside -max 4.7 [get_ports {tdc_valid* tdc_zone* tdc_bin*}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {tdc_valid* tdc_zone* tdc_bin*}]
 set_output_delay {*}$core_outside -max 4.7 [get_ports {tdc_gate lt_*}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {tdc_gate lt_*}]
 

@@ -5,9 +5,9 @@ CHECK_OUT := $(BUILD)/checks
 ODB_CHECK := openroad -no_init -no_splash -threads 8 -python -exit scripts/check_floorplan.py
 
 .PHONY: ci vectors model-check function-check slice-function-check top-function-check
-.PHONY: floorplan-check early-check
+.PHONY: floorplan-check flow-gate-check early-check
 
-ci: model-check function-check floorplan-check early-check
+ci: model-check function-check floorplan-check flow-gate-check early-check
 	@echo "ci: every check passed"
 
 # Regenerate the vector cases from the reference model
@@ -43,6 +43,14 @@ floorplan-check: $(BUILD)/hst_slice/place.odb
 	    || { echo "floorplan check failed without a FAIL line on $$fault"; exit 1; }; \
 	  echo "floorplan check caught a planted $$fault fault"; \
 	done
+
+# The flow's constraint, supply and macro gates, each seen to fail on a planted fault
+flow-gate-check: $(BUILD)/hst_slice/place.odb
+	@mkdir -p $(CHECK_OUT)
+	LEVEL=hst_slice OUT_DIR=$(CHECK_OUT)/flow_gate SDC=$(SLICE_SDC) DB=$< \
+	  openroad -no_init -no_splash -threads 8 -exit flow/gate_selftest.tcl > $(CHECK_OUT)/flow_gate.log 2>&1 \
+	  || { grep -v "^unconnected" $(CHECK_OUT)/flow_gate.log | tail -20; exit 1; }
+	@grep -v "^unconnected" $(CHECK_OUT)/flow_gate.log | grep "caught\|self-test"
 
 # Constraints and taps of the placed slice and the synthesized top
 early-check: $(BUILD)/hst_slice/place.odb $(BUILD)/hst_top/synth.v

@@ -84,3 +84,103 @@ proc routing_layers {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# Fail on a constraint that matches nothing or an endpoint left untimed.
+# Before stitching, the scan inputs of the flops are tied and may be named as
+# untimed endpoints.
+proc check_constraints {report {untimed_allowed {}}} {
+  sta::redirect_file_begin $report
+  read_constraints
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  sta::redirect_file_end
+  set faults 0
+  set allowed 0
+  set in_endpoints 0
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp -nocase {^\s*\[?warning.*unconstrained endpoints} $line]} {
+      set in_endpoints 1
+    } elseif {[regexp -nocase {^\s*\[?warning} $line]} {
+      set in_endpoints 0
+      incr faults
+    } elseif {$in_endpoints && [regexp {^\s+(\S+)$} $line -> endpoint]} {
+      set excused 0
+      foreach pattern $untimed_allowed {
+        if {[string match $pattern $endpoint]} {
+          set excused 1
+        }
+      }
+      if {$excused} {
+        incr allowed
+      } else {
+        incr faults
+      }
+    }
+  }
+  close $channel
+  if {$faults > 0} {
+    error "constraints: $faults warnings or untimed endpoints, see $report"
+  }
+  progress "constraints match the design and time every endpoint, $allowed unstitched scan inputs aside"
+}
+
+# Fail on a supply pin of any instance left without a net
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        if {[$iterm getNet] eq "NULL"} {
+          puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+          incr open
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "supplies: $open supply pins without a net"
+  }
+  progress "every supply pin is connected"
+}
+
+# Fail on a macro that is unfixed, off the core, off the row grid or overlapping
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macro $name is [$inst getPlacementStatus], not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+      puts "macro $name is off the site grid"
+      incr faults
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        puts "macros $name and $other overlap"
+        incr faults
+      }
+    }
+    lappend boxes $name $box
+  }
+  if {$faults > 0} {
+    error "macros: $faults faults"
+  }
+  progress "[expr {[llength $boxes] / 2}] macros fixed, inside the core, on the grid and apart"
+}

@@ -2,7 +2,9 @@
 
 source flow/common.tcl
 load_stage pdn
-read_constraints
+check_constraints $out/gplace_constraints.rpt {*/SCD}
+check_supplies
+check_macros
 routing_layers
 pad_cells
 

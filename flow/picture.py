@@ -65,9 +65,18 @@ for shape in top.shapes(outline).each():
     top.shapes(die).insert(shape)
 top.shapes(outline).clear()
 
+# Draw the macros on a layer of their own
+macro_names = {os.path.splitext(os.path.basename(lef))[0] for lef in lefs[2:]}
+macro_layer = layout.layer(kdb.LayerInfo(998, 0, "MACRO"))
+for cell in layout.each_cell():
+    if cell.name in macro_names:
+        cell.shapes(macro_layer).insert(cell.shapes(outline))
+        cell.shapes(outline).clear()
+
 # Flatten, so that no cell frame or name is drawn
 top.flatten(True)
 style["DIE"] = ("#000000", 1)
+style["MACRO"] = ("#9098a8", 0)
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     name = info.name or ""

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 load_stage stitch
-read_constraints
+check_constraints $out/place_constraints.rpt
 routing_layers
 estimate_parasitics -placement
 
@@ -18,6 +18,10 @@ progress "detailed placement"
 detailed_placement
 optimize_mirroring
 check_placement
+
+# Join the supplies of the repair buffers
+global_connect
+check_supplies
 
 # Report timing at the slow corner with ideal clocks
 estimate_parasitics -placement
