@@ -3,9 +3,13 @@ include = "signoff/hst_slice.limits.toml"
 design = "designs/hst_slice.json"
 patience = 3
 
+# Database stage, final unless a trial run names an earlier one
+[vars]
+stage = "final"
+
 [files]
 synth = "build/hst_slice/synth.v"
-odb = "build/hst_slice/final.odb"
+odb = "build/hst_slice/$stage.odb"
 gds = "build/hst_slice/final.gds"
 
 # Modes

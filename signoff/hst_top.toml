@@ -3,9 +3,13 @@ include = "signoff/hst_top.limits.toml"
 design = "designs/hst_top.json"
 patience = 4
 
+# Database stage, final unless a trial run names an earlier one
+[vars]
+stage = "final"
+
 [files]
 synth = "build/hst_top/synth.v"
-odb = "build/hst_top/final.odb"
+odb = "build/hst_top/$stage.odb"
 gds = "build/hst_top/final.gds"
 
 # Modes
@@ -30,6 +34,34 @@ name = "hst_slice"
 lef = "build/hst_slice/hst_slice.lef"
 gds = "build/hst_slice/final.gds"
 lib = { slow = "build/hst_slice/hst_slice_slow.lib", typical = "build/hst_slice/hst_slice_typ.lib", fast = "build/hst_slice/hst_slice_fast.lib" }
+
+# Crossings between clk_core and pclk, and the asynchronous resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets as ordinary inputs with the clocks stopped around each change"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_regfile.acknowledge"]
+reason = "four-phase request and acknowledge between pclk and clk_core, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.bus_address", "u_apb_slave.bus_strobe", "u_apb_slave.bus_wdata", "u_apb_slave.bus_write"]
+reason = "held from before the request rises until the acknowledge returns, and read in the core only while its synchronized request is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.read_data"]
+reason = "held from before the acknowledge rises until the request falls, and loaded into apb_prdata only on the synchronized acknowledge"
 
 # Scan
 [[inserted]]
