@@ -133,3 +133,4 @@ clean:
 	rm -rf $(BUILD)/hst_slice $(BUILD)/hst_top $(BUILD)/flow_scratch
 
 include flow/checks.mk
+include flow/own_sim.mk

@@ -247,6 +247,16 @@ The slice is placed four times. Instance ``u_slice<k>`` serves lane k.
      - 2 each
      - Scan chains, stitched after synthesis.
 
+The slice does not arbitrate between hits and its own readout, so the top
+must space them. ``ts_valid`` must be low in the 10 cycles before
+``seq_readout`` and while ``st_busy`` is high, because a later hit would meet
+a read or clear of its bank. ``seq_readout`` may be given only while
+``st_ready`` is high and at least 5 cycles after ``st_busy`` falls, because
+the filter presents its last outputs up to 4 cycles after that (3 cycles for
+``TAPS`` of 6 to 9). The sequencer's ``DRAIN`` of 10 cycles and its wait for
+an empty result buffer meet both rules. Assertions in the bank and readout
+logic report a breach in simulation.
+
 ``ro_valid`` is high for exactly 1,024 cycles after each ``seq_readout``, in
 four runs of 256 (zone 0 to 3, ``ro_index`` 0 to 255 in order). The runs of
 one readout are back to back. With ``seq_readout`` in cycle T the first

@@ -86,6 +86,16 @@ def pin_centre(bterm):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
+def is_reset(inst):
+    reset = inst.findITerm("RESET_B")
+    net = reset.getNet() if reset is not None else None
+    if net is None:
+        return False
+    drivers = [each for each in net.getITerms() if each.isOutputSignal()]
+    return bool(list(net.getBTerms())) or any(
+        not each.getInst().getMaster().getName().startswith("sg13g2_tie") for each in drivers)
+
+
 def is_first_stage(inst):
     name = plain_name(inst)
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in first_stages if pattern)
@@ -131,9 +141,11 @@ for clock in sorted(flops):
                 return step, side
             order += sorted(band, key=key)
 
-        # Never end a chain on a synchronizer's first stage
-        if order and is_first_stage(order[-1]):
-            swap = next(i for i in range(len(order) - 2, -1, -1) if not is_first_stage(order[i]))
+        # End each chain on a flop that is reset, so that scan_out is known
+        # after reset in functional mode, and never on a synchronizer's first stage
+        if order and (is_first_stage(order[-1]) or not is_reset(order[-1])):
+            swap = next(i for i in range(len(order) - 2, -1, -1)
+                        if not is_first_stage(order[i]) and is_reset(order[i]))
             order[-1], order[swap] = order[swap], order[-1]
 
         # Connect shift data from the port through every flop
