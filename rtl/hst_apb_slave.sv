@@ -66,8 +66,9 @@ module hst_apb_slave (
     .q     (acknowledge_sync)
   );
 
-  // decide at the start of the access phase
-  assign start    = apb_psel && apb_penable && !apb_pready && !accepted;
+  // Decide at the start of the access phase. No access is admitted while the
+  // slave's own reset is held, or one access could be handed over twice.
+  assign start    = rst_n && apb_psel && apb_penable && !apb_pready && !accepted;
   assign refuse   = start && !core_reset_copy_n;
   assign admit    = ((start && core_reset_copy_n) || (accepted && !loaded)) && !pending && !request;
   assign raise    = (admit || pending) && !acknowledge_sync;
@@ -75,13 +76,21 @@ module hst_apb_slave (
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      accepted    <= 1'b0;
-      loaded      <= 1'b0;
+      accepted <= 1'b0;
+      loaded   <= 1'b0;
+    end else begin
+      accepted <= (accepted && !complete) || (start && core_reset_copy_n);
+      loaded   <= (loaded && !complete) || admit;
+    end
+  end
+
+  // The answer survives presetn alone, so that an access completed in the
+  // cycle that presetn falls is seen as complete and not presented again.
+  always_ff @(posedge pclk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      accepted    <= (accepted && !complete) || (start && core_reset_copy_n);
-      loaded      <= (loaded && !complete) || admit;
       apb_pready  <= refuse || complete;
       apb_pslverr <= refuse;
     end
