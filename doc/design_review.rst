@@ -27,7 +27,7 @@ column names the run that closed it.
      - f = 4c + q with q = 3 - p. The lane register attaches q and the bank
        map uses it. The constant 187.5 ps offset goes into calibration.
      - ``model/r1_sweep.py``; bench run ``test=r1_sweep``
-     - open
+     - closed, ``r1_sweep`` passes at ``7d100e9``
    * - R2
      - The fits of local zone 3 run about 1,040 to 1,120 cycles after readout
        starts, possibly after the next frame has started. A threshold,
@@ -37,7 +37,7 @@ column names the run that closed it.
      - A frame copy of ``THRESHOLD``, taps, offsets, gains and frame number is
        loaded at readout start, and the fit unit reads only the copy.
      - bench run ``test=config``
-     - open
+     - closed, ``config`` passes at ``7d100e9``
    * - R3
      - Three hits on bin 20 in frame N leave a forwarding register holding
        (bin 20, 3). Readout clears the word, and the first hit on bin 20 in
@@ -46,7 +46,7 @@ column names the run that closed it.
      - Each forwarding entry has a valid bit that ages one stage a cycle.
        Entries are invalid when no hit was written and at readout start.
      - bench run ``test=forward``; assertion in the bank pipeline
-     - open
+     - closed, ``forward`` passes at ``7d100e9``
    * - R4
      - A row is 9 Metal5 tracks and the reserved lines repeat every 4, so a
        stock via stack at every rail lands on reserved tracks or leaves rails
@@ -55,7 +55,7 @@ column names the run that closed it.
      - Vertical Metal4 straps tie all rails of a net. Via4, TopVia1 and
        Metal5 stripes sit only in the legal windows between reserved lines.
      - reserved-track report of the flow; signoff grid and ir
-     - open
+     - open until the routed grid passes signoff; the placed grid passes the chip line check
    * - R5
      - In an 850 x 1,290 um slice at 48%, band C would carry about
        302,000 um2 of cells in 425,000 um2, about 70%.
@@ -63,7 +63,7 @@ column names the run that closed it.
      - Band heights follow the cell split, and band C stays at or below
        about 60%.
      - floorplan check, utilization per band from the placed slice
-     - open
+     - open until routing; the placed slice's band C is at 57.3%
    * - R6
      - A hit taken in the last guard cycle writes about 6 cycles later, but a
        readout started one cycle after the guard reads and clears the first
@@ -74,7 +74,7 @@ column names the run that closed it.
        fixed ``DRAIN`` of 10 cycles later. Later hits are dropped and
        counted.
      - bench run ``test=guard``
-     - open
+     - closed, ``guard`` passes at ``7d100e9``
    * - R7
      - ``presetn`` asserted during a write clears the held address and data
        while the core is one edge from decoding them. A core reset during a
@@ -83,7 +83,7 @@ column names the run that closed it.
      - The held address, data, strobe and write registers and the core's
        read-data register are hold-only, loaded only at their handshake step.
      - bench run ``test=apb_reset``
-     - open
+     - closed, ``apb_reset`` passes at ``7d100e9``
    * - R8
      - With a request raised at 0 ns and ``core_rst_n`` low from 2 to 22 ns,
        the core executes the write at about 52 ns while the slave's lagging
@@ -93,7 +93,7 @@ column names the run that closed it.
        raised request is always served once the core's reset ends. The copy
        is not reset by ``presetn``.
      - bench run ``test=core_reset``
-     - open
+     - closed, ``core_reset`` passes at ``7d100e9``
    * - P1
      - With ``GUARD`` 4 and a TDC latency of 10, hits from the last six
        cycles of one window arrive in the next window and are credited with
@@ -103,7 +103,7 @@ column names the run that closed it.
        passed since the previous one closed. Hits in the gap are dropped and
        counted.
      - bench run ``test=guard``
-     - open
+     - closed, ``guard`` passes at ``7d100e9``
    * - P2
      - With ``WINDOW`` 5 and ``GUARD`` 8 in continuous mode, the next readout
        can start 62 cycles after the previous one ends, while zones 11 and 15
@@ -113,7 +113,7 @@ column names the run that closed it.
      - A frame starts only after the previous frame's last result is in the
        buffer, and readout waits for an empty buffer.
      - bench runs ``test=config`` and ``test=stall``
-     - open
+     - closed, ``config`` and ``stall`` pass at ``7d100e9``
    * - P3
      - The slave's copy of the core reset is set asynchronously and steers
        the choice between a request and an error. Set near a ``pclk`` edge,
@@ -123,7 +123,7 @@ column names the run that closed it.
      - The copy passes through two more ``pclk`` flops without a set before
        the slave's logic reads it.
      - crossings check of signoff; bench run ``test=core_reset``
-     - open
+     - open until crossings runs on the routed top; it passes on the placed top
    * - P4
      - The output budget of 3.75 ns is measured from the flop, while the
        clock reaches that flop up to 5.1 ns after the ``clk_core`` pin. An
@@ -134,7 +134,7 @@ column names the run that closed it.
        registers, and the interface requires the neighbours' clocks to arrive
        with the same latency. The timing views give the latency.
      - signoff timing (clocks and sdc checks)
-     - open
+     - open until the routed timing runs
    * - P5
      - A write raises the request at 0 ns and ``presetn`` clears the request
        flop at 1 ns. The next core edge samples 0 and the write is lost,
@@ -144,4 +144,29 @@ column names the run that closed it.
        both resets are asserted. Under ``presetn`` alone the handshake runs to
        completion.
      - bench run ``test=apb_reset``
-     - open
+     - closed, ``apb_reset`` passes at ``7d100e9``
+
+The testbench found one more case, listed here because it breaks a rule of
+the interface rather than a line of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 14 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - T1
+     - An access whose access phase is sampled while the slave's own reset
+       synchronizer still holds it after ``presetn`` is handed to the core,
+       and handed over again once the slave leaves reset. A ``CTRL.ONCE``
+       write then starts two frames. An answer cleared by ``presetn`` in the
+       cycle it is presented is also repeated.
+     - high
+     - The slave admits no access while its reset is held, and
+       ``apb_pready`` and ``apb_pslverr`` are reset only with the handshake.
+     - bench run ``test=apb_reset``
+     - closed, ``apb_reset`` passes at ``7d100e9``

@@ -418,7 +418,10 @@ processing.
 Requests that meet
 ------------------
 
-Every case below has a defined outcome, and the testbench checks each one.
+Every case below has a defined outcome. The testbench checks each one except
+the last three. It checks the ``LATE_COUNT`` clear only within a range, it
+cannot see the core-side cycle of a write to time a sticky bit exactly, and
+it never writes ``CTRL.ONCE`` twice before a frame starts.
 
 .. list-table::
    :header-rows: 1
@@ -462,6 +465,8 @@ Every case below has a defined outcome, and the testbench checks each one.
      - The clear wins.
    * - A sticky ``STATUS`` bit set and cleared in one cycle
      - The bit stays set.
+   * - ``CTRL.ONCE`` written again while a requested frame has not started
+     - One frame is pending at most, so the second write has no effect.
 
 Resets and the APB port
 -----------------------
