@@ -51,6 +51,8 @@ module hst_fit (
   logic signed [8:0]   offset;
   logic signed [18:0]  position_sum;
   logic [17:0]         position;
+  logic                edge_held;
+  logic                saturated_held;
   logic [15:0]         amplitude;
 
   // order zones lane by lane
@@ -128,16 +130,32 @@ module hst_fit (
   end
 
   // The hand-over registers hold the zone until the next one ends, so the
-  // bin and the saturated flag are read from them at the end.
+  // bin and the saturated flag are read from them in the last steps.
   assign bin          = peak_bin[lane];
 
-  // assemble the result
-  assign valid        = amplitude_raw >= signed'({5'b0, threshold});
+  // assemble the position
   assign edge_bin     = bin == 9'd0 || bin == 9'd511;
   assign offset       = edge_bin ? 9'sd0 : negative ? -signed'({1'b0, quotient}) : signed'({1'b0, quotient});
   assign position_sum = signed'({2'b0, bin, 8'b0}) + 19'(offset) + 19'(signed'(offsets[zone]));
-  assign position     = position_sum[18] ? 18'd0 : position_sum[17:0];
+
+  // The position and flags are registered in the last multiply step, one
+  // cycle before the write, because the lane and zone selects reach across
+  // the north strip. The quotient and the hand-over registers are stable then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position       <= '0;
+      edge_held      <= 1'b0;
+      saturated_held <= 1'b0;
+    end else if (busy && step == STEP_MULTIPLY) begin
+      position       <= position_sum[18] ? 18'd0 : position_sum[17:0];
+      edge_held      <= edge_bin;
+      saturated_held <= saturated[lane];
+    end
+  end
+
+  // assemble the result
+  assign valid        = amplitude_raw >= signed'({5'b0, threshold});
   assign amplitude    = overflow ? 16'hffff : product[23:8];
-  assign word         = {valid, saturated[lane], edge_bin, amplitude, position};
+  assign word         = {valid, saturated_held, edge_held, amplitude, position};
 
 endmodule
