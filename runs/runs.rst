@@ -62,3 +62,25 @@ clocks up to placement. Area is the standard-cell area without fill.
      - not run
      - 402,730
      - ``flow_gates.rst``
+   * - top placement, APB fix
+     - ``7d100e9``
+     - top
+     - placement
+     - -0.048
+     - -1.185
+     - not run
+     - not run
+     - not run
+     - 401,227
+     - ``top_fit_path.rst``
+   * - top placement, fit register
+     - ``7ad9a86``
+     - top
+     - placement
+     - -0.050
+     - -0.148
+     - not run
+     - not run
+     - not run
+     - 402,630
+     - ``top_fit_path.rst``

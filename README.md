@@ -35,32 +35,64 @@ clocks, scan flops, clock gates, 5% OCV and 0.22 ns uncertainty.
 | Slice cells | 18,000 planned, 36,000 limit | 18,019 (17,381 without buffers), `TAPS` = 7 | slice synthesis | met |
 | Top cells | 11,000 planned, 22,000 limit | 18,284 (17,363 without buffers) | top synthesis | within limit, 66% over plan |
 | Slice setup at placement | WNS no worse than -0.36 ns | +0.417 ns slack | slice placement | met |
-| Top setup at placement | WNS no worse than -0.36 ns | -0.013 ns, TNS -0.085 ns | top placement | met |
+| Top setup at placement | WNS no worse than -0.36 ns | -0.050 ns, TNS -0.148 ns (at `7ad9a86`) | top placement | met |
 | Slice static IR drop | 2.0% | 0.84% (placed estimate, typical corner) | slice placement | estimate |
-| Top static IR drop | 1.0% | 0.66% (placed estimate, typical corner) | top placement | estimate |
+| Top static IR drop | 1.0% | 0.56% (placed estimate, typical corner, at `7ad9a86`) | top placement | estimate |
 | Slice utilization | 48% routed, band C at most about 60% | 44.8% placed; band C 57.3% (floorplan estimate) | slice floorplan and placement | met so far |
 | Top outline | about 2.5:1, channels at most 40 um | 3,563.04 x 1,441.44 um, 2.47:1, channels 30.24 um | top floorplan | met |
 | Constraints (`signoff run --early`) | lock, sdc, constrained, exceptions | pass at both levels on the placed databases | early runs | met |
-| Throughput | 1,000 hits per 1,000 cycles on the worst lane | not measured yet | bench `test=workload` | open |
-| Frame report time | at most 1,200 cycles | not measured yet | bench `test=workload` | open |
+| Throughput | 1,000 hits per 1,000 cycles on the worst lane | 1,000 with the TDC gate open; 505 over the whole frame period, readout included (at `7d100e9`) | bench `test=workload` | met |
+| Frame report time | at most 1,200 cycles | 1,160 (at `7d100e9`) | bench `test=workload` | met |
+| Mutants | 26 of 30 and 14 of 20 | pass at both levels, 4 survivors listed below (at `7d100e9`) | signoff mutants | met |
 | Timing after routing, DRC, LVS, antennas | `signoff` limits | not run | | open |
 
 ## Status
 
 Closed:
-- specification, interface and review table
+- specification, interface and review table, with every review row that a
+  bench run covers closed by a passing run
 - reference model, with the R1 sweep (`make model-check`)
 - RTL of both levels at full size, `TAPS` set from trial synthesis
-- constraints for the `func`, `shift` and `capture` modes at both levels
+- the top-level testbench: ten runs, all passing, both figures printed
+- mutants at both levels in CI
+- constraints for the `func`, `shift` and `capture` modes at both levels,
+  passing `signoff run --early`, and the top's crossings listed
 - flow to placement at both levels, with the floorplan, scan, constraint,
   supply and macro checks
+- the scan shift check and the four-state check, passing on the placed
+  netlists and the RTL
 
 Open:
-- the testbench does not pass yet, so the review rows, mutants and the
-  throughput and report-time figures are open
+- four surviving mutants (below) still need better tests
 - clock trees, routing, GDS and the full `signoff` run of both levels
-- the project's own flat timing, rule, scan shift and four-state checks
-- coverage and RTL freeze
+- the flat timing and rule checks, written but not yet run on routed
+  databases
+- coverage in CI and RTL freeze
+
+## Known weaknesses
+
+- Surviving mutants at `7d100e9`: at the top, `u_sequencer.readout_start`
+  without its reset, and a readout that keeps reading past 1,024 words; in
+  the slice, `request_clear` without its reset, and `st_busy` that never
+  falls, which the top does not use.
+- Earlier surviving mutants that no short run reaches: flops listed as never reset
+  that are clocked to zero during reset anyway, a readout running past its
+  1,024 reads, idle SRAM reads, one divider step inverted, and clock-gate and
+  filter timing that the pins do not show.
+- The bench checks the `LATE_COUNT` clear only within a range, does not time
+  a sticky `STATUS` bit set and cleared in one cycle, never writes
+  `CTRL.ONCE` twice before a frame starts or in the cycle a frame starts,
+  does not reach the top bits of the `HITS` counters, and does not check
+  `scan_out`.
+- The forwarding clear at readout start has no effect at the pins that a
+  short run can show.
+- The bench accepts either outcome for hits in the first 6 cycles after a
+  core reset ends.
+- The slices are assumed to run in lockstep, and `cfg_taps` reaches them
+  without a register in the top.
+- The core reset reaches the far flops of the top through a chain of ten
+  `sg13g2_buf_1` cells (recovery met with 1.01 ns to spare at placement).
+- A `GUARD` write of 0x40 stores 0.
 
 ## Tools
 
