@@ -58,7 +58,8 @@
       "+test=stall",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=capture_reset"
     ]
   },
   "macros": [

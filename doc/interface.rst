@@ -252,8 +252,10 @@ must space them. ``ts_valid`` must be low in the 10 cycles before
 ``seq_readout`` and while ``st_busy`` is high, because a later hit would meet
 a read or clear of its bank. ``seq_readout`` may be given only while
 ``st_ready`` is high and at least 5 cycles after ``st_busy`` falls, because
-the filter presents its last outputs up to 4 cycles after that (3 cycles for
-``TAPS`` of 6 to 9). The sequencer's ``DRAIN`` of 10 cycles and its wait for
+the filter's read side stays active up to 4 cycles after that (3 cycles for
+``TAPS`` of 6 to 9). The last ``ro_valid`` of a readout comes 6 cycles after
+``st_busy`` falls (7 for ``TAPS`` of 9, 8 for 10 to 12), before the first
+``ro_valid`` of the next. The sequencer's ``DRAIN`` of 10 cycles and its wait for
 an empty result buffer meet both rules. Assertions in the bank and readout
 logic report a breach in simulation.
 

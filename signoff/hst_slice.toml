@@ -64,3 +64,9 @@ reason = "scan flops are swapped in at the floorplan and stitched by location af
 # Activity for power
 [power]
 workload = "test=workload"
+
+# Slice bench on its own ports, with the spacing rules at their limits
+[[extra_bench]]
+top = "hst_slice_tb"
+files = ["tests/hst_slice_tb.sv"]
+plusargs = ["+test=readout +seed=1", "+test=readout +seed=2", "+test=reset +seed=1", "+test=saturate"]

@@ -98,17 +98,28 @@ module hst_top_tb;
                      word[17:0]);
   endfunction
 
-  // Clock generation
+  // Clock generation, both clocks stopped low while clocks_on is low. The
+  // capture run starts with them stopped, and its clk_core keeps its start
+  // value until the first half period, so that no edge at time zero is
+  // judged before the resets have acted.
+  bit clocks_on = !$test$plusargs("test=capture_reset");
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.272;
-    clk_core = 1'b0;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    if (clocks_on) clk_core = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      if (clocks_on || clk_core) clk_core = ~clk_core;
+    end
   end
 
   initial begin
     pclk = 1'b0;
     #(PCLK_PHASE);
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      if (clocks_on || pclk) pclk = ~pclk;
+    end
   end
 
   // Watchdog
@@ -463,11 +474,15 @@ module hst_top_tb;
   end
 
   // Outputs drop with the core reset, not at the next edge
+  // A reset with the clocks stopped sees no clock edge while it is low
   always @(negedge core_rst_n) begin
     model_reset();
+    core_released_at = -1;
     #0.1;
     if (res_valid || tdc_gate || lt_strobe || lt_phase != 0)
       fail("outputs did not return to reset values when core_rst_n fell");
+    held_valid = 0;
+    held_data = res_data;
   end
 
   // ------------------------------------------------------------------
@@ -1730,6 +1745,92 @@ module hst_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Capture mode reset: test_mode bypasses both reset synchronizers, and
+  // the resets change only while both clocks stand still
+  // ------------------------------------------------------------------
+
+  task automatic stop_clocks();
+    clocks_on = 0;
+    #(2.0 * PCLK_PERIOD);
+  endtask
+
+  task automatic start_clocks();
+    #(2.0 * PCLK_PERIOD);
+    clocks_on = 1;
+  endtask
+
+  task automatic capture_idle_check(string when);
+    wait_ready();
+    check_status_idle();
+    cycles(3000);
+    if (frames_done != 0 || read_out.size() != 0)
+      fail($sformatf("results after %s without a frame", when));
+    check_status_idle();
+  endtask
+
+  // Power up with the clocks stopped
+  task automatic capture_power_up();
+    test_mode = 1'b1;
+    apb_idle();
+    apb_paddr <= '0;
+    apb_pwdata <= '0;
+    apb_pprot <= '0;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    apb_checked = 1;
+
+    // A random start may have held the pins low already, so pulse them to
+    // give the asynchronous resets an edge.
+    #1.0;
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+    #1.0;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    #(4.0 * PCLK_PERIOD);
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+
+    // No synchronizer holds the first edge back, so no hit may wait at the pins
+    tdc_valid = 4'b0;
+    start_clocks();
+    wait_ready();
+  endtask
+
+  task automatic test_capture_reset();
+    watchdog_limit = 40000;
+    $display("[%0d] capture_reset: powered up with the clocks stopped", now);
+    capture_idle_check("power-up");
+
+    // one frame, reset in the cycle its readout starts
+    set_timing(24, 4, 6);
+    traffic_rate = 70;
+    traffic_retarget = 1;
+    traffic_on = 1;
+    write_reg(ADDR_CTRL, 32'h2);
+    wait (frames_read == 1);
+    wait (now == last_drain_end + 2);
+    stop_clocks();
+    $display("[%0d] capture_reset: core reset at the readout start of frame 0", now);
+    traffic_on = 0;
+    core_rst_n = 1'b0;
+    #(2.0 * PCLK_PERIOD);
+    core_rst_n = 1'b1;
+    tdc_valid = 4'b0;
+    start_clocks();
+    capture_idle_check("the core reset");
+
+    // the next frame is frame 0 again
+    set_timing(24, 4, 6);
+    random_readout_config(0);
+    traffic_on = 1;
+    one_frame();
+    traffic_on = 0;
+    quiet();
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
 
@@ -1798,11 +1899,12 @@ module hst_top_tb;
     $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
 
     if (!(test_name inside {"workload", "vectors", "r1_sweep", "forward", "guard", "config", "stall", "core_reset",
-                            "apb_reset", "registers"})) begin
+                            "apb_reset", "registers", "capture_reset"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
-    if (test_name != "registers" && test_name != "vectors") power_up();
+    if (test_name == "capture_reset") capture_power_up();
+    else if (!(test_name inside {"registers", "vectors"})) power_up();
     started = 1;
   end
 
@@ -1883,6 +1985,14 @@ module hst_top_tb;
     wait (started);
     if (test_name == "registers") begin
       test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "capture_reset") begin
+      test_capture_reset();
       finish_run();
     end
   end
