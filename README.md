@@ -43,7 +43,8 @@ clocks, scan flops, clock gates, 5% OCV and 0.22 ns uncertainty.
 | Constraints (`signoff run --early`) | lock, sdc, constrained, exceptions | pass at both levels on the placed databases | early runs | met |
 | Throughput | 1,000 hits per 1,000 cycles on the worst lane | 1,000 with the TDC gate open; 505 over the whole frame period, readout included (at `7d100e9`) | bench `test=workload` | met |
 | Frame report time | at most 1,200 cycles | 1,160 (at `7d100e9`) | bench `test=workload` | met |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels, 4 survivors listed below (at `7d100e9`) | signoff mutants | met |
+| Mutants | 26 of 30 and 14 of 20 | pass at both levels, one survivor at each, listed below (at `4f74f35`) | signoff mutants | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels, one unreachable arm excluded (at `4f74f35`, not yet in CI) | signoff coverage | met |
 | Timing after routing, DRC, LVS, antennas | `signoff` limits | not run | | open |
 
 ## Status
@@ -63,18 +64,24 @@ Closed:
   netlists and the RTL
 
 Open:
-- four surviving mutants (below) still need better tests
 - clock trees, routing, GDS and the full `signoff` run of both levels
 - the flat timing and rule checks, written but not yet run on routed
   databases
-- coverage in CI and RTL freeze
+- coverage in CI, which starts with RTL freeze, and RTL freeze itself
 
 ## Known weaknesses
 
-- Surviving mutants at `7d100e9`: at the top, `u_sequencer.readout_start`
-  without its reset, and a readout that keeps reading past 1,024 words; in
-  the slice, `request_clear` without its reset, and `st_busy` that never
-  falls, which the top does not use.
+- Surviving mutants at `4f74f35`: at the top, a slice readout that keeps
+  reading past 1,024 words, which the top's sequencer never follows closely
+  enough with a hit to show; in the slice, `request_clear` without its reset,
+  whose one extra write at power-up the post-reset clear overwrites. With
+  `--seed 2`, six more survivors of the same kinds (flops without their reset
+  whose first values the post-reset clear or the frame copy overwrite, and
+  one tap's clock gate inverted, which only shows if a `TAPS1` write lands in
+  the core cycle of a readout start).
+- The top bench fails the `guard` run from one random start (Verilator seed
+  7) on an `apb_prdata` change in cycle 2, before reset has acted. Gate-level
+  runs from random starts may show it.
 - Earlier surviving mutants that no short run reaches: flops listed as never reset
   that are clocked to zero during reset anyway, a readout running past its
   1,024 reads, idle SRAM reads, one divider step inverted, and clock-gate and
@@ -109,7 +116,7 @@ writes large databases there.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model, bench and mutants, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels |
+| `make ci` | the test command: model, bench and mutants, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels (10 minutes from a clean checkout on 15 cores) |
 | `make slice` | the slice to placement and its views |
 | `make top` | the top to placement on the slice's views |
 | `make vectors` | regenerates the vector cases in `tests/cases/` from the reference model |
