@@ -105,19 +105,27 @@ endef
 SLICE_SDC := constraints/hst_slice_func.sdc
 TOP_SDC := constraints/hst_top_func.sdc
 SLICE_VIEWS := $(BUILD)/hst_slice/hst_slice.lef $(foreach view,slow typ fast,$(BUILD)/hst_slice/hst_slice_$(view).lib)
+SLICE_PORTS := $(BUILD)/hst_slice/hst_slice_ports.lib
 
 # The top sees the slice through its views, so the slice's own file stays out
 TOP_RTL := $(filter-out rtl/hst_slice.sv,$(RTL_FILES))
 
 $(eval $(call level_stages,slice,hst_slice,$(SLICE_SDC),,$(RTL_FILES)))
-$(eval $(call level_stages,top,hst_top,$(TOP_SDC),$(SLICE_VIEWS),$(TOP_RTL)))
-$(BUILD)/hst_top/floorplan.sum $(BUILD)/hst_top/pdn.sum $(BUILD)/hst_top/gplace.sum: $(SLICE_VIEWS)
-$(BUILD)/hst_top/stitch.sum $(BUILD)/hst_top/place.sum: $(SLICE_VIEWS)
+$(eval $(call level_stages,top,hst_top,$(TOP_SDC),$(SLICE_PORTS),$(TOP_RTL)))
+$(BUILD)/hst_top/netlist.sum $(BUILD)/hst_top/floorplan.sum $(BUILD)/hst_top/pdn.sum: $(SLICE_VIEWS)
+$(BUILD)/hst_top/gplace.sum $(BUILD)/hst_top/stitch.sum $(BUILD)/hst_top/place.sum: $(SLICE_VIEWS)
+
+# The top's synthesis needs only the slice's ports, from a view of the placed slice
+$(BUILD)/hst_slice/ports.sum: flow/abstract.tcl $(slice_OPENROAD) $(BUILD)/hst_slice/place.odb FORCE
+	$(checksum)
+$(SLICE_PORTS): $(BUILD)/hst_slice/ports.sum
+	$(slice_ENV) STAGE=place VIEW=ports CORNER=slow_1p08V_125C $(TIMED) $(OPENROAD) flow/abstract.tcl 2>&1 \
+	  | tee $(slice_OUT)/abstract_ports.log
 
 # Slice abstract, each corner in a session of its own
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_VIEWS)
-$(BUILD)/hst_slice/abstract.sum: flow/abstract.tcl $(slice_OPENROAD) $(BUILD)/hst_slice/place.odb FORCE
+$(BUILD)/hst_slice/abstract.sum: flow/abstract.tcl $(slice_OPENROAD) FORCE
 	$(checksum)
 $(BUILD)/hst_slice/hst_slice.lef $(BUILD)/hst_slice/hst_slice_slow.lib &: $(BUILD)/hst_slice/abstract.sum
 	$(slice_ENV) VIEW=slow CORNER=slow_1p08V_125C $(TIMED) $(OPENROAD) flow/abstract.tcl 2>&1 \
@@ -133,4 +141,6 @@ clean:
 	rm -rf $(BUILD)/hst_slice $(BUILD)/hst_top $(BUILD)/flow_scratch
 
 include flow/checks.mk
+include flow/backend.mk
+include flow/signoff.mk
 include flow/own_sim.mk

@@ -70,3 +70,26 @@ set scan_chains {{clk_core 0} {clk_core 1}}
 set synchronizer_first_stages {}
 set scan_bin 20.0
 set scan_band_gap 100.0
+
+# ---- Stages after placement ----
+
+# Clock tree: leaves of at most 8 sinks for the fanout limit, and the SRAMs'
+# clock pins hung on a buffer of their own 0.3 ns ahead of the flops, since
+# their read path binds
+set tree_clock clk_core
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set macro_clock_buffer sg13g2_buf_4
+set macro_clock_leads [dict create $sram 0.3]
+
+# Routing: TopMetal1 carries the nets between band N and band C over the
+# upper SRAMs, where Metal5 alone overflowed. Its wires are wider than its
+# track pitch allows side by side, so the router gets half its tracks. Band N
+# overflowed on Metal3 once repair had added its buffers, at 0.3 and above.
+set route_top_layer TopMetal1
+set route_layer_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.5}
+set protected_blocks {}
+
+# Final views
+set macro_gds [list $sram_gds]

@@ -3,7 +3,7 @@
 # Synthesis
 set clock_period 7.272
 set slice_dir build/hst_slice
-set black_box_libs [list $slice_dir/hst_slice_slow.lib]
+set black_box_libs [list $slice_dir/hst_slice_ports.lib]
 set slang_options {}
 
 # Views
@@ -78,3 +78,24 @@ set scan_chains {{clk_core 8} {clk_core 9} {pclk 10}}
 set synchronizer_first_stages {*.meta$*}
 set scan_bin 40.0
 set scan_band_gap 100.0
+
+# ---- Stages after placement ----
+
+# Clock tree: leaves of at most 8 sinks for the fanout limit, and each slice's
+# clock pin hung on a buffer of its own, ahead of the top's flops by the
+# insertion delay that its slow view gives
+set tree_clock clk_core
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set macro_clock_buffer sg13g2_buf_8
+set macro_clock_leads [dict create hst_slice 0.0]
+
+# Routing: TopMetal2 crosses the slices. TopMetal1's wires are wider than its
+# track pitch allows side by side, so the router gets half its tracks.
+set route_top_layer TopMetal2
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5 TopMetal2 0.15}
+set protected_blocks {hst_slice}
+
+# Final views
+set macro_gds [list $slice_dir/final.gds]

@@ -36,3 +36,30 @@ set line_pitch 1.68
 set line_width 0.20
 # Metal5 spacing to a line by the shape's width: from width, spacing
 set line_spacing {0.0 0.21 0.39 0.24 10.0 0.60}
+
+# ---- Stages after placement ----
+
+# Clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_layers Metal4-Metal5
+# Repair at slow for setup and at slow and fast for hold
+set repair_corners {slow_1p08V_125C fast_1p32V_m40C}
+set hold_margin 0.05
+
+# Routing: hold is repaired at global route with room for the diodes and the
+# nets that legalization moves after it
+set route_hold_margin 0.1
+set antenna_cell sg13g2_antennanp
+# Markers left after eight detailed routing iterations stayed to the 16th
+set route_iterations 8
+
+# Fill, without decap cells, which break M1.b
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final views: one set of extraction rules, the cell and SRAM streams, and the
+# SRAM's bit cells that have no layout of their own
+set rcx_rules $platform/rcx_patterns.rules
+set cell_gds $platform/gds/sg13g2_stdcell.gds
+set sram_gds $sram_dir/gds/$sram.gds
+set gds_empty_allowed {^RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$}

@@ -1,0 +1,146 @@
+# Global route, repair and antenna repair
+
+source flow/common.tcl
+source flow/summary.tcl
+progress "load $out/cts.odb"
+read_db $out/cts.odb
+read_libs $repair_corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set slow [lindex $repair_corners 0]
+set fast [lindex $repair_corners end]
+
+# Route signals up to the level's top layer, and the tree above its leaves on the clock layers
+set_routing_layers -signal Metal2-$route_top_layer -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Put an antenna cell beside each input of the hardened blocks and beside each
+# gate that they drive, since their abstracts carry no antenna values for the
+# checker and the repair to weigh
+set antenna_master [[ord::get_db] findMaster $antenna_cell]
+foreach mterm [$antenna_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set antenna_input [$mterm getName]
+  }
+}
+proc add_antenna {net x y} {
+  global block antenna_master antenna_input
+  set inst [odb::dbInst_create $block $antenna_master block_antenna_[incr ::block_antennas]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm $antenna_input] connect $net
+}
+set ::block_antennas 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $protected_blocks} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_antenna $net [$box xMin] [$box yMin]
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          set box [$load getBBox]
+          add_antenna $net [$box xMin] [$box yMin]
+        }
+      }
+    }
+  }
+}
+if {$::block_antennas > 0} {
+  global_connect
+  pad_cells
+  detailed_placement
+  progress "$::block_antennas antenna cells beside the hardened blocks' pins"
+}
+
+# Route
+progress "global route"
+global_route -congestion_report_file $out/global_route_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+set before_repair [expr {[sta::worst_slack_scene [sta::find_scene $slow] max] * 1e9}]
+
+# Repair on the routed parasitics, rerouting what moved
+progress "repair on global route parasitics"
+global_route -start_incremental
+progress "repair design"
+repair_design
+progress "repair setup and hold"
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $route_hold_margin
+pad_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
+global_connect
+
+# Repair antennas with diodes and check them on the global routes
+progress "repair antennas"
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only -allow_congestion
+global_connect
+
+# Legalize the diodes again with the padding, which the repair leaves out, and
+# route every net afresh: the incremental routes after repair left band N congested
+pad_cells
+detailed_placement
+check_placement
+progress "global route again"
+global_route -congestion_iterations 100 -allow_congestion
+
+# Repair once more on the fresh routes, whose detours differ from the first
+estimate_parasitics -global_routing
+global_route -start_incremental
+progress "repair design and timing again"
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+pad_cells
+detailed_placement
+file delete $out/global_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
+check_placement
+global_connect
+set antennas [check_antennas -report_file $out/global_route_antennas.rpt]
+
+# Count congested edges from the router's report
+proc overflow_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {congestion} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Summary
+estimate_parasitics -global_routing
+set timing $out/global_route_timing.rpt
+report_checks -path_delay max -scenes $slow -group_path_count 10 -fields {fanout cap slew} \
+  -format full_clock_expanded > $timing
+report_checks -path_delay min -scenes $fast -group_path_count 10 -format end >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/global_route_drv.rpt
+set overflow [overflow_count $out/global_route_congestion.rpt]
+set report [open $out/global_route.rpt w]
+puts $report [format "setup  slow  worst slack %7.3f ns before repair" $before_repair]
+puts $report [join [slack_lines $repair_corners] \n]
+puts $report "overflow          $overflow congested edges"
+puts $report "antenna nets      $antennas after repair"
+puts $report "block antennas    $::block_antennas"
+puts $report "cells             [llength [get_cells *]]"
+close $report
+
+if {$overflow > 0} {
+  write_db $out/global_route_congested.odb
+  error "global route left $overflow congested edges, see $out/global_route_congestion.rpt"
+}
+write_db $out/global_route.odb

@@ -1,0 +1,57 @@
+# Detailed route and antenna repair
+
+source flow/common.tcl
+progress "load $out/global_route.odb"
+read_db $out/global_route.odb
+read_libs $repair_corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-$route_top_layer -clock $clock_layers
+
+# Route along the global guides
+proc route {} {
+  global out route_iterations
+  progress "detailed route"
+  detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter $route_iterations -verbose 1
+}
+route
+
+# Repair the antennas that the routes left, and route again around the diodes
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  progress "repair antennas, round [incr rounds]"
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only
+  global_connect
+  route
+}
+set antennas [check_antennas -report_file $out/route_antennas.rpt]
+
+# Count the router's markers
+proc marker_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}
+set markers [marker_count $out/route_drc.rpt]
+
+write_db $out/route.odb
+
+# Summary
+set report [open $out/route.rpt w]
+puts $report "DRC markers       $markers"
+puts $report "antenna nets      $antennas"
+puts $report "antenna rounds    $rounds"
+puts $report "cells             [llength [get_cells *]]"
+close $report
+
+# Markers stay in the database for sign-off's DRC to judge and the ECO stage
+# to mend
+if {$markers > 0} {
+  progress "detailed route left $markers markers, see $out/route_drc.rpt"
+}

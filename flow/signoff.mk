@@ -1,0 +1,62 @@
+# Sign-off of both levels and the project's own checks
+
+ODB_SCRIPT := openroad -no_init -no_splash -threads 8 -python -exit
+LEVELS := hst_slice hst_top
+
+.PHONY: signoff own-checks rules-check flat-timing final-floorplan-check views
+
+# Rebuild both levels to GDS, then run signoff and every own check, and fail
+# at the end if any of them failed
+signoff:
+	$(MAKE) slice-backend top-backend
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run -j 8 signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) -k own-checks NETLIST_STAGE=final || status=1; \
+	exit $$status
+
+own-checks: rules-check flat-timing final-floorplan-check x-check scan-check
+
+# Clock layers, padding and reserved tracks on the routed databases, each
+# rule seen to fail on a planted fault
+rules-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@mkdir -p $(CHECK_OUT)
+	@for level in $(LEVELS); do \
+	  $(ODB_SCRIPT) scripts/check_rules.py --db $(BUILD)/$$level/final.odb \
+	    --report $(CHECK_OUT)/rules_$$level.rpt || exit 1; \
+	  for fault in clock padding line; do \
+	    if $(ODB_SCRIPT) scripts/check_rules.py --db $(BUILD)/$$level/final.odb --fault $$fault \
+	        --report $(CHECK_OUT)/rules_$${level}_$$fault.rpt > $(CHECK_OUT)/rules_$${level}_$$fault.log 2>&1; then \
+	      echo "rule check passed a planted $$fault fault in $$level"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL" $(CHECK_OUT)/rules_$${level}_$$fault.rpt \
+	      || { echo "rule check failed without a FAIL line on $$fault in $$level"; exit 1; }; \
+	    echo "rule check caught a planted $$fault fault in $$level"; \
+	  done; \
+	done
+
+# Setup, hold, insertion delay and spread over the flat design, seen to fail
+# on a planted clock delay
+FLAT_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v \
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(BUILD)/$(level)/final_$(corner).spef))
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(CHECK_OUT)
+	BUILD=$(BUILD) REPORT=$(CHECK_OUT)/flat_timing.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	  2>&1 | tee $(CHECK_OUT)/flat_timing.log
+	@if BUILD=$(BUILD) REPORT=$(CHECK_OUT)/flat_timing_fault.rpt FAULT=skew \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat_timing_fault.log 2>&1; then \
+	  echo "flat timing passed a planted clock delay"; exit 1; \
+	fi
+	@grep -q "^FAIL clock spread" $(CHECK_OUT)/flat_timing_fault.rpt \
+	  || { echo "flat timing failed for another reason on the planted clock delay"; exit 1; }
+	@echo "flat timing caught a planted clock delay"
+
+# Utilization, bands, channels, aspect, pins and chains of the routed levels
+final-floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@for level in $(LEVELS); do \
+	  $(ODB_CHECK) --level $$level --db $(BUILD)/$$level/final.odb --settings flow/config/$$level.tcl || exit 1; \
+	done
+
+# Hand-off views of both levels
+views: slice-backend top-backend top-abstract

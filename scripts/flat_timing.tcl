@@ -1,0 +1,106 @@
+# Flat timing across the hierarchy
+
+set build $::env(BUILD)
+set report_file $::env(REPORT)
+set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
+set pdk_sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set max_insertion 5.1
+set max_spread 0.6
+set failures {}
+set results {}
+
+proc progress {message} {
+  puts "[clock format [clock seconds] -format %T] $message"
+  flush stdout
+}
+
+proc need {file} {
+  if {![file exists $file]} {
+    error "flat timing: missing $file"
+  }
+  return $file
+}
+
+# Corners and the checks each one signs off
+set corners {
+  slow slow_1p08V_125C slow_1p08V_125C {max min}
+  fast fast_1p32V_m40C fast_1p32V_m55C {min}
+}
+
+foreach {view corner sram_corner checks} $corners {
+  foreach mode {func shift capture} {
+    progress "$mode at $view: read netlists, views and parasitics"
+    sta::clear_sta
+    read_liberty [need $platform/lib/sg13g2_stdcell_$corner.lib]
+    read_liberty [need $pdk_sram/${sram}_$sram_corner.lib]
+    read_verilog [need $build/hst_slice/final.v]
+    read_verilog [need $build/hst_top/final.v]
+    link_design hst_top
+    read_sdc [need constraints/hst_top_$mode.sdc]
+    read_spef [need $build/hst_top/final_$corner.spef]
+    foreach slice $slices {
+      read_spef -path $slice [need $build/hst_slice/final_$corner.spef]
+    }
+    set_propagated_clock [all_clocks]
+
+    # Plant a slow clock branch into one slice register
+    if {$fault eq "skew" && $mode eq "func"} {
+      set sink [lindex [get_pins -of_objects [all_registers -clock clk_core] -filter "is_clock_pin"] end]
+      set net [get_nets -of_objects $sink]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      set_annotated_delay -net -from $driver -to $sink 2.0
+      progress "planted 2.0 ns on the clock net into [get_full_name $sink]"
+    }
+
+    # Setup and hold
+    foreach check $checks {
+      set slack [sta::worst_slack_cmd $check]
+      set tns [sta::total_negative_slack_cmd $check]
+      set name [expr {$check eq "max" ? "setup" : "hold"}]
+      lappend results [format "%-8s %-5s %-5s worst slack %8.3f ns  TNS %9.3f ns" \
+        $mode $view $name [expr {$slack * 1e9}] [expr {$tns * 1e9}]]
+      if {$slack < 0} {
+        lappend failures "$name at $view in $mode misses by [format %.3f [expr {-$slack * 1e9}]] ns"
+      }
+    }
+
+    # Insertion delay and spread over every clk_core sink, SRAM clock pins included
+    if {$mode eq "func"} {
+      sta::redirect_string_begin
+      report_clock_latency -clock clk_core
+      set text [sta::redirect_string_end]
+      if {![regexp {rise -> rise.*?\n\s*([0-9.]+)\s+([0-9.]+)\s+latency} $text -> earliest latest]} {
+        error "flat timing: no latency line in the clock latency report"
+      }
+      set spread [expr {$latest - $earliest}]
+      lappend results [format "clk_core %-5s insertion %.3f to %.3f ns, spread %.3f ns" \
+        $view $earliest $latest $spread]
+      if {$latest > $max_insertion} {
+        lappend failures "insertion delay $latest ns at $view over $max_insertion ns"
+      }
+      if {$spread > $max_spread + 1e-6} {
+        lappend failures "clock spread [format %.3f $spread] ns at $view over $max_spread ns"
+      }
+    }
+  }
+}
+
+# Summary
+set channel [open $report_file w]
+foreach line $results {
+  puts $line
+  puts $channel $line
+}
+foreach failure $failures {
+  puts "FAIL $failure"
+  puts $channel "FAIL $failure"
+}
+if {$failures eq ""} {
+  puts "PASS flat timing"
+  puts $channel "PASS flat timing"
+}
+close $channel
+exit [expr {$failures eq "" ? 0 : 1}]
