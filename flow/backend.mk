@@ -10,10 +10,11 @@ top-backend: top-gds
 
 # Stages after placement of one level: name, top module, streams of its macros
 define backend_stages
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-finish $(1)-gds
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-finish $(1)-gds
 $(1)-cts: $(BUILD)/$(2)/cts.odb
 $(1)-global-route: $(BUILD)/$(2)/global_route.odb
 $(1)-route: $(BUILD)/$(2)/route.odb
+$(1)-eco: $(BUILD)/$(2)/eco.odb
 $(1)-finish: $(BUILD)/$(2)/final.odb
 $(1)-gds: $(BUILD)/$(2)/final.gds
 
@@ -38,6 +39,15 @@ $(BUILD)/$(2)/route.sum: flow/route.tcl $$($(1)_OPENROAD) $(BUILD)/$(2)/global_r
 $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.sum
 	$$($(1)_ENV) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $$($(1)_OUT)/route.log
 	@cat $$($(1)_OUT)/route.rpt
+
+# Repair on the extracted routes, and route the changed nets again. Not yet
+# in the chain: its detailed route stops on the router's own off-grid pin
+# accesses (DRT-1010).
+$(BUILD)/$(2)/eco.sum: flow/eco.tcl flow/summary.tcl $$($(1)_OPENROAD) $(BUILD)/$(2)/route.odb FORCE
+	$$(checksum)
+$(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/eco.sum
+	$$($(1)_ENV) $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $$($(1)_OUT)/eco.log
+	@cat $$($(1)_OUT)/eco.rpt
 
 # Fill, final views, extraction and picture
 $(BUILD)/$(2)/finish.sum: flow/finish.tcl flow/summary.tcl flow/picture.py $$($(1)_OPENROAD) \

@@ -107,8 +107,14 @@ proc feed_from_tree {buffer target buffer_delay candidates} {
       set best [list $score $net]
     }
   }
+  # Take the root itself where no buffered tree net has room or comes early enough
   set input [$buffer findITerm A]
   $input disconnect
+  if {$best eq ""} {
+    global tree_clock
+    $input connect [$block findNet $tree_clock]
+    return
+  }
   $input connect [lindex $best 1]
 }
 

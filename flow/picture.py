@@ -73,6 +73,10 @@ for cell in layout.each_cell():
         cell.shapes(macro_layer).insert(cell.shapes(outline))
         cell.shapes(outline).clear()
 
+    # Leave the filler cells out, so that the routed picture shows the logic
+    elif cell.name.startswith("sg13g2_fill"):
+        cell.shapes(outline).clear()
+
 # Flatten, so that no cell frame or name is drawn
 top.flatten(True)
 style["DIE"] = ("#000000", 1)

@@ -20,6 +20,7 @@ route
 
 # Repair the antennas that the routes left, and route again around the diodes
 set rounds 0
+pad_cells
 while {[check_antennas] > 0 && $rounds < 3} {
   progress "repair antennas, round [incr rounds]"
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only

@@ -3,14 +3,15 @@ include = "signoff/hst_slice.limits.toml"
 design = "designs/hst_slice.json"
 patience = 3
 
-# Database stage, final unless a trial run names an earlier one
+# Database stage and folder, final unless a trial run names others
 [vars]
 stage = "final"
+dir = "build/hst_slice"
 
 [files]
-synth = "build/hst_slice/synth.v"
-odb = "build/hst_slice/$stage.odb"
-gds = "build/hst_slice/final.gds"
+synth = "$dir/synth.v"
+odb = "$dir/$stage.odb"
+gds = "$dir/final.gds"
 
 # Modes
 [[mode]]

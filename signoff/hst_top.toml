@@ -3,14 +3,15 @@ include = "signoff/hst_top.limits.toml"
 design = "designs/hst_top.json"
 patience = 4
 
-# Database stage, final unless a trial run names an earlier one
+# Database stage and folder, final unless a trial run names others
 [vars]
 stage = "final"
+dir = "build/hst_top"
 
 [files]
-synth = "build/hst_top/synth.v"
-odb = "build/hst_top/$stage.odb"
-gds = "build/hst_top/final.gds"
+synth = "$dir/synth.v"
+odb = "$dir/$stage.odb"
+gds = "$dir/final.gds"
 
 # Modes
 [[mode]]
