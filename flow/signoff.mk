@@ -22,19 +22,24 @@ own-checks: rules-check flat-timing final-floorplan-check x-check scan-check
 # rule seen to fail on a planted fault
 rules-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	@mkdir -p $(CHECK_OUT)
-	@for level in $(LEVELS); do \
+	@status=0; \
+	for level in $(LEVELS); do \
 	  $(ODB_SCRIPT) scripts/check_rules.py --db $(BUILD)/$$level/final.odb \
-	    --report $(CHECK_OUT)/rules_$$level.rpt || exit 1; \
+	    --report $(CHECK_OUT)/rules_$$level.rpt || status=1; \
+	  base=$$(sed -n 's/^FAIL \([0-9]*\) padding violations/\1/p' $(CHECK_OUT)/rules_$$level.rpt); \
 	  for fault in clock padding line; do \
-	    if $(ODB_SCRIPT) scripts/check_rules.py --db $(BUILD)/$$level/final.odb --fault $$fault \
-	        --report $(CHECK_OUT)/rules_$${level}_$$fault.rpt > $(CHECK_OUT)/rules_$${level}_$$fault.log 2>&1; then \
-	      echo "rule check passed a planted $$fault fault in $$level"; exit 1; \
-	    fi; \
-	    grep -q "^FAIL" $(CHECK_OUT)/rules_$${level}_$$fault.rpt \
-	      || { echo "rule check failed without a FAIL line on $$fault in $$level"; exit 1; }; \
+	    $(ODB_SCRIPT) scripts/check_rules.py --db $(BUILD)/$$level/final.odb --fault $$fault \
+	      --report $(CHECK_OUT)/rules_$${level}_$$fault.rpt > $(CHECK_OUT)/rules_$${level}_$$fault.log 2>&1 || true; \
+	    case $$fault in \
+	      clock) grep -q "^FAIL only .* of the clock above the leaf level" $(CHECK_OUT)/rules_$${level}_$$fault.rpt ;; \
+	      padding) planted=$$(sed -n 's/^FAIL \([0-9]*\) padding violations/\1/p' $(CHECK_OUT)/rules_$${level}_$$fault.rpt); \
+	               [ -n "$$planted" ] && [ "$$planted" -gt "$${base:-0}" ] ;; \
+	      line) grep -q "^FAIL .* signal segments on reserved Metal5 tracks" $(CHECK_OUT)/rules_$${level}_$$fault.rpt ;; \
+	    esac || { echo "rule check missed a planted $$fault fault in $$level"; exit 1; }; \
 	    echo "rule check caught a planted $$fault fault in $$level"; \
 	  done; \
-	done
+	done; \
+	exit $$status
 
 # Setup, hold, insertion delay and spread over the flat design, seen to fail
 # on a planted clock delay

@@ -133,7 +133,7 @@ def check_padding(block):
     rows = {}
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() != "CORE" or master.isFiller():
+        if not master.getType().startswith("CORE") or master.isFiller():
             continue
         box = inst.getBBox()
         rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst))
@@ -213,23 +213,42 @@ def check_scan(block, level):
                 chains += 1
                 break
             follow = None
-            for iterm in net.getITerms():
-                if not iterm.isInputSignal():
+            hit_port = False
+
+            # Search through buffers and delay cells for the next shift input
+            frontier = [net]
+            seen = set()
+            while frontier and follow is None and not hit_port:
+                here = frontier.pop(0)
+                if here.getName() in seen:
                     continue
-                inst = iterm.getInst()
-                name = inst.getMaster().getName()
-                pin = iterm.getMTerm().getName()
-                if SCAN_FLOP.match(name) and pin == "SCD":
-                    follow = inst.findITerm("Q").getNet()
-                    visited.add(inst.getName())
-                    length += 1
+                seen.add(here.getName())
+                if here is not net and length and any(
+                        b.getName() == f"scan_out[{index}]" for b in here.getBTerms()):
+                    hit_port = True
                     break
-                if inst.getMaster().isBlock() and pin.startswith("scan_in["):
-                    follow = inst.findITerm("scan_out[" + pin[len("scan_in["):]).getNet()
-                    length += 1
-                    break
-                if re.match(r"^sg13g2_(buf|dlygate)", name):
-                    follow = next(i for i in inst.getITerms() if i.isOutputSignal()).getNet()
+                for iterm in here.getITerms():
+                    if not iterm.isInputSignal():
+                        continue
+                    inst = iterm.getInst()
+                    name = inst.getMaster().getName()
+                    pin = iterm.getMTerm().getName()
+                    if SCAN_FLOP.match(name) and pin == "SCD":
+                        follow = inst.findITerm("Q").getNet()
+                        visited.add(inst.getName())
+                        length += 1
+                        break
+                    if inst.getMaster().isBlock() and pin.startswith("scan_in["):
+                        follow = inst.findITerm("scan_out[" + pin[len("scan_in["):]).getNet()
+                        length += 1
+                        break
+                    if re.match(r"^sg13g2_(buf|dlygate)", name):
+                        output = next(i for i in inst.getITerms() if i.isOutputSignal()).getNet()
+                        if output is not None:
+                            frontier.append(output)
+            if hit_port:
+                chains += 1
+                break
             net = follow
         else:
             broken.append(f"chain {index} does not end")
@@ -243,7 +262,8 @@ def check_scan(block, level):
 def check_layers(settings, level):
     expected = {"hst_slice": "TopMetal1", "hst_top": "TopMetal2"}[level]
     text = open(settings).read()
-    found = re.findall(r"^set routing_top_layer (\S+)", text, re.MULTILINE)
+    found = re.findall(r"^set route_top_layer (\S+)", text, re.MULTILINE) or \
+        re.findall(r"^set routing_top_layer (\S+)", text, re.MULTILINE)
     report("routing layers", bool(found) and all(layer in ("Metal5", expected) for layer in found),
            f"signal layers end at {', '.join(found) if found else 'nothing found'} (limit {expected})")
 
