@@ -10,8 +10,12 @@ row, each with four 256 x 32 two-port SRAMs.
 
 ![Placed top level: four slices in a row, the top's logic in the strips above and below](runs/hst_top_place.png)
 
-The design is not signed off. It is placed at both levels, and clock tree,
-routing and the full `signoff` run are the next work.
+The design is not signed off. The slice is routed to GDS and has a full
+`signoff` run on record, which fails on setup and hold by 28 and 17 ps, on
+slews and capacitance at the SRAM data pins, and on clock slews at the
+filter's output registers. The top is placed and its clock tree built on
+the routed slice's views, with a clock spread of 3.1 ns that its first
+routing run carries.
 
 ## Documents
 
@@ -45,7 +49,14 @@ clocks, scan flops, clock gates, 5% OCV and 0.22 ns uncertainty.
 | Frame report time | at most 1,200 cycles | 1,160 (at `7d100e9`) | bench `test=workload` | met |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels, one survivor at each, listed below (at `4f74f35`) | signoff mutants | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels, one unreachable arm excluded (at `4f74f35`, not yet in CI) | signoff coverage | met |
-| Timing after routing, DRC, LVS, antennas | `signoff` limits | not run | | open |
+| Slice routed setup and hold | 0 ns at slow and fast | setup -0.028 ns at slow, hold -0.017 ns at fast, one endpoint each (at `3cad570`) | slice sign-off | open |
+| Slice DRC, LVS, antennas, routing | no violation | pass; router 0 markers, 0 antenna nets (at `3cad570`) | slice sign-off | met |
+| Slice electrical | Liberty slew and capacitance limits | 32 slew and 9 capacitance pins over at slow; worst 1.097 ns at an SRAM data pin (at `3cad570`) | slice sign-off | open |
+| Slice clock | insertion at most 5.1 ns, spread at most 0.6 ns, sink slew at most 150 ps | 1.44 to 2.03 ns, spread 0.595 ns over registers and SRAM pins, 1.319 ns with the clock gates; 407 ps slew at 23 sinks (at `3cad570`) | slice finish report and sign-off | open |
+| Slice clock above the leaf level on Metal4 and Metal5 | at least 95% | 96.2% (at `3cad570`) | rule check | met |
+| Slice utilization, routed | 48% | 48.3%; bands S 38.9%, C 55.6%, N 44.4% (at `3cad570`) | floorplan check | open |
+| Slice IR drop, routed | 2.0% | pass (at `3cad570`) | slice sign-off | met |
+| Top clock | spread at most 0.6 ns | 3.126 ns at slow after the tree (at `3cad570`) | top clock tree stage | open |
 
 ## Status
 
