@@ -55,7 +55,7 @@ column names the run that closed it.
      - Vertical Metal4 straps tie all rails of a net. Via4, TopVia1 and
        Metal5 stripes sit only in the legal windows between reserved lines.
      - reserved-track report of the flow; signoff grid and ir
-     - open until the routed grid passes signoff; the placed grid passes the chip line check
+     - open until the routed top passes; the routed slice passes signoff's grid and ir groups and the rule check's reserved-track test at ``3cad570``
    * - R5
      - In an 850 x 1,290 um slice at 48%, band C would carry about
        302,000 um2 of cells in 425,000 um2, about 70%.
@@ -63,7 +63,7 @@ column names the run that closed it.
      - Band heights follow the cell split, and band C stays at or below
        about 60%.
      - floorplan check, utilization per band from the placed slice
-     - open until routing; the placed slice's band C is at 57.3%
+     - closed, band C at 55.6% in the routed slice at ``3cad570`` (floorplan check)
    * - R6
      - A hit taken in the last guard cycle writes about 6 cycles later, but a
        readout started one cycle after the guard reads and clears the first

@@ -84,3 +84,47 @@ clocks up to placement. Area is the standard-cell area without fill.
      - not run
      - 402,630
      - ``top_fit_path.rst``
+   * - slice, first route
+     - before ``ed5cbb5``
+     - slice
+     - final
+     - +0.223 (extracted)
+     - 0.000
+     - -0.016
+     - 0
+     - 35 router markers, 2 sign-off shorts
+     - 
+     - ``slice_first_route.rst``
+   * - slice, clean route
+     - ``3cad570``
+     - slice
+     - sign-off
+     - -0.028 (sign-off)
+     - -0.028
+     - -0.017
+     - 0
+     - 0
+     - 289,860
+     - ``slice_signoff.rst``
+   * - top, clock tree
+     - ``3cad570``
+     - top
+     - clock tree
+     - -1.634
+     - -46.763
+     - -0.093
+     - not run
+     - not run
+     - 
+     - ``top_clock_tree.rst``
+   * - slice, margins
+     - ``bab2b34``
+     - slice
+     - detailed route, stopped
+     - +0.084 (global route)
+     - 0.000
+     - +0.065
+     - 0
+     - 38, then 91 after antenna repair
+     - 
+     - ``slice_signoff.rst``

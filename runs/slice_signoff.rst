@@ -82,3 +82,23 @@ The router cannot read back its own off-grid accesses to the SRAM pins. With
 the wires of every net on a macro pin dropped as well, it stopped on the same
 fault at a port on the north edge (``ro_data1[6]``), with 37,654 markers
 reported after the first passes. The stage stays outside the chain.
+
+Second attempt with margins
+---------------------------
+
+The same placement was taken through the stages again with the margins above
+and leaf clusters of at most 40 um (``bab2b34``). Global route met setup with
++0.084 ns and hold with +0.065 ns at fast, without overflow, with 421 tree
+buffers and 21,626 cells, but detailed routing no longer converged::
+
+    [INFO DRT-0199]   Number of violations = 5025.
+    [INFO DRT-0199]   Number of violations = 79.
+    [INFO DRT-0199]   Number of violations = 38.
+    (antenna repair and route again)
+    [INFO DRT-0199]   Number of violations = 91.
+
+The run was stopped in its antenna rounds, so the routed slice of record is
+the first one. The margins stay in the flow, since they address the largest
+group of misses, and the next run must find room for their buffers near the
+SRAM pins (a wider halo on the pin edge of each SRAM, or a Metal4 blockage
+along it so that pins are reached from Metal2 and Metal3).

@@ -10,12 +10,15 @@ row, each with four 256 x 32 two-port SRAMs.
 
 ![Placed top level: four slices in a row, the top's logic in the strips above and below](runs/hst_top_place.png)
 
+The routed slice, with the filler cells left out of the picture, is in
+`runs/hst_slice_final.png`.
+
 The design is not signed off. The slice is routed to GDS and has a full
 `signoff` run on record, which fails on setup and hold by 28 and 17 ps, on
 slews and capacitance at the SRAM data pins, and on clock slews at the
 filter's output registers. The top is placed and its clock tree built on
-the routed slice's views, with a clock spread of 3.1 ns that its first
-routing run carries.
+the routed slice's views, with a clock spread of 3.1 ns, and is not yet
+routed.
 
 ## Documents
 
@@ -62,23 +65,29 @@ clocks, scan flops, clock gates, 5% OCV and 0.22 ns uncertainty.
 
 Closed:
 - specification, interface and review table, with every review row that a
-  bench run covers closed by a passing run
+  bench run or the routed slice covers closed by a passing run
 - reference model, with the R1 sweep (`make model-check`)
 - RTL of both levels at full size, `TAPS` set from trial synthesis
-- the top-level testbench: ten runs, all passing, both figures printed
-- mutants at both levels in CI
+- the top-level testbench (eleven runs) and a slice-level bench, all passing,
+  with both figures printed; mutants at both levels in CI; coverage measured
 - constraints for the `func`, `shift` and `capture` modes at both levels,
   passing `signoff run --early`, and the top's crossings listed
 - flow to placement at both levels, with the floorplan, scan, constraint,
-  supply and macro checks
-- the scan shift check and the four-state check, passing on the placed
-  netlists and the RTL
+  supply and macro checks, in CI
+- the slice routed to GDS with its timing views, and its first full
+  `signoff` run on record (26 groups pass, DRC and LVS among them)
+- the scan shift, four-state, rule and floorplan checks, run on the routed
+  slice
 
-Open:
-- clock trees, routing, GDS and the full `signoff` run of both levels
-- the flat timing and rule checks, written but not yet run on routed
-  databases
-- coverage in CI, which starts with RTL freeze, and RTL freeze itself
+Open (each item stands in `signoff/pending` with its figure):
+- the slice's setup and hold misses of 28 and 17 ps, its slews and
+  capacitance at the SRAM data pins, and its clock slews in band N
+- the top's clock tree (3.1 ns spread), its routing, GDS and sign-off
+- the ECO stage, whose detailed route stops on DRT-1010
+- flat timing across the hierarchy, which needs the routed top
+- slice utilization of 48.3% against 48%, and 10 padding violations
+- RTL freeze, and coverage in CI after it; `make signoff` and `make views`
+  exist but have not run end to end
 
 ## Known weaknesses
 
