@@ -106,14 +106,14 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 0
      - 289,860
      - ``slice_signoff.rst``
-   * - top, clock tree
+   * - top, clock tree and global route
      - ``3cad570``
      - top
-     - clock tree
-     - -1.634
+     - global route, stopped
+     - -1.634 (clock tree)
      - -46.763
      - -0.093
-     - not run
+     - 21,347
      - not run
      - 
      - ``top_clock_tree.rst``

@@ -27,6 +27,25 @@ midpoint of their internal insertion delay.
 The fix is still open. The clock gates need to be clustered and balanced
 with the registers, either by building the tree of each gated branch first
 and treating the gate as a sink of known delay, or by a trunk of the
-project's own to the gates. The first global route of this tree was still
-resolving overflow in its extra iterations after 30 minutes when work
-stopped.
+project's own to the gates.
+
+The first global route of the top ended after 51 minutes with overflow on
+every layer, and the run was stopped there::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          124251         74322           59.82%             1 /  3 / 1767
+    Metal3          211810        129335           61.06%             6 /  1 / 3204
+    Metal4          300814        109132           36.28%             2 /  4 / 2582
+    Metal5          198885         83572           42.02%             7 /  1 / 4344
+    TopMetal1        70384         21661           30.78%             1 /  4 / 5837
+    TopMetal2        71854         20931           29.13%             3 /  1 / 3613
+    Total           977998        438953           44.88%            20 / 14 / 21347
+    [INFO GRT-0018] Total wirelength: 4247596 um
+
+The average usage is under half, so the overflow sits in hot spots: the
+north strip above the slices' pin groups, where 126 pins a slice arrive in
+120 um of edge, and the 30 um channels, with the 570 antenna cells placed
+beside the slices' pins. The congestion map was not read before the run was
+stopped, so these are the first places to look, not a finding. The tree's
+3.1 ns spread also left repair at global route with a 1.6 ns setup miss to
+mend before detailed routing could start.

@@ -17,8 +17,8 @@ The design is not signed off. The slice is routed to GDS and has a full
 `signoff` run on record, which fails on setup and hold by 28 and 17 ps, on
 slews and capacitance at the SRAM data pins, and on clock slews at the
 filter's output registers. The top is placed and its clock tree built on
-the routed slice's views, with a clock spread of 3.1 ns, and is not yet
-routed.
+the routed slice's views, with a clock spread of 3.1 ns. Its first global
+route ended with overflow, so it is not routed.
 
 ## Documents
 
@@ -59,7 +59,9 @@ clocks, scan flops, clock gates, 5% OCV and 0.22 ns uncertainty.
 | Slice clock above the leaf level on Metal4 and Metal5 | at least 95% | 96.2% (at `3cad570`) | rule check | met |
 | Slice utilization, routed | 48% | 48.3%; bands S 38.9%, C 55.6%, N 44.4% (at `3cad570`) | floorplan check | open |
 | Slice IR drop, routed | 2.0% | pass (at `3cad570`) | slice sign-off | met |
+| Slice power | recorded | 18.98 mW from the workload run's activity (at `3cad570`) | slice sign-off | recorded |
 | Top clock | spread at most 0.6 ns | 3.126 ns at slow after the tree (at `3cad570`) | top clock tree stage | open |
+| Top global route | no overflow | a total overflow of 21,347 (at `3cad570`) | top global route stage | open |
 
 ## Status
 
@@ -75,7 +77,10 @@ Closed:
 - flow to placement at both levels, with the floorplan, scan, constraint,
   supply and macro checks, in CI
 - the slice routed to GDS with its timing views, and its first full
-  `signoff` run on record (26 groups pass, DRC and LVS among them)
+  `signoff` run on record (26 groups pass, DRC and LVS among them; the
+  `--record` run failed only on the pending row for its own record, since
+  removed, and left slack, clocks and electrical open; figures in
+  `runs/signoff.csv`)
 - the scan shift, four-state, rule and floorplan checks, run on the routed
   slice
 
