@@ -63,5 +63,18 @@ final-floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	  $(ODB_CHECK) --level $$level --db $(BUILD)/$$level/final.odb --settings flow/config/$$level.tcl || exit 1; \
 	done
 
-# Hand-off views of both levels
+# Hand-off views of both levels; the top's abstract, one corner a session
+.PHONY: top-abstract
+TOP_VIEWS := $(BUILD)/hst_top/hst_top.lef $(foreach view,slow typ fast,$(BUILD)/hst_top/hst_top_$(view).lib)
+top-abstract: $(TOP_VIEWS)
+$(BUILD)/hst_top/hst_top.lef $(BUILD)/hst_top/hst_top_slow.lib &: $(BUILD)/hst_top/final.odb
+	$(top_ENV) VIEW=slow CORNER=slow_1p08V_125C $(TIMED) $(OPENROAD) flow/abstract.tcl 2>&1 \
+	  | tee $(top_OUT)/abstract_slow.log
+$(BUILD)/hst_top/hst_top_typ.lib: $(BUILD)/hst_top/final.odb
+	$(top_ENV) VIEW=typ CORNER=typ_1p20V_25C $(TIMED) $(OPENROAD) flow/abstract.tcl 2>&1 \
+	  | tee $(top_OUT)/abstract_typ.log
+$(BUILD)/hst_top/hst_top_fast.lib: $(BUILD)/hst_top/final.odb
+	$(top_ENV) VIEW=fast CORNER=fast_1p32V_m40C $(TIMED) $(OPENROAD) flow/abstract.tcl 2>&1 \
+	  | tee $(top_OUT)/abstract_fast.log
+
 views: slice-backend top-backend top-abstract

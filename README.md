@@ -144,6 +144,11 @@ writes large databases there.
 | `make ci` | the test command: model, bench and mutants, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels (10 minutes from a clean checkout on 15 cores) |
 | `make slice` | the slice to placement and its views |
 | `make top` | the top to placement on the slice's views |
+| `make slice-backend` | the slice through clock tree, routing, fill and GDS, and its timing views, one corner a session |
+| `make top-backend` | the top on the slice's views through the same stages |
+| `make signoff` | both levels rebuilt to GDS, then `signoff` and every own check (hours; not yet run end to end) |
+| `make views` | the hand-off views of both levels (not yet run end to end) |
+| `make scan-check x-check rules-check flat-timing final-floorplan-check` | the project's own checks, each seen to fail on a planted fault |
 | `make vectors` | regenerates the vector cases in `tests/cases/` from the reference model |
 
 A stage reruns when the content of its inputs changes, and each stage leaves
