@@ -1,4 +1,4 @@
-# Floorplan helpers shared by both levels
+# Floorplan functions shared by both levels
 
 import math
 import os

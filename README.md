@@ -141,7 +141,7 @@ writes large databases there.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model, bench and mutants, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels (10 minutes from a clean checkout on 15 cores) |
+| `make ci` | the test command: model, bench and mutants, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels (about 12 minutes from a clean checkout on 15 cores, at `22ad5b2`) |
 | `make slice` | the slice to placement and its views |
 | `make top` | the top to placement on the slice's views |
 | `make slice-backend` | the slice through clock tree, routing, fill and GDS, and its timing views, one corner a session |
