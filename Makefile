@@ -115,6 +115,12 @@ $(eval $(call level_stages,top,hst_top,$(TOP_SDC),$(SLICE_PORTS),$(TOP_RTL)))
 $(BUILD)/hst_top/netlist.sum $(BUILD)/hst_top/floorplan.sum $(BUILD)/hst_top/pdn.sum: $(SLICE_VIEWS)
 $(BUILD)/hst_top/gplace.sum $(BUILD)/hst_top/stitch.sum $(BUILD)/hst_top/place.sum: $(SLICE_VIEWS)
 
+# The top's estimates take each corner's capacitance scale, and both levels'
+# extracted parasitics too
+TOP_RC := flow/rc_top.tcl flow/corner_rc.tcl
+$(foreach stage,netlist floorplan pdn gplace stitch place cts global_route route finish,$(BUILD)/hst_top/$(stage).sum): $(TOP_RC)
+$(BUILD)/hst_slice/finish.sum: flow/corner_rc.tcl
+
 # The top's synthesis needs only the slice's ports, from a view of the placed slice
 $(BUILD)/hst_slice/ports.sum: flow/abstract.tcl $(slice_OPENROAD) $(BUILD)/hst_slice/place.odb FORCE
 	$(checksum)

@@ -9,7 +9,8 @@ slice-backend: slice-gds slice-abstract
 top-backend: top-gds
 
 # Stages after placement of one level: name, top module, streams of its
-# macros, clock tree script
+# macros, clock tree script, and the stage that fill starts from (route, or
+# eco where the repair on the extracted routes is in the chain)
 define backend_stages
 .PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-finish $(1)-gds
 $(1)-cts: $(BUILD)/$(2)/cts.odb
@@ -41,22 +42,22 @@ $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.sum
 	$$($(1)_ENV) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $$($(1)_OUT)/route.log
 	@cat $$($(1)_OUT)/route.rpt
 
-# Repair on the extracted routes, and route the changed nets again. Not yet
-# in the chain: its detailed route stops on the router's own off-grid pin
-# accesses (DRT-1010).
-$(BUILD)/$(2)/eco.sum: flow/eco.tcl flow/summary.tcl $$($(1)_OPENROAD) $(BUILD)/$(2)/route.odb FORCE
+# Repair on the extracted routes, and route the level again along its guides
+$(BUILD)/$(2)/eco.sum: flow/eco.tcl flow/summary.tcl flow/corner_rc.tcl $$($(1)_OPENROAD) \
+    $(BUILD)/$(2)/route.odb FORCE
 	$$(checksum)
 $(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/eco.sum
 	$$($(1)_ENV) $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $$($(1)_OUT)/eco.log
 	@cat $$($(1)_OUT)/eco.rpt
 
 # Fill, final views, extraction and picture
+$(BUILD)/$(2)/finish.sum: private STAGE_SETTINGS = $(5)
 $(BUILD)/$(2)/finish.sum: flow/finish.tcl flow/summary.tcl flow/picture.py $$($(1)_OPENROAD) \
-    $(BUILD)/$(2)/route.odb FORCE
+    $(BUILD)/$(2)/$(5).odb FORCE
 	$$(checksum)
 $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.def $(BUILD)/$(2)/final.v \
     $(foreach corner,$(CORNER_NAMES),$(BUILD)/$(2)/final_$(corner).spef) &: $(BUILD)/$(2)/finish.sum
-	$$($(1)_ENV) $(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $$($(1)_OUT)/finish.log
+	$$($(1)_ENV) FINISH_FROM=$(5) $(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $$($(1)_OUT)/finish.log
 	$$($(1)_ENV) $(TIMED) $(PICTURE) $$($(1)_OUT)/final.def $$($(1)_OUT)/final.png 2>&1 \
 	  | tee -a $$($(1)_OUT)/finish.log
 	@cat $$($(1)_OUT)/final.rpt
@@ -68,8 +69,8 @@ $(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/gds.sum
 	$$($(1)_ENV) $(TIMED) $(GDS) $$($(1)_OUT)/final.def $$@ 2>&1 | tee $$($(1)_OUT)/gds.log
 endef
 
-$(eval $(call backend_stages,slice,hst_slice,,flow/cts.tcl))
-$(eval $(call backend_stages,top,hst_top,$(BUILD)/hst_slice/final.gds,flow/cts_top.tcl))
+$(eval $(call backend_stages,slice,hst_slice,,flow/cts.tcl,eco))
+$(eval $(call backend_stages,top,hst_top,$(BUILD)/hst_slice/final.gds,flow/cts_top.tcl,route))
 
 # The slice's views come from the routed slice, each corner in a session of its own
 $(BUILD)/hst_slice/abstract.sum: $(BUILD)/hst_slice/final.odb \

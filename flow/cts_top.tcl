@@ -8,7 +8,6 @@ read_libs $repair_corners
 read_constraints
 routing_layers
 set_routing_layers -clock $clock_layers
-set_wire_rc -clock -layers [split $clock_layers -]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slow [lindex $repair_corners 0]
@@ -204,8 +203,8 @@ for {set round 0} {$round < 20} {incr round} {
   legalize
 }
 
-# Take the last stage out again where it made the gap wider
-if {$round > 0 && $gap >= $last_gap} {
+# Take a delay stage out again, its loads back on its input net
+proc remove_stage {stage} {
   set input [[$stage findITerm X] getNet]
   set source [[$stage findITerm A] getNet]
   foreach iterm [$input getITerms] {
@@ -216,10 +215,20 @@ if {$round > 0 && $gap >= $last_gap} {
   }
   odb::dbInst_destroy $stage
   odb::dbNet_destroy $input
+}
+
+# Take the last stage out again where it made the gap wider
+if {$round > 0 && $gap >= $last_gap} {
+  remove_stage $stage
   legalize
 }
-# Delay of one stage from the gap that the kept stages closed
-set stage_delay [expr {$round > 1 ? ($first_gap - $last_gap) / ($round - 1) : 0.1}]
+# Delay of one stage, timed through the first one where it stands
+proc stage_delay_at {stage corner} {
+  set input [get_property [get_pins $stage/A] arrival_max_rise]
+  set output [get_property [get_pins $stage/X] arrival_max_rise]
+  return [expr {$output - $input}]
+}
+set stage_delay [expr {[get_cells -quiet clock_delay_1] ne "" ? [stage_delay_at clock_delay_1 $slow] : 0.1}]
 progress [format "one delay stage is %.3f ns" $stage_delay]
 
 # Clock input of each gate, and the gate that drives each register, found
@@ -309,13 +318,16 @@ legalize
 
 # Delay both strips where a slice's clock pin comes later than its target,
 # the registers' mean less the slice's own insertion delay
+proc slice_pin_error {entry flop_mean} {
+  lassign $entry buffer macro lead iterm
+  set arrival [get_property [get_pins $macro/[[$iterm getMTerm] getName]] arrival_max_rise]
+  return [expr {$arrival - ($flop_mean - $lead)}]
+}
 while {1} {
   set flop_mean [register_mean $slow]
   set late 0.0
   foreach entry $macro_buffers {
-    lassign $entry buffer macro lead iterm
-    set arrival [get_property [get_pins $macro/[[$iterm getMTerm] getName]] arrival_max_rise]
-    set late [expr {max($late, $arrival - ($flop_mean - $lead))}]
+    set late [expr {max($late, [slice_pin_error $entry $flop_mean])}]
   }
   progress [format "slices up to %.3f ns late on registers at %.3f ns" $late $flop_mean]
   if {$late < $stage_delay / 2} {
@@ -326,30 +338,43 @@ while {1} {
   legalize
 }
 
-# Then delay each slice's feed until its pin comes within half a stage
-foreach entry $macro_buffers {
-  lassign $entry buffer macro lead iterm
-  set pin [get_pins $macro/[[$iterm getMTerm] getName]]
-  set early [expr {$flop_mean - $lead - [get_property $pin arrival_max_rise]}]
-  set stages [expr {round($early / $stage_delay)}]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    delay_stage [$buffer findITerm A]
+# Then balance each slice's feed one stage at a time, timed where the stages
+# stand after legalization, until its clock pin lies within half a stage of
+# its target. A stage's delay depends on its wire and on the net it takes
+# over, so a count from one stage's delay overshot by up to 0.34 ns.
+set feed_stages {}
+for {set round 0} {$round < 40} {incr round} {
+  set flop_mean [register_mean $slow]
+  set changed 0
+  foreach entry $macro_buffers {
+    lassign $entry buffer macro lead iterm
+    set error [slice_pin_error $entry $flop_mean]
+    set stages [expr {[dict exists $feed_stages $macro] ? [dict get $feed_stages $macro] : {}}]
+    if {$error < -$stage_delay / 2} {
+      dict lappend feed_stages $macro [delay_stage [$buffer findITerm A]]
+      incr changed
+    } elseif {$error > $stage_delay / 2 && [llength $stages] > 0} {
+      remove_stage [lindex $stages end]
+      dict set feed_stages $macro [lrange $stages 0 end-1]
+      incr changed
+    }
   }
+  if {$changed == 0} {
+    break
+  }
+  legalize
 }
-legalize
 foreach entry $macro_buffers {
   lassign $entry buffer macro lead iterm
   set pin [get_pins $macro/[[$iterm getMTerm] getName]]
-  progress [format "%s clock pin at %.3f ns, target %.3f ns" $macro [get_property $pin arrival_max_rise] \
-    [expr {$flop_mean - $lead}]]
+  set stages [expr {[dict exists $feed_stages $macro] ? [llength [dict get $feed_stages $macro]] : 0}]
+  progress [format "%s clock pin at %.3f ns, target %.3f ns, %d feed stages" $macro \
+    [get_property $pin arrival_max_rise] [expr {$flop_mean - $lead}] $stages]
 }
 
-# Time the built tree; the constraints are read again for the port budgets,
-# and the clock wires are estimated again on the clock layers, since the
-# platform's RC script sets them four times as resistive
+# Time the built tree; the constraints are read again for the port budgets
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layers [split $clock_layers -]
 set_propagated_clock [all_clocks]
 pad_cells
 progress "detailed placement of the tree"

@@ -1,51 +1,119 @@
-# Timing and electrical repair on the routed database
+# Repair on the extracted routes, then route every net again along its guides
+#
+# The routed database is timed on its own extraction, with each corner's
+# capacitance scale as sign-off applies it. Leaf clock buffers that the tree
+# left far from their registers move beside them, the level's ports get
+# buffers where it asks for them, and slew, capacitance, setup and hold are
+# repaired. Reading back the router's own wires stopped the router twice
+# (DRT-1010 at off-grid pin accesses, then DRT-0206), so every signal wire is
+# dropped and the whole level is routed again from its global guides, the
+# changed nets' guides made anew.
 
 source flow/common.tcl
 source flow/summary.tcl
-progress "load $out/route.odb"
-read_db $out/route.odb
-read_libs
+source flow/corner_rc.tcl
+load_stage route
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal Metal2-$route_top_layer -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# Extract the routed nets for every corner
-progress "extract the routed nets"
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/eco_start.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/eco_start.spef
-}
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
-set before_lines [slack_lines [list $slow $fast]]
 
-# Note the pins of every net and where their cells stand
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+# Settings: ports buffered here at the levels whose flow buffered none before
+# routing; a leaf buffer moves when it stands further than this from its
+# registers' centre; setup is repaired with a small margin, since the
+# extraction is sign-off's own
+set buffer_ports_levels {hst_slice}
+set leaf_distance 40.0
+set setup_margin 0.02
+
+# Extract the routed nets, and annotate each corner with its scale
+proc annotate {name} {
+  global out corners
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::rcx_rules
+  foreach corner $corners {
+    set spef $out/${name}_$corner.spef
+    write_spef $spef
+    exec sed -i "s/^\\*C_UNIT 1 PF\$/*C_UNIT [corner_cap_scale $corner] PF/" $spef
+    if {[catch {exec grep -c "^\\*C_UNIT [corner_cap_scale $corner] PF\$" $spef}]} {
+      error "the capacitance unit of $spef was not set to [corner_cap_scale $corner] PF"
+    }
+    read_spef -corner $corner $spef
   }
-  return [lsort $pins]
 }
-array set before {}
-foreach net [$block getNets] {
-  set before([$net getName]) [net_signature $net]
+progress "extract the routed nets"
+annotate eco_start
+set before_lines [slack_lines [list $slow $fast]]
+foreach line $before_lines {
+  progress $line
+}
+
+global_route -start_incremental
+
+# Move each leaf clock buffer that stands far from its registers to their
+# centre; legalization below finds it a free site there
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match *lgcp* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    lappend sinks [$iterm getAvgXY]
+  }
+  if {!$leaf || [llength $sinks] == 0} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach xy $sinks {
+    set x [expr {$x + [lindex $xy 1]}]
+    set y [expr {$y + [lindex $xy 2]}]
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  lassign [$inst getLocation] bx by
+  if {hypot($x - $bx, $y - $by) > $leaf_distance * $dbu} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    incr moved
+  }
+}
+progress "$moved leaf clock buffers moved beside their registers"
+
+# Buffer the ports
+if {$level in $buffer_ports_levels} {
+  progress "buffer the ports"
+  buffer_ports -inputs -outputs
 }
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics
-global_route -start_incremental
+pad_cells
+detailed_placement
 progress "repair design"
 repair_design
 progress "repair setup"
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 progress "repair hold"
 repair_timing -hold -hold_margin $hold_margin
 pad_cells
@@ -53,51 +121,58 @@ detailed_placement
 check_placement
 global_connect
 
-# Drop the wires of every net whose pins changed or moved, then route them.
-# The router cannot read back its own off-grid accesses to macro pins and
-# ports (DRT-1010, non-orthogonal wire), so nets on either are routed again too.
-proc on_macro {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-set rerouted 0
+# Drop every signal wire, and route the level again along its guides
+set dropped 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[info exists before($name)] && $before($name) eq [net_signature $net] && ![on_macro $net]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr dropped
   }
-  incr rerouted
 }
-progress "$rerouted nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-write_db $out/eco.odb
+progress "$dropped wires dropped"
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt -allow_congestion
 
-# Summary, with the timing before repair and after it on estimated parasitics
-estimate_parasitics -global_routing
+proc route {} {
+  global out route_iterations
+  progress "detailed route"
+  detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter $route_iterations -verbose 1
+}
+route
+set rounds 0
+pad_cells
+while {[check_antennas] > 0 && $rounds < 3} {
+  progress "repair antennas, round [incr rounds]"
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only
+  global_connect
+  route
+}
+set antennas [check_antennas -report_file $out/eco_antennas.rpt]
 set channel [open $out/eco_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
+write_db $out/eco.odb
+
+# Summary, with the timing before and after on extracted parasitics
+progress "extract the rerouted nets"
+annotate eco_end
 set report [open $out/eco.rpt w]
 puts $report "before repair, extracted"
 puts $report [join $before_lines \n]
-puts $report "after repair, estimated from global routes"
+puts $report "after repair and routing, extracted"
 puts $report [join [slack_lines [list $slow $fast]] \n]
-puts $report "nets rerouted     $rerouted"
+puts $report [clock_pin_slew_line]
+puts $report "leaf buffers moved $moved"
+puts $report "wires dropped     $dropped"
 puts $report "DRC markers       $markers"
+puts $report "antenna nets      $antennas"
+puts $report "antenna rounds    $rounds"
 puts $report "cells             [llength [get_cells *]]"
 close $report
+foreach file [glob -nocomplain $out/eco_start_*.spef $out/eco_end_*.spef] {
+  file delete $file
+}

@@ -2,7 +2,8 @@
 
 source flow/common.tcl
 source flow/summary.tcl
-load_stage route
+# The routed database, or the ECO's where that stage is in the level's chain
+load_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route"}]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -19,11 +20,18 @@ write_def $out/final.def
 write_verilog -remove_cells $filler_cells $out/final.v
 progress "wrote $out/final.odb, final.def and final.v"
 
-# Extract once; the kit has one set of rules, so each corner's SPEF holds the same extraction
+# Extract once with the kit's nominal rules, and give each corner's SPEF the
+# capacitance scale that sign-off applies to the same extraction
+source flow/corner_rc.tcl
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 foreach corner $corners {
-  write_spef $out/final_$corner.spef
+  set spef $out/final_$corner.spef
+  write_spef $spef
+  exec sed -i "s/^\\*C_UNIT 1 PF\$/*C_UNIT [corner_cap_scale $corner] PF/" $spef
+  if {[catch {exec grep -c "^\\*C_UNIT [corner_cap_scale $corner] PF\$" $spef}]} {
+    error "the capacitance unit of $spef was not set to [corner_cap_scale $corner] PF"
+  }
 }
 foreach corner $corners {
   read_spef -corner $corner $out/final_$corner.spef

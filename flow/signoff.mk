@@ -55,8 +55,8 @@ flat-timing: $(FLAT_INPUTS)
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat_timing_fault.log 2>&1; then \
 	  echo "flat timing passed a planted clock delay"; exit 1; \
 	fi; \
-	base=$$(sed -n 's/^clk_core slow .*spread \([0-9.]*\) ns/\1/p' $(CHECK_OUT)/flat_timing.rpt); \
-	planted=$$(sed -n 's/^clk_core slow .*spread \([0-9.]*\) ns/\1/p' $(CHECK_OUT)/flat_timing_fault.rpt); \
+	base=$$(sed -n 's/^clk_core slow .*spread \([0-9.]*\) ns.*/\1/p' $(CHECK_OUT)/flat_timing.rpt); \
+	planted=$$(sed -n 's/^clk_core slow .*spread \([0-9.]*\) ns.*/\1/p' $(CHECK_OUT)/flat_timing_fault.rpt); \
 	awk -v base="$$base" -v planted="$$planted" 'BEGIN { exit !(base != "" && planted - base > 1.0) }' \
 	  || { echo "flat timing missed the planted clock delay (spread $$base, then $$planted ns)"; exit 1; }; \
 	echo "flat timing caught a planted clock delay"; \

@@ -51,7 +51,11 @@ module hst_peak_lane (
       previous_odd <= '0;
     end else begin
       pair_valid   <= ro_valid;
-      pair_index   <= ro_index;
+      // The index loads only with valid data, so that the lane's registers
+      // hold known values while the slice sends nothing
+      if (ro_valid) begin
+        pair_index <= ro_index;
+      end
       even         <= ro_data0;
       odd          <= ro_data1;
       pair_sat     <= ro_sat;

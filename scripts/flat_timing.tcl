@@ -70,17 +70,38 @@ foreach {view corner sram_corner checks} $corners {
       }
     }
 
-    # Insertion delay and spread over every clk_core sink, SRAM clock pins included
+    # Insertion delay and spread over every clk_core sink: the clock pins of
+    # the registers, those behind clock gates included, and of the SRAMs. A
+    # clock gate passes the clock on and is no sink. Each sink counts with its
+    # late rising arrival, so that the derates apply alike to every sink.
     if {$mode eq "func"} {
-      sta::redirect_string_begin
-      report_clock_latency -clock clk_core
-      set text [sta::redirect_string_end]
-      if {![regexp {rise -> rise.*?\n\s*([0-9.]+)\s+([0-9.]+)\s+latency} $text -> earliest latest]} {
-        error "flat timing: no latency line in the clock latency report"
+      set groups {}
+      foreach pin [all_registers -clock clk_core -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+          error "flat timing: no clock arrival at [get_full_name $pin]"
+        }
+        set name [get_full_name $pin]
+        set level [expr {[string match u_slice* $name] ? [lindex [split $name /] 0] : "top"}]
+        set kind [expr {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] ? "SRAM" : "register"}]
+        dict lappend groups "$level $kind" $arrival
       }
+      if {[dict size $groups] == 0} {
+        error "flat timing: no clk_core sinks"
+      }
+      set all {}
+      foreach group [lsort [dict keys $groups]] {
+        set arrivals [lsort -real [dict get $groups $group]]
+        lappend results [format "clk_core %-5s %-20s %5d sinks %.3f to %.3f ns" $view $group \
+          [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+        lappend all {*}$arrivals
+      }
+      set all [lsort -real $all]
+      set earliest [lindex $all 0]
+      set latest [lindex $all end]
       set spread [expr {$latest - $earliest}]
-      lappend results [format "clk_core %-5s insertion %.3f to %.3f ns, spread %.3f ns" \
-        $view $earliest $latest $spread]
+      lappend results [format "clk_core %-5s insertion %.3f to %.3f ns, spread %.3f ns over %d sinks" \
+        $view $earliest $latest $spread [llength $all]]
       if {$latest > $max_insertion} {
         lappend failures "insertion delay $latest ns at $view over $max_insertion ns"
       }
