@@ -42,7 +42,9 @@ $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.sum
 	$$($(1)_ENV) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $$($(1)_OUT)/route.log
 	@cat $$($(1)_OUT)/route.rpt
 
-# Repair on the extracted routes, and route the level again along its guides
+# Repair on the extracted routes, and route the level again along its
+# guides. Out of the chain at both levels: at the slice it left 16 shorts on
+# Metal4 and setup at -0.517 ns (runs/slice_signoff.rst).
 $(BUILD)/$(2)/eco.sum: flow/eco.tcl flow/summary.tcl flow/corner_rc.tcl $$($(1)_OPENROAD) \
     $(BUILD)/$(2)/route.odb FORCE
 	$$(checksum)
@@ -51,7 +53,6 @@ $(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/eco.sum
 	@cat $$($(1)_OUT)/eco.rpt
 
 # Fill, final views, extraction and picture
-$(BUILD)/$(2)/finish.sum: private STAGE_SETTINGS = $(5)
 $(BUILD)/$(2)/finish.sum: flow/finish.tcl flow/summary.tcl flow/picture.py $$($(1)_OPENROAD) \
     $(BUILD)/$(2)/$(5).odb FORCE
 	$$(checksum)
@@ -69,7 +70,7 @@ $(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/gds.sum
 	$$($(1)_ENV) $(TIMED) $(GDS) $$($(1)_OUT)/final.def $$@ 2>&1 | tee $$($(1)_OUT)/gds.log
 endef
 
-$(eval $(call backend_stages,slice,hst_slice,,flow/cts.tcl,eco))
+$(eval $(call backend_stages,slice,hst_slice,,flow/cts.tcl,route))
 $(eval $(call backend_stages,top,hst_top,$(BUILD)/hst_slice/final.gds,flow/cts_top.tcl,route))
 
 # The slice's views come from the routed slice, each corner in a session of its own

@@ -25,11 +25,12 @@ foreach {layer adjustment} $route_layer_adjustments {
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
 
-# Settings: ports buffered here at the levels whose flow buffered none before
-# routing; a leaf buffer moves when it stands further than this from its
-# registers' centre; setup is repaired with a small margin, since the
-# extraction is sign-off's own
-set buffer_ports_levels {hst_slice}
+# Settings: the levels whose ports are buffered here; a leaf buffer moves
+# when it stands further than this from its registers' centre; setup is
+# repaired with a small margin, since the extraction is sign-off's own. At
+# the slice, 136 port buffers crowded band N and left 451 shorts on Metal4
+# after six router iterations, so no level buffers its ports here.
+set buffer_ports_levels {}
 set leaf_distance 40.0
 set setup_margin 0.02
 

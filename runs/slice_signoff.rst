@@ -121,3 +121,36 @@ slack, electrical and clock misses stay open with the figures of the run of
 record. The margins and the 40 um leaf clusters were taken out of the flow
 again, so that ``make`` rebuilds the clean routed slice; a rebuild from
 synthesis at ``dd13fc3`` gave views identical to those of the run of record.
+
+Fourth attempt: repair on the extracted routes, then a full route again
+-----------------------------------------------------------------------
+
+With the flow's extraction given sign-off's capacitance scale (1.12 at slow,
+0.88 at fast, ``21b9ae3``), the routed slice of record read -0.028 ns of
+setup at slow and -0.017 ns of hold at fast in the flow, sign-off's own
+figures. The ECO stage was rewritten: repair on that extraction, then every
+signal wire dropped and the slice routed again from its global guides, so
+that no kept wire is read back. Its leaf clock buffers that stood more than
+40 um from their registers were moved beside them (30 of them; the
+23 filter output registers with 407 ps of clock slew hang on a leaf buffer
+320 um below them, with 1,966 um of leaf wire).
+
+- With a buffer at each port (64 input and 72 output buffers), band N was
+  crowded and the router stood at 451 shorts on Metal4 after six
+  iterations; the run was stopped.
+- Without the port buffers, the repair found 17 slew, 8 capacitance, 1 setup
+  and 11 hold endpoints, and inserted 7 buffers and 11 hold buffers. The
+  route ended with 16 shorts on Metal4, all at y = 1,140.2 um, and 0 antenna
+  nets::
+
+      after repair and routing, extracted
+      setup  slow  worst slack  -0.517 ns, TNS   -0.543 ns
+      hold   fast  worst slack   0.055 ns, TNS    0.000 ns
+      clock  largest slew at a register clock pin 0.293 ns, slowest corner
+
+  Moving the leaf buffers cut the clock slew (0.293 ns at slow, against
+  0.41 ns at typical before) but took away the late clock that the filter
+  output registers had, and setup at them fell to -0.517 ns.
+
+Neither variant is better than the routed slice of record, which stays the
+one signed off. The ECO stage stays outside the chain.
