@@ -109,6 +109,22 @@ file delete $out/global_route_congestion.rpt
 global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
 check_placement
 global_connect
+
+# A level with hardened blocks repairs the antennas of these final routes
+# too: its nets cross the blocks, and the top left 52 antenna nets to the
+# detailed router, whose antenna round then spent over 40 minutes on one tile
+if {[llength $protected_blocks] > 0} {
+  progress "repair antennas on the final routes"
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only -allow_congestion
+  global_connect
+  global_route -start_incremental
+  pad_cells
+  detailed_placement
+  file delete $out/global_route_congestion.rpt
+  global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
+  check_placement
+  global_connect
+}
 set antennas [check_antennas -report_file $out/global_route_antennas.rpt]
 
 # Count congested edges from the router's report
