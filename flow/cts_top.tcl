@@ -381,9 +381,17 @@ progress "detailed placement of the tree"
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners. Long nets are repeated, and slews
+# held to 1.0 ns, ahead of routing: the routed top read up to 80% more
+# capacitance on its long nets than global routing had estimated, and a
+# clock-gate enable with a 1.74 ns slew missed by 0.42 ns where global
+# routing had read +0.37 ns
+set top_max_wire_length 400
+set top_max_slew 1.0
+set_max_transition $top_max_slew [current_design]
 progress "repair design"
-repair_design -slew_margin $tree_repair_margin -cap_margin $tree_repair_margin
+repair_design -slew_margin $tree_repair_margin -cap_margin $tree_repair_margin \
+  -max_wire_length $top_max_wire_length
 progress "repair setup"
 repair_timing -setup -skip_last_gasp
 progress "repair hold"
