@@ -381,33 +381,11 @@ progress "detailed placement of the tree"
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners. Long nets are repeated, and slews
-# held to 1.0 ns, ahead of routing: the routed top read up to 80% more
-# capacitance on its long nets than global routing had estimated, and a
-# clock-gate enable with a 1.74 ns slew missed by 0.42 ns where global
-# routing had read +0.37 ns
-set top_max_wire_length 400
-set top_max_slew 1.0
-set_max_transition $top_max_slew [current_design]
+# Repair setup, then hold at both corners
 progress "repair design"
-repair_design -slew_margin $tree_repair_margin -cap_margin $tree_repair_margin \
-  -max_wire_length $top_max_wire_length
+repair_design -slew_margin $tree_repair_margin -cap_margin $tree_repair_margin
 progress "repair setup"
 repair_timing -setup -skip_last_gasp
-# The slices' fast views read hold at their outputs better than the flat
-# design does: flat timing of the routed top at 714dfd1 read hold up to
-# 0.595 ns worse at ro_data1, 0.513 at scan_out, 0.473 at ro_valid, 0.191 at
-# ro_data0 and 0.126 at ro_index than the views did, and missed by 0.103 ns.
-# Paths through those outputs are held here to those figures and 50 ps more;
-# the constraint is the flow's own and leaves the tree stage with it.
-set slice_output_hold {ro_data1 0.65 scan_out 0.57 ro_valid 0.53 ro_data0 0.25 ro_index 0.18}
-foreach {port target} $slice_output_hold {
-  set pins [get_pins -quiet u_slice*/${port}*]
-  if {$pins eq ""} {
-    error "no slice output pins match $port"
-  }
-  set_min_delay $target -through $pins
-}
 progress "repair hold"
 repair_timing -hold -hold_margin $hold_margin
 

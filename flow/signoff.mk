@@ -5,18 +5,19 @@ LEVELS := hst_slice hst_top
 
 .PHONY: signoff own-checks rules-check flat-timing final-floorplan-check views
 
-# Rebuild both levels to GDS, then run signoff and every own check, and fail
-# at the end if any of them failed
+# Rebuild both levels to GDS, then run signoff on each, recording its figures
+# in runs/signoff.csv, and every own check, and fail at the end if any of
+# them failed
 signoff:
 	$(MAKE) slice-backend top-backend
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run -j 8 signoff/$$level.toml || status=1; \
+	  signoff run -j 8 --record signoff/$$level.toml || status=1; \
 	done; \
 	$(MAKE) -k own-checks NETLIST_STAGE=final || status=1; \
 	exit $$status
 
-own-checks: rules-check flat-timing final-floorplan-check x-check scan-check
+own-checks: rules-check flat-timing final-floorplan-check x-check scan-check netlist-x-check
 
 # Clock layers, padding and reserved tracks on the routed databases, each
 # rule seen to fail on a planted fault
