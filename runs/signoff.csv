@@ -17,16 +17,16 @@ hst_slice,wire_length_um,946996
 hst_top,bench_hits_per_kcycle,1000
 hst_top,bench_hits_per_kcycle_frame,505
 hst_top,bench_report_cycles,1160
-hst_top,cell_area_um2,485706
+hst_top,cell_area_um2,498606
 hst_top,core_area_um2,5.27648e+06
 hst_top,die_area_um2,5.39181e+06
-hst_top,excepted_endpoints,4756
+hst_top,excepted_endpoints,4754
 hst_top,exceptions,20
-hst_top,hold_slack_ns,0.055578
+hst_top,hold_slack_ns,0.047245
 hst_top,max_delays_ns,7.272
 hst_top,period_ns,7.272
-hst_top,power_mw,103.17
-hst_top,setup_slack_ns,-7.28273
-hst_top,synth_cells,18318
-hst_top,timed_endpoints,35900
-hst_top,wire_length_um,1.77623e+06
+hst_top,power_mw,103.357
+hst_top,setup_slack_ns,-6.67081
+hst_top,synth_cells,18413
+hst_top,timed_endpoints,35899
+hst_top,wire_length_um,1.81365e+06

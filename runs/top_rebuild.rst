@@ -1,0 +1,112 @@
+Top rebuilt on the slice's corrected views
+==========================================
+
+The top was rebuilt by ``make top-backend`` from synthesis, on the slice's
+views written without driving cells and with sign-off's capacitance scale.
+This record follows the runs in order; each names the commit it ran at.
+
+What changed ahead of the rebuild (``21b9ae3``)
+-----------------------------------------------
+
+- Capacitance scale. Sign-off extracts once with the kit's nominal rules and
+  times the slow corner on 1.12 times that capacitance and the fast corner
+  on 0.88 times it. The flow now does the same: the top's estimates take
+  the scale per corner (``flow/rc_top.tcl``), and both levels' final SPEFs
+  carry it. On the routed slice of record the flow then read setup
+  -0.028 ns and hold -0.017 ns, sign-off's own figures.
+- Slice feeds. Each slice's clock feed gains or loses one delay stage at a
+  time, timed after legalization, until its pin lies within half a stage of
+  its target. The one-shot count of the first rebuild had left the pins
+  0.07 to 0.34 ns late.
+- ``rtl/hst_peak_lane.sv``: the pair index loads only with valid readout
+  data (the routed netlist's four-state run had shown ``scan_out[8]``
+  unknown). Top bench, coverage and mutants pass.
+
+Run 1 (``21b9ae3``): stopped in an antenna round
+------------------------------------------------
+
+::
+
+    placement      setup -0.043 ns, TNS -0.072 ns (ideal clocks)
+    tree           setup -0.054 ns, hold +0.094 ns at fast; slices'
+                   pins 1.392 to 1.473 ns ahead of the registers, target 1.40
+    global route   0 overflow; setup -0.119 ns; 52 antenna nets left
+    detailed route 0 markers after the first pass (15 min)
+    antenna round  51 nets, 106 diodes; the third iteration then ran for
+                   over 40 minutes on one tile, on one thread
+
+The run was stopped. The global-route stage now repairs antennas once more
+on its final routes at a level with hardened blocks (``714dfd1``); the
+slice runs the same commands as before, and its global-route database came
+out byte-identical.
+
+Run 2 (``714dfd1``): routed clean, signed off
+---------------------------------------------
+
+::
+
+    global route   0 overflow; setup -0.091 ns; 0 antenna nets
+    detailed route 0 markers (14.5 min); one antenna round, 9 nets,
+                   10 diodes; 0 markers and 0 antenna nets after it
+    finish         setup -0.422 ns, TNS -1.777 ns at slow; hold +0.047 ns
+                   at fast
+
+The worst paths end at the result buffer's clock-gate enables: a
+``sg13g2_nor2_1`` drives 140 fF with a 1.74 ns slew into
+``u_result_buffer.g_word[15].u_gate`` (14 endpoints). Global routing had
+read the same path at +0.37 ns: on the top's long nets the extraction
+reads up to 80% more capacitance than the global-route estimate.
+
+Flat timing (``scripts/flat_timing.tcl``, run by hand on this layout)::
+
+    func     slow  setup worst slack   -0.422 ns
+    func     slow  hold  worst slack   -0.072 ns
+    func     fast  hold  worst slack   -0.103 ns
+    clk_core slow  top register          3761 sinks 2.404 to 2.806 ns
+    clk_core slow  u_slice0 SRAM            8 sinks 2.070 to 2.416 ns
+    clk_core slow  u_slice0 register     1448 sinks 2.166 to 2.724 ns
+    clk_core slow  insertion 2.042 to 2.806 ns, spread 0.764 ns over 9585 sinks
+    clk_core fast  insertion 0.903 to 1.312 ns, spread 0.410 ns over 9585 sinks
+
+The spread at slow is bounded by the slice itself: inside one slice the
+arrivals run from 2.070 ns at its SRAM pins to 2.724 ns at its latest
+register, 0.654 ns. The flat hold misses are from the slices' ``ro_data1``
+outputs to the peak lanes' ``odd`` registers, and inside the slices at the
+SRAM address pins (the slice's own 17 ps). Against the same layout timed on
+the slices' fast views, flat timing reads hold through ``ro_data1`` up to
+0.595 ns worse (0.513 at ``scan_out``, 0.473 at ``ro_valid``, 0.191 at
+``ro_data0``, 0.126 at ``ro_index``): the views' clock-to-output arcs at
+those pins are longer than the flat paths.
+
+Run 3 (``1a7c661``, ``ac7d4a2``): tree-stage repeaters, taken out
+-----------------------------------------------------------------
+
+A 400 um wire limit and a 1.0 ns slew limit for ``repair_design`` at the
+tree stage, and hold targets at the slices' outputs there (1,030 hold
+buffers), left setup at -0.181 ns after the tree and -1.255 ns at the peak
+lanes before repair at global route, whose repair then stopped::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed.
+    (214, 180) usage=65535 limit=3100
+
+Both changes were taken out again (``06d6317``); the hold targets moved to
+the ECO stage.
+
+Sign-off of run 2
+~~~~~~~~~~~~~~~~~
+
+``signoff run -j 4 --record signoff/hst_top.toml`` on the ``714dfd1``
+layout (62 minutes, DRC 3,698 s) ended ``SIGNOFF FAIL`` with 26 groups
+passing, among them DRC, LVS, routing, IR drop, clocks, crossings,
+gatesim, equiv, mutants and power (103.36 mW). The flow's figures and
+sign-off's now agree: setup -0.42235 ns at the same clock-gate enable. The
+other items:
+
+- ``antenna``: the design has no antenna violation; the group failed on the
+  pending row that said it had one, which was removed (``ac7d4a2``).
+- ``electrical``: one pin over, ``g_lane[3].u_lane.ts_valid`` at 309 fF
+  against 300 (antenna diodes count as capacitance).
+- ``levels``: the slice's run is older than the change in
+  ``rtl/hst_peak_lane.sv``, which is part of both levels' sources, so the
+  slice's sign-off must be run again.
+- ``slack``: the clock-gate enables above, and the test-mode reset path.
