@@ -161,6 +161,17 @@ foreach net [$block getNets] {
 progress "$dropped wires dropped"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt -allow_congestion
 
+# Repair antennas on the new global routes first, as the global-route stage
+# does: the top's rerouted nets left 30 antenna nets to the detailed router
+progress "repair antennas on the global routes"
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only -allow_congestion
+global_connect
+global_route -start_incremental
+pad_cells
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+
 proc route {} {
   global out route_iterations
   progress "detailed route"
@@ -170,11 +181,16 @@ proc route {} {
 route
 set rounds 0
 pad_cells
+# The router refuses congested guides (DRT-0352) when it is called again
+# after a repair; that ends the rounds, with the routes of the last one kept
 while {[check_antennas] > 0 && $rounds < 3} {
   progress "repair antennas, round [incr rounds]"
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only
   global_connect
-  route
+  if {[catch {route} message]} {
+    progress "antenna round $rounds stopped: $message"
+    break
+  }
 }
 set antennas [check_antennas -report_file $out/eco_antennas.rpt]
 set channel [open $out/eco_drc.rpt]
