@@ -43,8 +43,9 @@ $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.sum
 	@cat $$($(1)_OUT)/route.rpt
 
 # Repair on the extracted routes, and route the level again along its
-# guides. In the top's chain; out of the slice's, where it left 16 shorts on
-# Metal4 and setup at -0.517 ns (runs/slice_signoff.rst).
+# guides. Out of the chain at both levels: at the slice it left 16 shorts on
+# Metal4 and setup at -0.517 ns (runs/slice_signoff.rst), at the top 15
+# markers and setup at -2.500 ns (runs/top_rebuild.rst).
 $(BUILD)/$(2)/eco.sum: flow/eco.tcl flow/summary.tcl flow/corner_rc.tcl $$($(1)_OPENROAD) \
     $(BUILD)/$(2)/route.odb FORCE
 	$$(checksum)
@@ -71,7 +72,7 @@ $(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/gds.sum
 endef
 
 $(eval $(call backend_stages,slice,hst_slice,,flow/cts.tcl,route))
-$(eval $(call backend_stages,top,hst_top,$(BUILD)/hst_slice/final.gds,flow/cts_top.tcl,eco))
+$(eval $(call backend_stages,top,hst_top,$(BUILD)/hst_slice/final.gds,flow/cts_top.tcl,route))
 
 # The slice's views come from the routed slice, each corner in a session of its own
 $(BUILD)/hst_slice/abstract.sum: $(BUILD)/hst_slice/final.odb \

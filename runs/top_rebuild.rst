@@ -110,3 +110,25 @@ other items:
   ``rtl/hst_peak_lane.sv``, which is part of both levels' sources, so the
   slice's sign-off must be run again.
 - ``slack``: the clock-gate enables above, and the test-mode reset path.
+
+Run 4 (``06d6317``, ``95055e9``): the ECO stage at the top, not kept
+--------------------------------------------------------------------
+
+The ECO stage ran on the routed top of run 2. On its own extraction it read
+sign-off's figures (setup -0.422 ns), resized 9 cells on the clock-gate
+enables (-0.188 ns left there), inserted 8 buffers for the one capacitance
+pin and 506 hold buffers for the targets at the slices' outputs, dropped
+every wire and routed the top again from its guides. Its incremental global
+route finished with congestion. The first try left 30 antenna nets, and the
+router refused the repaired guides in the antenna round (DRT-0352). With the
+antennas repaired on the global routes first, the route ended::
+
+    after repair and routing, extracted
+    setup  slow  worst slack  -2.500 ns, TNS -244.832 ns
+    hold   fast  worst slack  -0.017 ns, TNS   -0.025 ns
+    DRC markers       15
+    antenna nets      0
+
+The worst paths, from ``u_fit.lane[0]`` into the fit's result word, ran
+through buffers on detours around the congested peak lanes. The layout of
+run 2 stays the top of record, and the ECO stage is out of the chain again.
