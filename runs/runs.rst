@@ -183,3 +183,58 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 0
      - 
      - ``top_signoff.rst``
+   * - slice, ECO: repair on extraction, route again
+     - ``21b9ae3``, ``cf7a4d1``
+     - slice
+     - ECO detailed route
+     - -0.517 (extracted)
+     - -0.543
+     - +0.055
+     - 
+     - 451 (port buffers, stopped); 16 (without)
+     - 
+     - ``slice_signoff.rst``
+   * - top, corrected views, run 1
+     - ``21b9ae3``
+     - top
+     - detailed route, stopped in an antenna round
+     - -0.119 (global route)
+     - -0.833
+     - +0.100
+     - 0
+     - 0 before the antenna round
+     - 
+     - ``top_rebuild.rst``
+   * - top, corrected views, run 2
+     - ``714dfd1``
+     - top
+     - sign-off
+     - -0.422 (sign-off)
+     - -1.777
+     - +0.047
+     - 0
+     - 0 (router and sign-off DRC); 0 antenna nets
+     - 498,606
+     - ``top_rebuild.rst``
+   * - top, tree-stage repeaters
+     - ``ac7d4a2``
+     - top
+     - global route, stopped on GRT-0229
+     - -1.255 (before repair)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top_rebuild.rst``
+   * - top, ECO: repair on extraction, route again
+     - ``95055e9``
+     - top
+     - ECO detailed route
+     - -2.500 (extracted)
+     - -244.8
+     - -0.017
+     - 
+     - 15
+     - 
+     - ``top_rebuild.rst``
