@@ -84,7 +84,8 @@ in flat timing, which reads both levels' netlists and parasitics.
 | Top DRC, LVS, routing, antennas, IR drop | no violation, 1.0% drop | all pass (layout of `714dfd1`, sign-off at `5cda27d`) | top sign-off | met |
 | Top electrical | Liberty and sign-off limits | one capacitance pin over: `g_lane[3].u_lane.ts_valid` at 309 fF against 300 (layout of `714dfd1`) | top sign-off | open |
 | Top power | recorded | 103.36 mW, each slice at the power of its own run (layout of `714dfd1`) | top sign-off | recorded |
-| Scan shift on the routed netlists | every chain | 11 of 11 chains at the top, 2 of 2 in the slice (at `4f89dda`) | `make scan-check NETLIST_STAGE=final` | met |
+| Scan shift on the routed netlists | every chain | 11 of 11 chains at the top, 2 of 2 in the slice (top at `714dfd1`) | `make scan-check NETLIST_STAGE=final` | met |
+| Four-state run of the routed netlists | no control output unknown after reset | none unknown at either level, `scan_out[8]` included (top at `714dfd1`) | `make netlist-x-check NETLIST_STAGE=final` | met |
 
 ## Status
 
