@@ -144,7 +144,14 @@ Open (each item stands in `signoff/pending` with its figure and cause):
   than the extraction, so weak cells on long nets (the result buffer's
   clock-gate enables) pass at global route and miss after routing.
 - `flow/cts_top.tcl` repeats the repair sequence and the view reading of
-  `flow/cts.tcl`; they are to share one file when the slice is next rebuilt.
+  `flow/cts.tcl`, `flow/eco.tcl` repeats the route-and-antenna loop of
+  `flow/route.tcl`, and `flow/global_route.tcl` repeats its legalize-and-route
+  lines for the final antenna repair; each is to share one piece of code when
+  the levels are next rebuilt, since a change to those files reruns their
+  stages.
+- The ECO stage's `set_min_delay` hold targets at the slices' outputs are
+  the flow's own and are not in the sign-off constraints; they are figures
+  measured on one layout of the top.
 - Detailed routing at the top spent 10 to over 40 minutes on one tile in the
   third iteration of an antenna round, on a single thread; the global-route
   stage now repairs antennas on its final routes, and the round of record
