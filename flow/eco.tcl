@@ -37,13 +37,6 @@ set setup_margin 0.02
 # filter registers' late clock (setup -0.517 ns), so no level moves them
 set leaf_move_levels {}
 
-# The slices' fast views read hold at their outputs better than the flat
-# design does: flat timing of the routed top at 714dfd1 read hold up to
-# 0.595 ns worse at ro_data1, 0.513 at scan_out, 0.473 at ro_valid, 0.191 at
-# ro_data0 and 0.126 at ro_index than the views did, and missed by 0.103 ns.
-# At a level with the slices, hold through those outputs is repaired to
-# those figures and 50 ps more; the constraint is the flow's own.
-set slice_output_hold {ro_data1 0.65 scan_out 0.57 ro_valid 0.53 ro_data0 0.25 ro_index 0.18}
 
 # Extract the routed nets, and annotate each corner with its scale
 proc annotate {name} {
@@ -118,18 +111,6 @@ progress "$moved leaf clock buffers moved beside their registers"
 if {$level in $buffer_ports_levels} {
   progress "buffer the ports"
   buffer_ports -inputs -outputs
-}
-
-# Hold targets at the slices' outputs
-if {[llength $protected_blocks] > 0} {
-  foreach {port target} $slice_output_hold {
-    set pins [get_pins -quiet u_slice*/${port}*]
-    if {$pins eq ""} {
-      error "no slice output pins match $port"
-    }
-    set_min_delay $target -through $pins
-  }
-  progress "hold at the slices' outputs repaired to [dict values $slice_output_hold] ns"
 }
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics

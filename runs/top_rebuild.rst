@@ -70,20 +70,26 @@ Flat timing (``scripts/flat_timing.tcl``, run by hand on this layout)::
 
 The spread at slow is bounded by the slice itself: inside one slice the
 arrivals run from 2.070 ns at its SRAM pins to 2.724 ns at its latest
-register, 0.654 ns. The flat hold misses are from the slices' ``ro_data1``
-outputs to the peak lanes' ``odd`` registers, and inside the slices at the
-SRAM address pins (the slice's own 17 ps). Against the same layout timed on
-the slices' fast views, flat timing reads hold through ``ro_data1`` up to
-0.595 ns worse (0.513 at ``scan_out``, 0.473 at ``ro_valid``, 0.191 at
-``ro_data0``, 0.126 at ``ro_index``): the views' clock-to-output arcs at
-those pins are longer than the flat paths.
+register, 0.654 ns.
+
+The hold misses were first read as the slices' fast views being too
+optimistic at ``ro_data1``: timed on the views, the same paths had up to
+0.595 ns more hold slack. That reading was wrong. The worst flat misses are
+on nets that carry no parasitics in the flat run: a slice sends some bits
+twice (``ro_data1[26]`` and ``ro_data1[27]`` from one register, and
+``ro_valid``), so two of its ports and the top's two nets are one net in the
+flat design, and neither level's SPEF annotates it. The slice's own 240 fF
+of wire on that net is then left out, and the path reads 0.38 ns fast. The
+views had it right. ``scripts/flat_timing.tcl`` now lists the nets with
+loads that carry no parasitics and fails on them. Apart from those nets,
+the worst flat hold is the slice's own -0.017 ns at an SRAM address pin.
 
 Run 3 (``1a7c661``, ``ac7d4a2``): tree-stage repeaters, taken out
 -----------------------------------------------------------------
 
 A 400 um wire limit and a 1.0 ns slew limit for ``repair_design`` at the
 tree stage, and hold targets at the slices' outputs there (1,030 hold
-buffers), left setup at -0.181 ns after the tree and -1.255 ns at the peak
+buffers, sized from the wrong reading above), left setup at -0.181 ns after the tree and -1.255 ns at the peak
 lanes before repair at global route, whose repair then stopped::
 
     [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed.
@@ -117,7 +123,8 @@ Run 4 (``06d6317``, ``95055e9``): the ECO stage at the top, not kept
 The ECO stage ran on the routed top of run 2. On its own extraction it read
 sign-off's figures (setup -0.422 ns), resized 9 cells on the clock-gate
 enables (-0.188 ns left there), inserted 8 buffers for the one capacitance
-pin and 506 hold buffers for the targets at the slices' outputs, dropped
+pin and 506 hold buffers for the targets at the slices' outputs (from the
+wrong reading above; they are out of the stage now), dropped
 every wire and routed the top again from its guides. Its incremental global
 route finished with congestion. The first try left 30 antenna nets, and the
 router refused the repaired guides in the antenna round (DRT-0352). With the

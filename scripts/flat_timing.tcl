@@ -44,6 +44,45 @@ foreach {view corner sram_corner checks} $corners {
       read_spef -path $slice [need $build/hst_slice/final_$corner.spef]
     }
 
+    # Every driver that has loads must carry parasitics. A net that joins two
+    # of a slice's ports (a bit that the slice sends twice) is one net in the
+    # flat design, and neither level's SPEF annotates it; its timing here
+    # would leave out the slice's own wire.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text]} {
+      error "flat timing: no count in the parasitic annotation report"
+    }
+    # Drivers stand one space in, the load pins of a partly annotated net two
+    set bare {}
+    foreach line [split $text \n] {
+      if {[regexp {^Found \d+ (partially )?unannotated drivers} $line] || [string trim $line] eq ""
+          || [regexp {^  } $line]} {
+        continue
+      }
+      if {![regexp {^ (\S+)$} $line -> name]} {
+        error "flat timing: unparsed line in the annotation report: $line"
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+      } else {
+        error "flat timing: unparsed line in the annotation report: $line"
+      }
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        lappend bare [get_full_name $net]
+      }
+    }
+    set bare [lsort -unique $bare]
+    if {$mode eq "func" && [llength $bare] > 0} {
+      lappend results [format "%-8s %-5s %d nets with loads carry no parasitics, first %s" \
+        $mode $view [llength $bare] [lindex $bare 0]]
+      lappend failures "[llength $bare] nets with loads carry no parasitics at $view, so their paths are timed without wire"
+    }
+
     # Read the constraints with the tree built, so that the port budgets
     # count from the mean arrival over the flat design's registers
     set ::clock_tree_built 1
