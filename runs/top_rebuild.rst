@@ -139,3 +139,35 @@ antennas repaired on the global routes first, the route ended::
 The worst paths, from ``u_fit.lane[0]`` into the fit's result word, ran
 through buffers on detours around the congested peak lanes. The layout of
 run 2 stays the top of record, and the ECO stage is out of the chain again.
+
+Sign-off of run 2, of record
+----------------------------
+
+The slice's sign-off was run again at ``95055e9`` (``signoff run -j 4
+--record signoff/hst_slice.toml``, same layout as before): ``SIGNOFF OPEN``,
+26 groups passing, with the earlier figures (setup -0.028 ns, hold
+-0.017 ns, SRAM data pin slews, 407 ps clock slew). The top's was then run
+again on the ``714dfd1`` layout at ``5cda27d`` (``signoff run -j 8 --record
+signoff/hst_top.toml``, 49 minutes, DRC 2,755 s)::
+
+    SIGNOFF FAIL hst_top (not signed off): 27 passed; failed: electrical;
+    open: slack, levels
+
+    PASS  antenna      1 of 1 items passed
+    FAIL  electrical   25 of 28 items passed
+          capacitance/func/slow_1p08V_125C: 1 pins over;
+          worst g_lane[3].u_lane.ts_valid$_DFF_PN0_/Q 309 fF (at most 300)
+    OPEN  slack        setup -0.422 ns at the clock-gate enables; recovery
+                       -6.671 ns in shift and capture on the core reset
+    OPEN  levels       build/signoff/hst_slice/report.json says OPEN
+
+The capacitance pin failed rather than stood open because its pending row
+(``hst_top:electrical``) was written while the run was going; it stands
+now. Own checks on the same layout (``make -k own-checks
+NETLIST_STAGE=final`` and ``make flat-timing``): scan shift passes all 11
+chains at the top and both in the slice; the four-state run of both routed
+netlists finds no unknown output after reset; the rule check reads 91.0% of
+the upper clock on Metal4 and Metal5 and 3 padding violations at the top
+(10 in the slice); the floorplan check passes the outline and channels and
+fails the slice's utilization (48.3%) and padding; flat timing fails as
+above; each caught its planted fault.
