@@ -14,19 +14,20 @@ The routed slice, with the filler cells left out of the picture, is in
 `runs/hst_slice_final.png`.
 
 The design is not signed off. Both levels are routed to GDS with no router
-marker and no antenna net, and each has a full `signoff` run on record,
-the slice's at `95055e9` and the top's at `5cda27d` (figures in
-`runs/signoff.csv`). The slice's run is `SIGNOFF
-OPEN`: setup and hold miss by 28 and 17 ps, and slews and capacitance at
-the SRAM data pins, unbuffered ports and clock slews at the filter's output
-registers are open. The top's run passes DRC, LVS, antennas, IR drop,
-crossings, clocks, gatesim and equivalence; it misses setup by 0.422 ns at
-the result buffer's clock-gate enables, one pin's capacitance by 9 fF, and,
-in the test modes, recovery on the core reset's path into the APB side,
-where two locked limits conflict. Flat timing across both levels spreads
-the clock over 0.764 ns at slow, of which the slice's own arrivals span
-0.654 ns; it fails too on nets that join two of a slice's ports, which
-neither level's SPEF annotates in the flat design.
+marker and no antenna net, and each has a full `signoff` run on record, the
+slice's at `95055e9` and the top's at `5cda27d` (figures in
+`runs/signoff.csv`). The slice's run is `SIGNOFF OPEN`: setup and hold miss
+by 28 and 17 ps, and slews and capacitance at the SRAM data pins,
+unbuffered ports and clock slews at the filter's output registers are open.
+The top's run is `SIGNOFF FAIL` with 27 groups passing, DRC, LVS, antennas,
+IR drop, crossings, clocks, gatesim and equivalence among them. It misses
+setup by 0.422 ns at the result buffer's clock-gate enables, one pin's
+capacitance by 9 fF (a failure only because its pending row was written
+while the run was going), and, in the test modes, recovery on the core
+reset's path into the APB side, where two locked limits conflict. Flat
+timing across both levels spreads the clock over 0.764 ns at slow, of which
+the slice's own arrivals span 0.654 ns; it fails too on nets that join two
+of a slice's ports, which neither level's SPEF annotates in the flat design.
 
 ## Documents
 
