@@ -1,10 +1,10 @@
 # Repair on the extracted routes, then route every net again along its guides
 #
 # The routed database is timed on its own extraction, with each corner's
-# capacitance scale as sign-off applies it. Leaf clock buffers that the tree
-# left far from their registers move beside them, the level's ports get
-# buffers where it asks for them, and slew, capacitance, setup and hold are
-# repaired. Reading back the router's own wires stopped the router twice
+# capacitance scale as sign-off applies it. At the levels that the settings
+# below name, leaf clock buffers that the tree left far from their registers
+# move beside them and the ports get buffers (no level does either now); slew,
+# capacitance, setup and hold are repaired. Reading back the router's own wires stopped the router twice
 # (DRT-1010 at off-grid pin accesses, then DRT-0206), so every signal wire is
 # dropped and the whole level is routed again from its global guides, the
 # changed nets' guides made anew.
