@@ -47,7 +47,13 @@ rules-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 FLAT_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v \
   $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(BUILD)/$(level)/final_$(corner).spef))
 flat-timing: $(FLAT_INPUTS)
-	@mkdir -p $(CHECK_OUT)
+	@mkdir -p $(CHECK_OUT) $(BUILD)/flat
+	@rm -f $(CHECK_OUT)/flat_timing.rpt $(CHECK_OUT)/flat_timing_fault.rpt
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  python3 scripts/merge_port_nets.py --top $(BUILD)/hst_top/final_$$corner.spef \
+	    --slice $(BUILD)/hst_slice/final_$$corner.spef --out $(BUILD)/flat/port_nets_$$corner.spef \
+	    --instance u_slice0 --instance u_slice1 --instance u_slice2 --instance u_slice3 || exit 1; \
+	done
 	@status=0; \
 	BUILD=$(BUILD) REPORT=$(CHECK_OUT)/flat_timing.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 	  > $(CHECK_OUT)/flat_timing.log 2>&1 || status=1; \

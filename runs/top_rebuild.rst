@@ -80,9 +80,18 @@ twice (``ro_data1[26]`` and ``ro_data1[27]`` from one register, and
 ``ro_valid``), so two of its ports and the top's two nets are one net in the
 flat design, and neither level's SPEF annotates it. The slice's own 240 fF
 of wire on that net is then left out, and the path reads 0.38 ns fast. The
-views had it right. ``scripts/flat_timing.tcl`` now lists the nets with
-loads that carry no parasitics and fails on them. Apart from those nets,
-the worst flat hold is the slice's own -0.017 ns at an SRAM address pin.
+views had it right. ``scripts/flat_timing.tcl`` now fails on any net with
+loads that carries no parasitics, and ``scripts/merge_port_nets.py`` joins
+the two levels' networks for the 12 such nets (coupling capacitance taken
+to ground). With them, ``make flat-timing`` on the same layout reads::
+
+    func     slow  setup worst slack   -0.422 ns
+    func     slow  hold  worst slack    0.097 ns
+    func     fast  hold  worst slack   -0.017 ns
+    clk_core slow  insertion 2.042 to 2.806 ns, spread 0.764 ns over 9585 sinks
+
+The hold miss left is the slice's own, at an SRAM address pin in each
+slice.
 
 Run 3 (``1a7c661``, ``ac7d4a2``): tree-stage repeaters, taken out
 -----------------------------------------------------------------

@@ -43,11 +43,12 @@ foreach {view corner sram_corner checks} $corners {
     foreach slice $slices {
       read_spef -path $slice [need $build/hst_slice/final_$corner.spef]
     }
+    # The nets that join two of a slice's ports, which neither level's SPEF
+    # annotates in the flat design, from scripts/merge_port_nets.py
+    read_spef [need $build/flat/port_nets_$corner.spef]
 
-    # Every driver that has loads must carry parasitics. A net that joins two
-    # of a slice's ports (a bit that the slice sends twice) is one net in the
-    # flat design, and neither level's SPEF annotates it; its timing here
-    # would leave out the slice's own wire.
+    # Every driver that has loads must carry parasitics: without the joined
+    # nets above, 8 nets on two slice ports each were timed without wire
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]

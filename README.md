@@ -25,9 +25,9 @@ setup by 0.422 ns at the result buffer's clock-gate enables, one pin's
 capacitance by 9 fF (a failure only because its pending row was written
 while the run was going), and, in the test modes, recovery on the core
 reset's path into the APB side, where two locked limits conflict. Flat
-timing across both levels spreads the clock over 0.764 ns at slow, of which
-the slice's own arrivals span 0.654 ns; it fails too on nets that join two
-of a slice's ports, which neither level's SPEF annotates in the flat design.
+timing across both levels misses hold only by the slice's own 17 ps at fast
+and spreads the clock over 0.764 ns at slow, of which the slice's own
+arrivals span 0.654 ns.
 
 ## Documents
 
@@ -82,7 +82,7 @@ in flat timing, which reads both levels' netlists and parasitics.
 | Top routed setup and hold | 0 ns at slow and fast, on the slice's views | setup -0.422 ns at slow at the result buffer's clock-gate enables, 14 endpoints, TNS -1.777 ns; hold +0.047 ns at fast; in `shift` and `capture` -6.671 ns of recovery at slow on the core reset into the APB side, where two locked limits conflict (layout of `714dfd1`, sign-off at `5cda27d`) | top sign-off | open |
 | Top clock, own registers | sign-off clocks group | pass (sign-off at `5cda27d`); the slices' pins 1.392 to 1.473 ns ahead of the registers against 1.40 after the tree (at `21b9ae3`) | top sign-off and tree stage | met |
 | Top clock above the leaf level on Metal4 and Metal5 | at least 95% | 91.0%; 2,491 um on Metal2 and 5,131 um on Metal3, 1,909 um of it on 403 delay-stage nets in the earlier layout (at `714dfd1`) | rule check | open |
-| Flat timing and spread | setup and hold met, spread at most 0.6 ns over all sinks | setup -0.422 ns; hold -0.072 ns at slow and -0.103 ns at fast, on 8 nets that join two slice ports and carry no parasitics in the flat run (otherwise the slice's own -0.017 ns); spread 0.764 ns at slow and 0.410 ns at fast over 9,585 register and SRAM clock pins (at `714dfd1`) | flat timing (`make flat-timing`) | open |
+| Flat timing and spread | setup and hold met, spread at most 0.6 ns over all sinks | setup -0.422 ns; hold +0.097 ns at slow and -0.017 ns at fast (the slice's own SRAM address pin, in each slice); spread 0.764 ns at slow and 0.410 ns at fast over 9,585 register and SRAM clock pins (layout of `714dfd1`, check at this commit) | flat timing (`make flat-timing`) | open |
 | Top DRC, LVS, routing, antennas, IR drop | no violation, 1.0% drop | all pass (layout of `714dfd1`, sign-off at `5cda27d`) | top sign-off | met |
 | Top electrical | Liberty and sign-off limits | one capacitance pin over: `g_lane[3].u_lane.ts_valid` at 309 fF against 300 (layout of `714dfd1`) | top sign-off | open |
 | Top power | recorded | 103.36 mW, each slice at the power of its own run (layout of `714dfd1`) | top sign-off | recorded |
@@ -120,9 +120,8 @@ Open (each item stands in `signoff/pending` with its figure and cause):
 - the top's setup at the result buffer's clock-gate enables (-0.422 ns),
   missed by three attempts (`runs/top_rebuild.rst`), one capacitance pin
   at 309 fF, and the test-mode reset path, where two locked limits conflict
-- flat timing across the hierarchy: 8 nets that join two slice ports carry
-  no parasitics there, and the slice's own tree already exceeds the spread
-  at slow
+- flat timing across the hierarchy: the slice's own hold miss, and a
+  spread that the slice's own tree already exceeds at slow
 - the top's clock share on Metal4 and Metal5 (91.0%), slice utilization of
   48.3% against 48%, and padding violations at both levels
 - the ECO stage, which repairs on the extracted routes and routes the level
@@ -140,11 +139,11 @@ Open (each item stands in `signoff/pending` with its figure and cause):
 - The top balances its tree with 388 buffer stages (`sg13g2_buf_8`), most
   of them in front of gated branches, which costs area and clock power, and
   their short nets are much of the clock wire below Metal4.
-- Flat timing reads each level's SPEF into its instance, so a net that
-  joins two of a slice's ports (a bit the slice sends twice) is one flat net
-  that neither SPEF annotates, and its paths are timed without the slice's
-  wire (240 fF less on `ro_data1[26]`). The check now fails on such nets;
-  a merged SPEF for them is still to be written.
+- Flat timing reads each level's SPEF into its instance. A net that joins
+  two of a slice's ports (a bit the slice sends twice) is one flat net that
+  neither SPEF annotates, so `scripts/merge_port_nets.py` joins the two
+  levels' networks for those 12 nets, coupling capacitance taken to ground,
+  and the check fails on any loaded net still without parasitics.
 - Global routing reads the top's long nets with up to 80% less capacitance
   than the extraction, so weak cells on long nets (the result buffer's
   clock-gate enables) pass at global route and miss after routing.
