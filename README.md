@@ -203,7 +203,7 @@ writes large databases there.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model, bench, mutants and coverage, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels (10 min 27 s from a clean checkout with an empty HOME on 15 cores, at `aabfb67`) |
+| `make ci` | the test command: model, bench, mutants and coverage, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels (10 min 56 s from a clean checkout with an empty HOME on 15 cores, at `4201849`) |
 | `make slice` | the slice to placement and its views |
 | `make top` | the top to placement on the slice's views |
 | `make slice-backend` | the slice through clock tree, routing, fill and GDS, and its timing views, one corner a session |
