@@ -28,12 +28,16 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sum=) changed"; fi
 endef
 
+# Both levels' estimates take each corner's capacitance scale and the measured
+# layer figures, and their extracted parasitics the scale too
+FLOW_RC := flow/rc.tcl flow/corner_rc.tcl
+
 # Stages of one level: name, top module, SDC, views of its hardened blocks, RTL
 define level_stages
 $(1)_OUT := $(BUILD)/$(2)
 $(1)_ENV := LEVEL=$(2) OUT_DIR=$(BUILD)/$(2) SDC=$(3)
 $(1)_COMMON := flow/config/kit.tcl flow/config/$(2).tcl
-$(1)_OPENROAD := flow/common.tcl $$($(1)_COMMON) $(3)
+$(1)_OPENROAD := flow/common.tcl $(FLOW_RC) $$($(1)_COMMON) $(3)
 $(1)_PYTHON := flow/floorplan_common.py $$($(1)_COMMON)
 
 .PHONY: $(1)-synth $(1)-netlist $(1)-floorplan $(1)-pdn $(1)-gplace $(1)-stitch $(1)-place
@@ -115,11 +119,6 @@ $(eval $(call level_stages,top,hst_top,$(TOP_SDC),$(SLICE_PORTS),$(TOP_RTL)))
 $(BUILD)/hst_top/netlist.sum $(BUILD)/hst_top/floorplan.sum $(BUILD)/hst_top/pdn.sum: $(SLICE_VIEWS)
 $(BUILD)/hst_top/gplace.sum $(BUILD)/hst_top/stitch.sum $(BUILD)/hst_top/place.sum: $(SLICE_VIEWS)
 
-# The top's estimates take each corner's capacitance scale, and both levels'
-# extracted parasitics too
-TOP_RC := flow/rc_top.tcl flow/corner_rc.tcl
-$(foreach stage,netlist floorplan pdn gplace stitch place cts global_route route finish,$(BUILD)/hst_top/$(stage).sum): $(TOP_RC)
-$(BUILD)/hst_slice/finish.sum: flow/corner_rc.tcl
 
 # The top's synthesis needs only the slice's ports, from a view of the placed slice
 $(BUILD)/hst_slice/ports.sum: flow/abstract.tcl $(slice_OPENROAD) $(BUILD)/hst_slice/place.odb FORCE

@@ -23,11 +23,18 @@ model-check:
 # Design, bench and mutants at both levels
 function-check: slice-function-check top-function-check
 
+# The mutants run on one core: at eight, sign-off once failed to start a
+# mutant's bench ("Text file busy", its bench script still open for writing
+# while another bench started), which a serial run cannot meet
+MUTANTS := signoff run -j 1
+
 top-function-check:
-	$(SIGNOFF) signoff/hst_top.toml --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/hst_top_function
+	$(SIGNOFF) signoff/hst_top.toml --only lock,design,bench,coverage --out $(CHECK_OUT)/hst_top_function
+	$(MUTANTS) signoff/hst_top.toml --only mutants --out $(CHECK_OUT)/hst_top_mutants
 
 slice-function-check:
-	$(SIGNOFF) signoff/hst_slice.toml --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/hst_slice_function
+	$(SIGNOFF) signoff/hst_slice.toml --only lock,design,bench,coverage --out $(CHECK_OUT)/hst_slice_function
+	$(MUTANTS) signoff/hst_slice.toml --only mutants --out $(CHECK_OUT)/hst_slice_mutants
 
 # Placed slice against the floorplan and scan targets, and the check seen to fail
 floorplan-check: $(BUILD)/hst_slice/place.odb

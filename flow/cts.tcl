@@ -8,7 +8,6 @@ read_libs $repair_corners
 read_constraints
 routing_layers
 set_routing_layers -clock $clock_layers
-set_wire_rc -clock -layers [split $clock_layers -]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slow [lindex $repair_corners 0]

@@ -74,7 +74,7 @@ set before_repair [expr {[sta::worst_slack_scene [sta::find_scene $slow] max] * 
 progress "repair on global route parasitics"
 global_route -start_incremental
 progress "repair design"
-repair_design
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 progress "repair setup and hold"
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin
@@ -100,7 +100,7 @@ global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 progress "repair design and timing again"
-repair_design
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 pad_cells

@@ -66,11 +66,6 @@ set macro_connects [dict create hst_slice {TopMetal1 TopMetal2}]
 # The top's grid stays off the slices below TopMetal2
 set grid_keepouts [dict create hst_slice {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}]
 
-# Estimates with each corner's capacitance scale, as sign-off extracts; the
-# flow read the result buffer's clock-gate enables 0.47 ns faster on nominal
-# capacitance than sign-off did at slow
-set rc_script flow/rc_top.tcl
-
 # Placement
 set routing_top_layer Metal5
 # Thinned tracks for the routability estimate, Metal2 the most crowded

@@ -3,7 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set rc_script $platform/setRC.tcl
+set rc_script flow/rc.tcl
 
 # Corners, slow first
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
@@ -50,6 +50,10 @@ set hold_margin 0.05
 # Routing: hold is repaired at global route with room for the diodes and the
 # nets that legalization moves after it
 set route_hold_margin 0.1
+# Slew and capacitance are repaired at global route with a margin in percent:
+# the detailed routes come out longer than their guides and the antenna
+# diodes load the nets after this repair (one top pin was 3% over its 300 fF)
+set route_repair_margin 10
 set antenna_cell sg13g2_antennanp
 # Markers left after eight detailed routing iterations stayed to the 16th
 set route_iterations 8
