@@ -21,7 +21,7 @@ $(1)-finish: $(BUILD)/$(2)/final.odb
 $(1)-gds: $(BUILD)/$(2)/final.gds
 
 # Clock tree and timing repair
-$(BUILD)/$(2)/cts.sum: $(4) flow/summary.tcl $$($(1)_OPENROAD) $(BUILD)/$(2)/place.odb FORCE
+$(BUILD)/$(2)/cts.sum: $(4) flow/summary.tcl flow/clock_leaves.tcl $$($(1)_OPENROAD) $(BUILD)/$(2)/place.odb FORCE
 	$$(checksum)
 $(BUILD)/$(2)/cts.odb: $(BUILD)/$(2)/cts.sum
 	$$($(1)_ENV) $(TIMED) $(OPENROAD) $(4) 2>&1 | tee $$($(1)_OUT)/cts.log
@@ -46,7 +46,7 @@ $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.sum
 # guides. Out of the chain at both levels: at the slice it left 16 shorts on
 # Metal4 and setup at -0.517 ns (runs/slice_signoff.rst), at the top 15
 # markers and setup at -2.500 ns (runs/top_rebuild.rst).
-$(BUILD)/$(2)/eco.sum: flow/eco.tcl flow/summary.tcl flow/corner_rc.tcl $$($(1)_OPENROAD) \
+$(BUILD)/$(2)/eco.sum: flow/eco.tcl flow/summary.tcl flow/corner_rc.tcl flow/clock_leaves.tcl $$($(1)_OPENROAD) \
     $(BUILD)/$(2)/route.odb FORCE
 	$$(checksum)
 $(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/eco.sum

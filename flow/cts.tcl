@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/summary.tcl
+source flow/clock_leaves.tcl
 progress "load $out/place.odb"
 read_db $out/place.odb
 read_libs $repair_corners
@@ -12,6 +13,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slow [lindex $repair_corners 0]
 set fast [lindex $repair_corners end]
+# A leaf buffer further than this (um) from its registers' centre moves there
+set leaf_distance 40.0
 
 # Take the macros' clock pins off the tree; they join it once it is built
 set macro_clocks {}
@@ -37,6 +40,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets \
   -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Leaf buffers that the builder left far from their registers move beside
+# them, before the tree is timed and the macros are fed from it
+set moved [move_leaf_buffers $block $clock_buffers $leaf_distance]
+progress "$moved leaf clock buffers moved beside their registers"
 estimate_parasitics -placement
 
 # Mean arrival at the flops of the tree clock, in ns

@@ -12,6 +12,7 @@
 source flow/common.tcl
 source flow/summary.tcl
 source flow/corner_rc.tcl
+source flow/clock_leaves.tcl
 load_stage route
 set ::clock_tree_built 1
 read_constraints
@@ -63,48 +64,8 @@ foreach line $before_lines {
 global_route -start_incremental
 
 # Move each leaf clock buffer that stands far from its registers to their
-# centre, at the levels that ask for it; legalization below finds it a free
-# site there
-set moved 0
-foreach inst [expr {$level in $leaf_move_levels ? [$block getInsts] : {}}] {
-  if {[[$inst getMaster] getName] ni $clock_buffers} {
-    continue
-  }
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sinks {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $output} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] || [string match *lgcp* [$master getName]]} {
-      set leaf 0
-      break
-    }
-    lappend sinks [$iterm getAvgXY]
-  }
-  if {!$leaf || [llength $sinks] == 0} {
-    continue
-  }
-  set x 0.0
-  set y 0.0
-  foreach xy $sinks {
-    set x [expr {$x + [lindex $xy 1]}]
-    set y [expr {$y + [lindex $xy 2]}]
-  }
-  set x [expr {$x / [llength $sinks]}]
-  set y [expr {$y / [llength $sinks]}]
-  lassign [$inst getLocation] bx by
-  if {hypot($x - $bx, $y - $by) > $leaf_distance * $dbu} {
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    incr moved
-  }
-}
+# centre, at the levels that ask for it
+set moved [expr {$level in $leaf_move_levels ? [move_leaf_buffers $block $clock_buffers $leaf_distance] : 0}]
 progress "$moved leaf clock buffers moved beside their registers"
 
 # Buffer the ports
