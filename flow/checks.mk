@@ -22,18 +22,25 @@ model-check:
 
 # Design, bench and mutants at both levels
 function-check: slice-function-check top-function-check
+	$(MAKE) --no-print-directory -j 2 slice-mutants-check top-mutants-check
 
-# The mutants run on one core: at eight, sign-off once failed to start a
-# mutant's bench ("Text file busy", its bench script still open for writing
-# while another bench started), which a serial run cannot meet
+# The mutants run on one core in each level's own run, the two runs side by
+# side: at eight cores, sign-off once failed to start a mutant's bench ("Text
+# file busy", its bench script still open for writing while another bench
+# started), which a serial run cannot meet
 MUTANTS := signoff run -j 1
 
 top-function-check:
 	$(SIGNOFF) signoff/hst_top.toml --only lock,design,bench,coverage --out $(CHECK_OUT)/hst_top_function
-	$(MUTANTS) signoff/hst_top.toml --only mutants --out $(CHECK_OUT)/hst_top_mutants
 
 slice-function-check:
 	$(SIGNOFF) signoff/hst_slice.toml --only lock,design,bench,coverage --out $(CHECK_OUT)/hst_slice_function
+
+.PHONY: top-mutants-check slice-mutants-check
+top-mutants-check:
+	$(MUTANTS) signoff/hst_top.toml --only mutants --out $(CHECK_OUT)/hst_top_mutants
+
+slice-mutants-check:
 	$(MUTANTS) signoff/hst_slice.toml --only mutants --out $(CHECK_OUT)/hst_slice_mutants
 
 # Placed slice against the floorplan and scan targets, and the check seen to fail
