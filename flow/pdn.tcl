@@ -93,6 +93,49 @@ for {set y [$die yMin]} {$y <= [$die yMax]} {incr y $pitch} {
 }
 progress "$lines chip lines reserved on Metal5"
 
+# Keep signal wires off Metal4 and Metal5 just inside each SRAM's pin edge.
+# The SRAM's Metal4 supply pins run its full height, over the signal pins on
+# that edge, and a net that came in on Metal5 over the SRAM and dropped to
+# Metal4 inside the edge shorted with VSS there (six router markers on two
+# nets of the upper pair). Signal wires so reach the pins from outside, on
+# Metal2 and Metal3.
+set edge_keepouts 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $sram} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_ys {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        lappend pin_ys [expr {([[$mpin getBBox] yMin] + [[$mpin getBBox] yMax]) / 2}]
+      }
+    }
+  }
+  if {[llength $pin_ys] == 0} {
+    error "no signal pin on [$inst getName]"
+  }
+  # Pin shapes in the master's own frame; the orientation says which edge they face
+  set master_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
+  set near_bottom [expr {$master_y < [$master getHeight] / 2}]
+  if {[$inst getOrient] in {MX R180}} {
+    set near_bottom [expr {!$near_bottom}]
+  }
+  set depth [expr {round($sram_pin_edge_keepout * $dbu)}]
+  if {$near_bottom} {
+    set band [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $depth}]]
+  } else {
+    set band [list [$box xMin] [expr {[$box yMax] - $depth}] [$box xMax] [$box yMax]]
+  }
+  foreach layer {Metal4 Metal5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$band
+    incr edge_keepouts
+  }
+}
+progress "$edge_keepouts Metal4 and Metal5 keepouts at the SRAMs' pin edges"
+
 # Check that every shape of each net joins its pins, cells not placed yet
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $out/pdn_$net.rpt
@@ -112,6 +155,7 @@ foreach macro $macros {
   puts $report "macro             $macro, [join [dict get $macro_connects $macro] { to }]"
 }
 puts $report "chip lines        $lines reserved on Metal5"
+puts $report "SRAM pin edges    Metal4 and Metal5 kept free $sram_pin_edge_keepout um deep inside, $edge_keepouts keepouts"
 close $report
 
 write_db $out/pdn.odb

@@ -18,6 +18,9 @@ set sram_lef $sram_dir/lef/$sram.lef
 set sram_lib(slow_1p08V_125C) $sram_dir/lib/${sram}_slow_1p08V_125C.lib
 set sram_lib(typ_1p20V_25C) $sram_dir/lib/${sram}_typ_1p20V_25C.lib
 set sram_lib(fast_1p32V_m40C) $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+# Signal wires stay off Metal4 and Metal5 this deep (um) inside the SRAM's pin
+# edge, where its Metal4 supply pins cover the signal pins
+set sram_pin_edge_keepout 3.0
 
 # Cells kept out of mapping and sizing
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
