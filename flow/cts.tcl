@@ -16,6 +16,18 @@ set fast [lindex $repair_corners end]
 # A leaf buffer further than this (um) from its registers' centre moves there
 set leaf_distance 40.0
 
+# Buffer every port that switches, ahead of the tree and its repairs, as the
+# top does: sign-off wants a buffer between each port and the logic, and 75
+# of the slice's ports met logic directly. Buffering them after routing had
+# crowded band N (451 shorts); placed here, global routing plans for them.
+# The output buffers drive the top's nets, which the slice's constraints load
+# with 10 fF only: on a trial top, a slice output's own register drove a
+# 340 um net at 2.513 ns of slew (at most 2.507), so each port gets a
+# sg13g2_buf_4.
+set port_buffer sg13g2_buf_4
+progress "buffer the ports"
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Take the macros' clock pins off the tree; they join it once it is built
 set macro_clocks {}
 foreach inst [$block getInsts] {

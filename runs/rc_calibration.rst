@@ -1,0 +1,103 @@
+Wire capacitance measured, both levels rebuilt
+==============================================
+
+This record follows the runs in order; each names the commit it ran at.
+
+Cause of the top's setup miss
+-----------------------------
+
+The top of record (layout of ``714dfd1``) missed setup by 0.422 ns at the
+result buffer's clock-gate enables. On that layout, global routing estimated
+the enable net of ``g_word[15]`` at 94 fF of wire and the extraction gave
+132 fF. The net runs 422 um on Metal5, from a ``sg13g2_nor2_1`` 474 um away
+from its clock gate. The other long nets of the path showed the same gap, on
+``sg13g2_buf_1`` cells that placement had put on long wires.
+
+``scripts/rc_correlation.py`` reads each routed net's length on each layer
+and its extracted capacitance (nominal SPEF). For the nets with more than
+half their length on one layer, the extracted capacitance per micron is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit's RC script (fF/um)
+     - Top, ``714dfd1`` (fF/um, nets)
+     - Slice, ``714dfd1`` (fF/um, nets)
+   * - Metal2
+     - 0.169
+     - 0.138 (2,398)
+     - 0.141 (1,312)
+   * - Metal3
+     - 0.183
+     - 0.178 (5,373)
+     - 0.191 (2,067)
+   * - Metal4
+     - 0.166
+     - 0.158 (526)
+     - 0.147 (835)
+   * - Metal5
+     - 0.086
+     - 0.172 (1,333)
+     - 0.169 (167)
+   * - TopMetal1
+     - none (technology LEF 0.111)
+     - too few nets
+     - 0.142 (14)
+   * - TopMetal2
+     - none (technology LEF 0.090)
+     - 0.107 (47)
+     - not used
+
+Metal5 carries 515 mm of the top's 1,655 mm of routed signal wire (31%) and
+the kit prices it at half its extracted capacitance. The flow's RC script
+(``flow/rc.tcl``, figures in ``flow/corner_rc.tcl``) now gives Metal5,
+TopMetal1 and TopMetal2 the measured figures, keeps the kit's Metal2 to
+Metal4 figures (within 10% of the extraction or above it), and applies each
+corner's capacitance scale, at both levels; the slice's estimates had taken
+neither the scale nor the measured figures. On the global-routed top of
+``714dfd1`` the enable net now reads 135 fF (extraction 132 fF nominal,
+136.5 fF at slow).
+
+In the same change: slew and capacitance are repaired at global route with a
+10% margin (``387aca7``), and at the slice the leaf clock buffers that the
+tree builder leaves more than 40 um from their registers' centre move there
+right after the tree is built (``7084f48``); in the slice of ``714dfd1`` the
+leaves of the filter's level-3 adder gate stood 320 um below the 23 output
+registers with 407 ps of clock slew.
+
+Run 1 (``7084f48``): both levels
+--------------------------------
+
+``make top-backend`` from synthesis, eight threads.
+
+Slice: 24 leaf buffers moved after the tree. After the tree, setup +0.136 ns
+at slow and hold +0.048 ns at fast; global route 0 overflow, setup
++0.030 ns (-0.782 ns before repair), hold +0.053 ns. Detailed routing left
+six markers, all shorts on Metal4 with VSS at the upper SRAM pair's pin edge
+(y = 1,140.2 um), on two nets::
+
+    violation type: Short
+        srcs: net:VSS net:net4934
+        bbox = (498.6200, 1140.1550) - (498.8200, 1141.1900) on Layer Metal4
+
+On its own extraction the slice read setup +0.297 ns at slow, hold
++0.047 ns at fast, and a largest clock slew at a register of 0.187 ns at
+slow (the slice of record: -0.028 ns, -0.017 ns and 407 ps at typical).
+
+The two nets came in on Metal5 over the SRAM and dropped to Metal4 inside
+the pin edge, onto the SRAM's full-height ``VSS!`` pin (4.4 um wide on
+Metal4, over the signal pins of that edge). Rerouting them on the routed
+database left two markers; with the wires of every net within 15 um of the
+markers dropped as well, six; with Metal4 and Metal5 keepouts added 3 um
+inside the pin edges and the crossing nets dropped, three, since the old
+global guides still led into the edge. The keepouts now stand from the power
+grid stage on (``6d1bd3c``), so that global routing plans every approach
+from outside.
+
+Top, on the views of this slice: placement +0.027 ns with ideal clocks; after
+the tree -0.130 ns; global route 0 overflow, 583 antennas beside the
+slices' pins, setup -0.189 ns (-1.216 ns before repair) at the fit's
+divider, hold +0.100 ns at fast; detailed route 0 markers and 0 antenna nets
+after one antenna round. On its own extraction: setup +0.373 ns at slow,
+hold +0.036 ns at fast (the top of record: -0.422 ns and +0.047 ns).
