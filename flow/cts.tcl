@@ -15,8 +15,6 @@ set slow [lindex $repair_corners 0]
 set fast [lindex $repair_corners end]
 # A leaf buffer further than this (um) from its registers' centre moves there
 set leaf_distance 40.0
-# A leaf whose registers lie further apart than this (um) is split in two
-set leaf_spread 100.0
 
 # Buffer every port that switches, ahead of the tree and its repairs, as the
 # top does: sign-off wants a buffer between each port and the logic, and 75
@@ -55,11 +53,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-# Leaves whose registers lie far apart are split, and leaf buffers that the
-# builder left far from their registers move beside them, before the tree is
-# timed and the macros are fed from it
-set split [split_leaf_buffers $block $clock_buffers $leaf_spread]
-progress "$split leaves split"
+# Leaf buffers that the builder left far from their registers move beside
+# them, before the tree is timed and the macros are fed from it
 set moved [move_leaf_buffers $block $clock_buffers $leaf_distance]
 progress "$moved leaf clock buffers moved beside their registers"
 estimate_parasitics -placement

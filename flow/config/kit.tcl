@@ -55,10 +55,8 @@ set hold_margin 0.05
 set route_hold_margin 0.1
 # Slew and capacitance are repaired at global route with a margin in percent:
 # the detailed routes come out longer than their guides and the antenna
-# diodes load the nets after this repair (one top pin was 3% over its 300 fF;
-# with 10%, one slice pin was 0.9% over, on a net 16% longer than its
-# estimate)
-set route_repair_margin 20
+# diodes load the nets after this repair (one top pin was 3% over its 300 fF)
+set route_repair_margin 10
 set antenna_cell sg13g2_antennanp
 # Markers left after eight detailed routing iterations stayed to the 16th
 set route_iterations 8
