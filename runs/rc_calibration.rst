@@ -101,3 +101,57 @@ slices' pins, setup -0.189 ns (-1.216 ns before repair) at the fit's
 divider, hold +0.100 ns at fast; detailed route 0 markers and 0 antenna nets
 after one antenna round. On its own extraction: setup +0.373 ns at slow,
 hold +0.036 ns at fast (the top of record: -0.422 ns and +0.047 ns).
+
+Sign-off's slack, electrical and clocks groups on this trial top (run in a
+copy of the build at ``7084f48``): every ``func`` path met at every corner;
+the 309 fF pin of the top of record was gone; two pins on one net failed
+the slew limit, ``g_peak[1].u_peak_lane.even[18]`` D and the antenna cell
+beside it at 2.513 ns (at most 2.507). The net is a slice output,
+``ro_data0[18]``, driven by the slice's own register straight through its
+port, over 340 um of the top; the slice's constraints load its outputs with
+10 fF.
+
+Run 2 (``6d1bd3c``): slice with the pin-edge keepouts
+------------------------------------------------------
+
+Global route 0 overflow, setup +0.006 ns, hold +0.050 ns at fast, 33
+antenna nets after repair; detailed route 0 markers after two antenna
+rounds. Own extraction: setup +0.319 ns, hold +0.042 ns at fast, largest
+clock slew at a register 0.212 ns at slow.
+
+Run 3 (``8ac1cf8``): slice with port buffers
+--------------------------------------------
+
+Each switching port of the slice now gets a ``sg13g2_buf_4`` before its tree
+is built (70 inputs, 72 outputs), as the top's ports do. Global route 0
+overflow, setup +0.004 ns, hold +0.089 ns at fast, 30 antenna nets after
+repair; detailed route 0 markers after two antenna rounds. Own extraction:
+setup +0.309 ns, hold +0.067 ns at fast, largest clock slew at a register
+0.201 ns at slow.
+
+``signoff run -j 6 --record signoff/hst_slice.toml`` on this layout: 26
+groups pass, DRC, LVS, antenna, routing, equivalence, gatesim and mutants
+among them, setup +0.309 ns and hold +0.048 ns, power 18.97 mW. The slack
+group failed only on its pending row, now stale and removed. Two items
+stay open::
+
+    OPEN  electrical  capacitance/func/slow_1p08V_125C: 1 pins over;
+                      worst hit_address[0]$_DFF_P_/Q 302.6 fF (at most 300)
+    OPEN  clocks      slew/func/typ_1p20V_25C: 156.9 ps (at most 150),
+                      u_filter.ro_data1[8]$_DFF_P_/CLK; 1 of 1448 pins over
+
+The register drives a 500 um net from band S to the four banks' queue
+registers in band C. The clock pin's leaf, of the filter's level-3 adder
+gate, drives three registers in band N and this one 330 um below them.
+
+Run 4 (``87bf63f``): leaves split, 20% repair margin; not kept
+--------------------------------------------------------------
+
+Leaves whose registers lie over 100 um apart got a second buffer for the
+far group (16 leaves), and slew and capacitance were repaired at global route
+with a 20% margin. Global route 0 overflow, setup -0.003 ns, hold
++0.032 ns at fast, 39 antenna nets after repair; the first detailed route
+ended at 40 markers, shorts with ``VDD`` and ``VSS`` on Metal4 and spacing
+on TopMetal1 over the upper SRAM pair, and 15 were left after two antenna
+rounds. Both changes were taken back (``e361127``); the slice of run 3 is
+the one built.
