@@ -68,10 +68,10 @@ in flat timing, which reads both levels' netlists and parasitics.
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels (sign-off runs at `95055e9` and `5cda27d`); survivors listed below as of `4f74f35` | signoff mutants | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels, one unreachable arm excluded | signoff coverage, both sign-off runs | met |
 | Constraints (`signoff run --early`) | lock, sdc, constrained, exceptions | pass at both levels on the placed databases | early runs in CI | met |
-| Slice routed setup and hold | 0 ns at slow and fast | setup -0.028 ns at slow, hold -0.017 ns at fast, one endpoint each (layout of `b99ced2`, sign-off again at `95055e9`) | slice sign-off | open |
-| Slice DRC, LVS, antennas, routing | no violation | pass; router 0 markers, 0 antenna nets (sign-off at `95055e9`) | slice sign-off | met |
-| Slice electrical | Liberty limits, a buffer at each port | 32 slew and 9 capacitance pins over at slow, worst 1.097 ns at an SRAM data pin; 75 unbuffered ports (sign-off at `95055e9`) | slice sign-off | open |
-| Slice clock | insertion at most 5.1 ns, spread at most 0.6 ns, sink slew at most 150 ps | 407 ps slew at 23 sinks at typical (sign-off at `95055e9`); in the flat design the slice's own arrivals span 0.654 ns at slow, SRAM pins to latest register (at `714dfd1`) | slice sign-off, flat timing | open |
+| Slice routed setup and hold | 0 ns at slow and fast | setup +0.309 ns at slow, hold +0.048 ns at fast (layout of `8ac1cf8`, sign-off at `ddce787`) | slice sign-off | met |
+| Slice DRC, LVS, antennas, routing | no violation | pass; router 0 markers, 0 antenna nets (layout of `8ac1cf8`, sign-off at `ddce787`) | slice sign-off | met |
+| Slice electrical | Liberty limits, a buffer at each port | every port buffered; one capacitance pin over at slow, `hit_address[0]` at 302.6 fF against 300 (layout of `8ac1cf8`, sign-off at `ddce787`) | slice sign-off | open |
+| Slice clock | insertion at most 5.1 ns, spread at most 0.6 ns, sink slew at most 150 ps | 156.9 ps slew at one of 1,448 register clock pins at typical, 407 ps before; insertion 1.553 to 2.121 ns at slow over registers and SRAM pins (layout of `8ac1cf8`, sign-off at `ddce787`) | slice sign-off, finish stage | open |
 | Slice clock above the leaf level on Metal4 and Metal5 | at least 95% | 96.3% (rule check run again at `5cda27d` on the same layout) | rule check | met |
 | Slice utilization, routed | 48% | 48.3%; bands S 38.9%, C 55.6%, N 44.4% (at `4f89dda`) | floorplan check | open |
 | Slice IR drop and power | 2.0%; recorded | pass; 18.98 mW from the workload run's activity (at `b99ced2`) | slice sign-off | met |
