@@ -103,8 +103,9 @@ def main():
         ports = [conn[1] for conn in net["conn"] if conn[0] == "*P"]
         if len(ports) >= 2:
             shared.append((net, ports))
-    if not shared:
-        fail(f"no slice net joins two ports in {args.slice}")
+    # With a buffer at every port no slice net joins two; the SPEF then
+    # holds the header alone, and flat timing still fails on any loaded net
+    # left without parasitics
 
     # The top's nets by the slice pin they reach
     by_pin = {}
@@ -190,7 +191,11 @@ def main():
             written += 1
     with open(args.out, "w") as spef:
         spef.write("\n".join(out))
-    print(f"merge_port_nets: {written} joined nets written to {args.out}")
+    if not shared:
+        print(f"merge_port_nets: no slice net joins two ports in {args.slice}; "
+              f"{args.out} holds no net")
+    else:
+        print(f"merge_port_nets: {written} joined nets written to {args.out}")
 
 
 if __name__ == "__main__":
