@@ -238,3 +238,58 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 15
      - 
      - ``top_rebuild.rst``
+   * - slice, measured layer capacitance, leaves moved
+     - ``7084f48``
+     - slice
+     - GDS
+     - +0.297 (extracted)
+     - 0
+     - +0.047
+     - 0
+     - 6 shorts at the upper SRAM pair's pin edge
+     - 
+     - ``rc_calibration.rst``
+   * - top, measured layer capacitance, trial
+     - ``7084f48``
+     - top
+     - GDS; sign-off slack, electrical, clocks
+     - +0.373 (extracted)
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 
+     - ``rc_calibration.rst``
+   * - slice, pin-edge keepouts
+     - ``6d1bd3c``
+     - slice
+     - GDS
+     - +0.319 (extracted)
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 
+     - ``rc_calibration.rst``
+   * - slice, port buffers
+     - ``8ac1cf8``
+     - slice
+     - sign-off
+     - +0.309 (sign-off)
+     - 0
+     - +0.048
+     - 0
+     - 0 (router and sign-off DRC)
+     - 293,410
+     - ``rc_calibration.rst``
+   * - slice, split leaves and 20% margin, not kept
+     - ``87bf63f``
+     - slice
+     - detailed route
+     - -0.003 (global route)
+     - -0.003
+     - +0.032
+     - 0
+     - 15 after two antenna rounds
+     - 
+     - ``rc_calibration.rst``

@@ -51,6 +51,13 @@ runs coverage at both levels. Changes since freeze:
   `scan_out[8]` unknown, since chain 8 ends on that index, which loaded an
   unknown readout index every cycle. The bench, coverage and mutants pass
   on the changed RTL.
+- `e30480e`, `rtl/hst_peak_lane.sv`: the pair data (`even`, `odd`,
+  `previous_odd`) load only with valid readout data too. Reason: on the
+  layout of `8ac1cf8` chain 9 ends on `previous_odd[3]`, and the routed
+  top's netlist four-state run showed `scan_out[9]` unknown in 1,515
+  samples. With readout pairs back to back, as the slice sends them, every
+  value that the lane uses is unchanged; the top bench and coverage pass on
+  the changed RTL.
 
 ## Targets and results
 
@@ -132,10 +139,6 @@ Open (each item stands in `signoff/pending` with its figure and cause):
 
 ## Known weaknesses
 
-- The runs of record timed the top on slice views that counted the clock
-  port's driving cell (0.35 ns) into every clock arc, so the top clocks the
-  slices 0.4 ns early in the flat design. The views are now written without
-  driving cells, but the top has not been signed off on them.
 - The top balances its tree with 388 buffer stages (`sg13g2_buf_8`), most
   of them in front of gated branches, which costs area and clock power, and
   their short nets are much of the clock wire below Metal4.
@@ -144,9 +147,18 @@ Open (each item stands in `signoff/pending` with its figure and cause):
   neither SPEF annotates, so `scripts/merge_port_nets.py` joins the two
   levels' networks for those 12 nets, coupling capacitance taken to ground,
   and the check fails on any loaded net still without parasitics.
-- Global routing reads the top's long nets with up to 80% less capacitance
-  than the extraction, so weak cells on long nets (the result buffer's
-  clock-gate enables) pass at global route and miss after routing.
+- The flow's estimates price Metal5, TopMetal1 and TopMetal2 at figures
+  measured on the routed layouts of `714dfd1` (`scripts/rc_correlation.py`,
+  `runs/rc_calibration.rst`); the kit's Metal2 to Metal4 figures stay. A
+  layout that routes much differently should be measured again.
+- The Metal4 and Metal5 keepouts 3 um inside each SRAM's pin edge close
+  that band to every signal wire, so no wire crosses an SRAM on Metal4 past
+  its pin edge; in the slice of `8ac1cf8` five nets had crossed it before.
+- `make ci` runs sign-off's mutant groups on one core, the two levels side
+  by side, since one CI run at eight cores stopped when sign-off could not
+  start a mutant's bench ("Text file busy"), a race in the tool between
+  writing a bench script and starting it. The full sign-off runs still use
+  eight cores and can meet the same race.
 - `flow/cts_top.tcl` repeats the repair sequence and the view reading of
   `flow/cts.tcl`, `flow/eco.tcl` repeats the route-and-antenna loop of
   `flow/route.tcl`, and `flow/global_route.tcl` repeats its legalize-and-route
