@@ -70,13 +70,11 @@ global_route -congestion_report_file $out/global_route_congestion.rpt -allow_con
 estimate_parasitics -global_routing
 set before_repair [expr {[sta::worst_slack_scene [sta::find_scene $slow] max] * 1e9}]
 
-# The first repair reroutes what it changes incrementally, except at the
-# levels named here: at the top of e30480e the incremental router counted an
-# edge's usage below zero during that setup repair and stopped (GRT-0229,
-# usage 65535). There the first repair runs on the estimates of the first
-# route, and the level is routed again in full after it. The later repairs,
-# which change little, stay incremental: run without it at the top, the
-# second one stopped on EST-0104 (inconsistent parasitics).
+# Repairs reroute what they change incrementally, except at the levels named
+# here: at the top of e30480e the incremental router counted an edge's usage
+# below zero during setup repair and stopped (GRT-0229, usage 65535). There
+# the repairs run on the estimates of the last full route, and the level is
+# routed again in full after them.
 set full_reroute_levels {hst_top}
 proc repair_start {} {
   global level full_reroute_levels
@@ -121,7 +119,7 @@ global_route -congestion_iterations 100 -allow_congestion
 
 # Repair once more on the fresh routes, whose detours differ from the first
 estimate_parasitics -global_routing
-global_route -start_incremental
+repair_start
 progress "repair design and timing again"
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup -skip_last_gasp
@@ -129,7 +127,7 @@ repair_timing -hold -hold_margin $hold_margin
 pad_cells
 detailed_placement
 file delete $out/global_route_congestion.rpt
-global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
+repair_end -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
 check_placement
 global_connect
 
@@ -140,11 +138,11 @@ if {[llength $protected_blocks] > 0} {
   progress "repair antennas on the final routes"
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only -allow_congestion
   global_connect
-  global_route -start_incremental
+  repair_start
   pad_cells
   detailed_placement
   file delete $out/global_route_congestion.rpt
-  global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
+  repair_end -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
   check_placement
   global_connect
 }
