@@ -70,30 +70,9 @@ global_route -congestion_report_file $out/global_route_congestion.rpt -allow_con
 estimate_parasitics -global_routing
 set before_repair [expr {[sta::worst_slack_scene [sta::find_scene $slow] max] * 1e9}]
 
-# Repairs reroute what they change incrementally, except at the levels named
-# here: at the top of e30480e the incremental router counted an edge's usage
-# below zero during setup repair and stopped (GRT-0229, usage 65535). There
-# the repairs run on the estimates of the last full route, and the level is
-# routed again in full after them.
-set full_reroute_levels {hst_top}
-proc repair_start {} {
-  global level full_reroute_levels
-  if {$level ni $full_reroute_levels} {
-    global_route -start_incremental
-  }
-}
-proc repair_end {args} {
-  global level full_reroute_levels
-  if {$level ni $full_reroute_levels} {
-    global_route -end_incremental {*}$args
-  } else {
-    global_route {*}$args
-  }
-}
-
 # Repair on the routed parasitics, rerouting what moved
 progress "repair on global route parasitics"
-repair_start
+global_route -start_incremental
 progress "repair design"
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 progress "repair setup and hold"
@@ -101,7 +80,7 @@ repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $route_hold_margin
 pad_cells
 detailed_placement
-repair_end -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
 global_connect
 
 # Repair antennas with diodes and check them on the global routes
@@ -119,7 +98,7 @@ global_route -congestion_iterations 100 -allow_congestion
 
 # Repair once more on the fresh routes, whose detours differ from the first
 estimate_parasitics -global_routing
-repair_start
+global_route -start_incremental
 progress "repair design and timing again"
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup -skip_last_gasp
@@ -127,7 +106,7 @@ repair_timing -hold -hold_margin $hold_margin
 pad_cells
 detailed_placement
 file delete $out/global_route_congestion.rpt
-repair_end -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
 check_placement
 global_connect
 
@@ -138,11 +117,11 @@ if {[llength $protected_blocks] > 0} {
   progress "repair antennas on the final routes"
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only -allow_congestion
   global_connect
-  repair_start
+  global_route -start_incremental
   pad_cells
   detailed_placement
   file delete $out/global_route_congestion.rpt
-  repair_end -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
+  global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
   check_placement
   global_connect
 }
