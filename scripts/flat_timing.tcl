@@ -44,8 +44,15 @@ foreach {view corner sram_corner checks} $corners {
       read_spef -path $slice [need $build/hst_slice/final_$corner.spef]
     }
     # The nets that join two of a slice's ports, which neither level's SPEF
-    # annotates in the flat design, from scripts/merge_port_nets.py
-    read_spef [need $build/flat/port_nets_$corner.spef]
+    # annotates in the flat design, from scripts/merge_port_nets.py; with a
+    # buffer at every slice port there is none, and its SPEF holds no net
+    set port_nets [need $build/flat/port_nets_$corner.spef]
+    set channel [open $port_nets]
+    set joined [regexp -line {^\*D_NET } [read $channel]]
+    close $channel
+    if {$joined} {
+      read_spef $port_nets
+    }
 
     # Every driver that has loads must carry parasitics: without the joined
     # nets above, 8 nets on two slice ports each were timed without wire
