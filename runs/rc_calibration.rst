@@ -155,3 +155,46 @@ ended at 40 markers, shorts with ``VDD`` and ``VSS`` on Metal4 and spacing
 on TopMetal1 over the upper SRAM pair, and 15 were left after two antenna
 rounds. Both changes were taken back (``e361127``); the slice of run 3 is
 the one built.
+
+Run 5 (``8ac1cf8``): the top on the slice of run 3
+--------------------------------------------------
+
+``make top-backend`` (its global-route stage and later at ``e361127``, with
+the same flow files). Global route 0 overflow, setup -0.260 ns at slow on the
+global routes after repair (-0.933 ns before), hold +0.100 ns at fast, 0
+antenna nets; detailed route 0 markers and 0 antenna nets after one antenna
+round. Own extraction: setup +0.360 ns at slow, hold +0.044 ns at fast,
+largest clock slew at a register 0.283 ns at slow.
+
+Sign-off's electrical, clocks and slack groups on this layout (at
+``e9f67a4``): electrical and clocks pass; slack fails only in ``shift`` and
+``capture`` on the core reset, -6.624 ns of recovery at slow, the conflict
+of two locked limits.
+
+Own checks on the layouts of run 3 and run 5 (``make -k own-checks
+NETLIST_STAGE=final``; flat timing by its script directly, once the
+port-net merge took a slice with no net on two ports): scan shift passes
+every chain at both levels; the RTL four-state runs and the slice netlist's
+pass; rules: 96.3% of the slice's upper clock on Metal4 and Metal5 and 9
+padding violations, 91.6% and 1 at the top; floorplan: slice utilization
+49.0%; flat timing: ``func`` setup +0.309 ns, hold +0.044 ns at fast, clock
+spread 0.756 ns at slow. Each check caught its planted fault.
+
+The top netlist's four-state run failed::
+
+    FAIL 1515 unknown or hung samples, the first 20 below
+    FAIL 167.3 ns scan_out = 0x000000000
+
+(bit 9 unknown). Chain 9 now ends on ``g_peak[3].u_peak_lane.previous_odd[3]``,
+which, like ``even`` and ``odd``, loaded the slice's readout data every
+cycle, unknown while ``ro_valid`` is low. Loading the three only with
+``ro_valid`` (``e30480e``) passed the top bench and coverage, but the top
+rebuilt on it stopped at global route, in the incremental setup repair::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (93, 180) usage=65535 limit=3100
+
+With that first repair run outside an incremental route (``24fb64d``), the
+second repair stopped on ``[ERROR EST-0104] inconsistent parasitics state``,
+and again with the second repair incremental (``18bc8d3``). The RTL change and
+both flow changes were taken back (``96cfee9``); the layouts of runs 3 and
+5 stay the ones built and signed off.

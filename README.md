@@ -13,21 +13,22 @@ row, each with four 256 x 32 two-port SRAMs.
 The routed slice, with the filler cells left out of the picture, is in
 `runs/hst_slice_final.png`.
 
-The design is not signed off. Both levels are routed to GDS with no router
-marker and no antenna net, and each has a full `signoff` run on record, the
-slice's at `95055e9` and the top's at `5cda27d` (figures in
-`runs/signoff.csv`). The slice's run is `SIGNOFF OPEN`: setup and hold miss
-by 28 and 17 ps, and slews and capacitance at the SRAM data pins,
-unbuffered ports and clock slews at the filter's output registers are open.
-The top's run is `SIGNOFF FAIL` with 27 groups passing, DRC, LVS, antennas,
-IR drop, crossings, clocks, gatesim and equivalence among them. It misses
-setup by 0.422 ns at the result buffer's clock-gate enables, one pin's
-capacitance by 9 fF (a failure only because its pending row was written
-while the run was going), and, in the test modes, recovery on the core
-reset's path into the APB side, where two locked limits conflict. Flat
-timing across both levels misses hold only by the slice's own 17 ps at fast
-and spreads the clock over 0.764 ns at slow, of which the slice's own
-arrivals span 0.654 ns.
+The design is not signed off. Both levels are routed to GDS by `make` with
+no router marker and no antenna net (layouts of `8ac1cf8`). The flow's
+estimates now price Metal5 and the top metals at their extracted
+capacitance, which the kit's figures halved (`runs/rc_calibration.rst`), and
+the slice buffers its ports. The slice's `signoff` run is `SIGNOFF OPEN`
+with 27 groups passing, setup (+0.309 ns) and hold (+0.048 ns) among them;
+one register output at 302.6 fF (limit 300) and one clock pin at 156.9 ps
+of slew (limit 150) are open. The top meets every `func` path at every
+corner (+0.360 ns setup at slow, +0.044 ns hold at fast on its own
+extraction), passes sign-off's electrical and clocks groups, and misses
+only in the test modes, on the core reset's path into the APB side, where
+two locked limits conflict; its full run is recorded below. Flat timing
+across both levels meets setup and hold in `func` and spreads the clock over
+0.756 ns at slow (limit 0.6). The routed top's netlist shows `scan_out[9]`
+unknown after reset; the RTL fix for it is known, but the top rebuilt on it
+stopped at global route, so it was taken back.
 
 ## Documents
 
@@ -72,29 +73,29 @@ in flat timing, which reads both levels' netlists and parasitics.
 | Top cells | 11,000 planned, 22,000 limit | 18,417 (17,495 without buffers) (at `21b9ae3`) | top synthesis | within limit, 67% over plan |
 | Throughput | 1,000 hits per 1,000 cycles on the worst lane | 1,000 with the TDC gate open; 505 over the whole frame period, readout included (at `7d100e9`) | bench `test=workload` | met |
 | Frame report time | at most 1,200 cycles | 1,160 (at `7d100e9`) | bench `test=workload` | met |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels (sign-off runs at `95055e9` and `5cda27d`); survivors listed below as of `4f74f35` | signoff mutants | met |
+| Mutants | 26 of 30 and 14 of 20 | pass at both levels (sign-off runs of this pass); survivors listed below as of `4f74f35` | signoff mutants | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels, one unreachable arm excluded | signoff coverage, both sign-off runs | met |
 | Constraints (`signoff run --early`) | lock, sdc, constrained, exceptions | pass at both levels on the placed databases | early runs in CI | met |
-| Slice routed setup and hold | 0 ns at slow and fast | setup +0.309 ns at slow, hold +0.048 ns at fast (layout of `8ac1cf8`, sign-off at `ddce787`) | slice sign-off | met |
-| Slice DRC, LVS, antennas, routing | no violation | pass; router 0 markers, 0 antenna nets (layout of `8ac1cf8`, sign-off at `ddce787`) | slice sign-off | met |
-| Slice electrical | Liberty limits, a buffer at each port | every port buffered; one capacitance pin over at slow, `hit_address[0]` at 302.6 fF against 300 (layout of `8ac1cf8`, sign-off at `ddce787`) | slice sign-off | open |
-| Slice clock | insertion at most 5.1 ns, spread at most 0.6 ns, sink slew at most 150 ps | 156.9 ps slew at one of 1,448 register clock pins at typical, 407 ps before; insertion 1.553 to 2.121 ns at slow over registers and SRAM pins (layout of `8ac1cf8`, sign-off at `ddce787`) | slice sign-off, finish stage | open |
-| Slice clock above the leaf level on Metal4 and Metal5 | at least 95% | 96.3% (rule check run again at `5cda27d` on the same layout) | rule check | met |
-| Slice utilization, routed | 48% | 48.3%; bands S 38.9%, C 55.6%, N 44.4% (at `4f89dda`) | floorplan check | open |
-| Slice IR drop and power | 2.0%; recorded | pass; 18.98 mW from the workload run's activity (at `b99ced2`) | slice sign-off | met |
+| Slice routed setup and hold | 0 ns at slow and fast | setup +0.309 ns at slow, hold +0.048 ns at fast (layout of `8ac1cf8`, sign-off at `96cfee9`) | slice sign-off | met |
+| Slice DRC, LVS, antennas, routing | no violation | pass; router 0 markers, 0 antenna nets (layout of `8ac1cf8`, sign-off at `96cfee9`) | slice sign-off | met |
+| Slice electrical | Liberty limits, a buffer at each port | every port buffered; one capacitance pin over at slow, `hit_address[0]` at 302.6 fF against 300 (layout of `8ac1cf8`, sign-off at `96cfee9`) | slice sign-off | open |
+| Slice clock | insertion at most 5.1 ns, spread at most 0.6 ns, sink slew at most 150 ps | 156.9 ps slew at one of 1,448 register clock pins at typical, 407 ps before; insertion 1.553 to 2.121 ns at slow over registers and SRAM pins (layout of `8ac1cf8`, sign-off at `96cfee9`) | slice sign-off, finish stage | open |
+| Slice clock above the leaf level on Metal4 and Metal5 | at least 95% | 96.3% (layout of `8ac1cf8`) | rule check | met |
+| Slice utilization, routed | 48% | 49.0%; bands S 17.5%, C 58.0%, N 30.0% (layout of `8ac1cf8`) | floorplan check | open |
+| Slice IR drop and power | 2.0%; recorded | pass; 18.97 mW from the workload run's activity (layout of `8ac1cf8`) | slice sign-off | met |
 | Top outline | about 2.5:1, channels at most 40 um | 3,563.04 x 1,513.26 um, 2.35:1, channels 30.24 um (at `4f89dda`) | top floorplan | met |
-| Top setup at placement | WNS no worse than -0.36 ns | -0.043 ns, TNS -0.072 ns, estimates at each corner's capacitance scale (at `21b9ae3`) | top placement | met |
-| Top global route | no overflow | 0; setup -0.091 ns, hold +0.084 ns at fast after repair; 0 antenna nets (at `714dfd1`) | top global route stage | met |
-| Top detailed route | no marker | 0 markers and 0 antenna nets after one antenna round (at `714dfd1`) | top route stage | met |
-| Top routed setup and hold | 0 ns at slow and fast, on the slice's views | setup -0.422 ns at slow at the result buffer's clock-gate enables, 14 endpoints, TNS -1.777 ns; hold +0.047 ns at fast; in `shift` and `capture` -6.671 ns of recovery at slow on the core reset into the APB side, where two locked limits conflict (layout of `714dfd1`, sign-off at `5cda27d`) | top sign-off | open |
-| Top clock, own registers | sign-off clocks group | pass (sign-off at `5cda27d`); the slices' pins 1.392 to 1.473 ns ahead of the registers against 1.40 after the tree (at `21b9ae3`) | top sign-off and tree stage | met |
-| Top clock above the leaf level on Metal4 and Metal5 | at least 95% | 91.0%; 2,491 um on Metal2 and 5,131 um on Metal3, 1,909 um of it on 403 delay-stage nets in the earlier layout (at `714dfd1`) | rule check | open |
-| Flat timing and spread | setup and hold met, spread at most 0.6 ns over all sinks | setup -0.422 ns; hold +0.097 ns at slow and -0.017 ns at fast (the slice's own SRAM address pin, in each slice); spread 0.764 ns at slow and 0.410 ns at fast over 9,585 register and SRAM clock pins (layout of `714dfd1`, check at this commit) | flat timing (`make flat-timing`) | open |
+| Top setup at placement | WNS no worse than -0.36 ns | +0.027 ns with ideal clocks (trial top at `7084f48`, on slice views without port buffers) | top placement | met |
+| Top global route | no overflow | 0; setup -0.260 ns at slow and hold +0.100 ns at fast on the global routes after repair (-0.933 ns before); 0 antenna nets (layout of `8ac1cf8`) | top global route stage | met |
+| Top detailed route | no marker | 0 markers and 0 antenna nets after one antenna round (layout of `8ac1cf8`) | top route stage | met |
+| Top routed setup and hold | 0 ns at slow and fast, on the slice's views | `func` met at every corner: setup +0.360 ns at slow, hold +0.044 ns at fast on the flow's extraction; in `shift` and `capture` -6.624 ns of recovery at slow on the core reset into the APB side, where two locked limits conflict (layout of `8ac1cf8`; sign-off's slack group at `e9f67a4`) | finish stage, top sign-off | open |
+| Top clock, own registers | sign-off clocks group | pass (layout of `8ac1cf8`, sign-off's clocks group at `e9f67a4`) | top sign-off | met |
+| Top clock above the leaf level on Metal4 and Metal5 | at least 95% | 91.6%; 2,153 um on Metal2 and 5,232 um on Metal3, about 1,900 um of it on the short nets between delay stages (layout of `8ac1cf8`) | rule check | open |
+| Flat timing and spread | setup and hold met, spread at most 0.6 ns over all sinks | `func` setup +0.309 ns at slow, hold +0.044 ns at fast; spread 0.756 ns at slow and 0.435 ns at fast over 9,585 register and SRAM clock pins; one slice alone spans 0.597 ns at slow (layout of `8ac1cf8`) | flat timing (`scripts/flat_timing.tcl`) | open |
 | Top DRC, LVS, routing, antennas, IR drop | no violation, 1.0% drop | all pass (layout of `714dfd1`, sign-off at `5cda27d`) | top sign-off | met |
-| Top electrical | Liberty and sign-off limits | one capacitance pin over: `g_lane[3].u_lane.ts_valid` at 309 fF against 300 (layout of `714dfd1`) | top sign-off | open |
+| Top electrical | Liberty and sign-off limits | pass (layout of `8ac1cf8`, sign-off's electrical group at `e9f67a4`); the 309 fF pin and the 2.513 ns slew of a trial top are gone | top sign-off | met |
 | Top power | recorded | 103.36 mW, each slice at the power of its own run (layout of `714dfd1`) | top sign-off | recorded |
-| Scan shift on the routed netlists | every chain | 11 of 11 chains at the top, 2 of 2 in the slice (top at `714dfd1`) | `make scan-check NETLIST_STAGE=final` | met |
-| Four-state run of the routed netlists | no control output unknown after reset | none unknown at either level, `scan_out[8]` included (top at `714dfd1`) | `make netlist-x-check NETLIST_STAGE=final` | met |
+| Scan shift on the routed netlists | every chain | 11 of 11 chains at the top, 2 of 2 in the slice (layouts of `8ac1cf8`) | `make scan-check NETLIST_STAGE=final` | met |
+| Four-state run of the routed netlists | no control output unknown after reset | the slice passes; the top shows `scan_out[9]` unknown in 1,515 samples, chain 9 ending on a peak lane register that loads unknown readout data (layouts of `8ac1cf8`) | `make netlist-x-check NETLIST_STAGE=final` | open |
 
 ## Status
 
@@ -110,36 +111,43 @@ Closed:
   passing `signoff run --early`, and the top's crossings listed
 - flow to placement at both levels, with the floorplan, scan, constraint,
   supply and macro checks, in CI
-- both levels routed to GDS by `make`, the slice's timing views written one
-  corner a session, and a full `signoff` run of each level on record (the
-  slice at `95055e9`, the top at `5cda27d`); the flow and sign-off now take
-  the same capacitance at each corner and read the same slack
+- both levels routed to GDS by `make` (layouts of `8ac1cf8`), the slice's
+  timing views written one corner a session; the flow's estimates take the
+  measured Metal5 and top-metal capacitance and sign-off's corner scale at
+  both levels, and read the sign-off's slack within 1 ps at the slice
+- the slice's setup, hold, port buffers, slews at the SRAM pins and DRC:
+  `signoff` run of record `SIGNOFF OPEN` (27 groups pass)
+- the top's setup at the result buffer's clock-gate enables (-0.422 ns in
+  the layout of `714dfd1`) and its capacitance pin (309 fF): both gone once
+  the estimates priced Metal5 right (`runs/rc_calibration.rst`)
 - the top's floorplan, clock tree and routing (`runs/top_route.rst`,
-  `runs/top_rebuild.rst`)
+  `runs/top_rebuild.rst`, `runs/rc_calibration.rst`)
 - the scan shift, four-state, rule, floorplan and flat timing checks, run
   on both routed levels and each seen to fail on a planted fault (what they
   find on the design is listed under Open)
 
 Open (each item stands in `signoff/pending` with its figure and cause):
-- the slice's setup and hold misses of 28 and 17 ps, its slews and
-  capacitance at the SRAM data pins, its unbuffered ports and its clock
-  slews in band N, each missed by four attempts (`runs/slice_signoff.rst`)
-- the top's setup at the result buffer's clock-gate enables (-0.422 ns),
-  missed by three attempts (`runs/top_rebuild.rst`), one capacitance pin
-  at 309 fF, and the test-mode reset path, where two locked limits conflict
-- flat timing across the hierarchy: the slice's own hold miss, and a
-  spread that the slice's own tree already exceeds at slow
-- the top's clock share on Metal4 and Metal5 (91.0%), slice utilization of
-  48.3% against 48%, and padding violations at both levels
+- slice: one register output at 302.6 fF (limit 300) and one clock pin at
+  156.9 ps of slew (limit 150); a 20% repair margin with split clock leaves
+  left 15 router markers and was taken back
+- top: the test-mode reset path, where two locked limits conflict
+- the routed top's netlist shows `scan_out[9]` unknown after reset; the RTL
+  fix (the peak lane's pair data loading only with valid data) passes the
+  bench and coverage, but the top rebuilt on it stopped at global route
+  (GRT-0229, then EST-0104), so it was taken back
+- flat timing: a clock spread of 0.756 ns at slow (limit 0.6), of which one
+  slice's own arrivals span 0.597 ns
+- the top's clock share on Metal4 and Metal5 (91.6%), slice utilization of
+  49.0% against 48%, and padding violations at both levels
 - the ECO stage, which repairs on the extracted routes and routes the level
   again, but left markers and worse setup at both levels, and stays out of
   the chain
-- `make signoff` as one command: its steps were run one by one at this
-  commit's predecessors, not as the one command
+- `make signoff` as one command: its steps were run one by one for the runs
+  of record, not as the one command
 
 ## Known weaknesses
 
-- The top balances its tree with 388 buffer stages (`sg13g2_buf_8`), most
+- The top balances its tree with about 390 buffer stages (`sg13g2_buf_8`), most
   of them in front of gated branches, which costs area and clock power, and
   their short nets are much of the clock wire below Metal4.
 - Flat timing reads each level's SPEF into its instance. A net that joins
@@ -215,7 +223,7 @@ writes large databases there.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model, bench, mutants and coverage, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels (10 min 56 s from a clean checkout with an empty HOME on 15 cores, at `4201849`) |
+| `make ci` | the test command: model, bench, mutants and coverage, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels (24 min 31 s from a clean checkout with an empty HOME on 15 cores, at `0c6b23c`; the mutant groups run on one core each) |
 | `make slice` | the slice to placement and its views |
 | `make top` | the top to placement on the slice's views |
 | `make slice-backend` | the slice through clock tree, routing, fill and GDS, and its timing views, one corner a session |
