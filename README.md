@@ -52,13 +52,13 @@ runs coverage at both levels. Changes since freeze:
   `scan_out[8]` unknown, since chain 8 ends on that index, which loaded an
   unknown readout index every cycle. The bench, coverage and mutants pass
   on the changed RTL.
-- `e30480e`, `rtl/hst_peak_lane.sv`: the pair data (`even`, `odd`,
-  `previous_odd`) load only with valid readout data too. Reason: on the
-  layout of `8ac1cf8` chain 9 ends on `previous_odd[3]`, and the routed
-  top's netlist four-state run showed `scan_out[9]` unknown in 1,515
-  samples. With readout pairs back to back, as the slice sends them, every
-  value that the lane uses is unchanged; the top bench and coverage pass on
-  the changed RTL.
+- `e30480e`, `rtl/hst_peak_lane.sv`, taken back at `96cfee9`: the pair
+  data (`even`, `odd`, `previous_odd`) loading only with valid readout
+  data. Reason: on the layout of `8ac1cf8` chain 9 ends on
+  `previous_odd[3]`, and the routed top's netlist four-state run showed
+  `scan_out[9]` unknown. The top bench and coverage passed on it, but the
+  top rebuilt on it stopped at global route (GRT-0229, then EST-0104), so
+  the RTL is again that of `21b9ae3` and the miss stays open.
 
 ## Targets and results
 
@@ -159,6 +159,11 @@ Open (each item stands in `signoff/pending` with its figure and cause):
   measured on the routed layouts of `714dfd1` (`scripts/rc_correlation.py`,
   `runs/rc_calibration.rst`); the kit's Metal2 to Metal4 figures stay. A
   layout that routes much differently should be measured again.
+- The top's global-route stage repairs inside an incremental route, which
+  stopped on GRT-0229 (an edge's usage counted below zero) when the top was
+  rebuilt on a one-file RTL change (`e30480e`); run outside it, the next
+  repair stopped on EST-0104. A rebuild after a netlist change may meet the
+  same fault.
 - The Metal4 and Metal5 keepouts 3 um inside each SRAM's pin edge close
   that band to every signal wire, so no wire crosses an SRAM on Metal4 past
   its pin edge; in the slice of `8ac1cf8` five nets had crossed it before.
