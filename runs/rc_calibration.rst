@@ -198,3 +198,23 @@ second repair stopped on ``[ERROR EST-0104] inconsistent parasitics state``,
 and again with the second repair incremental (``18bc8d3``). The RTL change and
 both flow changes were taken back (``96cfee9``); the layouts of runs 3 and
 5 stay the ones built and signed off.
+
+Sign-off of record
+------------------
+
+``signoff run -j 6 --record signoff/hst_slice.toml`` at ``96cfee9`` (layout
+of run 3): ``SIGNOFF OPEN``, 27 groups pass; open: clocks (156.9 ps) and
+electrical (302.6 fF), each under its pending row. ``signoff run -j 8
+--record signoff/hst_top.toml`` at ``cacef77`` (layout of run 5, 67 minutes,
+DRC 3,513 s)::
+
+    SIGNOFF OPEN hst_top (not signed off): 28 passed; open: slack, levels
+
+    PASS  electrical   28 of 28 items passed
+    OPEN  slack        51 of 63 items passed   (shift and capture only:
+                       recovery -6.624 ns at slow on core_rst_n)
+    OPEN  levels       build/signoff/hst_slice/report.json says OPEN
+
+Power 103.18 mW. A first top run, started beside the slice's, had found no
+slice report (the slice's run empties its folder first) and was stopped;
+the top's run of record started once the slice's had ended.

@@ -24,7 +24,10 @@ of slew (limit 150) are open. The top meets every `func` path at every
 corner (+0.360 ns setup at slow, +0.044 ns hold at fast on its own
 extraction), passes sign-off's electrical and clocks groups, and misses
 only in the test modes, on the core reset's path into the APB side, where
-two locked limits conflict; its full run is recorded below. Flat timing
+two locked limits conflict. Its `signoff` run of record (at `cacef77`) is
+`SIGNOFF OPEN` with 28 groups passing, DRC, LVS, antennas, IR drop,
+crossings, equivalence, gatesim and mutants among them; open are slack
+(the test modes only) and levels (the slice's own run is open). Flat timing
 across both levels meets setup and hold in `func` and spreads the clock over
 0.756 ns at slow (limit 0.6). The routed top's netlist shows `scan_out[9]`
 unknown after reset; the RTL fix for it is known, but the top rebuilt on it
@@ -87,13 +90,13 @@ in flat timing, which reads both levels' netlists and parasitics.
 | Top setup at placement | WNS no worse than -0.36 ns | +0.027 ns with ideal clocks (trial top at `7084f48`, on slice views without port buffers) | top placement | met |
 | Top global route | no overflow | 0; setup -0.260 ns at slow and hold +0.100 ns at fast on the global routes after repair (-0.933 ns before); 0 antenna nets (layout of `8ac1cf8`) | top global route stage | met |
 | Top detailed route | no marker | 0 markers and 0 antenna nets after one antenna round (layout of `8ac1cf8`) | top route stage | met |
-| Top routed setup and hold | 0 ns at slow and fast, on the slice's views | `func` met at every corner: setup +0.360 ns at slow, hold +0.044 ns at fast on the flow's extraction; in `shift` and `capture` -6.624 ns of recovery at slow on the core reset into the APB side, where two locked limits conflict (layout of `8ac1cf8`; sign-off's slack group at `e9f67a4`) | finish stage, top sign-off | open |
-| Top clock, own registers | sign-off clocks group | pass (layout of `8ac1cf8`, sign-off's clocks group at `e9f67a4`) | top sign-off | met |
+| Top routed setup and hold | 0 ns at slow and fast, on the slice's views | `func` met at every corner: setup +0.360 ns at slow, hold +0.044 ns at fast on the flow's extraction; in `shift` and `capture` -6.624 ns of recovery at slow on the core reset into the APB side, where two locked limits conflict (layout of `8ac1cf8`, sign-off at `cacef77`) | finish stage, top sign-off | open |
+| Top clock, own registers | sign-off clocks group | pass (layout of `8ac1cf8`, sign-off at `cacef77`) | top sign-off | met |
 | Top clock above the leaf level on Metal4 and Metal5 | at least 95% | 91.6%; 2,153 um on Metal2 and 5,232 um on Metal3, about 1,900 um of it on the short nets between delay stages (layout of `8ac1cf8`) | rule check | open |
 | Flat timing and spread | setup and hold met, spread at most 0.6 ns over all sinks | `func` setup +0.309 ns at slow, hold +0.044 ns at fast; spread 0.756 ns at slow and 0.435 ns at fast over 9,585 register and SRAM clock pins; one slice alone spans 0.597 ns at slow (layout of `8ac1cf8`) | flat timing (`scripts/flat_timing.tcl`) | open |
-| Top DRC, LVS, routing, antennas, IR drop | no violation, 1.0% drop | all pass (layout of `714dfd1`, sign-off at `5cda27d`) | top sign-off | met |
-| Top electrical | Liberty and sign-off limits | pass (layout of `8ac1cf8`, sign-off's electrical group at `e9f67a4`); the 309 fF pin and the 2.513 ns slew of a trial top are gone | top sign-off | met |
-| Top power | recorded | 103.36 mW, each slice at the power of its own run (layout of `714dfd1`) | top sign-off | recorded |
+| Top DRC, LVS, routing, antennas, IR drop | no violation, 1.0% drop | all pass (layout of `8ac1cf8`, sign-off at `cacef77`) | top sign-off | met |
+| Top electrical | Liberty and sign-off limits | pass (layout of `8ac1cf8`, sign-off at `cacef77`); the 309 fF pin and the 2.513 ns slew of a trial top are gone | top sign-off | met |
+| Top power | recorded | 103.18 mW, each slice at the power of its own run (layout of `8ac1cf8`, sign-off at `cacef77`) | top sign-off | recorded |
 | Scan shift on the routed netlists | every chain | 11 of 11 chains at the top, 2 of 2 in the slice (layouts of `8ac1cf8`) | `make scan-check NETLIST_STAGE=final` | met |
 | Four-state run of the routed netlists | no control output unknown after reset | the slice passes; the top shows `scan_out[9]` unknown in 1,515 samples, chain 9 ending on a peak lane register that loads unknown readout data (layouts of `8ac1cf8`) | `make netlist-x-check NETLIST_STAGE=final` | open |
 
@@ -116,7 +119,8 @@ Closed:
   measured Metal5 and top-metal capacitance and sign-off's corner scale at
   both levels, and read the sign-off's slack within 1 ps at the slice
 - the slice's setup, hold, port buffers, slews at the SRAM pins and DRC:
-  `signoff` run of record `SIGNOFF OPEN` (27 groups pass)
+  `signoff` run of record at `96cfee9` `SIGNOFF OPEN` (27 groups pass);
+  the top's at `cacef77` `SIGNOFF OPEN` (28 groups pass)
 - the top's setup at the result buffer's clock-gate enables (-0.422 ns in
   the layout of `714dfd1`) and its capacitance pin (309 fF): both gone once
   the estimates priced Metal5 right (`runs/rc_calibration.rst`)
