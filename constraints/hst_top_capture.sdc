@@ -66,8 +66,10 @@ set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[10]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[10]}]
 
 # Resets
-# test_mode bypasses the reset synchronizers, so the resets are timed as
-# ordinary tester inputs on both clocks.
+# test_mode bypasses the reset synchronizers, so each reset is timed as an
+# ordinary tester input on its own clock. test_mode also holds the core
+# reset's copy into the pclk domain inactive, so core_rst_n reaches no pclk
+# flop and no crossing bound applies to a reset.
 set_input_delay {*}$core_outside -max 10.0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside -max 10.0 [get_ports presetn]

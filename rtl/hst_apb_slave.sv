@@ -24,6 +24,7 @@ module hst_apb_slave (
   input  logic [31:0] read_data
 );
 
+  logic core_reset_gated_n;
   logic core_reset_early_n;
   logic core_reset_delay_n;
   logic core_reset_copy_n;
@@ -41,9 +42,13 @@ module hst_apb_slave (
   logic answer_clk;
 
   // copy the core reset into the pclk domain
+  // In test mode the copy is held inactive, so that the tester's core reset
+  // never reaches a pclk flop. Both resets then come from their own port.
+  assign core_reset_gated_n = core_rst_n || test_mode;
+
   hst_reset_sync u_core_reset_copy (
     .clk       (pclk),
-    .rst_in_n  (core_rst_n),
+    .rst_in_n  (core_reset_gated_n),
     .test_mode (test_mode),
     .rst_out_n (core_reset_early_n)
   );
@@ -57,7 +62,7 @@ module hst_apb_slave (
 
   // The handshake is reset only when both resets are asserted, so that a
   // request raised before presetn still completes.
-  assign handshake_rst_n = rst_n || core_reset_early_n;
+  assign handshake_rst_n = test_mode ? rst_n : (rst_n || core_reset_early_n);
 
   hst_sync u_acknowledge_sync (
     .clk   (pclk),

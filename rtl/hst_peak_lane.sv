@@ -51,15 +51,15 @@ module hst_peak_lane (
       previous_odd <= '0;
     end else begin
       pair_valid   <= ro_valid;
-      // The index loads only with valid data, so that the lane's registers
-      // hold known values while the slice sends nothing
+      // The index and the data load only with valid data, so that the lane's
+      // registers hold known values while the slice sends nothing
       if (ro_valid) begin
-        pair_index <= ro_index;
+        pair_index   <= ro_index;
+        even         <= ro_data0;
+        odd          <= ro_data1;
+        previous_odd <= odd;
       end
-      even         <= ro_data0;
-      odd          <= ro_data1;
       pair_sat     <= ro_sat;
-      previous_odd <= odd;
     end
   end
 

@@ -32,3 +32,10 @@ uncertainty_ns = [0.05, 0.22]
 [[goal]]
 figure = "bench_hits_per_kcycle"
 min = 1000
+
+# Outline at 48% utilization of the frozen slice's routed cell area
+# (293,407 um2 of standard cells over the core less four SRAMs, 863 um wide)
+[[goal]]
+figure = "die_area_um2"
+min = 1035000
+max = 1055000

@@ -88,3 +88,8 @@ min = 1000
 [[goal]]
 figure = "bench_report_cycles"
 max = 1200
+
+# Outline of about 2.5:1 around four slices in a row, 40 um channels at most
+[[goal]]
+figure = "die_area_um2"
+max = 5550000

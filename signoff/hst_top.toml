@@ -41,7 +41,7 @@ lib = { slow = "build/hst_slice/hst_slice_slow.lib", typical = "build/hst_slice/
 scheme = "other"
 from = ["core_rst_n", "presetn"]
 modes = ["capture"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets as ordinary inputs with the clocks stopped around each change"
+reason = "test_mode bypasses the reset synchronizers and holds the core reset's copy into the pclk domain inactive, so each reset reaches only the flops of its own clock, and the tester drives both resets as ordinary inputs with the clocks stopped around each change"
 
 [[crossing]]
 scheme = "reset"
