@@ -21,7 +21,7 @@ $(1)-finish: $(BUILD)/$(2)/final.odb
 $(1)-gds: $(BUILD)/$(2)/final.gds
 
 # Clock tree and timing repair
-$(BUILD)/$(2)/cts.sum: $(4) flow/summary.tcl flow/clock_leaves.tcl $$($(1)_OPENROAD) $(BUILD)/$(2)/place.odb FORCE
+$(BUILD)/$(2)/cts.sum: $(4) flow/summary.tcl flow/clock_leaves.tcl flow/slice_clock.tcl $$($(1)_OPENROAD) $(BUILD)/$(2)/place.odb FORCE
 	$$(checksum)
 $(BUILD)/$(2)/cts.odb: $(BUILD)/$(2)/cts.sum
 	$$($(1)_ENV) $(TIMED) $(OPENROAD) $(4) 2>&1 | tee $$($(1)_OUT)/cts.log

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/summary.tcl
 source flow/clock_leaves.tcl
+source flow/slice_clock.tcl
 progress "load $out/place.odb"
 read_db $out/place.odb
 read_libs $repair_corners
@@ -15,6 +16,8 @@ set slow [lindex $repair_corners 0]
 set fast [lindex $repair_corners end]
 # A leaf buffer further than this (um) from its registers' centre moves there
 set leaf_distance 40.0
+# A leaf whose registers lie further apart than this (um) is split in two
+set leaf_spread 100.0
 
 # Buffer every port that switches, ahead of the tree and its repairs, as the
 # top does: sign-off wants a buffer between each port and the logic, and 75
@@ -44,19 +47,30 @@ foreach inst [$block getInsts] {
 }
 progress "[llength $macro_clocks] macro clock pins held back from the tree"
 
-# Build the tree
-progress "clock tree synthesis"
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# Lay the trunk and the band taps
+set tree_nets [build_clock_trunk $tree_clock $clock_root_buffer]
+
+# Build a tree under each tap and each clock gate
+progress "clock tree synthesis on [llength $tree_nets] nets"
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets \
   -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-# Leaf buffers that the builder left far from their registers move beside
-# them, before the tree is timed and the macros are fed from it
+# Split leaves whose registers lie far apart, and move leaf buffers that the
+# builder left far from their registers beside them
+set split [split_leaf_buffers $block $clock_buffers $leaf_spread]
+progress "$split leaves split"
 set moved [move_leaf_buffers $block $clock_buffers $leaf_distance]
 progress "$moved leaf clock buffers moved beside their registers"
+
+# Balance the taps and the gated branches on their mean arrivals, with stages
+# chosen by how far a group is behind (ns), to within half the finest stage
+set balance_stages {sg13g2_dlygate4sd3_1 0.8 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.18 sg13g2_buf_8 0.0}
+set balanced [balance_clock_groups $balance_stages 0.06 12]
+progress "$balanced balance buffers ahead of the taps and clock gates"
 estimate_parasitics -placement
 
 # Mean arrival at the flops of the tree clock, in ns

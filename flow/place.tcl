@@ -12,6 +12,67 @@ repair_design
 progress "repair timing"
 repair_timing -setup -skip_last_gasp
 
+# Size up each register whose output crosses a macro: the router takes such a
+# net round the macro through a side channel, and in the slice of 8ac1cf8
+# hit_address[0] came out at 1,170 um and 302.6 fF (at most 300) after a
+# repair that estimated it 16% shorter. The next drive strength doubles the
+# limit.
+proc crosses_macro {net} {
+  set ys {}
+  set xs {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $ys] < 2} {
+    return 0
+  }
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  foreach box $::macro_boxes {
+    lassign $box box_west box_low box_east box_high
+    if {$low < $box_low && $high > $box_high && $west < $box_east && $east > $box_west} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set ::macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set sized 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isSequential] || ![regexp {^(.*)_1$} $master -> family]} {
+    continue
+  }
+  if {[llength [get_lib_cells -quiet */${family}_2]] == 0 || ![crosses_macro $net]} {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${family}_2] 0]
+  incr sized
+}
+progress "$sized registers sized up for nets across a macro"
+
 # Legalize
 pad_cells
 progress "detailed placement"

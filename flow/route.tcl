@@ -18,12 +18,34 @@ proc route {} {
 }
 route
 
+# Legalize the new diodes with the padding, every routed cell held in place.
+# The repair puts its diodes after the last legalization, and in the slice of
+# 8ac1cf8 nine of them stood beside padded flops.
+proc legalize_diodes {placed} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Repair the antennas that the routes left, and route again around the diodes
 set rounds 0
 pad_cells
 while {[check_antennas] > 0 && $rounds < 3} {
   progress "repair antennas, round [incr rounds]"
+  set placed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] 1
+  }
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only
+  legalize_diodes $placed
   global_connect
   route
 }

@@ -17,7 +17,7 @@ SRAM_ORIENTATIONS = ["R0", "MX", "R0", "MX"]
 SLICE_BAND_C_MAX = 60.0
 SLICE_PLACED_MAX = 48.0
 TOP_CHANNEL_MAX = 40.0
-TOP_ASPECT = (2.25, 2.75)
+TOP_ASPECT = (2.45, 2.55)
 TOP_SLICE_ROW = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 
 PIN_SIDES = {

@@ -13,14 +13,17 @@ foreach corner $corners {
 
 # Floorplan
 set core_margin 10.08
-set side_channel 70.0
+# Side channels sized for the top's outline of about 2.5:1 with four slices
+# in a row: 896.16 um wide, the slice's height follows from its utilization
+set side_channel 86.4
 set sram_pair_gap 10.0
 set sram_halo 2.0
 set routed_utilization 0.48
 set band_limit 0.60
-# scan, tree and timing repair over the synthesized area without buffers, and
-# at least the tree and timing repair over the scan netlist
-set growth 0.20
+# Scan, port buffers, tree and repairs over the synthesized area without
+# buffers: the routed slice of 8ac1cf8 grew 22.4%, and the split clock tree
+# adds to it. The repair growth over the scan netlist is the least allowed.
+set growth 0.24
 set repair_growth 0.10
 
 # Bands south to north with the instance prefixes of the logic each holds;
@@ -82,6 +85,10 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set macro_clock_buffer sg13g2_buf_4
 set macro_clock_leads [dict create $sram 0.3]
+# The taps and clock gates are balanced to within half a stage of the latest
+# group with one small buffer a round
+set clock_balance_buffer sg13g2_buf_2
+set clock_balance_tolerance 0.04
 
 # Routing: TopMetal1 carries the nets between band N and band C over the
 # upper SRAMs, where Metal5 alone overflowed. Its wires are wider than its
