@@ -20,25 +20,16 @@ signoff:
 own-checks: rules-check flat-timing final-floorplan-check x-check scan-check netlist-x-check
 
 # Clock layers, padding and reserved tracks on the routed databases, each
-# rule seen to fail on a planted fault
+# rule seen to fail on a planted fault, with a short record in runs/. The
+# record names the commit that the layouts were built from: this checkout's,
+# unless LAYOUT_COMMIT names the commit of databases built earlier.
+LAYOUT_COMMIT ?= $(shell git describe --always --dirty)
 rules-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	@mkdir -p $(CHECK_OUT)
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(ODB_SCRIPT) scripts/check_rules.py --db $(BUILD)/$$level/final.odb \
-	    --report $(CHECK_OUT)/rules_$$level.rpt || status=1; \
-	  base=$$(sed -n 's/^FAIL \([0-9]*\) padding violations/\1/p' $(CHECK_OUT)/rules_$$level.rpt); \
-	  for fault in clock padding line; do \
-	    $(ODB_SCRIPT) scripts/check_rules.py --db $(BUILD)/$$level/final.odb --fault $$fault \
-	      --report $(CHECK_OUT)/rules_$${level}_$$fault.rpt > $(CHECK_OUT)/rules_$${level}_$$fault.log 2>&1 || true; \
-	    case $$fault in \
-	      clock) grep -q "^FAIL only .* of the clock above the leaf level" $(CHECK_OUT)/rules_$${level}_$$fault.rpt ;; \
-	      padding) planted=$$(sed -n 's/^FAIL \([0-9]*\) padding violations/\1/p' $(CHECK_OUT)/rules_$${level}_$$fault.rpt); \
-	               [ -n "$$planted" ] && [ "$$planted" -gt "$${base:-0}" ] ;; \
-	      line) grep -q "^FAIL .* signal segments on reserved Metal5 tracks" $(CHECK_OUT)/rules_$${level}_$$fault.rpt ;; \
-	    esac || { echo "rule check missed a planted $$fault fault in $$level"; exit 1; }; \
-	    echo "rule check caught a planted $$fault fault in $$level"; \
-	  done; \
+	  $(ODB_SCRIPT) scripts/check_rules.py --db $(BUILD)/$$level/final.odb --commit $(LAYOUT_COMMIT) \
+	    --prove --report $(CHECK_OUT)/rules_$$level.rpt --summary runs/rules_$$level.txt || status=1; \
 	done; \
 	exit $$status
 
