@@ -68,18 +68,66 @@ final-floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	done; \
 	exit $$status
 
-# Hand-off views of both levels; the top's abstract, one corner a session
+# The top's abstract, one corner a session
 .PHONY: top-abstract
 TOP_VIEWS := $(BUILD)/hst_top/hst_top.lef $(foreach view,slow typ fast,$(BUILD)/hst_top/hst_top_$(view).lib)
+TOP_ABSTRACT_INPUTS := flow/abstract.tcl $(top_OPENROAD) $(BUILD)/hst_top/final.odb \
+  $(foreach corner,$(CORNER_NAMES),$(BUILD)/hst_top/final_$(corner).spef)
 top-abstract: $(TOP_VIEWS)
-$(BUILD)/hst_top/hst_top.lef $(BUILD)/hst_top/hst_top_slow.lib &: $(BUILD)/hst_top/final.odb
+$(BUILD)/hst_top/hst_top.lef $(BUILD)/hst_top/hst_top_slow.lib &: $(TOP_ABSTRACT_INPUTS)
 	$(top_ENV) VIEW=slow CORNER=slow_1p08V_125C $(TIMED) $(OPENROAD) flow/abstract.tcl 2>&1 \
 	  | tee $(top_OUT)/abstract_slow.log
-$(BUILD)/hst_top/hst_top_typ.lib: $(BUILD)/hst_top/final.odb
+$(BUILD)/hst_top/hst_top_typ.lib: $(TOP_ABSTRACT_INPUTS)
 	$(top_ENV) VIEW=typ CORNER=typ_1p20V_25C $(TIMED) $(OPENROAD) flow/abstract.tcl 2>&1 \
 	  | tee $(top_OUT)/abstract_typ.log
-$(BUILD)/hst_top/hst_top_fast.lib: $(BUILD)/hst_top/final.odb
+$(BUILD)/hst_top/hst_top_fast.lib: $(TOP_ABSTRACT_INPUTS)
 	$(top_ENV) VIEW=fast CORNER=fast_1p32V_m40C $(TIMED) $(OPENROAD) flow/abstract.tcl 2>&1 \
 	  | tee $(top_OUT)/abstract_fast.log
 
-views: slice-backend top-backend top-abstract
+# Hand-off views, one folder a level: GDS, LEF, Liberty of each corner,
+# netlist, SPEF of each corner and the SDC of each mode
+VIEWS := $(BUILD)/views
+MODES := func shift capture
+
+define level_views
+$(1)_VIEW_FILES := $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v \
+  $(foreach view,slow typ fast,$(VIEWS)/$(1)/$(1)_$(view).lib) \
+  $(foreach corner,$(CORNER_NAMES),$(VIEWS)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc)
+$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
+
+# Read every view as a user would and time each Liberty view against its
+# level's netlist, and see the check fail on a slow view given as the fast
+# one and on a LEF that covers the chip lines
+views: $(foreach level,$(LEVELS),$($(level)_VIEW_FILES))
+	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS) --out $(VIEWS)/check
+	@for fault in corner lines; do \
+	  if $(PYTHON_EXE) scripts/views_check.py --views $(VIEWS) --out $(VIEWS)/check_$$fault --fault $$fault \
+	      --levels hst_slice --corners fast_1p32V_m40C > $(VIEWS)/check_$$fault.log 2>&1; then \
+	    echo "the view check passed a planted $$fault fault"; exit 1; \
+	  fi; \
+	  case $$fault in \
+	    corner) grep -q "^FAIL hst_slice fast_1p32V_m40C: output .* differs by" $(VIEWS)/check_$$fault/views_check.rpt ;; \
+	    lines) grep -q "^FAIL hst_slice.lef leaves the chip lines open" $(VIEWS)/check_$$fault/views_check.rpt ;; \
+	  esac || { echo "the view check failed for another reason than the planted $$fault fault"; exit 1; }; \
+	  echo "the view check caught a planted $$fault fault"; \
+	done

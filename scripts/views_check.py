@@ -1,0 +1,285 @@
+# Hand-off view check
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--views", required=True, help="folder with one folder of views a level")
+parser.add_argument("--out", required=True)
+parser.add_argument("--levels", nargs="+", default=["hst_slice", "hst_top"])
+parser.add_argument("--corners", nargs="+",
+                    default=["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"])
+parser.add_argument("--jobs", type=int, default=3)
+parser.add_argument("--tolerance", type=float, default=0.010,
+                    help="largest difference in ns between a port's figure on the Liberty view and on the "
+                         "netlist, both read under the conditions the view was written in")
+parser.add_argument("--fault", choices=["corner", "lines"],
+                    help="plant a bad view in the first level: its slow Liberty view as the fast one, or a "
+                         "LEF whose Metal5 cover closes the chip lines")
+args = parser.parse_args()
+
+MODES = ["func", "shift", "capture"]
+SUPPLY_LAYER = {"hst_slice": "TopMetal1", "hst_top": "TopMetal2"}
+# Narrow-shape Metal5 spacing to a chip line's edge, in um
+LINE_SPACING = 0.21
+SAMPLE_PORTS = {"hst_slice": ["ro_valid", "ro_data0[0]", "st_ready", "scan_out[0]"],
+                "hst_top": ["res_valid", "res_data[0]", "apb_prdata[0]", "tdc_gate", "scan_out[10]"]}
+
+os.makedirs(args.out, exist_ok=True)
+lines = []
+failures = []
+
+
+def say(text):
+    lines.append(text)
+    print(text, flush=True)
+
+
+def fail(text):
+    failures.append(text)
+    say(f"  fail: {text}")
+
+
+def corner_view(corner):
+    return corner.split("_")[0]
+
+
+# Plant the fault in a copy of the views: links to every file, one replaced
+views = args.views
+if args.fault:
+    views = os.path.join(args.out, "views")
+    shutil.rmtree(views, ignore_errors=True)
+    for level in args.levels:
+        os.makedirs(os.path.join(views, level))
+        for name in os.listdir(os.path.join(args.views, level)):
+            os.symlink(os.path.abspath(os.path.join(args.views, level, name)), os.path.join(views, level, name))
+    level = args.levels[0]
+    if args.fault == "corner":
+        target = os.path.join(views, level, f"{level}_fast.lib")
+        os.remove(target)
+        shutil.copy(os.path.join(args.views, level, f"{level}_slow.lib"), target)
+        say(f"planted: {target} holds the slow view")
+    else:
+        target = os.path.join(views, level, f"{level}.lef")
+        os.remove(target)
+        with open(os.path.join(args.views, level, f"{level}.lef")) as source:
+            text = source.read()
+        size = re.search(r"SIZE (\S+) BY (\S+) ;", text)
+        text = text.replace("  OBS\n", f"  OBS\n    LAYER Metal5 ;\n     RECT 0 0 {size.group(1)} {size.group(2)} ;\n", 1)
+        with open(target, "w") as planted:
+            planted.write(text)
+        say(f"planted: {target} covers Metal5 whole")
+
+
+def session(job):
+    """Run one OpenROAD session on the views and return its figures, or None."""
+    level, corner, reading, ports, mode = job
+    name = f"{level}_{corner}_{reading}_{ports}_{mode}"
+    figures_path = os.path.join(args.out, f"{name}.txt")
+    log_path = os.path.join(args.out, f"{name}.log")
+    environment = dict(os.environ, LEVEL=level, VIEW_DIR=os.path.join(views, level), CORNER=corner,
+                       READING=reading, PORTS=ports, VIEW_SDC=os.path.join(views, level, f"{level}_{mode}.sdc"),
+                       FIGURES=figures_path, SLICE_DIR=os.path.join(views, "hst_slice"))
+    if os.path.exists(figures_path):
+        os.remove(figures_path)
+    started = time.time()
+    with open(log_path, "w") as log:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                                 "flow/views_check.tcl"], env=environment, stdout=log, stderr=subprocess.STDOUT)
+    say(f"  read {level} {corner} {reading}, {ports} ports, {mode}: exit {result.returncode}, "
+        f"{time.time() - started:.0f} s")
+    if result.returncode != 0 or not os.path.isfile(figures_path):
+        with open(log_path) as log:
+            errors = [line.strip() for line in log if re.search(r"error", line, re.I)]
+        fail(f"{name} failed: {errors[-1] if errors else 'no figures, see ' + log_path}")
+        return None
+    figures = {"in": {}, "out": {}, "supply": {}}
+    with open(figures_path) as text:
+        for words in (line.split() for line in text):
+            if not words:
+                continue
+            if words[0] in ("in", "out"):
+                figures[words[0]][(words[1], words[2])] = [None if word == "none" else float(word)
+                                                           for word in words[3:]]
+            elif words[0] == "supply":
+                figures["supply"][words[1]] = (words[2], words[3:])
+            elif words[0] in ("untimed", "setup_warning"):
+                figures.setdefault(words[0], []).append(" ".join(words[1:]))
+            else:
+                figures[words[0]] = words[1:]
+    return figures
+
+
+def gds_check(level, width, height):
+    """Open the stream and hold its top cell to the abstract's outline."""
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(os.path.join(views, level, f"{level}.gds"))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [level]:
+        fail(f"{level}.gds has top cells {tops}, not {level}")
+        return
+    box = layout.top_cell().dbbox()
+    say(f"  GDS top cell {level}, {box.width():.3f} x {box.height():.3f} um from ({box.left:.3f}, {box.bottom:.3f})")
+    if box.left < -0.001 or box.bottom < -0.001 or box.right > width + 0.001 or box.top > height + 0.001:
+        fail(f"{level}.gds reaches outside the abstract's {width} x {height} um")
+
+
+def bound_ports(level):
+    """Ports that a path exception of the functional SDC names, which a Liberty view can't carry."""
+    with open(os.path.join(views, level, f"{level}_func.sdc")) as text:
+        found = re.findall(r"^set_max_delay .*-(?:from|to) \[get_ports \{?([^}\]]+)\}?\]", text.read(), re.M)
+    return {port for group in found for port in group.split()}
+
+
+def compare(level, corner, liberty, netlist, strict):
+    """Port by port, the Liberty view against the routed netlist; return the largest differences."""
+    excused = bound_ports(level)
+    worst = {}
+    for kind in ("in", "out"):
+        for key, values in netlist[kind].items():
+            other = liberty[kind].get(key)
+            if other is None:
+                fail(f"{level} {corner}: {kind}put {key[0]} is a port of the netlist only")
+                continue
+            if (values[0] is None) != (other[0] is None):
+                fail(f"{level} {corner}: {kind}put {key[0]} {key[1]} is timed on "
+                     f"{'the netlist' if other[0] is None else 'the Liberty view'} only")
+                continue
+            if values[0] is None:
+                continue
+            difference = other[0] - values[0]
+            label = (kind, key[1], key[0] in excused)
+            if label not in worst or abs(difference) > abs(worst[label][1]):
+                worst[label] = (key[0], difference)
+        for key in sorted(set(liberty[kind]) - set(netlist[kind])):
+            fail(f"{level} {corner}: {kind}put {key[0]} is a port of the Liberty view only")
+    names = {("in", "max"): "input setup slack", ("in", "min"): "input hold slack",
+             ("out", "max"): "output late arrival", ("out", "min"): "output early arrival"}
+    for (kind, delay, bound), (port, difference) in sorted(worst.items()):
+        name = names[(kind, delay)] + (", path exception" if bound else "")
+        say(f"    {name:40s} largest difference {difference * 1000:+7.1f} ps at {port}")
+        if strict and not bound and abs(difference) > args.tolerance:
+            fail(f"{level} {corner}: {names[(kind, delay)]} at {port} differs by {difference * 1000:+.1f} ps "
+                 f"between the Liberty view and the netlist")
+    return worst
+
+
+def worst_port(figures, kind, delay, column):
+    values = [(values[column], port) for (port, side), values in figures[kind].items()
+              if side == delay and values[column] is not None]
+    return min(values) if values else (None, None)
+
+
+# Check each level's views
+table = []
+samples = []
+for level in args.levels:
+    say(f"{level}")
+    names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
+    names += [f"{level}_{corner_view(corner)}.lib" for corner in args.corners]
+    names += [f"{level}_{corner}.spef" for corner in args.corners]
+    names += [f"{level}_{mode}.sdc" for mode in MODES]
+    missing = [name for name in names if not os.path.isfile(os.path.join(views, level, name))
+               or os.path.getsize(os.path.join(views, level, name)) == 0]
+    for name in missing:
+        fail(f"missing or empty {os.path.join(views, level, name)}")
+    if missing:
+        continue
+    say(f"  {len(names)} files")
+
+    # One session for each corner, reading and port condition, a few at a time
+    jobs = [(level, corner, reading, ports, "func") for corner in args.corners
+            for reading in ("liberty", "netlist") for ports in ("ideal", "sdc")]
+    jobs += [(level, args.corners[0], "liberty", "sdc", mode) for mode in MODES[1:]]
+    jobs += [(level, args.corners[0], "signoff", "sdc", "func")]
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = dict(zip(jobs, pool.map(session, jobs)))
+
+    # Abstract: outline, supplies, chip lines and stream
+    liberty = results[jobs[0]]
+    if liberty is not None:
+        width, height = (float(value) for value in liberty["size"])
+        say(f"  LEF {width} x {height} um, {liberty['signal_pins'][0]} signal pins")
+        for supply in ("VDD", "VSS"):
+            use, layers = liberty["supply"].get(supply, ("none", []))
+            say(f"  LEF {supply} {use} on {', '.join(layers) or 'no layer'}")
+            if SUPPLY_LAYER[level] not in layers:
+                fail(f"{level}.lef has no {supply} pin on {SUPPLY_LAYER[level]}")
+        count, lines_checked, gap = liberty["metal5_cover"]
+        say(f"  LEF Metal5 cover {count} shapes, narrowest gap to a chip line {gap} um over {lines_checked} lines")
+        if gap == "none" or float(gap) < LINE_SPACING - 0.0005:
+            fail(f"{level}.lef leaves the chip lines open by {gap} um only, less than {LINE_SPACING}")
+        gds_check(level, width, height)
+
+    # Port by port, first as the view was written, then with the SDC as given
+    for corner in args.corners:
+        for ports, strict in (("ideal", True), ("sdc", False)):
+            liberty = results[(level, corner, "liberty", ports, "func")]
+            netlist = results[(level, corner, "netlist", ports, "func")]
+            if liberty is None or netlist is None:
+                continue
+            say(f"  {corner}, {'ideal ports, no derate' if ports == 'ideal' else 'SDC as given'}:")
+            compare(level, corner, liberty, netlist, strict)
+            if ports != "sdc":
+                continue
+            if netlist["unannotated"][0] != "0":
+                fail(f"{level} {corner}: {netlist['unannotated'][0]} loaded drivers without parasitics")
+            for reading, figures in (("liberty", liberty), ("netlist", netlist)):
+                for warning in figures.get("setup_warning", []):
+                    fail(f"{level} {corner} {reading}: {warning}")
+                for endpoint in figures.get("untimed", []):
+                    if endpoint.split("/")[-1] in bound_ports(level):
+                        say(f"    untimed on the {reading} reading: {endpoint}, bound by a path exception")
+                    else:
+                        fail(f"{level} {corner} {reading}: untimed endpoint {endpoint}")
+                row = [level, corner, reading]
+                row += [worst_port(figures, "in", "max", 0), worst_port(figures, "in", "min", 0),
+                        worst_port(figures, "out", "max", 1), worst_port(figures, "out", "min", 1)]
+                table.append(row)
+            say(f"    netlist over all paths: setup {netlist['setup_all'][0]} ns, hold {netlist['hold_all'][0]} ns, "
+                f"mean clock arrival {netlist['mean_arrival'][0]} ns")
+            for port in SAMPLE_PORTS[level]:
+                for delay in ("max", "min"):
+                    values = [figures["out"].get((port, delay), [None])[0] for figures in (liberty, netlist)]
+                    samples.append((level, corner, port, delay, *values))
+
+    # The registers' mean clock arrival as the budgets' reference, as sign-off reads them
+    signoff = results[jobs[-1]]
+    if signoff is not None:
+        row = [level, args.corners[0], "signoff"]
+        row += [worst_port(signoff, "in", "max", 0), worst_port(signoff, "in", "min", 0),
+                worst_port(signoff, "out", "max", 1), worst_port(signoff, "out", "min", 1)]
+        table.append(row)
+
+
+def cell(value):
+    return "none" if value[0] is None else f"{value[0]:+.3f} {value[1]}"
+
+
+say("")
+say("Worst boundary slack (ns) and its port, SDC as given")
+for row in table:
+    say(f"  {row[0]:9s} {row[1]:15s} {row[2]:8s} in setup {cell(row[3])}, in hold {cell(row[4])}, "
+        f"out setup {cell(row[5])}, out hold {cell(row[6])}")
+say("Clock to output (ns), SDC as given: Liberty view, netlist")
+for level, corner, port, delay, liberty_value, netlist_value in samples:
+    if None in (liberty_value, netlist_value):
+        say(f"  {level:9s} {corner:15s} {port:14s} {delay} not timed")
+    else:
+        say(f"  {level:9s} {corner:15s} {port:14s} {delay} {liberty_value:.3f} {netlist_value:.3f} "
+            f"({(liberty_value - netlist_value) * 1000:+.0f} ps)")
+
+for failure in failures:
+    say(f"FAIL {failure}")
+say("PASS every view read, timed and matched to its netlist" if not failures else f"{len(failures)} failures")
+with open(os.path.join(args.out, "views_check.rpt"), "w") as report:
+    report.write("\n".join(lines) + "\n")
+sys.exit(1 if failures else 0)
