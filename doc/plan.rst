@@ -207,8 +207,8 @@ computes:
      - 2 y0 - y- - y+, used only away from the edges, where it is at least 1
        because y0 is the first maximum
    * - Q
-     - floor(128 |y+ - y-| / D), from a serial divider of 8 steps. Q is at
-       most 128 because |y+ - y-| <= D.
+     - floor(128 \|y+ - y-\| / D), from a serial divider of 8 steps. Q is at
+       most 128 because \|y+ - y-\| <= D.
    * - offset
      - 0 at an edge; otherwise +Q when y+ > y-, and -Q when y+ <= y-
    * - position
@@ -446,7 +446,7 @@ Budgets
    * - frame report
      - 1,166 cycles, at most 1,200
    * - size
-     - 18,000 cells a slice and 11,000 in the top
+     - 18,000 cells a slice and 11,000 in the top (estimates, section Sizes)
    * - IR drop
      - 2.0% slice, 1.0% top
 
@@ -481,3 +481,118 @@ several values and taking the one nearest the planned 18,000 cells:
 
 With 7 taps the filter is symmetric about the output bin, so it adds no
 half-bin offset.
+
+Top
+~~~
+
+The estimate of 11,000 cells for the top was one figure with no breakdown by
+unit, and it was wrong: the slice's estimate held (18,019 cells against
+18,000), but the top synthesizes to 19,374 cells at ``ee153f0``, 76% over
+the estimate and inside the limit of 22,000. The layout of ``8ac1cf8`` was
+built from 18,417. Each count includes the four slices and the buffers that
+mapping inserts.
+
+The table breaks the count of ``ee153f0`` down by unit. It is the Yosys
+``stat`` of each module, taken just before the flow's synthesis script
+(``flow/synth.tcl``, run as ``make top-synth`` runs it, in a scratch folder)
+flattens the design. The same run at ``8ac1cf8`` gives the same figures except
+for the peak lanes (7,272 cells), the sequencer (526) and the APB slave (158).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Share
+   * - peak lanes (``g_peak``)
+     - 4
+     - 8,216
+     - 1,396
+     - 42.4%
+   * - fit unit with its divider (``u_fit``)
+     - 1
+     - 4,073
+     - 152
+     - 21.0%
+   * - register file (``u_regfile``)
+     - 1
+     - 2,600
+     - 658
+     - 13.4%
+   * - result buffer (``u_result_buffer``)
+     - 1
+     - 2,380
+     - 653
+     - 12.3%
+   * - TDC capture (``u_tdc_capture``)
+     - 1
+     - 715
+     - 168
+     - 3.7%
+   * - frame copy (``u_frame_copy``)
+     - 1
+     - 615
+     - 614
+     - 3.2%
+   * - sequencer (``u_sequencer``)
+     - 1
+     - 537
+     - 66
+     - 2.8%
+   * - APB slave (``u_apb_slave``)
+     - 1
+     - 160
+     - 91
+     - 0.8%
+   * - lane registers (``g_lane``)
+     - 4
+     - 60
+     - 52
+     - 0.3%
+   * - reset synchronizers
+     - 2
+     - 12
+     - 4
+     - 0.1%
+   * - slices and tie cells
+     -
+     - 6
+     -
+     -
+   * - total
+     -
+     - 19,374
+     - 3,854
+     -
+
+The flops are the registers that this specification defines: 16 result words
+of 37 bits and the output word in the result buffer, the configuration twice
+(live in the register file and loaded at readout start into the frame copy,
+614 bits) and 349 bits in each peak lane. The storage was therefore not
+underestimated. Beside 3,854 flops and 100 clock gates, 11,000 cells leave
+1.8 cells of logic a flop, where the top needs 4.0. The excess lies in the
+arithmetic and in the selection logic around the storage:
+
+- Each peak lane takes two 28-bit outputs a cycle, so it needs two 28-bit
+  compares, a 37-bit sum of three operands and the multiplexers in front of
+  its maximum and neighbour registers (2,054 cells a lane). The fit unit
+  (4,073 cells for 152 flops) selects one lane's four 28-bit values and one
+  zone's offset and gain bit, and computes three 29-bit differences, a 29-bit
+  compare, the 26-bit shift-and-add step of the gain product, the 19-bit
+  position sum and the eight-step divider (661 cells). The peak lanes and
+  the fit unit alone take 12,289 cells, more than the whole estimate.
+- The kit has no full-adder cell and no flop with a load enable. Each adder
+  bit therefore maps to several gates, and a register that loads only under a
+  condition gets a multiplexer in front of every bit. One more filter tap
+  (two 8 x 16 multipliers and two adder-tree inputs) costs about 2,600 cells
+  in the slice (table above). Loading the 84 data bits of each peak lane only
+  with valid readout data added 236 cells a lane from ``8ac1cf8`` to
+  ``ee153f0``, 2.8 cells a bit with the buffers of the load enable.
+- The result buffer reads one of 16 words of 37 bits, and the register file
+  reads back every register, which takes 1,553 and 1,476 cells of logic.
+
+The top keeps its full function at this size. Its strips are sized from the
+synthesized cell area (section Floorplan), and 2,626 cells are left to the
+limit.
