@@ -127,7 +127,7 @@ views: $(foreach level,$(LEVELS),$($(level)_VIEW_FILES))
 	  fi; \
 	  case $$fault in \
 	    corner) grep -q "^FAIL hst_slice fast_1p32V_m40C: output .* differs by" $(VIEWS)/check_$$fault/views_check.rpt ;; \
-	    lines) grep -q "^FAIL hst_slice.lef leaves the chip lines open" $(VIEWS)/check_$$fault/views_check.rpt ;; \
+	    lines) grep -q "^FAIL hst_slice.lef: the Metal5 cover comes to" $(VIEWS)/check_$$fault/views_check.rpt ;; \
 	  esac || { echo "the view check failed for another reason than the planted $$fault fault"; exit 1; }; \
 	  echo "the view check caught a planted $$fault fault"; \
 	done

@@ -216,7 +216,7 @@ for level in args.levels:
         count, lines_checked, gap = liberty["metal5_cover"]
         say(f"  LEF Metal5 cover {count} shapes, narrowest gap to a chip line {gap} um over {lines_checked} lines")
         if gap == "none" or float(gap) < LINE_SPACING - 0.0005:
-            fail(f"{level}.lef leaves the chip lines open by {gap} um only, less than {LINE_SPACING}")
+            fail(f"{level}.lef: the Metal5 cover comes to {gap} um of a chip line's edge, less than {LINE_SPACING}")
         gds_check(level, width, height)
 
     # Port by port, first as the view was written, then with the SDC as given
