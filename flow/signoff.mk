@@ -23,7 +23,7 @@ own-checks: rules-check flat-timing final-floorplan-check x-check scan-check net
 # rule seen to fail on a planted fault, with a short record in runs/. The
 # record names the commit that the layouts were built from: this checkout's,
 # unless LAYOUT_COMMIT names the commit of databases built earlier.
-LAYOUT_COMMIT ?= $(shell git describe --always --dirty)
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no -- . ':!runs'),-dirty)
 rules-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	@mkdir -p $(CHECK_OUT)
 	@status=0; \

@@ -70,7 +70,10 @@ layout_commit = git("rev-parse", "--verify", "--quiet", "--short", f"{base}^{{co
 layout_subject = git("log", "-1", "--format=%s", layout_commit)
 if dirty:
     layout_commit += " with uncommitted changes"
-checker_commit = git("describe", "--always", "--dirty")
+# The records in runs/ change with every run, so they don't count as changes
+checker_commit = git("rev-parse", "--short", "HEAD")
+if git("status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs"):
+    checker_commit += " with uncommitted changes"
 say(f"database          {args.db}")
 say(f"md5               {digest.hexdigest()}")
 say(f"layout of         {layout_commit} ({layout_subject})")
