@@ -108,7 +108,9 @@ if {$reading eq "liberty"} {
       }
     }
   }
-  figure metal5_cover [llength $boxes] $lines_checked [expr {$narrowest eq "" ? "none" : $narrowest / 1000.0}]
+  figure metal5_cover [llength $boxes] $lines_checked [expr {$narrowest eq "" ? "none" : $narrowest / 1000.0}] \
+    [lindex $line_spacing 1]
+  figure supply_layer [lindex [lindex $upper_straps end] 0]
 
   # Wrap the block in a netlist of its own pins, buses rebuilt from their bits
   set buses [dict create]
@@ -177,12 +179,19 @@ if {$reading eq "liberty"} {
   set annotation [sta::redirect_string_end]
   set missing 0
   foreach line [split $annotation \n] {
-    if {[regexp {^\s*(\S+/\S+)\s*$} $line -> pin_name] && [get_pins -quiet $pin_name] ne ""} {
-      set net [get_nets -quiet -of_objects [get_pins $pin_name]]
-      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-          + [llength [get_ports -quiet -of_objects $net]] > 0} {
-        incr missing
-      }
+    if {![regexp {^\s*(\S+)\s*$} $line -> driver]} {
+      continue
+    }
+    set net ""
+    if {[get_pins -quiet $driver] ne ""} {
+      set net [get_nets -quiet -of_objects [get_pins $driver]]
+    } elseif {[get_ports -quiet $driver] ne ""} {
+      set net [get_nets -quiet $driver]
+    }
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+      incr missing
+      figure unannotated_driver $driver
     }
   }
   figure unannotated $missing

@@ -25,9 +25,6 @@ parser.add_argument("--fault", choices=["corner", "lines"],
 args = parser.parse_args()
 
 MODES = ["func", "shift", "capture"]
-SUPPLY_LAYER = {"hst_slice": "TopMetal1", "hst_top": "TopMetal2"}
-# Narrow-shape Metal5 spacing to a chip line's edge, in um
-LINE_SPACING = 0.21
 SAMPLE_PORTS = {"hst_slice": ["ro_valid", "ro_data0[0]", "st_ready", "scan_out[0]"],
                 "hst_top": ["res_valid", "res_data[0]", "apb_prdata[0]", "tdc_gate", "scan_out[10]"]}
 
@@ -208,15 +205,16 @@ for level in args.levels:
     if liberty is not None:
         width, height = (float(value) for value in liberty["size"])
         say(f"  LEF {width} x {height} um, {liberty['signal_pins'][0]} signal pins")
+        supply_layer = liberty["supply_layer"][0]
         for supply in ("VDD", "VSS"):
             use, layers = liberty["supply"].get(supply, ("none", []))
             say(f"  LEF {supply} {use} on {', '.join(layers) or 'no layer'}")
-            if SUPPLY_LAYER[level] not in layers:
-                fail(f"{level}.lef has no {supply} pin on {SUPPLY_LAYER[level]}")
-        count, lines_checked, gap = liberty["metal5_cover"]
+            if supply_layer not in layers:
+                fail(f"{level}.lef has no {supply} pin on {supply_layer}")
+        count, lines_checked, gap, spacing = liberty["metal5_cover"]
         say(f"  LEF Metal5 cover {count} shapes, narrowest gap to a chip line {gap} um over {lines_checked} lines")
-        if gap == "none" or float(gap) < LINE_SPACING - 0.0005:
-            fail(f"{level}.lef: the Metal5 cover comes to {gap} um of a chip line's edge, less than {LINE_SPACING}")
+        if gap == "none" or float(gap) < float(spacing) - 0.0005:
+            fail(f"{level}.lef: the Metal5 cover comes to {gap} um of a chip line's edge, less than {spacing}")
         gds_check(level, width, height)
 
     # Port by port, first as the view was written, then with the SDC as given
