@@ -2,7 +2,7 @@ Hand-off views of the layouts of 8ac1cf8
 ========================================
 
 ``make views`` collects the views of each routed level in ``build/views/<level>/``
-and then reads them as a user would. It ran at ``667ff24`` on the routed
+and then reads them as a user would. It ran at ``5df0211`` on the routed
 databases of ``8ac1cf8``. The RTL of the checkout differs from the layouts'
 (two fixes since), so make was told to take every stage file as it stood
 (``make -o <file>`` for each stage's checksum and database) and rebuilt only
@@ -82,8 +82,7 @@ port::
     FAIL hst_slice fast_1p32V_m40C: input setup slack at seq_readout differs by -545.7 ps between the Liberty view and the netlist
     FAIL hst_slice fast_1p32V_m40C: output late arrival at st_ready differs by +2126.8 ps between the Liberty view and the netlist
 
-Given a LEF with a Metal5 cover over the whole slice, it failed at ``16a08ae``
-(the message was reworded after the run at ``667ff24``)::
+Given a LEF with a Metal5 cover over the whole slice, it failed::
 
     FAIL hst_slice.lef: the Metal5 cover comes to -593.56 um of a chip line's edge, less than 0.21
 
