@@ -71,6 +71,9 @@ progress "$moved leaf clock buffers moved beside their registers"
 set balance_stages {sg13g2_dlygate4sd3_1 0.8 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.18 sg13g2_buf_8 0.0}
 set balanced [balance_clock_groups $balance_stages 0.06 12]
 progress "$balanced balance buffers ahead of the taps and clock gates"
+
+# Delay the leaves that come early within their trees
+trim_early_leaves sg13g2_buf_8 0.08
 estimate_parasitics -placement
 
 # Mean arrival at the flops of the tree clock, in ns

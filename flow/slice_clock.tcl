@@ -248,3 +248,45 @@ proc balance_clock_groups {stages tolerance rounds} {
   return $added
 }
 set ::balance_count 0
+
+# Delay each leaf whose registers' mean arrival at slow lies further than the
+# threshold ahead of the mean over every register, by one small buffer ahead
+# of it. The builder's own trees leave their leaves about 0.15 ns either side
+# of the mean, and only the early side can be moved without a faster cell.
+proc trim_early_leaves {buffer_name threshold} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [is_clock_gate $inst]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    dict lappend leaves [[$driver getInst] getName] [$inst getName]/CLK
+  }
+  set all [concat {*}[dict values $leaves]]
+  set mean [mean_arrival $all]
+  set trimmed 0
+  dict for {leaf pins} $leaves {
+    if {[mean_arrival $pins] >= $mean - $threshold} {
+      continue
+    }
+    set location [[$block findInst $leaf] getLocation]
+    insert_buffer -buffer_cell $buffer_name -load_pins [get_pins $leaf/A] \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name clkbuf_trim_[incr ::balance_count] -net_name clk_trim_$::balance_count
+    incr trimmed
+  }
+  progress [format "%d of %d leaves more than %.2f ns ahead of the mean %.3f ns at slow got a buffer" \
+    $trimmed [dict size $leaves] $threshold $mean]
+  return $trimmed
+}
