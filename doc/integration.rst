@@ -49,6 +49,25 @@ The Liberty views carry the block's insertion delay for each corner.
 In scan modes both clocks run at 25 MHz from the tester. Chains 0 to 9 shift
 on ``clk_core`` and chain 10 on ``pclk``.
 
+Test modes
+----------
+
+Hold ``test_mode`` high for the whole of a scan test, with ``scan_en`` high
+to shift and low to capture. In test mode the reset synchronizers are
+bypassed, so each reset port reaches the flops of its own clock directly,
+and the copy of ``core_rst_n`` that the APB side keeps is held inactive. No
+reset therefore crosses between ``clk_core`` and ``pclk`` under test, and the
+APB handshake flops are cleared by ``presetn`` alone. The tester must meet
+these requirements:
+
+- Drive ``clk_core`` and ``pclk`` at 25 MHz (40 ns). The two clocks are
+  timed as asynchronous to each other in test modes as well, so their edges
+  need no fixed placement, but capture must pulse one clock at a time.
+- Change ``core_rst_n`` and ``presetn`` only while both clocks are stopped,
+  and apply each with at most 10 ns of input delay after the edge of its own
+  clock, as every other test input.
+- Keep ``test_mode`` stable during a pattern. It is timed as a static input.
+
 Resets
 ------
 

@@ -42,11 +42,9 @@ $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.sum
 	$$($(1)_ENV) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $$($(1)_OUT)/route.log
 	@cat $$($(1)_OUT)/route.rpt
 
-# Repair on the extracted routes, and route the level again along its
-# guides. Out of the chain at both levels: at the slice it left 16 shorts on
-# Metal4 and setup at -0.517 ns (runs/slice_signoff.rst), at the top 15
-# markers and setup at -2.500 ns (runs/top_rebuild.rst).
-$(BUILD)/$(2)/eco.sum: flow/eco.tcl flow/summary.tcl flow/corner_rc.tcl flow/clock_leaves.tcl $$($(1)_OPENROAD) \
+# ECO on the extracted routes: sizing in place and hold buffers, with only
+# the touched nets routed again, kept only if clean and no worse
+$(BUILD)/$(2)/eco.sum: flow/eco.tcl flow/summary.tcl flow/corner_rc.tcl $$($(1)_OPENROAD) \
     $(BUILD)/$(2)/route.odb FORCE
 	$$(checksum)
 $(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/eco.sum
@@ -71,8 +69,8 @@ $(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/gds.sum
 	$$($(1)_ENV) $(TIMED) $(GDS) $$($(1)_OUT)/final.def $$@ 2>&1 | tee $$($(1)_OUT)/gds.log
 endef
 
-$(eval $(call backend_stages,slice,hst_slice,,flow/cts.tcl,route))
-$(eval $(call backend_stages,top,hst_top,$(BUILD)/hst_slice/final.gds,flow/cts_top.tcl,route))
+$(eval $(call backend_stages,slice,hst_slice,,flow/cts.tcl,eco))
+$(eval $(call backend_stages,top,hst_top,$(BUILD)/hst_slice/final.gds,flow/cts_top.tcl,eco))
 
 # The slice's views come from the routed slice, each corner in a session of its own
 $(BUILD)/hst_slice/abstract.sum: $(BUILD)/hst_slice/final.odb \

@@ -1,43 +1,27 @@
-# Repair on the extracted routes, then route every net again along its guides
+# ECO on the routed database
 #
-# The routed database is timed on its own extraction, with each corner's
-# capacitance scale as sign-off applies it. At the levels that the settings
-# below name, leaf clock buffers that the tree left far from their registers
-# move beside them and the ports get buffers (no level does either now); slew,
-# capacitance, setup and hold are repaired. Reading back the router's own wires stopped the router twice
-# (DRT-1010 at off-grid pin accesses, then DRT-0206), so every signal wire is
-# dropped and the whole level is routed again from its global guides, the
-# changed nets' guides made anew.
+# The routed level is timed on its own extraction, with each corner's
+# capacitance scale as sign-off applies it. Where it misses setup, hold, slew
+# or capacitance, the drivers are sized in place and hold buffers added, with
+# every other cell locked, and only the nets on a new, moved or resized cell
+# are routed again. The result is kept only if it leaves no router marker and
+# no worse slack; otherwise, or with nothing to repair, the routed database
+# passes on unchanged and the report says why.
 
 source flow/common.tcl
 source flow/summary.tcl
 source flow/corner_rc.tcl
-source flow/clock_leaves.tcl
 load_stage route
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal Metal2-$route_top_layer -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
-
-# Settings: the levels whose ports are buffered here; a leaf buffer moves
-# when it stands further than this from its registers' centre; setup is
-# repaired with a small margin, since the extraction is sign-off's own. At
-# the slice, 136 port buffers crowded band N and left 451 shorts on Metal4
-# after six router iterations, so no level buffers its ports here.
-set buffer_ports_levels {}
-set leaf_distance 40.0
-set setup_margin 0.02
-# Moving the slice's far leaf buffers cut its clock slews but took away the
-# filter registers' late clock (setup -0.517 ns), so no level moves them
-set leaf_move_levels {}
-
 
 # Extract the routed nets, and annotate each corner with its scale
 proc annotate {name} {
@@ -54,107 +38,178 @@ proc annotate {name} {
     read_spef -corner $corner $spef
   }
 }
+
+# Worst setup and hold over the corners, in ns, and the count of electrical misses
+proc worst {side} {
+  global corners
+  set worst 1e9
+  foreach corner $corners {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e9)}]
+  }
+  return $worst
+}
+# Fanout is left out: it does not change with the routes, and its count
+# stopped OpenROAD (signal 11 in sta::CheckFanouts)
+proc electrical_misses {} {
+  set count 0
+  foreach kind {slew capacitance} {
+    incr count [sta::max_${kind}_violation_count]
+  }
+  return $count
+}
+
 progress "extract the routed nets"
 annotate eco_start
-set before_lines [slack_lines [list $slow $fast]]
-foreach line $before_lines {
-  progress $line
-}
+set setup_before [worst max]
+set hold_before [worst min]
+set electrical_before [electrical_misses]
+set lines_before [slack_lines $corners]
+progress [format "routed: setup %.3f ns, hold %.3f ns, %d electrical misses" \
+  $setup_before $hold_before $electrical_before]
 
-global_route -start_incremental
-
-# Move each leaf clock buffer that stands far from its registers to their
-# centre, at the levels that ask for it
-set moved [expr {$level in $leaf_move_levels ? [move_leaf_buffers $block $clock_buffers $leaf_distance] : 0}]
-progress "$moved leaf clock buffers moved beside their registers"
-
-# Buffer the ports
-if {$level in $buffer_ports_levels} {
-  progress "buffer the ports"
-  buffer_ports -inputs -outputs
-}
-
-# Repair slew, capacitance, setup and hold on the extracted parasitics
-pad_cells
-detailed_placement
-progress "repair design"
-repair_design
-progress "repair setup"
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-progress "repair hold"
-repair_timing -hold -hold_margin $hold_margin
-pad_cells
-detailed_placement
-check_placement
-global_connect
-
-# Drop every signal wire, and route the level again along its guides
-set dropped 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr dropped
+# Read the nets of the router's markers
+set marker_nets {}
+set channel [open $out/route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+  if {$name ni {VDD VSS} && $name ni $marker_nets} {
+    lappend marker_nets $name
   }
 }
-progress "$dropped wires dropped"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt -allow_congestion
-
-# Repair antennas on the new global routes first, as the global-route stage
-# does: the top's rerouted nets left 30 antenna nets to the detailed router
-progress "repair antennas on the global routes"
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only -allow_congestion
-global_connect
-global_route -start_incremental
-pad_cells
-detailed_placement
-global_route -end_incremental -allow_congestion
-global_connect
-
-proc route {} {
-  global out route_iterations
-  progress "detailed route"
-  detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 4 \
-    -droute_end_iter $route_iterations -verbose 1
-}
-route
-set rounds 0
-pad_cells
-# The router refuses congested guides (DRT-0352) when it is called again
-# after a repair; that ends the rounds, with the routes of the last one kept
-while {[check_antennas] > 0 && $rounds < 3} {
-  progress "repair antennas, round [incr rounds]"
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 20 -diode_only
-  global_connect
-  if {[catch {route} message]} {
-    progress "antenna round $rounds stopped: $message"
-    break
-  }
-}
-set antennas [check_antennas -report_file $out/eco_antennas.rpt]
-set channel [open $out/eco_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
-write_db $out/eco.odb
+set markers_before [llength [regexp -all -inline -line {^violation type} [exec cat $out/route_drc.rpt]]]
+progress "$markers_before router markers on [llength $marker_nets] signal nets"
 
-# Summary, with the timing before and after on extracted parasitics
-progress "extract the rerouted nets"
-annotate eco_end
+set verdict "nothing to repair"
+set touched {}
+set markers 0
+if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || $markers_before > 0} {
+  # Note each cell as it stands
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+
+  # Size drivers in place, then add hold buffers
+  progress "repair design"
+  repair_design
+  progress "repair setup by sizing"
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+  progress "repair hold"
+  repair_timing -hold -hold_margin 0.01
+
+  # Legalize the new and resized cells, every other cell locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  pad_cells
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # Drop the wires of the marker nets and of every net on a new, moved or
+  # resized cell. The nets on a macro pin or a port go too: the router cannot
+  # read back its own off-grid accesses to the SRAM pins and the ports
+  # (DRT-1010, a non-orthogonal wire), and routes them afresh.
+  set touched $marker_nets
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} {
+      lappend touched [$net getName]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} {
+          lappend touched [$net getName]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: no net $name, named by a router marker"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  progress "[llength $touched] nets to route again"
+  global_route -end_incremental -allow_congestion
+
+  # Route the dropped nets; the router keeps the others' wires
+  progress "detailed route of the touched nets"
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set channel [open $out/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+
+  # Keep the result only if it is clean and no worse
+  progress "extract the changed routes"
+  annotate eco_end
+  set setup_after [worst max]
+  set hold_after [worst min]
+  set electrical_after [electrical_misses]
+  set lines_after [slack_lines $corners]
+  if {$markers > 0} {
+    set verdict "rejected: $markers router markers"
+  } elseif {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0)} {
+    set verdict [format "rejected: setup %.3f ns and hold %.3f ns, worse than as routed" $setup_after $hold_after]
+  } elseif {$electrical_after > $electrical_before} {
+    set verdict "rejected: $electrical_after electrical misses, $electrical_before as routed"
+  } else {
+    set verdict [format "kept: setup %.3f ns, hold %.3f ns, %d electrical misses" \
+      $setup_after $hold_after $electrical_after]
+  }
+}
+progress "ECO $verdict"
+
+# Pass on the repaired database, or the routed one as it was
+if {[string match kept* $verdict]} {
+  write_db $out/eco.odb
+} else {
+  file copy -force $out/route.odb $out/eco.odb
+}
+
+# Summary
 set report [open $out/eco.rpt w]
-puts $report "before repair, extracted"
-puts $report [join $before_lines \n]
-puts $report "after repair and routing, extracted"
-puts $report [join [slack_lines [list $slow $fast]] \n]
-puts $report [clock_pin_slew_line]
-puts $report "leaf buffers moved $moved"
-puts $report "wires dropped     $dropped"
-puts $report "DRC markers       $markers"
-puts $report "antenna nets      $antennas"
-puts $report "antenna rounds    $rounds"
-puts $report "cells             [llength [get_cells *]]"
+puts $report "routed, extracted"
+puts $report [join $lines_before \n]
+puts $report "electrical misses $electrical_before"
+if {[info exists lines_after]} {
+  puts $report "after the ECO, extracted"
+  puts $report [join $lines_after \n]
+  puts $report "electrical misses $electrical_after"
+}
+puts $report "DRC markers       $markers_before as routed"
+puts $report "nets routed again [llength $touched]"
+puts $report "DRC markers       $markers after the ECO"
+puts $report "verdict           $verdict"
 close $report
 foreach file [glob -nocomplain $out/eco_start_*.spef $out/eco_end_*.spef] {
   file delete $file
