@@ -514,3 +514,41 @@ either can be asserted alone at any time.
 The core executes each APB access exactly once, or not at all when it ended
 with ``apb_pslverr``. An access whose completion is cut off by ``presetn`` is
 still executed, and its result is not reported.
+
+Ports before the first reset
+----------------------------
+
+The flops of the block power up at unknown values. Until the first reset of a
+clock domain, the outputs of that domain are undefined: they can hold any
+value and change at any edge, and you must not rely on them. Hits and APB
+accesses given in that time have no effect once both resets have been
+asserted together, as they must be at power-up.
+
+Each output can be relied on from the point in the table. From there on it
+follows the rest of this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Outputs
+     - Defined from
+   * - ``tdc_gate``, ``lt_phase``, ``lt_strobe``, ``res_valid``,
+       ``res_data``
+     - ``core_rst_n`` asserted, at their reset values (0)
+   * - ``apb_pready``, ``apb_pslverr``
+     - ``core_rst_n`` and ``presetn`` both asserted, low
+   * - ``apb_prdata``
+     - The end of the first access (``apb_pready`` high). After that it
+       changes only in a cycle with ``apb_pready`` high, or to 0 while
+       ``presetn`` is asserted.
+
+In silicon the asynchronous clear acts as soon as a reset is asserted. A
+simulation that starts from random flop values shows it only from the first
+rising edge of the clock with the reset asserted, because a reset
+synchronizer that starts low gives its flops no falling edge. For the same
+reason ``apb_prdata``, whose clock runs only when an access ends, can keep its
+start value until then. In such a simulation, drive each reset pin from high
+to low after time zero, since a pin that starts low has no falling edge
+either, and judge each output only from the first clock edge with its reset
+asserted.

@@ -5,9 +5,9 @@ CHECK_OUT := $(BUILD)/checks
 ODB_CHECK := openroad -no_init -no_splash -threads 8 -python -exit scripts/check_floorplan.py
 
 .PHONY: ci vectors model-check function-check slice-function-check top-function-check
-.PHONY: floorplan-check flow-gate-check early-check
+.PHONY: floorplan-check flow-gate-check early-check bench-seeds-check
 
-ci: model-check function-check floorplan-check flow-gate-check early-check
+ci: model-check function-check bench-seeds-check floorplan-check flow-gate-check early-check
 	@echo "ci: every check passed"
 
 # Regenerate the vector cases from the reference model
@@ -42,6 +42,13 @@ top-mutants-check:
 
 slice-mutants-check:
 	$(MUTANTS) signoff/hst_slice.toml --only mutants --out $(CHECK_OUT)/hst_slice_mutants
+
+# Every bench run of both sign-offs from random starts, the runner seen to
+# fail on a planted failure first
+BENCH_SEEDS ?= 1-8
+bench-seeds-check:
+	python3 tb/bench_seeds.py --self-test -j 4
+	python3 tb/bench_seeds.py --seeds $(BENCH_SEEDS) -j 4
 
 # Placed slice against the floorplan and scan targets, and the check seen to fail
 floorplan-check: $(BUILD)/hst_slice/place.odb

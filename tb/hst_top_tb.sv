@@ -448,10 +448,16 @@ module hst_top_tb;
     held_data = res_data;
   endtask
 
+  // Nothing on the core side is judged before the first clock edge with the
+  // core reset asserted, which is where a random start is sure to be reset
+  bit core_reset_acted = 0;
+
+  always @(posedge clk_core) if (core_rst_n === 1'b0) core_reset_acted = 1;
+
   // Core side, once a cycle
   always @(negedge clk_core) begin
     now++;
-    if (!core_rst_n) begin
+    if (core_reset_acted && !core_rst_n) begin
       if (res_valid || tdc_gate || lt_strobe || lt_phase != 0)
         fail("outputs not at reset values during core reset");
       core_released_at = -1;
@@ -461,7 +467,7 @@ module hst_top_tb;
       tdc_zone <= 8'($urandom);
       tdc_bin <= 28'($urandom);
       res_ready <= 1'b1;
-    end else begin
+    end else if (core_reset_acted) begin
       if (core_released_at < 0) begin
         core_released_at = now;
         if (hit_after_reset) injected[now] = {4'b1111, 8'($urandom), 28'($urandom)};
@@ -473,13 +479,14 @@ module hst_top_tb;
     end
   end
 
-  // Outputs drop with the core reset, not at the next edge
-  // A reset with the clocks stopped sees no clock edge while it is low
+  // Outputs drop with the core reset, not at the next edge. A reset with
+  // the clocks stopped sees no clock edge while it is low.
   always @(negedge core_rst_n) begin
+    bit judged = core_reset_acted;
     model_reset();
     core_released_at = -1;
     #0.1;
-    if (res_valid || tdc_gate || lt_strobe || lt_phase != 0)
+    if (judged && (res_valid || tdc_gate || lt_strobe || lt_phase != 0))
       fail("outputs did not return to reset values when core_rst_n fell");
     held_valid = 0;
     held_data = res_data;
@@ -499,11 +506,18 @@ module hst_top_tb;
 
   always @(posedge pclk) copy_seen <= {copy_seen[0], test_mode ? !core_rst_n : copy_set[1]};
 
-  // APB outputs in every pclk cycle, sampled after the slave's edge
+  // APB outputs in every pclk cycle, sampled after the slave's edge. They
+  // are judged from the edge after both resets were first asserted
+  // together, and apb_prdata only once an access has ended, since it is
+  // undefined before that.
+  bit reset_together = 0;
   bit apb_checked;
+  bit prdata_known;
   bit presetn_dropped;
   logic pready_last;
   logic [31:0] prdata_last;
+
+  always @(presetn or core_rst_n) if (presetn === 1'b0 && core_rst_n === 1'b0) reset_together = 1;
 
   always @(negedge presetn) presetn_dropped = 1;
 
@@ -513,9 +527,12 @@ module hst_top_tb;
       if (apb_pready && !(apb_psel && apb_penable)) fail("apb_pready outside an access phase");
       if (apb_pready && pready_last) fail("apb_pready high for two cycles");
       if (apb_pslverr && !apb_pready) fail("apb_pslverr without apb_pready");
-      if (!apb_pready && apb_prdata !== prdata_last && !((presetn_dropped || !presetn) && apb_prdata === 32'h0))
+      if (prdata_known && !apb_pready && apb_prdata !== prdata_last
+          && !((presetn_dropped || !presetn) && apb_prdata === 32'h0))
         fail($sformatf("apb_prdata changed to 0x%08h outside a completion", apb_prdata));
+      if (apb_pready) prdata_known = 1;
     end
+    if (reset_together) apb_checked = 1;
     pready_last = apb_pready;
     prdata_last = apb_prdata;
     presetn_dropped = !presetn;
@@ -696,14 +713,24 @@ module hst_top_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
+  // Drive both resets from high to low before the first clock edge. A pin
+  // that a random start holds low from time zero has no falling edge, so a
+  // reset synchronizer that starts released would let the design run its
+  // first edge on random values.
+  task automatic assert_resets();
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+    #0.5;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+  endtask
+
   task automatic power_up();
     apb_idle();
     apb_paddr <= '0;
     apb_pwdata <= '0;
     apb_pprot <= '0;
-    core_rst_n = 1'b0;
-    presetn = 1'b0;
-    apb_checked = 1;
+    assert_resets();
     cycles(8);
     #1.37 core_rst_n = 1'b1;
     #11.1 presetn = 1'b1;
@@ -1536,9 +1563,7 @@ module hst_top_tb;
     watchdog_limit = 160000;
 
     // reset values, some while the slices clear
-    core_rst_n = 1'b0;
-    presetn = 1'b0;
-    apb_checked = 1;
+    assert_resets();
     cycles(6);
     core_rst_n = 1'b1;
     presetn = 1'b1;
@@ -1777,7 +1802,6 @@ module hst_top_tb;
     apb_pprot <= '0;
     core_rst_n = 1'b0;
     presetn = 1'b0;
-    apb_checked = 1;
 
     // A random start may have held the pins low already, so pulse them to
     // give the asynchronous resets an edge.
@@ -1790,6 +1814,9 @@ module hst_top_tb;
     #(4.0 * PCLK_PERIOD);
     core_rst_n = 1'b1;
     presetn = 1'b1;
+
+    // Test mode takes the pins straight to the flops, so the pulse has reset them
+    core_reset_acted = 1;
 
     // No synchronizer holds the first edge back, so no hit may wait at the pins
     tdc_valid = 4'b0;
@@ -1870,6 +1897,7 @@ module hst_top_tb;
     once_unsure = 0;
     write_started_at = 0;
     apb_checked = 0;
+    prdata_known = 0;
     presetn_dropped = 0;
     ready_mode = READY_HIGH;
     ready_rate = 100;
