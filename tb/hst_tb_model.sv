@@ -262,6 +262,9 @@ package hst_tb_model;
     int hits [4];
     bit saturated [ZONES];
     logic [47:0] expected [ZONES];
+    bit either;
+    logic [47:0] alternative [ZONES];
+    int choice;
     bit dropped [ZONES];
     bit has_file;
     logic [47:0] file_words [ZONES];
@@ -274,6 +277,8 @@ package hst_tb_model;
         for (int n = 0; n < FINE_BINS; n++) counts[z][n] = 0;
       for (int k = 0; k < 4; k++) hits[k] = 0;
       has_file = 0;
+      either = 0;
+      choice = -1;
       received = 0;
       ready_held = 1;
       first_word_at = -1;
@@ -292,6 +297,19 @@ package hst_tb_model;
         fit.run(counts[zone], cfg, zone);
         saturated[zone] = fit.saturated;
         expected[slot] = fit.word(zone, number % 64);
+      end
+    endfunction
+
+    // A frame whose readout start met a write of its settings may take the
+    // settings from before or after the write
+    function void compute_either(hst_readout_config earlier, hst_readout_config later);
+      hst_zone_fit fit = new();
+      compute(earlier);
+      either = 1;
+      for (int slot = 0; slot < ZONES; slot++) begin
+        int zone = stream_zone(slot);
+        fit.run(counts[zone], later, zone);
+        alternative[slot] = fit.word(zone, number % 64);
       end
     endfunction
   endclass

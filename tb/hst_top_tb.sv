@@ -144,6 +144,11 @@ module hst_top_tb;
   bit readout_write_busy, frame_write_busy;
   longint readout_write_end, frame_write_end;
 
+  // A frame whose readout start a test lets meet a write of the readout
+  // settings, with the settings before and after that write
+  int racing_frame;
+  hst_readout_config racing_before, racing_after;
+
   // ------------------------------------------------------------------
   // Frame and hit model
   // ------------------------------------------------------------------
@@ -202,6 +207,7 @@ module hst_top_tb;
     last_drain_end = -100000;
     phase_seen = 2'd0;
     held_valid = 0;
+    racing_frame = -1;
     regs.reset();
   endfunction
 
@@ -314,9 +320,13 @@ module hst_top_tb;
   // Frame copy at the earliest readout start
   task automatic close_acquisition();
     if (acquiring == null || phase != 3 || now != acquiring.drain_end + 1) return;
-    if (readout_write_busy || now - readout_write_end < 3)
-      fail("bench stimulus: readout configuration written next to a readout start");
-    acquiring.compute(regs.cfg);
+    if (acquiring.number == racing_frame) begin
+      acquiring.compute_either(racing_before, racing_after);
+    end else begin
+      if (readout_write_busy || now - readout_write_end < 3)
+        fail("bench stimulus: readout configuration written next to a readout start");
+      acquiring.compute(regs.cfg);
+    end
     read_out.push_back(acquiring);
     last_drain_end = acquiring.drain_end;
     frames_read++;
@@ -391,10 +401,27 @@ module hst_top_tb;
 
     expected = f.expected[slot];
     expected[41] = f.dropped[stream_zone(slot)];
+
+    // a frame that met a write takes the settings from before or after it, the same for every word
+    if (f.either) begin
+      logic [47:0] later = f.alternative[slot];
+      bit earlier_fits, later_fits;
+      later[41] = expected[41];
+      earlier_fits = word === expected;
+      later_fits = word === later;
+      if (earlier_fits != later_fits) begin
+        if (f.choice >= 0 && f.choice != int'(later_fits))
+          fail($sformatf("frame %0d word %0d takes the settings from %s the write, earlier words the others",
+                         f.number, slot, later_fits ? "after" : "before"));
+        f.choice = int'(later_fits);
+      end
+      if (later_fits) expected = later;
+    end
     if (word !== expected) begin
       word_errors++;
       fail($sformatf("frame %0d word %0d: got %s", f.number, slot, word_text(word)));
       $display("        expected %s", word_text(expected));
+      if (f.either) $display("        or       %s", word_text(f.alternative[slot]));
     end
     if (f.has_file) begin
       if (word !== f.file_words[slot]) begin
@@ -1233,6 +1260,99 @@ module hst_top_tb;
     if (frames_started != frames) fail($sformatf("%0d frames ran, expected %0d", frames_started, frames));
     check_late_count();
     check_status_idle();
+    taps_across_readout_start();
+  endtask
+
+  // Result words of one frame's counts under the given settings
+  function automatic bit same_words(hst_script s, hst_readout_config one, hst_readout_config other);
+    hst_frame first = new(0);
+    hst_frame second = new(0);
+    foreach (s.at[key]) begin
+      logic [39:0] hit = s.at[key];
+      for (int k = 0; k < 4; k++)
+        if (hit[36 + k]) begin
+          first.add_hit(k, 4 * k + int'(hit[28 + 2 * k +: 2]), int'(hit[7 * k +: 7]), int'(key >> 24));
+          second.add_hit(k, 4 * k + int'(hit[28 + 2 * k +: 2]), int'(hit[7 * k +: 7]), int'(key >> 24));
+        end
+    end
+    first.compute(one);
+    second.compute(other);
+    foreach (first.expected[slot])
+      if (first.expected[slot] !== second.expected[slot]) return 0;
+    return 1;
+  endfunction
+
+  function automatic hst_readout_config with_tap_word(hst_readout_config cfg, int w, logic [31:0] data,
+                                                      logic [3:0] strb);
+    hst_readout_config result = cfg.copy();
+    for (int b = 0; b < 4; b++)
+      if (strb[b] && 4 * w + b < TAPS) result.taps[4 * w + b] = data[8 * b +: 8];
+    return result;
+  endfunction
+
+  // Tap words written across readout starts. The pins do not show the core
+  // cycle in which a write lands, so a frame may take the word from before
+  // or after the write, but never some bytes of each. The write moves one
+  // cycle closer to the readout start with each frame.
+  task automatic taps_across_readout_start();
+    localparam int WINDOW = 32;
+    localparam int GUARD = 2;
+    localparam int LEAD_FIRST = 12;
+    logic [31:0] words [2][2] = '{'{32'h0403_0201, 32'h0001_0203}, '{32'h5A23_4628, 32'h0021_5032}};
+    int weights [4] = '{2, 4, 8, 6};
+    hst_script s = new();
+    watchdog_limit = now + 80000;
+
+    // One lopsided peak of 20 counts per zone. Every tap changes by at least
+    // 32, which moves the sum of the filter outputs by at least 640 and so
+    // the ambient level.
+    set_timing(WINDOW, GUARD, GUARD);
+    write_reg(ADDR_THRESHOLD, 1);
+    for (int z = 0; z < ZONES; z++) begin
+      write_reg(ADDR_OFFSET + 12'(4 * z), 0);
+      write_reg(ADDR_GAIN + 12'(4 * z), 32'h100);
+    end
+    for (int w = 0; w < 2; w++) write_reg(ADDR_TAPS + 12'(4 * w), words[0][w]);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < WINDOW; i++)
+        for (int k = 0; k < 4; k++)
+          if (i % 8 < weights[(p + i / 8) % 4]) s.put(p, i, k, i / 8, 20 + 25 * (i / 8) + 6 * k);
+
+    for (int point = 0; point < 2 * LEAD_FIRST; point++) begin
+      int w = point % 2;
+      int lead = LEAD_FIRST - point / 2;
+      bit known;
+      logic [31:0] old_word, next;
+      longint readout_at;
+      hst_frame f;
+      wait_idle();
+      old_word = regs.read(ADDR_TAPS + 12'(4 * w), known);
+      next = (old_word == words[0][w]) ? words[1][w] : words[0][w];
+      scripts.push_back(s);
+      write_reg(ADDR_CTRL, 32'h2);
+      while (acquiring == null) @(posedge clk_core);
+      readout_at = acquiring.start[0] + 3 * (WINDOW + GUARD) + WINDOW + GUARD + 10;
+      racing_frame = acquiring.number;
+      racing_before = regs.cfg.copy();
+      racing_after = with_tap_word(regs.cfg, w, next, 4'hF);
+
+      // every byte torn from the rest must change the results
+      for (int b = 0; b < 4 && 4 * w + b < TAPS; b++)
+        if (same_words(s, racing_before, with_tap_word(racing_before, w, next, 4'(1 << b)))
+            || same_words(s, racing_after, with_tap_word(racing_before, w, next, 4'(1 << b)))
+            || same_words(s, racing_before, with_tap_word(racing_after, w, old_word, 4'(1 << b)))
+            || same_words(s, racing_after, with_tap_word(racing_after, w, old_word, 4'(1 << b))))
+          fail($sformatf("bench stimulus: tap %0d alone does not show in the results", 4 * w + b));
+
+      while (now < readout_at - lead) @(posedge clk_core);
+      write_reg(ADDR_TAPS + 12'(4 * w), next);
+      wait_done(frames_done + 1);
+      f = finished[finished.size() - 1];
+      $display("[%0d] config: TAPS%0d written %0d cycles ahead of the readout start of frame %0d, which took the %s word",
+               now, w, lead, f.number, (f.choice == 1) ? "new" : (f.choice == 0) ? "old" : "either");
+      racing_frame = -1;
+    end
+    check_status_idle();
   endtask
 
   // Result stream held back for longer than a frame
@@ -1824,28 +1944,44 @@ module hst_top_tb;
     wait_ready();
   endtask
 
-  task automatic test_capture_reset();
-    watchdog_limit = 40000;
-    $display("[%0d] capture_reset: powered up with the clocks stopped", now);
-    capture_idle_check("power-up");
-
-    // one frame, reset in the cycle its readout starts
-    set_timing(24, 4, 6);
-    traffic_rate = 70;
-    traffic_retarget = 1;
-    traffic_on = 1;
-    write_reg(ADDR_CTRL, 32'h2);
-    wait (frames_read == 1);
-    wait (now == last_drain_end + 2);
+  // Core reset from the pin with both clocks stopped, then the clear
+  task automatic capture_core_reset(string when);
     stop_clocks();
-    $display("[%0d] capture_reset: core reset at the readout start of frame 0", now);
+    $display("[%0d] capture_reset: core reset %s", now, when);
     traffic_on = 0;
     core_rst_n = 1'b0;
     #(2.0 * PCLK_PERIOD);
     core_rst_n = 1'b1;
     tdc_valid = 4'b0;
     start_clocks();
-    capture_idle_check("the core reset");
+    capture_idle_check({"the core reset ", when});
+  endtask
+
+  task automatic test_capture_reset();
+    watchdog_limit = 40000;
+    $display("[%0d] capture_reset: powered up with the clocks stopped", now);
+    capture_idle_check("power-up");
+
+    // A hit on every lane in every window cycle, so that each slice holds
+    // one in its input register when the clocks stop. No clock edge passes
+    // during the reset, so only the reset itself can drop these hits.
+    set_timing(24, 4, 6);
+    traffic_rate = 100;
+    traffic_retarget = 1;
+    traffic_on = 1;
+    write_reg(ADDR_CTRL, 32'h2);
+    wait (phase == 1);
+    cycles(12);
+    capture_core_reset("with hits in flight");
+
+    // one frame, reset in the cycle its readout starts
+    set_timing(24, 4, 6);
+    traffic_rate = 70;
+    traffic_on = 1;
+    write_reg(ADDR_CTRL, 32'h2);
+    wait (frames_read == 1);
+    wait (now == last_drain_end + 2);
+    capture_core_reset("at the readout start of frame 0");
 
     // the next frame is frame 0 again
     set_timing(24, 4, 6);
