@@ -187,17 +187,45 @@ Open (each item stands in `signoff/pending` with its figure and cause):
   stage now repairs antennas on its final routes, and the round of record
   took 6 minutes.
 
-- Surviving mutants at `4f74f35`: at the top, a slice readout that keeps
-  reading past 1,024 words, which the top's sequencer never follows closely
-  enough with a hit to show; in the slice, `request_clear` without its reset,
-  whose one extra write at power-up the post-reset clear overwrites. With
-  `--seed 2`, six more survivors of the same kinds (flops without their reset
-  whose first values the post-reset clear or the frame copy overwrite, and
-  one tap's clock gate inverted, which only shows if a `TAPS1` write lands in
-  the core cycle of a readout start).
-- The top bench fails the `guard` run from one random start (Verilator seed
-  7) on an `apb_prdata` change in cycle 2, before reset has acted. Gate-level
-  runs from random starts may show it.
+- Surviving mutants in sign-off's mutant groups at `16791fe` (each level
+  with the default draw and with `--seed 2`). No test at the level's pins
+  can reach any of them:
+  - top: `count < READ_WORDS` stuck at 1 in the readout of `u_slice2`,
+    which reads and clears the first five words of zone 0 again after
+    `st_busy` falls. Those words were cleared earlier in the same readout
+    and the filter masks them, and the top sends no hit before the frame's
+    last result is in the buffer, long after these clears.
+  - top, `--seed 2`: `copy_gains` without its reset, which every readout
+    start loads before a fit reads it. `sample_read` (`u_slice2`, bank 1)
+    and `update_clear` (`u_slice0`, bank 0) without their resets, which a
+    reset with the clock running clears at its first edge, and which after
+    a reset with the clocks stopped add one SRAM write that the post-reset
+    clear overwrites. The peak lane's `odd` loading while `ro_valid` is low,
+    when the slice holds `ro_data1` and the lane reads `odd` only with a
+    valid pair.
+  - slice: `request_clear` (bank 3) without its reset, which adds one clear
+    of word 0 at the release that the post-reset clear writes anyway.
+  - slice, `--seed 2`: bit 2 of the clear address inverted, which clears
+    the 256 words in another order. `hit_valid` without its reset, whose
+    stale hit after a reset with the clocks stopped meets the post-reset
+    clear, which takes the SRAM access over it. The `capture_reset` run
+    makes exactly that case, and the bank's assertion catches it in an RTL
+    run, but the mutant flow reads the RTL without its assertions.
+- The `config` run rewrites a tap word 12 to 1 cycles ahead of 24 readout
+  starts and accepts the old or the new word, whole, in each frame, since
+  the pins do not show the core cycle of a write. It catches a tap whose
+  byte loads half a cycle early (each tap's gate clock inverted in turn on
+  a copy of the RTL, and `g_tap[5]` in the top's `--seed 2` draw) only
+  because one write of the sweep lands in the readout-start cycle. Which
+  one does depends on the `pclk` phase of each frame, so a change of the
+  run's frame timing can move it out of the sweep.
+- Every bench run of both sign-offs passes from Verilator random starts 1
+  to 8 (`make bench-seeds-check`, 120 runs at `16791fe`). The bench judges
+  a port only from the first clock edge with its reset asserted, and
+  `apb_prdata` only once an access has ended. The runner builds the benches
+  with the project's own clock-gate model and the kit's SRAM models, not
+  with sign-off's models, and sign-off's gate-level runs from random starts
+  were not repeated on this bench.
 - Earlier surviving mutants that no short run reaches: flops listed as never reset
   that are clocked to zero during reset anyway, a readout running past its
   1,024 reads, idle SRAM reads, one divider step inverted, and clock-gate and
