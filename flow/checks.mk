@@ -4,11 +4,20 @@ SIGNOFF := signoff run -j 8
 CHECK_OUT := $(BUILD)/checks
 ODB_CHECK := openroad -no_init -no_splash -threads 8 -python -exit scripts/check_floorplan.py
 
-.PHONY: ci vectors model-check function-check slice-function-check top-function-check
-.PHONY: floorplan-check flow-gate-check early-check bench-seeds-check
+.PHONY: ci ci-checks vectors model-check function-check slice-function-check top-function-check
+.PHONY: floorplan-check flow-gate-check early-check slice-early-check top-early-check bench-seeds-check
 
-ci: model-check function-check bench-seeds-check floorplan-check flow-gate-check early-check
+# Run every check side by side. The top's mutant group takes longest on its
+# one core, so it starts first, and the benches, coverage and the slice flow
+# to placement run beside it.
+CI_JOBS ?= 8
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=line ci-checks
 	@echo "ci: every check passed"
+
+ci-checks: top-mutants-check slice-mutants-check slice-function-check top-function-check model-check \
+  bench-seeds-check floorplan-check flow-gate-check slice-early-check top-early-check
 
 # Regenerate the vector cases from the reference model
 vectors:
@@ -74,6 +83,10 @@ flow-gate-check: $(BUILD)/hst_slice/place.odb
 	@grep -v "^unconnected" $(CHECK_OUT)/flow_gate.log | grep "caught\|self-test"
 
 # Constraints and taps of the placed slice and the synthesized top
-early-check: $(BUILD)/hst_slice/place.odb $(BUILD)/hst_top/synth.v
+early-check: slice-early-check top-early-check
+
+slice-early-check: $(BUILD)/hst_slice/place.odb
 	$(SIGNOFF) signoff/hst_slice.toml --early $(BUILD)/hst_slice/place.odb --out $(CHECK_OUT)/hst_slice_early
+
+top-early-check: $(BUILD)/hst_top/synth.v
 	$(SIGNOFF) signoff/hst_top.toml --early $(BUILD)/hst_top/synth.v --out $(CHECK_OUT)/hst_top_early
