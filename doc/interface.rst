@@ -519,7 +519,7 @@ Ports before the first reset
 ----------------------------
 
 The flops of the block power up at unknown values. Until the first reset of a
-clock domain, the outputs of that domain are undefined: they can hold any
+clock domain, the outputs of that domain are undefined. They can hold any
 value and change at any edge, and you must not rely on them. Hits and APB
 accesses given in that time have no effect once both resets have been
 asserted together, as they must be at power-up.

@@ -260,7 +260,7 @@ writes large databases there.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model, bench, mutants and coverage, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels (24 min 31 s from a clean checkout with an empty HOME on 15 cores, at `0c6b23c`; the mutant groups run on one core each) |
+| `make ci` | the test command: model, bench, the bench from random starts 1 to 8, mutants and coverage, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels, all side by side (19 min 28 s from a clean clone with an empty HOME on 15 cores shared with other runs at a load average of about 16, at `268ea68`; the mutant groups run on one core each, and the top's, 1,166 s, sets the time) |
 | `make slice` | the slice to placement and its views |
 | `make top` | the top to placement on the slice's views |
 | `make slice-backend` | the slice through clock tree, routing, fill and GDS, and its timing views, one corner a session |
