@@ -144,6 +144,11 @@ module hst_top_tb;
   bit readout_write_busy, frame_write_busy;
   longint readout_write_end, frame_write_end;
 
+  // A frame whose readout start a test lets meet a write of the readout
+  // settings, with the settings before and after that write
+  int racing_frame;
+  hst_readout_config racing_before, racing_after;
+
   // ------------------------------------------------------------------
   // Frame and hit model
   // ------------------------------------------------------------------
@@ -202,6 +207,7 @@ module hst_top_tb;
     last_drain_end = -100000;
     phase_seen = 2'd0;
     held_valid = 0;
+    racing_frame = -1;
     regs.reset();
   endfunction
 
@@ -314,9 +320,13 @@ module hst_top_tb;
   // Frame copy at the earliest readout start
   task automatic close_acquisition();
     if (acquiring == null || phase != 3 || now != acquiring.drain_end + 1) return;
-    if (readout_write_busy || now - readout_write_end < 3)
-      fail("bench stimulus: readout configuration written next to a readout start");
-    acquiring.compute(regs.cfg);
+    if (acquiring.number == racing_frame) begin
+      acquiring.compute_either(racing_before, racing_after);
+    end else begin
+      if (readout_write_busy || now - readout_write_end < 3)
+        fail("bench stimulus: readout configuration written next to a readout start");
+      acquiring.compute(regs.cfg);
+    end
     read_out.push_back(acquiring);
     last_drain_end = acquiring.drain_end;
     frames_read++;
@@ -391,10 +401,27 @@ module hst_top_tb;
 
     expected = f.expected[slot];
     expected[41] = f.dropped[stream_zone(slot)];
+
+    // a frame that met a write takes the settings from before or after it, the same for every word
+    if (f.either) begin
+      logic [47:0] later = f.alternative[slot];
+      bit earlier_fits, later_fits;
+      later[41] = expected[41];
+      earlier_fits = word === expected;
+      later_fits = word === later;
+      if (earlier_fits != later_fits) begin
+        if (f.choice >= 0 && f.choice != int'(later_fits))
+          fail($sformatf("frame %0d word %0d takes the settings from %s the write, earlier words the others",
+                         f.number, slot, later_fits ? "after" : "before"));
+        f.choice = int'(later_fits);
+      end
+      if (later_fits) expected = later;
+    end
     if (word !== expected) begin
       word_errors++;
       fail($sformatf("frame %0d word %0d: got %s", f.number, slot, word_text(word)));
       $display("        expected %s", word_text(expected));
+      if (f.either) $display("        or       %s", word_text(f.alternative[slot]));
     end
     if (f.has_file) begin
       if (word !== f.file_words[slot]) begin
@@ -448,10 +475,16 @@ module hst_top_tb;
     held_data = res_data;
   endtask
 
+  // Nothing on the core side is judged before the first clock edge with the
+  // core reset asserted, which is where a random start is sure to be reset
+  bit core_reset_acted = 0;
+
+  always @(posedge clk_core) if (core_rst_n === 1'b0) core_reset_acted = 1;
+
   // Core side, once a cycle
   always @(negedge clk_core) begin
     now++;
-    if (!core_rst_n) begin
+    if (core_reset_acted && !core_rst_n) begin
       if (res_valid || tdc_gate || lt_strobe || lt_phase != 0)
         fail("outputs not at reset values during core reset");
       core_released_at = -1;
@@ -461,7 +494,7 @@ module hst_top_tb;
       tdc_zone <= 8'($urandom);
       tdc_bin <= 28'($urandom);
       res_ready <= 1'b1;
-    end else begin
+    end else if (core_reset_acted) begin
       if (core_released_at < 0) begin
         core_released_at = now;
         if (hit_after_reset) injected[now] = {4'b1111, 8'($urandom), 28'($urandom)};
@@ -473,13 +506,14 @@ module hst_top_tb;
     end
   end
 
-  // Outputs drop with the core reset, not at the next edge
-  // A reset with the clocks stopped sees no clock edge while it is low
+  // Outputs drop with the core reset, not at the next edge. A reset with
+  // the clocks stopped sees no clock edge while it is low.
   always @(negedge core_rst_n) begin
+    bit judged = core_reset_acted;
     model_reset();
     core_released_at = -1;
     #0.1;
-    if (res_valid || tdc_gate || lt_strobe || lt_phase != 0)
+    if (judged && (res_valid || tdc_gate || lt_strobe || lt_phase != 0))
       fail("outputs did not return to reset values when core_rst_n fell");
     held_valid = 0;
     held_data = res_data;
@@ -499,11 +533,18 @@ module hst_top_tb;
 
   always @(posedge pclk) copy_seen <= {copy_seen[0], test_mode ? !core_rst_n : copy_set[1]};
 
-  // APB outputs in every pclk cycle, sampled after the slave's edge
+  // APB outputs in every pclk cycle, sampled after the slave's edge. They
+  // are judged from the edge after both resets were first asserted
+  // together, and apb_prdata only once an access has ended, since it is
+  // undefined before that.
+  bit reset_together = 0;
   bit apb_checked;
+  bit prdata_known;
   bit presetn_dropped;
   logic pready_last;
   logic [31:0] prdata_last;
+
+  always @(presetn or core_rst_n) if (presetn === 1'b0 && core_rst_n === 1'b0) reset_together = 1;
 
   always @(negedge presetn) presetn_dropped = 1;
 
@@ -513,9 +554,12 @@ module hst_top_tb;
       if (apb_pready && !(apb_psel && apb_penable)) fail("apb_pready outside an access phase");
       if (apb_pready && pready_last) fail("apb_pready high for two cycles");
       if (apb_pslverr && !apb_pready) fail("apb_pslverr without apb_pready");
-      if (!apb_pready && apb_prdata !== prdata_last && !((presetn_dropped || !presetn) && apb_prdata === 32'h0))
+      if (prdata_known && !apb_pready && apb_prdata !== prdata_last
+          && !((presetn_dropped || !presetn) && apb_prdata === 32'h0))
         fail($sformatf("apb_prdata changed to 0x%08h outside a completion", apb_prdata));
+      if (apb_pready) prdata_known = 1;
     end
+    if (reset_together) apb_checked = 1;
     pready_last = apb_pready;
     prdata_last = apb_prdata;
     presetn_dropped = !presetn;
@@ -696,14 +740,24 @@ module hst_top_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
+  // Drive both resets from high to low before the first clock edge. A pin
+  // that a random start holds low from time zero has no falling edge, so a
+  // reset synchronizer that starts released would let the design run its
+  // first edge on random values.
+  task automatic assert_resets();
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+    #0.5;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+  endtask
+
   task automatic power_up();
     apb_idle();
     apb_paddr <= '0;
     apb_pwdata <= '0;
     apb_pprot <= '0;
-    core_rst_n = 1'b0;
-    presetn = 1'b0;
-    apb_checked = 1;
+    assert_resets();
     cycles(8);
     #1.37 core_rst_n = 1'b1;
     #11.1 presetn = 1'b1;
@@ -1206,6 +1260,99 @@ module hst_top_tb;
     if (frames_started != frames) fail($sformatf("%0d frames ran, expected %0d", frames_started, frames));
     check_late_count();
     check_status_idle();
+    taps_across_readout_start();
+  endtask
+
+  // Result words of one frame's counts under the given settings
+  function automatic bit same_words(hst_script s, hst_readout_config one, hst_readout_config other);
+    hst_frame first = new(0);
+    hst_frame second = new(0);
+    foreach (s.at[key]) begin
+      logic [39:0] hit = s.at[key];
+      for (int k = 0; k < 4; k++)
+        if (hit[36 + k]) begin
+          first.add_hit(k, 4 * k + int'(hit[28 + 2 * k +: 2]), int'(hit[7 * k +: 7]), int'(key >> 24));
+          second.add_hit(k, 4 * k + int'(hit[28 + 2 * k +: 2]), int'(hit[7 * k +: 7]), int'(key >> 24));
+        end
+    end
+    first.compute(one);
+    second.compute(other);
+    foreach (first.expected[slot])
+      if (first.expected[slot] !== second.expected[slot]) return 0;
+    return 1;
+  endfunction
+
+  function automatic hst_readout_config with_tap_word(hst_readout_config cfg, int w, logic [31:0] data,
+                                                      logic [3:0] strb);
+    hst_readout_config result = cfg.copy();
+    for (int b = 0; b < 4; b++)
+      if (strb[b] && 4 * w + b < TAPS) result.taps[4 * w + b] = data[8 * b +: 8];
+    return result;
+  endfunction
+
+  // Tap words written across readout starts. The pins do not show the core
+  // cycle in which a write lands, so a frame may take the word from before
+  // or after the write, but never some bytes of each. The write moves one
+  // cycle closer to the readout start with each frame.
+  task automatic taps_across_readout_start();
+    localparam int WINDOW = 32;
+    localparam int GUARD = 2;
+    localparam int LEAD_FIRST = 12;
+    logic [31:0] words [2][2] = '{'{32'h0403_0201, 32'h0001_0203}, '{32'h5A23_4628, 32'h0021_5032}};
+    int weights [4] = '{2, 4, 8, 6};
+    hst_script s = new();
+    watchdog_limit = now + 80000;
+
+    // One lopsided peak of 20 counts per zone. Every tap changes by at least
+    // 32, which moves the sum of the filter outputs by at least 640 and so
+    // the ambient level.
+    set_timing(WINDOW, GUARD, GUARD);
+    write_reg(ADDR_THRESHOLD, 1);
+    for (int z = 0; z < ZONES; z++) begin
+      write_reg(ADDR_OFFSET + 12'(4 * z), 0);
+      write_reg(ADDR_GAIN + 12'(4 * z), 32'h100);
+    end
+    for (int w = 0; w < 2; w++) write_reg(ADDR_TAPS + 12'(4 * w), words[0][w]);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < WINDOW; i++)
+        for (int k = 0; k < 4; k++)
+          if (i % 8 < weights[(p + i / 8) % 4]) s.put(p, i, k, i / 8, 20 + 25 * (i / 8) + 6 * k);
+
+    for (int point = 0; point < 2 * LEAD_FIRST; point++) begin
+      int w = point % 2;
+      int lead = LEAD_FIRST - point / 2;
+      bit known;
+      logic [31:0] old_word, next;
+      longint readout_at;
+      hst_frame f;
+      wait_idle();
+      old_word = regs.read(ADDR_TAPS + 12'(4 * w), known);
+      next = (old_word == words[0][w]) ? words[1][w] : words[0][w];
+      scripts.push_back(s);
+      write_reg(ADDR_CTRL, 32'h2);
+      while (acquiring == null) @(posedge clk_core);
+      readout_at = acquiring.start[0] + 3 * (WINDOW + GUARD) + WINDOW + GUARD + 10;
+      racing_frame = acquiring.number;
+      racing_before = regs.cfg.copy();
+      racing_after = with_tap_word(regs.cfg, w, next, 4'hF);
+
+      // every byte torn from the rest must change the results
+      for (int b = 0; b < 4 && 4 * w + b < TAPS; b++)
+        if (same_words(s, racing_before, with_tap_word(racing_before, w, next, 4'(1 << b)))
+            || same_words(s, racing_after, with_tap_word(racing_before, w, next, 4'(1 << b)))
+            || same_words(s, racing_before, with_tap_word(racing_after, w, old_word, 4'(1 << b)))
+            || same_words(s, racing_after, with_tap_word(racing_after, w, old_word, 4'(1 << b))))
+          fail($sformatf("bench stimulus: tap %0d alone does not show in the results", 4 * w + b));
+
+      while (now < readout_at - lead) @(posedge clk_core);
+      write_reg(ADDR_TAPS + 12'(4 * w), next);
+      wait_done(frames_done + 1);
+      f = finished[finished.size() - 1];
+      $display("[%0d] config: TAPS%0d written %0d cycles ahead of the readout start of frame %0d, which took the %s word",
+               now, w, lead, f.number, (f.choice == 1) ? "new" : (f.choice == 0) ? "old" : "either");
+      racing_frame = -1;
+    end
+    check_status_idle();
   endtask
 
   // Result stream held back for longer than a frame
@@ -1536,9 +1683,7 @@ module hst_top_tb;
     watchdog_limit = 160000;
 
     // reset values, some while the slices clear
-    core_rst_n = 1'b0;
-    presetn = 1'b0;
-    apb_checked = 1;
+    assert_resets();
     cycles(6);
     core_rst_n = 1'b1;
     presetn = 1'b1;
@@ -1777,7 +1922,6 @@ module hst_top_tb;
     apb_pprot <= '0;
     core_rst_n = 1'b0;
     presetn = 1'b0;
-    apb_checked = 1;
 
     // A random start may have held the pins low already, so pulse them to
     // give the asynchronous resets an edge.
@@ -1791,10 +1935,26 @@ module hst_top_tb;
     core_rst_n = 1'b1;
     presetn = 1'b1;
 
+    // Test mode takes the pins straight to the flops, so the pulse has reset them
+    core_reset_acted = 1;
+
     // No synchronizer holds the first edge back, so no hit may wait at the pins
     tdc_valid = 4'b0;
     start_clocks();
     wait_ready();
+  endtask
+
+  // Core reset from the pin with both clocks stopped, then the clear
+  task automatic capture_core_reset(string when);
+    stop_clocks();
+    $display("[%0d] capture_reset: core reset %s", now, when);
+    traffic_on = 0;
+    core_rst_n = 1'b0;
+    #(2.0 * PCLK_PERIOD);
+    core_rst_n = 1'b1;
+    tdc_valid = 4'b0;
+    start_clocks();
+    capture_idle_check({"the core reset ", when});
   endtask
 
   task automatic test_capture_reset();
@@ -1802,23 +1962,26 @@ module hst_top_tb;
     $display("[%0d] capture_reset: powered up with the clocks stopped", now);
     capture_idle_check("power-up");
 
+    // A hit on every lane in every window cycle, so that each slice holds
+    // one in its input register when the clocks stop. No clock edge passes
+    // during the reset, so only the reset itself can drop these hits.
+    set_timing(24, 4, 6);
+    traffic_rate = 100;
+    traffic_retarget = 1;
+    traffic_on = 1;
+    write_reg(ADDR_CTRL, 32'h2);
+    wait (phase == 1);
+    cycles(12);
+    capture_core_reset("with hits in flight");
+
     // one frame, reset in the cycle its readout starts
     set_timing(24, 4, 6);
     traffic_rate = 70;
-    traffic_retarget = 1;
     traffic_on = 1;
     write_reg(ADDR_CTRL, 32'h2);
     wait (frames_read == 1);
     wait (now == last_drain_end + 2);
-    stop_clocks();
-    $display("[%0d] capture_reset: core reset at the readout start of frame 0", now);
-    traffic_on = 0;
-    core_rst_n = 1'b0;
-    #(2.0 * PCLK_PERIOD);
-    core_rst_n = 1'b1;
-    tdc_valid = 4'b0;
-    start_clocks();
-    capture_idle_check("the core reset");
+    capture_core_reset("at the readout start of frame 0");
 
     // the next frame is frame 0 again
     set_timing(24, 4, 6);
@@ -1870,6 +2033,7 @@ module hst_top_tb;
     once_unsure = 0;
     write_started_at = 0;
     apb_checked = 0;
+    prdata_known = 0;
     presetn_dropped = 0;
     ready_mode = READY_HIGH;
     ready_rate = 100;
