@@ -55,7 +55,7 @@ column names the run that closed it.
      - Vertical Metal4 straps tie all rails of a net. Via4, TopVia1 and
        Metal5 stripes sit only in the legal windows between reserved lines.
      - reserved-track report of the flow; signoff grid and ir
-     - open until the routed top passes; the routed slice passes signoff's grid and ir groups and the rule check's reserved-track test at ``3cad570``
+     - closed, the routed top's sign-off run at ``cacef77`` (layout of ``8ac1cf8``) passes its grid and ir groups, and the rule check finds no shape on a reserved track at either level (``runs/rules_hst_top.txt``)
    * - R5
      - In an 850 x 1,290 um slice at 48%, band C would carry about
        302,000 um2 of cells in 425,000 um2, about 70%.
@@ -123,7 +123,7 @@ column names the run that closed it.
      - The copy passes through two more ``pclk`` flops without a set before
        the slave's logic reads it.
      - crossings check of signoff; bench run ``test=core_reset``
-     - open until crossings runs on the routed top; it passes on the placed top
+     - closed, crossings passes in the routed top's sign-off run at ``cacef77`` (layout of ``8ac1cf8``)
    * - P4
      - The output budget of 3.75 ns is measured from the flop, while the
        clock reaches that flop up to 5.1 ns after the ``clk_core`` pin. An
@@ -134,7 +134,7 @@ column names the run that closed it.
        registers, and the interface requires the neighbours' clocks to arrive
        with the same latency. The timing views give the latency.
      - signoff timing (clocks and sdc checks)
-     - open until the routed timing runs
+     - closed, the slice's sign-off run at ``96cfee9`` and the top's at ``cacef77`` pass their sdc and clocks groups, and every ``func`` port budget meets at both corners
    * - P5
      - A write raises the request at 0 ns and ``presetn`` clears the request
        flop at 1 ns. The next core edge samples 0 and the write is lost,

@@ -43,7 +43,12 @@ $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.sum
 	@cat $$($(1)_OUT)/route.rpt
 
 # ECO on the extracted routes: sizing in place and hold buffers, with only
-# the touched nets routed again, kept only if clean and no worse
+# the touched nets routed again, kept only if clean and no worse. Out of the
+# chain at both levels: read back from the routed database, the router stops
+# on its own off-grid accesses to the SRAM pins and ports (DRT-1010), and with
+# those nets routed afresh it met 142,594 violations in its first iteration
+# (runs/eco_attempts.rst). The route stage routes its markers' nets again in
+# its own session instead.
 $(BUILD)/$(2)/eco.sum: flow/eco.tcl flow/summary.tcl flow/corner_rc.tcl $$($(1)_OPENROAD) \
     $(BUILD)/$(2)/route.odb FORCE
 	$$(checksum)
@@ -69,8 +74,8 @@ $(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/gds.sum
 	$$($(1)_ENV) $(TIMED) $(GDS) $$($(1)_OUT)/final.def $$@ 2>&1 | tee $$($(1)_OUT)/gds.log
 endef
 
-$(eval $(call backend_stages,slice,hst_slice,,flow/cts.tcl,eco))
-$(eval $(call backend_stages,top,hst_top,$(BUILD)/hst_slice/final.gds,flow/cts_top.tcl,eco))
+$(eval $(call backend_stages,slice,hst_slice,,flow/cts.tcl,route))
+$(eval $(call backend_stages,top,hst_top,$(BUILD)/hst_slice/final.gds,flow/cts_top.tcl,route))
 
 # The slice's views come from the routed slice, each corner in a session of its own
 $(BUILD)/hst_slice/abstract.sum: $(BUILD)/hst_slice/final.odb \

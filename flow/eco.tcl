@@ -164,27 +164,34 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || $markers_
 
   # Route the dropped nets; the router keeps the others' wires
   progress "detailed route of the touched nets"
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-  set channel [open $out/eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
+  if {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
+    set routed 0
+    set verdict "rejected: the router stopped ($message)"
+  } else {
+    set routed 1
+    set channel [open $out/eco_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+  }
 
   # Keep the result only if it is clean and no worse
-  progress "extract the changed routes"
-  annotate eco_end
-  set setup_after [worst max]
-  set hold_after [worst min]
-  set electrical_after [electrical_misses]
-  set lines_after [slack_lines $corners]
-  if {$markers > 0} {
-    set verdict "rejected: $markers router markers"
-  } elseif {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0)} {
-    set verdict [format "rejected: setup %.3f ns and hold %.3f ns, worse than as routed" $setup_after $hold_after]
-  } elseif {$electrical_after > $electrical_before} {
-    set verdict "rejected: $electrical_after electrical misses, $electrical_before as routed"
-  } else {
-    set verdict [format "kept: setup %.3f ns, hold %.3f ns, %d electrical misses" \
-      $setup_after $hold_after $electrical_after]
+  if {$routed} {
+    progress "extract the changed routes"
+    annotate eco_end
+    set setup_after [worst max]
+    set hold_after [worst min]
+    set electrical_after [electrical_misses]
+    set lines_after [slack_lines $corners]
+    if {$markers > 0} {
+      set verdict "rejected: $markers router markers"
+    } elseif {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0)} {
+      set verdict [format "rejected: setup %.3f ns and hold %.3f ns, worse than as routed" $setup_after $hold_after]
+    } elseif {$electrical_after > $electrical_before} {
+      set verdict "rejected: $electrical_after electrical misses, $electrical_before as routed"
+    } else {
+      set verdict [format "kept: setup %.3f ns, hold %.3f ns, %d electrical misses" \
+        $setup_after $hold_after $electrical_after]
+    }
   }
 }
 progress "ECO $verdict"

@@ -102,7 +102,10 @@ global_route -start_incremental
 progress "repair design and timing again"
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+# The final repair keeps the routing margin too: with the placement margin
+# here, the routed slice of b705cc2 missed hold by 2 ps at fast on an SRAM
+# address pin once extracted
+repair_timing -hold -hold_margin $route_hold_margin
 pad_cells
 detailed_placement
 file delete $out/global_route_congestion.rpt

@@ -49,7 +49,6 @@ while {[check_antennas] > 0 && $rounds < 3} {
   global_connect
   route
 }
-set antennas [check_antennas -report_file $out/route_antennas.rpt]
 
 # Count the router's markers
 proc marker_count {file} {
@@ -61,6 +60,31 @@ proc marker_count {file} {
   close $channel
   return $count
 }
+
+# Route the nets of any markers left afresh, in this session: the router
+# cannot read its own routes back from a saved database (DRT-1010 at the
+# SRAM pins and ports), so this cannot wait for a later stage
+set block [ord::get_db_block]
+set cleanups 0
+while {[marker_count $out/route_drc.rpt] > 0 && $cleanups < 2} {
+  set channel [open $out/route_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+  close $channel
+  set dropped 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  progress "markers left: [marker_count $out/route_drc.rpt], their $dropped nets routed again, round [incr cleanups]"
+  if {$dropped == 0} {
+    break
+  }
+  route
+}
+set antennas [check_antennas -report_file $out/route_antennas.rpt]
 set markers [marker_count $out/route_drc.rpt]
 
 write_db $out/route.odb
@@ -70,6 +94,7 @@ set report [open $out/route.rpt w]
 puts $report "DRC markers       $markers"
 puts $report "antenna nets      $antennas"
 puts $report "antenna rounds    $rounds"
+puts $report "marker cleanups   $cleanups"
 puts $report "cells             [llength [get_cells *]]"
 close $report
 
