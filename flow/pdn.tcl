@@ -100,6 +100,7 @@ progress "$lines chip lines reserved on Metal5"
 # nets of the upper pair). Signal wires so reach the pins from outside, on
 # Metal2 and Metal3.
 set edge_keepouts 0
+set edge_bands {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ne $sram} {
@@ -133,8 +134,40 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$band
     incr edge_keepouts
   }
+  lappend edge_bands $band
 }
 progress "$edge_keepouts Metal4 and Metal5 keepouts at the SRAMs' pin edges"
+
+# Take out the grid's vias down to the SRAMs' supply pins inside those bands.
+# A Metal5 stripe that runs just inside the pin edge lands its via on Metal4
+# beside the signal pins: in the slice of 8e37d53 one such VSS via stood
+# 0.13 um from A_DOUT[22] of the upper SRAM, whose net the router could only
+# reach through it (three markers after two clean-up rounds). The vias on the
+# stripes further in still tie the pins.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach band $edge_bands {
+        lassign $band west south east north
+        if {$x > $west && $x < $east && $y > $south && $y < $north} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+progress "$removed supply vias taken out of the SRAMs' pin-edge bands"
 
 # Check that every shape of each net joins its pins, cells not placed yet
 foreach net {VDD VSS} {
