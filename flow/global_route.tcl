@@ -70,16 +70,30 @@ global_route -congestion_report_file $out/global_route_congestion.rpt -allow_con
 estimate_parasitics -global_routing
 set before_repair [expr {[sta::worst_slack_scene [sta::find_scene $slow] max] * 1e9}]
 
-# Repair on the routed parasitics, rerouting what moved
-progress "repair on global route parasitics"
-global_route -start_incremental
-progress "repair design"
-repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-progress "repair setup and hold"
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $route_hold_margin
-pad_cells
-detailed_placement
+# Repair on the routed parasitics, then legalize and reroute what moved.
+# The resizer reroutes each net it changes on an incremental route of its own,
+# so the top repairs outside the flow's incremental route. Inside it, two
+# incremental routes tracked one router, and when the resizer took back a
+# buffer removal, an edge's usage dropped to -1 (GRT-0229). The slice still
+# repairs inside it, which keeps its global routes those of its layout of record.
+set repair_inside_incremental [expr {$level eq "hst_slice"}]
+proc repair_on_routes {message hold_margin} {
+  global route_repair_margin repair_inside_incremental
+  if {$repair_inside_incremental} {
+    global_route -start_incremental
+  }
+  progress $message
+  repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+  repair_timing -setup -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+  if {!$repair_inside_incremental} {
+    global_route -start_incremental
+  }
+  pad_cells
+  detailed_placement
+}
+
+repair_on_routes "repair design, setup and hold" $route_hold_margin
 global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
 global_connect
 
@@ -98,13 +112,7 @@ global_route -congestion_iterations 100 -allow_congestion
 
 # Repair once more on the fresh routes, whose detours differ from the first
 estimate_parasitics -global_routing
-global_route -start_incremental
-progress "repair design and timing again"
-repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-pad_cells
-detailed_placement
+repair_on_routes "repair design and timing again" $hold_margin
 file delete $out/global_route_congestion.rpt
 global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
 check_placement
