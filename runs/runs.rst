@@ -293,3 +293,58 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 15 after two antenna rounds
      - 
      - ``rc_calibration.rst``
+   * - slice, clock trunk and band trees, wider outline
+     - ``b705cc2``
+     - slice
+     - GDS
+     - +0.288 (extracted)
+     - 0
+     - -0.002
+     - 0
+     - 9 shorts at the upper SRAM's pin edge
+     - 
+     - ``slice_clock_trunk.rst``
+   * - slice, marker clean-up rounds
+     - ``8e37d53``
+     - slice
+     - detailed route
+     - -0.018 (global route)
+     - -0.018
+     - +0.100 (global route)
+     - 0
+     - 9 after two rounds
+     - 
+     - ``slice_sram_edge.rst``
+   * - slice, no supply via in the pin-edge bands
+     - ``9d602a1``
+     - slice
+     - detailed route
+     - -0.018 (global route)
+     - -0.018
+     - +0.100 (global route)
+     - 0
+     - 14 after two rounds
+     - 
+     - ``slice_sram_edge.rst``
+   * - slice, clean-up of every net near a marker
+     - ``26456bd``
+     - slice
+     - sign-off
+     - +0.293 (extracted)
+     - 0
+     - -0.009
+     - 0
+     - 8 shorts at the upper SRAM's pin edge
+     - 
+     - ``slice_sram_edge.rst``
+   * - slice, ECO on the saved database, not kept
+     - ``9d602a1``
+     - slice
+     - ECO detailed route, stopped
+     - +0.288 (extracted)
+     - 0
+     - -0.002
+     - 
+     - 142,594 in the ECO's first iteration
+     - 
+     - ``eco_attempts.rst``

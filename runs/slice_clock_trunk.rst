@@ -117,3 +117,25 @@ buffer):
 
 The SRAM buffers are fed from the tree net whose arrival lies nearest the
 target, so the leads came out at 0.21 to 0.26 ns, not 0.15.
+
+Routed (layout of ``b705cc2``, the flow's own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers and SRAM pins
+     - Layout of ``8ac1cf8``
+     - Layout of ``b705cc2``
+   * - Slow
+     - 1.553 to 2.121 ns (0.568)
+     - 1.712 to 2.074 ns (0.362)
+   * - Fast
+     - 
+     - 0.745 to 0.975 ns (0.230)
+   * - Largest slew at a register clock pin
+     - 156.9 ps at typical (sign-off)
+     - 76 ps, slowest corner
+
+That layout left three Metal4 shorts at the upper SRAM's pin edge and a hold
+miss of 2 ps, both fixed in the flow before the layout of record
+(``runs/eco_attempts.rst``).
