@@ -61,28 +61,65 @@ proc marker_count {file} {
   return $count
 }
 
-# Route the nets of any markers left afresh, in this session: the router
-# cannot read its own routes back from a saved database (DRT-1010 at the
-# SRAM pins and ports), so this cannot wait for a later stage
+# Route the nets of any markers left afresh, with every net within 10 um of
+# a marker, in this session: the router cannot read its own routes back from
+# a saved database (DRT-1010 at the SRAM pins and ports), so this cannot wait
+# for a later stage. The rounds run more iterations than the first route.
+proc marker_nets {file block reach} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend names $name
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($reach * $dbu)}]
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    set west [expr {round($x0 * $dbu) - $margin}]
+    set south [expr {round($y0 * $dbu) - $margin}]
+    set east [expr {round($x1 * $dbu) + $margin}]
+    set north [expr {round($y1 * $dbu) + $margin}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $west || [$box xMin] > $east || [$box yMax] < $south || [$box yMin] > $north} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+          set pin [$iterm getBBox]
+          if {[$pin xMax] < $west || [$pin xMin] > $east || [$pin yMax] < $south || [$pin yMin] > $north} {
+            continue
+          }
+        }
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
 set block [ord::get_db_block]
 set cleanups 0
 while {[marker_count $out/route_drc.rpt] > 0 && $cleanups < 2} {
-  set channel [open $out/route_drc.rpt]
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
-  close $channel
   set dropped 0
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
+  foreach name [marker_nets $out/route_drc.rpt $block 10.0] {
+    set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr dropped
     }
   }
-  progress "markers left: [marker_count $out/route_drc.rpt], their $dropped nets routed again, round [incr cleanups]"
+  progress "markers left: [marker_count $out/route_drc.rpt], $dropped nets near them routed again, round [incr cleanups]"
   if {$dropped == 0} {
     break
   }
-  route
+  detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter [expr {2 * $route_iterations}] -verbose 1
 }
 set antennas [check_antennas -report_file $out/route_antennas.rpt]
 set markers [marker_count $out/route_drc.rpt]
