@@ -327,8 +327,23 @@ every sink is at most 5.1 ns, and the spread of arrivals over all sinks of the
 flat design (flops, clock gates and SRAM clock pins) at most 0.6 ns. The SRAMs
 need about 0.9 ns of address hold and 1.0 to 1.07 ns of data and mask hold at
 the slow corner (0.34 to 0.40 ns at fast) and have negative setup, so their
-clock pins are clocked about 0.3 ns ahead of the bank flops, within that
-spread. Delay cells make up the rest of the hold.
+clock pins are clocked ahead of the bank flops, within that spread. Delay
+cells make up the rest of the hold. A lead of 0.3 ns served. The layout of
+``c5ffc19`` targets 0.15 ns (0.21 to 0.26 ns at slow as built, about none at
+fast), which keeps the SRAM pins inside the registers' own spread but leaves
+one address pin 9 ps short of its hold at fast, so the lead must be set from
+the write hold, not from the read path's setup slack.
+
+Inside the slice the clock does not cross an SRAM pair on the builder's
+tree, because the router takes such wires round the pair and the builder's
+estimate then misses by several tenths of a nanosecond. A trunk of four
+``sg13g2_buf_16`` carries the clock up the west side channel, and a tap in
+each band (S, C and N) and one for the six clock gates each drive a tree
+that stays inside its band. The nine groups under the taps and gates are
+balanced on their mean arrival with delay stages ahead of each tap or gate,
+and leaves that come early get one more buffer. In the layout of
+``c5ffc19`` the registers and SRAM pins span 1.718 to 2.081 ns at slow and
+0.745 to 0.972 ns at fast on the slice's own extraction.
 
 At the top, a root buffer beside the port feeds a tree for the south strip, a
 trunk up the centre channel to a tree for the north strip, and one feed for
@@ -383,8 +398,9 @@ keep R0 or MX, with their pins facing a logic band.
      - bank 3, readout output registers
      -
 
-Side channels about 70 um wide on both sides carry the vertical nets between
-bands. Band heights follow the cell area of their logic, so that no band is
+Side channels 86.4 um wide on both sides carry the vertical nets between
+bands and the clock trunk, and set the slice's width (896.16 um) for a top of
+about 2.5:1. Band heights follow the cell area of their logic, so that no band is
 much denser than the others. The sizes below are derived from the first
 synthesis, in section Sizes.
 

@@ -327,7 +327,7 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 
      - ``slice_sram_edge.rst``
    * - slice, clean-up of every net near a marker
-     - ``26456bd``
+     - ``c5ffc19``
      - slice
      - sign-off
      - +0.293 (extracted)

@@ -41,7 +41,7 @@ Attempts
        shapes), with the two clean-up rounds
      - 8 after the antenna rounds, 11 and then 14 after the clean-up rounds,
        on two nets
-   * - ``26456bd``
+   * - ``c5ffc19``
      - clean-up rounds reroute every net within 10 um of a marker (36 nets),
        with 16 router iterations each
      - 8, unchanged over both rounds, on ``read_data[22]`` and ``net4646``
