@@ -46,8 +46,34 @@ array, the laser timing block, the result receiver and the APB master with
 the same latency as those registers, within the skew that the chip allows.
 The Liberty views carry the block's insertion delay for each corner.
 
-In scan modes both clocks run at 25 MHz from the tester. Chains 0 to 9 shift
-on ``clk_core`` and chain 10 on ``pclk``.
+In the layout of ``c5ffc19`` the top's own registers see ``clk_core`` 2.405
+to 2.727 ns after the pin at the slow corner and 1.058 to 1.261 ns at the fast
+corner, and the slices' registers and SRAM pins lie inside the same range to
+within 0.11 ns (flat timing over both levels). The port budgets assume your
+clocks reach the neighbouring flops at the mean of the block's port
+registers, so plan for about 2.57 ns at slow and 1.16 ns at fast.
+
+In scan modes both clocks run at 25 MHz from the tester. The chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Contents
+   * - 0 to 7
+     - ``clk_core``
+     - 724 each
+     - the two chains of each slice
+   * - 8, 9
+     - ``clk_core``
+     - 1,881 and 1,880
+     - the top's own core logic
+   * - 10
+     - ``pclk``
+     - 93
+     - the APB slave and its synchronizers
 
 Test modes
 ----------
