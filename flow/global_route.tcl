@@ -135,14 +135,30 @@ if {[llength $protected_blocks] > 0} {
 }
 set antennas [check_antennas -report_file $out/global_route_antennas.rpt]
 
-# Count congested edges from the router's report
-proc overflow_count {file} {
-  if {![file exists $file]} {
-    return 0
+# Count congested edges from the usage and capacity that the router stores
+# in the database. Its report file is no count: the top's last incremental
+# route warned of congestion and wrote no file, which once read as 0. Count
+# only after the database is written, since reading the usage adds entries.
+proc overflow_count {} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "the router stored no usage in the database"
   }
-  set channel [open $file]
-  set count [regexp -all -line {congestion} [read $channel]]
-  close $channel
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  set count 0
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} {
+      continue
+    }
+    for {set x 0} {$x < $columns} {incr x} {
+      for {set y 0} {$y < $rows} {incr y} {
+        if {[$grid getUsage $layer $x $y] > [$grid getCapacity $layer $x $y]} {
+          incr count
+        }
+      }
+    }
+  }
   return $count
 }
 
@@ -153,7 +169,8 @@ report_checks -path_delay max -scenes $slow -group_path_count 10 -fields {fanout
   -format full_clock_expanded > $timing
 report_checks -path_delay min -scenes $fast -group_path_count 10 -format end >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/global_route_drv.rpt
-set overflow [overflow_count $out/global_route_congestion.rpt]
+write_db $out/global_route.odb
+set overflow [overflow_count]
 set report [open $out/global_route.rpt w]
 puts $report [format "setup  slow  worst slack %7.3f ns before repair" $before_repair]
 puts $report [join [slack_lines $repair_corners] \n]
@@ -164,7 +181,6 @@ puts $report "cells             [llength [get_cells *]]"
 close $report
 
 if {$overflow > 0} {
-  write_db $out/global_route_congested.odb
-  error "global route left $overflow congested edges, see $out/global_route_congestion.rpt"
+  file rename -force $out/global_route.odb $out/global_route_congested.odb
+  error "global route left $overflow congested edges"
 }
-write_db $out/global_route.odb
