@@ -66,7 +66,7 @@ if {$::block_antennas > 0} {
 
 # Route
 progress "global route"
-global_route -congestion_report_file $out/global_route_congestion.rpt -allow_congestion -verbose
+global_route -allow_congestion -verbose
 estimate_parasitics -global_routing
 set before_repair [expr {[sta::worst_slack_scene [sta::find_scene $slow] max] * 1e9}]
 
@@ -94,7 +94,7 @@ proc repair_on_routes {message hold_margin} {
 }
 
 repair_on_routes "repair design, setup and hold" $route_hold_margin
-global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
+global_route -end_incremental -allow_congestion
 global_connect
 
 # Repair antennas with diodes and check them on the global routes
@@ -113,8 +113,7 @@ global_route -congestion_iterations 100 -allow_congestion
 # Repair once more on the fresh routes, whose detours differ from the first
 estimate_parasitics -global_routing
 repair_on_routes "repair design and timing again" $hold_margin
-file delete $out/global_route_congestion.rpt
-global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
+global_route -end_incremental -allow_congestion
 check_placement
 global_connect
 
@@ -128,37 +127,47 @@ if {[llength $protected_blocks] > 0} {
   global_route -start_incremental
   pad_cells
   detailed_placement
-  file delete $out/global_route_congestion.rpt
-  global_route -end_incremental -congestion_report_file $out/global_route_congestion.rpt -allow_congestion
+  global_route -end_incremental -allow_congestion
   check_placement
   global_connect
 }
 set antennas [check_antennas -report_file $out/global_route_antennas.rpt]
 
-# Count congested edges from the usage and capacity that the router stores
-# in the database. Its report file is no count: the top's last incremental
-# route warned of congestion and wrote no file, which once read as 0. Count
+# Count and list the congested edges from the usage and capacity that the
+# router stores in the database. Its own report file is no count: later calls
+# kept the file name of an earlier one, so the top's last report went to a
+# file with a garbled name in the working folder and the stage read 0. Count
 # only after the database is written, since reading the usage adds entries.
-proc overflow_count {} {
-  set grid [[ord::get_db_block] getGCellGrid]
+proc overflow_report {file} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
   if {$grid eq "NULL"} {
     error "the router stored no usage in the database"
   }
-  set columns [llength [$grid getGridX]]
-  set rows [llength [$grid getGridY]]
+  set dbu [$block getDbUnitsPerMicron]
+  set columns [$grid getGridX]
+  set rows [$grid getGridY]
   set count 0
+  set channel [open $file w]
+  puts $channel "layer      x (um)    y (um)  usage  capacity"
   foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getRoutingLevel] == 0} {
       continue
     }
-    for {set x 0} {$x < $columns} {incr x} {
-      for {set y 0} {$y < $rows} {incr y} {
-        if {[$grid getUsage $layer $x $y] > [$grid getCapacity $layer $x $y]} {
+    for {set x 0} {$x < [llength $columns]} {incr x} {
+      for {set y 0} {$y < [llength $rows]} {incr y} {
+        set usage [$grid getUsage $layer $x $y]
+        set capacity [$grid getCapacity $layer $x $y]
+        if {$usage > $capacity} {
+          puts $channel [format "%-9s %8.1f  %8.1f  %5.0f  %8.0f" [$layer getName] \
+            [expr {[lindex $columns $x] / double($dbu)}] [expr {[lindex $rows $y] / double($dbu)}] \
+            $usage $capacity]
           incr count
         }
       }
     }
   }
+  close $channel
   return $count
 }
 
@@ -170,7 +179,7 @@ report_checks -path_delay max -scenes $slow -group_path_count 10 -fields {fanout
 report_checks -path_delay min -scenes $fast -group_path_count 10 -format end >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/global_route_drv.rpt
 write_db $out/global_route.odb
-set overflow [overflow_count]
+set overflow [overflow_report $out/global_route_congestion.rpt]
 set report [open $out/global_route.rpt w]
 puts $report [format "setup  slow  worst slack %7.3f ns before repair" $before_repair]
 puts $report [join [slack_lines $repair_corners] \n]
@@ -182,5 +191,5 @@ close $report
 
 if {$overflow > 0} {
   file rename -force $out/global_route.odb $out/global_route_congested.odb
-  error "global route left $overflow congested edges"
+  error "global route left $overflow congested edges, see $out/global_route_congestion.rpt"
 }
