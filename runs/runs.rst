@@ -293,3 +293,47 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 15 after two antenna rounds
      - 
      - ``rc_calibration.rst``
+   * - top at ``e30480e``, repairs inside the incremental route
+     - ``ee153f0`` (stage)
+     - top
+     - global route, stopped on GRT-0229
+     - -0.999 (before repair)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top_global_route_fault.rst``
+   * - top at ``e30480e``, repairs outside the incremental route
+     - ``630bbac`` (stage)
+     - top
+     - global route
+     - -0.572 (global route)
+     - -14.020
+     - +0.101
+     - 0
+     - not run
+     - 
+     - ``top_global_route_fault.rst``
+   * - top at ``ee153f0``, repairs inside the incremental route
+     - ``ee153f0``
+     - top
+     - global route, stopped after 68 min in the second repair
+     - -1.207 (before repair)
+     - 
+     - 
+     - congested
+     - not run
+     - 
+     - ``top_global_route_fault.rst``
+   * - top at ``ee153f0``, repairs outside the incremental route
+     - ``630bbac``
+     - top
+     - global route, stopped on congestion
+     - -8.075 (global route)
+     - -58.397
+     - +0.100
+     - 66 gcells
+     - not run
+     - 
+     - ``top_global_route_fault.rst``

@@ -163,11 +163,15 @@ Open (each item stands in `signoff/pending` with its figure and cause):
   measured on the routed layouts of `714dfd1` (`scripts/rc_correlation.py`,
   `runs/rc_calibration.rst`); the kit's Metal2 to Metal4 figures stay. A
   layout that routes much differently should be measured again.
-- The top's global-route stage repairs inside an incremental route, which
-  stopped on GRT-0229 (an edge's usage counted below zero) when the top was
-  rebuilt on a one-file RTL change (`e30480e`); run outside it, the next
-  repair stopped on EST-0104. A rebuild after a netlist change may meet the
-  same fault.
+- The top's global-route stage now repairs outside the router's incremental
+  route and legalizes inside it, since inside it a buffer removal taken back
+  left an edge's usage at -1 (GRT-0229), and a legalization outside it made
+  the next repair stop on EST-0104 (`runs/top_global_route_fault.rst`). The
+  slice still repairs inside it and can meet GRT-0229 at its next rebuild.
+- On the RTL of `ee153f0` the top's global-route stage stops on 66 congested
+  gcells, west of the south pin group and in the north strip, which neither
+  a full reroute nor the router's incremental congestion rounds clear; the
+  room has to come from placement or the pins.
 - The Metal4 and Metal5 keepouts 3 um inside each SRAM's pin edge close
   that band to every signal wire, so no wire crosses an SRAM on Metal4 past
   its pin edge; in the slice of `8ac1cf8` five nets had crossed it before.
