@@ -187,10 +187,18 @@ runs coverage at both levels. Changes since freeze:
   `runs/rc_calibration.rst`); the kit's Metal2 to Metal4 figures stay. A
   layout that routes much differently should be measured again.
 - The top's global-route stage repairs outside the flow's incremental route
-  and legalizes inside it, since two nested incremental routes left an
-  edge's usage at -1 (GRT-0229) after a netlist change; the slice keeps its
-  order, whose global routes the change leaves byte for byte the same. The
-  slice of `c5ffc19` was globally routed before that change was merged.
+  and legalizes inside it, since inside it a buffer removal taken back left
+  an edge's usage at -1 (GRT-0229), and a legalization outside it made the
+  next repair stop on EST-0104 (`runs/top_global_route_fault.rst`). The
+  slice keeps its order, whose global routes the change leaves byte for byte
+  the same, and can still meet GRT-0229 at a rebuild.
+- On the earlier outline and the RTL of `ee153f0` the top's global-route
+  stage stopped on 66 congested gcells west of the south pin group and in
+  the north strip. The top of `c5ffc19`, on the new outline, routed with no
+  overflow and no router marker. The stage now counts overflow from the
+  router's stored usage, since the router wrote later congestion reports to
+  files of its own; the layouts of `c5ffc19` were counted from the report
+  file.
 - The slice's leaf split hangs each new leaf buffer on its parent's net
   without looking at the parent's fanout, which left one buffer at 11.
 - The Metal4 and Metal5 keepouts 3 um inside each SRAM's pin edge close
