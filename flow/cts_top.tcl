@@ -10,6 +10,7 @@ routing_layers
 set_routing_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 set slow [lindex $repair_corners 0]
 set fast [lindex $repair_corners end]
 set root_net [$block findNet $tree_clock]
@@ -18,17 +19,14 @@ set root_net [$block findNet $tree_clock]
 progress "buffer the ports"
 buffer_ports -inputs -outputs
 
-# Take the slices' clock pins off the net; each gets a feed of its own below
+# Hold the slices' clock pins off the net; each gets a feed below
+set slices {}
 set macro_clocks {}
-set slices_low 1e12
-set slices_high 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set box [$inst getBBox]
-  set slices_low [expr {min($slices_low, [$box yMin])}]
-  set slices_high [expr {max($slices_high, [$box yMax])}]
+  lappend slices $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq $root_net} {
       lappend macro_clocks $iterm
@@ -36,7 +34,37 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set slices_low [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] yMin}]]
+set slices_high [tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] yMax}]]
 progress "[llength $macro_clocks] slice clock pins held back from the tree"
+
+# Hold back the clock gates too; each joins a class of gates below
+set gates {}
+foreach gate [get_cells -quiet -hierarchical * -filter "is_clock_gate == 1"] {
+  set input [sta::sta_to_db_pin [get_pins -of $gate -filter "is_clock == 1 && direction == input"]]
+  if {[$input getNet] eq $root_net} {
+    lappend gates $input
+    $input disconnect
+  }
+}
+progress "[llength $gates] clock gates held back from the tree"
+
+proc mean {values} {
+  return [expr {[::tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# Strips below and above the row of slices
+proc strip_of {y} {
+  global slices_low slices_high
+  return [expr {2 * $y > $slices_low + $slices_high ? "north" : "south"}]
+}
+proc strip_middle {strip} {
+  global core slices_low slices_high
+  if {$strip eq "north"} {
+    return [expr {($slices_high + [$core yMax]) / 2}]
+  }
+  return [expr {([$core yMin] + $slices_low) / 2}]
+}
 
 # New clock buffer at a place, on a net of its own
 proc clock_buffer {name master x y input_net} {
@@ -51,32 +79,263 @@ proc clock_buffer {name master x y input_net} {
   return $inst
 }
 
-# Root buffer beside the port, in the south strip
+# Take buffers out with their output nets, every pin of them disconnected
+# first, so that the timer never holds a pin of a net that is gone
+proc remove_buffers {insts} {
+  set nets [lmap inst $insts {[$inst findITerm X] getNet}]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        $iterm disconnect
+      }
+    }
+  }
+  foreach inst $insts {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lsort -unique $nets] {
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Groups of at most size nodes {iterm x y}, halving along the wider side
+proc split_groups {nodes size} {
+  if {[llength $nodes] <= $size} {
+    return [list $nodes]
+  }
+  set xs [lmap node $nodes {lindex $node 1}]
+  set ys [lmap node $nodes {lindex $node 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $high ? 1 : 2}] $nodes]
+  set cut [expr {([llength $nodes] + $size - 1) / $size / 2 * $size}]
+  return [concat [split_groups [lrange $sorted 0 $cut-1] $size] [split_groups [lrange $sorted $cut end] $size]]
+}
+
+# New buffer on a net of its own of a signal type, its input left open
+proc tree_buffer {name master x y type} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType $type
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Balanced tree over nodes {iterm x y}: groups of at most a leaf's size, a
+# buffer at the centre of each, level by level up to one buffer. Masters
+# go by level from the leaves up, the last serving the rest. Returns the top
+# buffer's input, the number of levels and of buffers.
+proc grow_tree {nodes masters name type} {
+  global clock_cluster_size
+  set count 0
+  for {set level 0} {1} {incr level} {
+    set groups [split_groups $nodes $clock_cluster_size]
+    set master [lindex $masters [expr {min($level, [llength $masters] - 1)}]]
+    set next {}
+    foreach group $groups {
+      set x [expr {round([mean [lmap node $group {lindex $node 1}]])}]
+      set y [expr {round([mean [lmap node $group {lindex $node 2}]])}]
+      set buffer [tree_buffer ${name}_${level}_[llength $next] $master $x $y $type]
+      foreach node $group {
+        set iterm [lindex $node 0]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect [[$buffer findITerm X] getNet]
+      }
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr count
+    }
+    set nodes $next
+    if {[llength $groups] == 1} {
+      return [list [lindex $nodes 0 0] [expr {$level + 1}] $count]
+    }
+  }
+}
+
+# Root buffer in the strip nearest to the port
 set port_box [[$block findBTerm $tree_clock] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set south_y [expr {([[$block getCoreArea] yMin] + $slices_low) / 2}]
-set north_y [expr {$slices_high + ([[$block getCoreArea] yMax] - $slices_high) / 4}]
-set root_buffer [clock_buffer clock_root $clock_root_buffer $port_x $south_y $root_net]
+set root_x [expr {min(max([$port_box xCenter], [$core xMin]), [$core xMax])}]
+set root_strip [strip_of [$port_box yCenter]]
+set root_y [strip_middle $root_strip]
+set root_buffer [clock_buffer clock_root $clock_root_buffer $root_x $root_y $root_net]
 set root_out [[$root_buffer findITerm X] getNet]
 
-# Split the sinks by strip: the south strip's tree starts beside the root,
-# and the north strip's at the end of a trunk up the centre channel
-set south_buffer [clock_buffer clock_south $clock_root_buffer [expr {$port_x + 20 * $dbu}] $south_y $root_out]
-set north_buffer [clock_buffer clock_north $clock_root_buffer $port_x $north_y $root_out]
-set counts {north 0 south 0}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm getInst] eq $root_buffer} {
+# Feed the slices' clock pins by a balanced tree from the port, beside the
+# root: a buffer beside each pin and one at the middle of each pair of
+# branches, so that every pin lies behind the same wire and buffers, and no
+# load of the top's own unbalances the tree
+proc feed_tree {pins name} {
+  global clock_root_buffer dbu root_out feed_buffers
+  if {[llength $pins] == 1} {
+    set iterm [lindex $pins 0]
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 10 * $dbu : [$box yMax] + 10 * $dbu}]
+    set buffer [clock_buffer $name $clock_root_buffer $x $y $root_out]
+    $iterm connect [[$buffer findITerm X] getNet]
+  } else {
+    set branches [feed_branches $pins $name]
+    set points [lmap branch $branches {$branch getLocation}]
+    set buffer [clock_buffer $name $clock_root_buffer [expr {([lindex $points 0 0] + [lindex $points 1 0]) / 2}] \
+      [expr {([lindex $points 0 1] + [lindex $points 1 1]) / 2}] $root_out]
+    foreach branch $branches {
+      [$branch findITerm A] disconnect
+      [$branch findITerm A] connect [[$buffer findITerm X] getNet]
+    }
+  }
+  lappend feed_buffers $buffer
+  return $buffer
+}
+proc feed_branches {pins name} {
+  set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $pins]
+  set half [expr {[llength $pins] / 2}]
+  return [list [feed_tree [lrange $sorted 0 $half-1] ${name}_0] [feed_tree [lrange $sorted $half end] ${name}_1]]
+}
+set feed_buffers {}
+set feed_top [feed_tree $macro_clocks macro_clock]
+[$feed_top findITerm A] disconnect
+[$feed_top findITerm A] connect $root_net
+set trunk_loads [dict create feed [list [$feed_top findITerm A]]]
+set trunk_sources [dict create feed $root_net]
+
+# Channel between the slices nearest to the root, for the trunk to the other strip
+set edges [list [$core xMin]]
+foreach span [lsort -integer -index 0 [lmap inst $slices {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]] {
+  lappend edges {*}$span
+}
+lappend edges [$core xMax]
+set channel_x ""
+foreach {left right} $edges {
+  if {$right - $left < 4 * $slice_halo * $dbu} {
     continue
   }
-  set strip [expr {[[$iterm getBBox] yMin] > $slices_high ? "north" : "south"}]
-  $iterm disconnect
-  $iterm connect [[[set ${strip}_buffer] findITerm X] getNet]
-  dict incr counts $strip
+  set middle [expr {($left + $right) / 2}]
+  if {$channel_x eq "" || abs($middle - $root_x) < abs($channel_x - $root_x)} {
+    set channel_x $middle
+  }
 }
-progress "sinks by strip: [dict get $counts north] north, [dict get $counts south] south"
+if {$channel_x eq ""} {
+  error "no channel between the slices for the clock trunk"
+}
 
-# The builder takes the strips' nets, the other clocks and every gated net
-set tree_nets [list clock_north_net clock_south_net]
+# Tap buffer of each strip: in the root's strip at the centroid of its sinks,
+# in the other strip at the head of the channel. The strip's delay segment
+# starts at the root or at the channel's head.
+set sinks {north {} south {}}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni [list $root_buffer $feed_top]} {
+    dict lappend sinks [strip_of [lindex [$iterm getAvgXY] 2]] $iterm
+  }
+}
+foreach input $gates {
+  dict lappend sinks [strip_of [lindex [$input getAvgXY] 2]] $input
+}
+set taps {}
+set trunks [dict create feed [lrange [$feed_top getLocation] 0 1]]
+foreach strip {north south} {
+  set members [dict get $sinks $strip]
+  if {[llength $members] == 0} {
+    continue
+  }
+  set y [strip_middle $strip]
+  if {$strip eq $root_strip} {
+    set x [mean [lmap iterm $members {lindex [$iterm getAvgXY] 1}]]
+    dict set trunks $strip [list $root_x $root_y]
+  } else {
+    set x $channel_x
+    dict set trunks $strip [list $channel_x $y]
+  }
+  set tap [clock_buffer clock_$strip $clock_root_buffer $x $y $root_out]
+  dict set taps $strip $tap
+  dict set trunk_loads $strip [list [$tap findITerm A]]
+  dict set trunk_sources $strip $root_out
+  foreach iterm $members {
+    if {$iterm ni $gates} {
+      $iterm disconnect
+      $iterm connect [[$tap findITerm X] getNet]
+    }
+  }
+  progress "$strip strip: [llength $members] sinks"
+}
+
+# Clock gates in classes by the depth of the tree behind them, which the
+# builder sets by the number of their registers. Each class hangs from a
+# buffer at the middle of its gates, beside the strip's tap at the end of its
+# segment. The builder gives a class with more gates than a leaf takes a tree
+# of its own; the buffer of a smaller class drives its gates directly, so
+# such a class is halved along the strip until it spans at most
+# gate_class_span. The trees below and behind the gates then make up most of
+# the difference in depth between the gates' branches and the ungated
+# registers' tree; what is left is trimmed below.
+set classes {}
+foreach input $gates {
+  set output [lindex [lmap iterm [[$input getInst] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set registers [expr {[llength [[$output getNet] getITerms]] - 1}]
+  set levels [expr {max(1, int(ceil(log($registers) / log($clock_cluster_size))))}]
+  dict lappend classes "[strip_of [lindex [$input getAvgXY] 2]] $levels" $input
+}
+proc split_class {inputs} {
+  global gate_class_span dbu clock_cluster_size
+  set sorted [lsort -integer -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $inputs]
+  set span [expr {[lindex [[lindex $sorted end] getAvgXY] 1] - [lindex [[lindex $sorted 0] getAvgXY] 1]}]
+  if {[llength $sorted] < 2 || [llength $sorted] > $clock_cluster_size || $span <= $gate_class_span * $dbu} {
+    return [list $sorted]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_class [lrange $sorted 0 $half-1]] [split_class [lrange $sorted $half end]]]
+}
+set class_buffers {}
+foreach key [lsort [dict keys $classes]] {
+  lassign $key strip levels
+  set part 0
+  foreach inputs [split_class [dict get $classes $key]] {
+    set x [mean [lmap input $inputs {lindex [$input getAvgXY] 1}]]
+    set y [mean [lmap input $inputs {lindex [$input getAvgXY] 2}]]
+    set buffer [clock_buffer clock_${strip}_gates_${levels}_[incr part] $clock_root_buffer $x $y $root_out]
+    foreach input $inputs {
+      $input connect [[$buffer findITerm X] getNet]
+    }
+    dict set class_buffers $buffer [list $strip $inputs]
+    dict lappend trunk_loads $strip [$buffer findITerm A]
+    progress "[$buffer getName]: [llength $inputs] clock gates with $levels levels of tree behind"
+  }
+}
+
+# A strip of 200 registers or fewer gets a balanced tree of its own: the
+# builder clusters no such tree's sinks, and one leaf of the south strip's
+# tree of 99 registers drove registers 1,050 um apart, 0.4 ns late
+set tree_nets {}
+dict for {strip tap} $taps {
+  set net [[$tap findITerm X] getNet]
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend nodes [list $iterm $x $y]
+    }
+  }
+  if {[llength $nodes] > 200} {
+    lappend tree_nets [$net getName]
+    continue
+  }
+  lassign [grow_tree $nodes [list $clock_root_buffer] clock_${strip}_tree CLOCK] top levels count
+  $top connect $net
+  progress "$strip strip: $count buffers on $levels levels of a tree of its own"
+}
+
+# The builder takes the other strips' nets, the gate classes' nets, the
+# other clocks and every gated net
+dict for {buffer entry} $class_buffers {
+  if {[llength [lindex $entry 1]] > $clock_cluster_size} {
+    lappend tree_nets [[[$buffer findITerm X] getNet] getName]
+  }
+}
 foreach clock [all_clocks] {
   if {[get_property $clock is_virtual]} {
     continue
@@ -87,29 +346,139 @@ foreach clock [all_clocks] {
     }
   }
 }
-set gates [get_cells -quiet -hierarchical * -filter "is_clock_gate == 1"]
-foreach gate $gates {
+foreach gate [get_cells -quiet -hierarchical * -filter "is_clock_gate == 1"] {
   foreach iterm [[sta::sta_to_db_inst $gate] getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       lappend tree_nets [[$iterm getNet] getName]
     }
   }
 }
-progress "[llength $tree_nets] nets for the tree builder, [llength $gates] behind clock gates"
 
-# Build the trees
-progress "clock tree synthesis"
+# Hold the buffers built here by hand, and the nets of the root, the feeds
+# and the segments, against the repairs
+proc hold_own_nets {hold} {
+  global root_buffer feed_buffers segments taps class_buffers
+  foreach buffer [concat [list $root_buffer] $feed_buffers {*}[dict values $segments]] {
+    [[$buffer findITerm X] getNet] setDoNotTouch $hold
+  }
+  foreach buffer [concat [list $root_buffer] $feed_buffers {*}[dict values $segments] [dict values $taps] \
+    [dict keys $class_buffers]] {
+    $buffer setDoNotTouch $hold
+  }
+}
+set segments {}
+
+# Build the trees. The buffers placed here are fixed meanwhile, since the
+# builder clones the driver of a net whose loads lie far apart, and a clone
+# of a gate class's buffer stayed on the root's net.
+set own_buffers [concat [list $root_buffer] $feed_buffers [dict values $taps] [dict keys $class_buffers]]
+foreach buffer $own_buffers {
+  $buffer setPlacementStatus FIRM
+}
+progress "clock tree synthesis on [llength $tree_nets] nets"
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -repair_clock_nets \
-  -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers $strip_buffer_distance -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+foreach buffer $own_buffers {
+  $buffer setPlacementStatus PLACED
+}
 
-# Insertion delay in ns inside a hardened block, from its slow view's clock
-# tree paths, midway between the earliest and the latest sink
-proc view_insertion_delay {master} {
+# Take out the repeaters that the builder's repair put on the port's, the
+# root's and the feeds' nets, whose lengths are their design: one on the
+# root's net had put 0.18 ns between the slices' pins
+proc is_buffer {inst} {
+  return [get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]
+}
+proc unbuffer {net keep} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {$inst in $keep || ![is_buffer $inst]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    unbuffer $output $keep
+    foreach load [lmap other [$output getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}] {
+      $load disconnect
+      $load connect $net
+    }
+    progress "take the repeater [$inst getName] off [$net getName]"
+    remove_buffers [list $inst]
+  }
+}
+set keep [concat $own_buffers [lmap iterm $macro_clocks {$iterm getInst}]]
+foreach net [concat [list $root_net $root_out] [lmap buffer $feed_buffers {[$buffer findITerm X] getNet}]] {
+  unbuffer $net $keep
+}
+
+# Legalize the new cells and time them where they stand
+proc legalize {} {
+  pad_cells
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Arrival in ns of the rising clock at a pin at a corner, midway between
+# early and late as the port budgets take it. Reading the pin's arrival
+# first brings the timing up to date.
+proc arrival {iterm corner} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  get_property $pin arrival_max_rise
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times $::tree_clock $corner] * 1e9}]
+}
+
+# Arrivals in ns at the top's own registers of the tree clock, by clock pin
+proc top_arrivals {corner} {
+  global tree_clock
+  set arrivals {}
+  foreach {pin corners} [dict get [::clock_arrival::latencies] $tree_clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      dict set arrivals $iterm [expr {[dict get $corners $corner] * 1e9}]
+    }
+  }
+  return $arrivals
+}
+
+# Nets of a tree from its top net down through the clock buffers, and the
+# registers at its leaves
+proc tree_below {net} {
+  global clock_buffers
+  set nets [list $net]
+  set leaves {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm X]
+      if {[[[$iterm getInst] getMaster] getName] in $clock_buffers && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      } else {
+        lappend leaves $iterm
+      }
+    }
+  }
+  return [list $nets $leaves]
+}
+
+# Move leaf buffers that the builder left far from their registers
+source flow/clock_leaves.tcl
+progress "[move_leaf_buffers $block $clock_buffers $leaf_distance] leaf buffers moved to their registers"
+
+# Registers behind each gate
+set gate_registers {}
+foreach input $gates {
+  set output [lindex [lmap iterm [[$input getInst] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  dict set gate_registers $input [lindex [tree_below [$output getNet]] 1]
+}
+
+# Insertion delay in ns inside a hardened block at slow, from its view's
+# clock tree paths: the earliest and the latest sink
+proc view_insertion_delays {master} {
   global macro_libs slow
   foreach lib $macro_libs($slow) {
     set channel [open $lib]
@@ -126,236 +495,188 @@ proc view_insertion_delay {master} {
       }
     }
     if {[llength $delays] == 2} {
-      return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+      return $delays
     }
   }
   error "no clock tree paths for $master in $macro_libs($slow)"
 }
 
-# Lead of a slice's clock pin over the registers
-proc macro_lead {master} {
-  global macro_clock_leads
-  return [expr {[dict get $macro_clock_leads [$master getName]] + [view_insertion_delay [$master getName]]}]
-}
-
-# Arrivals in ns at the registers of the tree clock, by clock pin
-proc tree_register_arrivals {corner} {
-  global tree_clock
-  set arrivals {}
-  foreach {pin corners} [dict get [::clock_arrival::latencies] $tree_clock] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend arrivals $iterm [expr {[dict get $corners $corner] * 1e9}]
-    }
-  }
-  return $arrivals
-}
-
-# Mean arrival in ns at the registers, in one strip or all
-proc register_mean {corner {strip all}} {
-  global slices_high
-  set sum 0.0
-  set count 0
-  foreach {iterm arrival} [tree_register_arrivals $corner] {
-    if {$strip ne "all" && ([lindex [$iterm getAvgXY] 2] > $slices_high) != ($strip eq "north")} {
-      continue
-    }
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
-# Put one more buffer of delay in front of a clock input
-proc delay_stage {input} {
-  global macro_clock_buffer dbu
-  set location [[$input getInst] getLocation]
-  set offset [expr {[incr ::delay_stages] % 8 * 4 * $dbu}]
-  set stage [clock_buffer clock_delay_$::delay_stages $macro_clock_buffer \
-    [expr {[lindex $location 0] + $offset}] [lindex $location 1] [$input getNet]]
-  $input disconnect
-  $input connect [[$stage findITerm X] getNet]
-  return $stage
-}
-
-# Legalize the new stages and time them where they stand
-proc legalize {} {
-  pad_cells
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# Delay the earlier strip until the strips' mean arrivals lie within half a stage
-set ::delay_stages 0
-for {set round 0} {$round < 20} {incr round} {
-  set north_mean [register_mean $slow north]
-  set south_mean [register_mean $slow south]
-  progress [format "mean arrival north %.3f ns, south %.3f ns" $north_mean $south_mean]
-  set gap [expr {abs($north_mean - $south_mean)}]
-  if {$round == 0} {
-    set first_gap $gap
-  } elseif {$gap >= $last_gap} {
-    break
-  }
-  set early [expr {$north_mean < $south_mean ? $north_buffer : $south_buffer}]
-  set last_gap $gap
-  set stage [delay_stage [$early findITerm A]]
-  legalize
-}
-
-# Take a delay stage out again, its loads back on its input net
-proc remove_stage {stage} {
-  set input [[$stage findITerm X] getNet]
-  set source [[$stage findITerm A] getNet]
-  foreach iterm [$input getITerms] {
-    if {[$iterm getInst] ne $stage} {
-      $iterm disconnect
-      $iterm connect $source
-    }
-  }
-  odb::dbInst_destroy $stage
-  odb::dbNet_destroy $input
-}
-
-# Take the last stage out again where it made the gap wider
-if {$round > 0 && $gap >= $last_gap} {
-  remove_stage $stage
-  legalize
-}
-# Delay of one stage, timed through the first one where it stands
-proc stage_delay_at {stage corner} {
-  set input [get_property [get_pins $stage/A] arrival_max_rise]
-  set output [get_property [get_pins $stage/X] arrival_max_rise]
-  return [expr {$output - $input}]
-}
-set stage_delay [expr {[get_cells -quiet clock_delay_1] ne "" ? [stage_delay_at clock_delay_1 $slow] : 0.1}]
-progress [format "one delay stage is %.3f ns" $stage_delay]
-
-# Clock input of each gate, and the gate that drives each register, found
-# up through the tree's buffers
-set gate_inputs {}
-foreach gate $gates {
-  set pin [get_pins -of $gate -filter "is_clock == 1 && direction == input"]
-  dict set gate_inputs [sta::sta_to_db_inst $gate] [sta::sta_to_db_pin $pin]
-}
-proc driving_gate {iterm} {
-  global gate_inputs
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[dict exists $gate_inputs $inst]} {
-      return $inst
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-set register_gates {}
-foreach {iterm arrival} [tree_register_arrivals $slow] {
-  dict set register_gates $iterm [driving_gate $iterm]
-}
-
-# Delay each gated branch whose registers come earlier than the ungated
-# registers by more than half a stage. The builder balances no gated net
-# against the others.
-set sum 0.0
-set count 0
-foreach {iterm arrival} [tree_register_arrivals $slow] {
-  if {[dict get $register_gates $iterm] eq ""} {
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-}
-set ungated_mean [expr {$sum / $count}]
-progress [format "%d ungated registers at %.3f ns" $count $ungated_mean]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set sums {}
-  set counts {}
-  foreach {iterm arrival} [tree_register_arrivals $slow] {
-    set gate [dict get $register_gates $iterm]
-    if {$gate ne ""} {
-      dict incr counts $gate
-      if {![dict exists $sums $gate]} {
-        dict set sums $gate 0.0
-      }
-      dict set sums $gate [expr {[dict get $sums $gate] + $arrival}]
-    }
-  }
-  set added 0
-  dict for {gate count} $counts {
-    set stages [expr {round(($ungated_mean - [dict get $sums $gate] / $count) / $stage_delay)}]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      delay_stage [dict get $gate_inputs $gate]
-      incr added
-    }
-  }
-  progress [format "gated branches: %d stages added, registers at %.3f ns" $added [register_mean $slow]]
-  if {$added == 0} {
-    break
-  }
-  legalize
-}
-
-# Feed each slice's clock pin from the root through a buffer beside it
-set macro_buffers {}
-foreach iterm $macro_clocks {
-  set macro [$iterm getInst]
-  set box [$iterm getBBox]
-  set buffer [clock_buffer macro_clock_[llength $macro_buffers] $macro_clock_buffer \
-    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$macro getBBox] yMin] - 10 * $dbu}] $root_out]
-  $iterm connect [[$buffer findITerm X] getNet]
-  lappend macro_buffers [list $buffer [$macro getName] [macro_lead [$macro getMaster]] $iterm]
-}
 legalize
 
-# Delay both strips where a slice's clock pin comes later than its target,
-# the registers' mean less the slice's own insertion delay
-proc slice_pin_error {entry flop_mean} {
-  lassign $entry buffer macro lead iterm
-  set arrival [get_property [get_pins $macro/[[$iterm getMTerm] getName]] arrival_max_rise]
-  return [expr {$arrival - ($flop_mean - $lead)}]
-}
-while {1} {
-  set flop_mean [register_mean $slow]
-  set late 0.0
-  foreach entry $macro_buffers {
-    set late [expr {max($late, [slice_pin_error $entry $flop_mean])}]
+# Target of the top's registers: each slice's clock pin plus the midpoint of
+# its insertion delay, so that the top's registers fall in the middle of the
+# slices' own spread
+proc slice_targets {} {
+  global macro_clocks macro_clock_leads slow
+  set targets {}
+  foreach iterm $macro_clocks {
+    set master [[$iterm getInst] getMaster]
+    lassign [view_insertion_delays [$master getName]] early late
+    lappend targets [expr {[arrival $iterm $slow] + [dict get $macro_clock_leads [$master getName]] + ($early + $late) / 2}]
   }
-  progress [format "slices up to %.3f ns late on registers at %.3f ns" $late $flop_mean]
-  if {$late < $stage_delay / 2} {
-    break
-  }
-  delay_stage [$north_buffer findITerm A]
-  delay_stage [$south_buffer findITerm A]
-  legalize
+  return [mean $targets]
 }
 
-# Then balance each slice's feed one stage at a time, timed where the stages
-# stand after legalization, until its clock pin lies within half a stage of
-# its target. A stage's delay depends on its wire and on the net it takes
-# over, so a count from one stage's delay overshot by up to 0.34 ns.
-set feed_stages {}
-for {set round 0} {$round < 40} {incr round} {
-  set flop_mean [register_mean $slow]
+# Delay segment on a trunk: stages along the strip from the trunk's start,
+# the root or the head of the channel, toward the side with more room and
+# back, segment_pitch apart and further by the extra um that the sizing asks
+# for, so that the last stage stands beside the trunk's loads. The channels
+# between the slices are blocked to cells and carry only wire.
+proc place_segment {trunk count extra} {
+  global trunks trunk_loads trunk_sources segments segment_buffer clock_root_buffer segment_pitch dbu core
+  set loads [dict get $trunk_loads $trunk]
+  set source [dict get $trunk_sources $trunk]
+  if {[dict exists $segments $trunk]} {
+    foreach load $loads {
+      $load disconnect
+    }
+    remove_buffers [dict get $segments $trunk]
+    foreach load $loads {
+      $load connect $source
+    }
+  }
+  dict set segments $trunk {}
+  if {$count == 0} {
+    return
+  }
+  lassign [dict get $trunks $trunk] x y
+  set low [$core xMin]
+  set high [$core xMax]
+  set direction [expr {$high - $x > $x - $low ? 1 : -1}]
+  set pitch [expr {($segment_pitch + $extra / $count) * $dbu}]
+  set turn [expr {($count + 1) / 2}]
+  set net $source
+  set stages {}
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set place [expr {$x + $direction * ($stage <= $turn ? $stage : 2 * $turn - $stage) * $pitch}]
+    while {$place < $low || $place > $high} {
+      set place [expr {$place < $low ? 2 * $low - $place : 2 * $high - $place}]
+    }
+    set master [expr {$stage < $count ? $segment_buffer : $clock_root_buffer}]
+    set buffer [clock_buffer clock_${trunk}_segment_$stage $master $place $y $net]
+    set net [[$buffer findITerm X] getNet]
+    lappend stages $buffer
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  dict set segments $trunk $stages
+}
+
+# Mean arrival in ns at the ungated registers of each strip
+proc ungated_means {corner} {
+  global taps
+  set arrivals [top_arrivals $corner]
+  set means {}
+  dict for {strip tap} $taps {
+    lassign [tree_below [[$tap findITerm X] getNet]] nets leaves
+    dict set means $strip [mean [lmap iterm $leaves {
+      expr {[dict exists $arrivals $iterm] ? [dict get $arrivals $iterm] : [continue]}
+    }]]
+  }
+  return $means
+}
+
+# Progress line: the slices' pins and each strip's registers at slow
+proc status {when} {
+  global macro_clocks slow
+  set pins [lsort -real [lmap iterm $macro_clocks {arrival $iterm $slow}]]
+  set line [format "%s: slice pins %.3f to %.3f ns" $when [lindex $pins 0] [lindex $pins end]]
+  dict for {strip mean} [ungated_means $slow] {
+    append line [format ", %s %.3f ns" $strip $mean]
+  }
+  progress $line
+}
+
+# Delay in ns of a trunk's segment for each of its stages
+proc stage_delay {trunk} {
+  global segments root_buffer slow
+  set stages [dict get $segments $trunk]
+  return [expr {([arrival [[lindex $stages end] findITerm X] $slow] - [arrival [[lindex $stages 0] findITerm A] $slow]) \
+    / [llength $stages]}]
+}
+
+# Size each strip's segment from the slices' views, on the strip's ungated
+# registers.
+# Whole stages come first, counted from the delay of the stages in place,
+# until the registers lie early of the target by less than a stage; the
+# segment is then drawn out until they lie within segment_tolerance of it.
+# A strip that is late without any stage delays the slices' feed instead.
+set counts {}
+set extras {}
+foreach trunk [concat [dict keys $taps] feed] {
+  dict set counts $trunk 0
+  dict set extras $trunk 0.0
+}
+set slopes {}
+set history {}
+set visited {}
+set settled {}
+for {set round 0} {$round < 24} {incr round} {
+  set target [slice_targets]
+  set errors {}
+  set late 0.0
+  dict for {strip mean} [ungated_means $slow] {
+    dict set errors $strip [expr {$target - $mean}]
+    if {[dict get $counts $strip] == 0} {
+      set late [expr {max($late, $mean - $target)}]
+    }
+    progress [format "%s strip's ungated registers at %.3f ns, target %.3f ns, %d stages drawn out by %.0f um" \
+      $strip $mean $target [dict get $counts $strip] [dict get $extras $strip]]
+  }
+  dict set errors feed $late
   set changed 0
-  foreach entry $macro_buffers {
-    lassign $entry buffer macro lead iterm
-    set error [slice_pin_error $entry $flop_mean]
-    set stages [expr {[dict exists $feed_stages $macro] ? [dict get $feed_stages $macro] : {}}]
-    if {$error < -$stage_delay / 2} {
-      dict lappend feed_stages $macro [delay_stage [$buffer findITerm A]]
-      incr changed
-    } elseif {$error > $stage_delay / 2 && [llength $stages] > 0} {
-      remove_stage [lindex $stages end]
-      dict set feed_stages $macro [lrange $stages 0 end-1]
+  dict for {trunk error} $errors {
+    set count [dict get $counts $trunk]
+    set extra [dict get $extras $trunk]
+    dict set visited $trunk [list $count $extra] $error
+    if {[dict exists $settled $trunk]} {
+      continue
+    }
+    if {[dict exists $history $trunk]} {
+      lassign [dict get $history $trunk] last_count last_extra last_error
+      if {$count == $last_count && $extra != $last_extra} {
+        dict set slopes $trunk [expr {($last_error - $error) / ($extra - $last_extra)}]
+      }
+    }
+    dict set history $trunk [list $count $extra $error]
+
+    # Next count and length
+    if {$count == 0} {
+      if {$error > $segment_tolerance} {
+        dict set counts $trunk 1
+      }
+    } else {
+      set delay [stage_delay $trunk]
+      set slope [expr {[dict exists $slopes $trunk] && [dict get $slopes $trunk] > 0 ? [dict get $slopes $trunk] \
+        : $delay / $segment_pitch}]
+      if {$error >= $delay} {
+        dict set counts $trunk [expr {$count + int(floor($error / $delay))}]
+        dict set extras $trunk 0.0
+      } elseif {$error > $segment_tolerance} {
+        dict set extras $trunk [expr {$extra + $error / $slope}]
+      } elseif {$error < -$segment_tolerance && $extra > 0} {
+        dict set extras $trunk [expr {max(0.0, $extra + $error / $slope)}]
+      } elseif {$error < -$segment_tolerance} {
+        dict incr counts $trunk -1
+      }
+    }
+
+    # A trunk that comes back to a length it had, or that drawing out no
+    # longer moves, settles on the best length it had
+    set state [list [dict get $counts $trunk] [dict get $extras $trunk]]
+    set stuck [expr {[dict exists $slopes $trunk] && [dict get $slopes $trunk] <= 0}]
+    if {$state ne [list $count $extra] && ([dict exists $visited $trunk $state] || $stuck)} {
+      set state [lindex [lsort -real -index 1 [lmap {seen miss} [dict get $visited $trunk] {
+        list $seen [expr {abs($miss)}]
+      }]] 0 0]
+      dict set counts $trunk [lindex $state 0]
+      dict set extras $trunk [lindex $state 1]
+      dict set settled $trunk 1
+    }
+    if {$state ne [list $count $extra]} {
+      place_segment $trunk {*}$state
       incr changed
     }
   }
@@ -364,22 +685,140 @@ for {set round 0} {$round < 40} {incr round} {
   }
   legalize
 }
-foreach entry $macro_buffers {
-  lassign $entry buffer macro lead iterm
-  set pin [get_pins $macro/[[$iterm getMTerm] getName]]
-  set stages [expr {[dict exists $feed_stages $macro] ? [llength [dict get $feed_stages $macro]] : 0}]
-  progress [format "%s clock pin at %.3f ns, target %.3f ns, %d feed stages" $macro \
-    [get_property $pin arrival_max_rise] [expr {$flop_mean - $lead}] $stages]
+dict for {trunk count} $counts {
+  if {$count > 0} {
+    progress [format "%s segment: %d stages of %.3f ns, drawn out by %.0f um" \
+      $trunk $count [stage_delay $trunk] [dict get $extras $trunk]]
+  }
 }
+
+# Trim each gate class by the drive of its buffer, a weaker one for a class
+# whose registers come early, until the class lies within segment_tolerance
+# of its strip's ungated registers or a weaker drive takes it further away
+proc class_offsets {} {
+  global class_buffers gate_registers slow
+  set arrivals [top_arrivals $slow]
+  set ungated [ungated_means $slow]
+  set offsets {}
+  dict for {buffer entry} $class_buffers {
+    lassign $entry strip inputs
+    set registers [concat {*}[lmap input $inputs {dict get $gate_registers $input}]]
+    set values [lmap iterm $registers {expr {[dict exists $arrivals $iterm] ? [dict get $arrivals $iterm] : [continue]}}]
+    dict set offsets $buffer [expr {[mean $values] - [dict get $ungated $strip]}]
+  }
+  return $offsets
+}
+set trimmed {}
+set done {}
+for {set pass 0} {$pass <= [llength $clock_buffers]} {incr pass} {
+  set changed 0
+  dict for {buffer offset} [class_offsets] {
+    if {[dict exists $done $buffer]} {
+      continue
+    }
+    if {[dict exists $trimmed $buffer]} {
+      lassign [dict get $trimmed $buffer] last_master last_offset
+      if {abs($last_offset) < abs($offset)} {
+        $buffer swapMaster [[ord::get_db] findMaster $last_master]
+        dict set done $buffer 1
+        incr changed
+        continue
+      }
+    }
+    set index [lsearch $clock_buffers [[$buffer getMaster] getName]]
+    if {$offset < -$segment_tolerance && $index > 0} {
+      dict set trimmed $buffer [list [[$buffer getMaster] getName] $offset]
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $clock_buffers $index-1]]
+      incr changed
+    } else {
+      dict set done $buffer 1
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {buffer offset} [class_offsets] {
+  progress [format "%s: %s, registers %+.3f ns off the ungated ones" [$buffer getName] [[$buffer getMaster] getName] $offset]
+}
+
+# Keep the repairs off the nets built here
+status "segments placed"
+hold_own_nets 1
+
+# Core reset tree from its synchronizer. Placement's repair strung the
+# reset's loads on chains of small buffers; these come out, and the loads of
+# each strip are grouped by halving their area until a group fits a buffer's
+# fanout, with a buffer at the centre of each group, level by level up to one
+# buffer a strip, which a root buffer beside the synchronizer drives.
+set reset_net [$block findNet $reset_tree_net]
+if {$reset_net eq "NULL"} {
+  error "no reset net $reset_tree_net"
+}
+set reset_driver [$reset_net getFirstOutput]
+
+# Take out the buffers on the reset
+set reset_sinks {}
+set chain {}
+set frontier [list $reset_net]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_buffer [$iterm getInst]]} {
+      lappend chain [$iterm getInst]
+      lappend frontier [[[$iterm getInst] findITerm X] getNet]
+    } else {
+      lappend reset_sinks $iterm
+    }
+  }
+}
+foreach iterm $reset_sinks {
+  $iterm disconnect
+  $iterm connect $reset_net
+}
+remove_buffers $chain
+progress "core reset: [llength $chain] buffers taken out, [llength $reset_sinks] loads"
+
+# Build the tree, strip by strip
+set reset_tops {}
+set reset_buffers 0
+set reset_levels 0
+foreach strip {north south} {
+  set nodes {}
+  foreach iterm $reset_sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {[strip_of $y] eq $strip} {
+      lappend nodes [list $iterm $x $y]
+    }
+  }
+  if {[llength $nodes] > 0} {
+    lassign [grow_tree $nodes $reset_tree_buffers reset_$strip SIGNAL] top levels count
+    lappend reset_tops $top
+    set reset_levels [expr {max($reset_levels, $levels)}]
+    incr reset_buffers $count
+  }
+}
+lassign [$reset_driver getAvgXY] found x y
+set reset_root [tree_buffer reset_root [lindex $reset_tree_buffers end] $x $y SIGNAL]
+[$reset_root findITerm A] connect $reset_net
+foreach input $reset_tops {
+  $input connect [[$reset_root findITerm X] getNet]
+}
+incr reset_buffers
+progress "core reset: $reset_buffers buffers on [expr {$reset_levels + 1}] levels"
 
 # Time the built tree; the constraints are read again for the port budgets
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-pad_cells
-progress "detailed placement of the tree"
-detailed_placement
-estimate_parasitics -placement
+progress "detailed placement of the trees"
+legalize
+status "reset tree built"
 
 # Repair setup, then hold at both corners
 progress "repair design"
@@ -397,6 +836,26 @@ optimize_mirroring
 check_placement
 global_connect
 estimate_parasitics -placement
+status "repaired"
+
+# Worst slack in ns of recovery (max) or removal (min) behind the core
+# reset's tree at a corner
+proc reset_slack {side corner} {
+  global reset_tree_net
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -path_group asynchronous -scenes $corner \
+    -through [get_nets $reset_tree_net]]
+  if {[llength $ends] == 0} {
+    error "no recovery or removal path at $corner"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# Spread of a list of arrivals
+proc span_line {values} {
+  set values [lsort -real $values]
+  return [format "%.3f to %.3f ns, spread %.3f ns" [lindex $values 0] [lindex $values end] \
+    [expr {[lindex $values end] - [lindex $values 0]}]]
+}
 
 # Summary
 set timing $out/cts_timing.rpt
@@ -409,17 +868,41 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/cts_
 set report [open $out/cts.rpt w]
 puts $report [join [slack_lines $repair_corners] \n]
 puts $report [join [clock_lines $tree_clock $repair_corners] \n]
-puts $report [format "strips mean arrival at slow: north %.3f ns, south %.3f ns, %d delay stages" \
-  [register_mean $slow north] [register_mean $slow south] $::delay_stages]
-set flop_mean [register_mean $slow]
-foreach entry $macro_buffers {
-  lassign $entry buffer macro lead iterm
-  set pin [get_pins $macro/[[$iterm getMTerm] getName]]
-  puts $report [format "macro  %s %.3f ns ahead of the flops at slow, target %.2f" $macro \
-    [expr {$flop_mean - [get_property $pin arrival_max_rise]}] $lead]
+foreach corner $repair_corners {
+  set name [lindex [split $corner _] 0]
+  set arrivals [top_arrivals $corner]
+  puts $report "top    $name  own registers [span_line [dict values $arrivals]]"
+  foreach strip [dict keys $taps] {
+    set values {}
+    dict for {iterm arrival} $arrivals {
+      if {[strip_of [lindex [$iterm getAvgXY] 2]] eq $strip} {
+        lappend values $arrival
+      }
+    }
+    puts $report [format "strip  %-5s %-5s registers %s, mean %.3f ns" $name $strip [span_line $values] [mean $values]]
+  }
+  puts $report "feeds  $name  slice clock pins [span_line [lmap iterm $macro_clocks {arrival $iterm $corner}]]"
+}
+lassign [view_insertion_delays [[[[lindex $macro_clocks 0] getInst] getMaster] getName]] early late
+puts $report [format "target slow  %.3f ns: slice pins plus %.3f ns, the middle of the view's %.3f to %.3f ns" \
+  [slice_targets] [expr {($early + $late) / 2}] $early $late]
+dict for {buffer offset} [class_offsets] {
+  lassign [dict get $class_buffers $buffer] strip inputs
+  puts $report [format "class  slow  %s: %d gates, %s, registers %+.3f ns off the strip's ungated ones" \
+    [$buffer getName] [llength $inputs] [[$buffer getMaster] getName] $offset]
+}
+set stages [concat {*}[dict values $segments]]
+puts $report "stages [llength $stages] in delay segments ([join [lmap {trunk count} $counts {list $trunk $count}] {, }]) of $segment_buffer"
+foreach corner $repair_corners {
+  puts $report [format "reset  %-5s %s: %d buffers on %d levels, recovery slack %.3f ns, removal slack %.3f ns" \
+    [lindex [split $corner _] 0] $reset_tree_net $reset_buffers [expr {$reset_levels + 1}] \
+    [reset_slack max $corner] [reset_slack min $corner]]
 }
 puts $report "buffers [llength [get_cells -quiet clkbuf_*]] in the tree"
 puts $report "cells   [llength [get_cells *]]"
 close $report
 
+# Release the hold, since global routing puts antenna cells on the feeds;
+# the later stages repair no clock net
+hold_own_nets 0
 write_db $out/cts.odb

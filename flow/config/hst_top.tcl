@@ -108,3 +108,25 @@ set protected_blocks {hst_slice}
 
 # Final views
 set macro_gds [list $slice_dir/final.gds]
+
+# Clock structure
+
+# The strips' trees come from the builder with a buffer every 300 um along
+# its branches. At 100 um the north strip's tree took 16 buffers and 1.7 ns
+# from its tap to the registers.
+set strip_buffer_distance 300
+# Delay segments ahead of the strips' trees, and ahead of the slices' feeds
+# should a strip come late: stages at least segment_pitch (um) apart, so
+# that each stage's net runs on the clock layers
+set segment_buffer sg13g2_buf_8
+set segment_pitch 300
+# A segment is drawn out until its strip's registers lie this close (ns) to
+# their target
+set segment_tolerance 0.02
+# A class of clock gates that no tree of its own serves spans at most this (um)
+set gate_class_span 600
+# Leaf buffers further than this (um) from their registers' centre move there
+set leaf_distance 40.0
+# Core reset tree: buffers from the leaves up
+set reset_tree_net core_reset_n
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
