@@ -237,7 +237,7 @@ foreach input $gates {
   dict lappend sinks [strip_of [lindex [$input getAvgXY] 2]] $input
 }
 set taps {}
-set trunks [dict create feed [lrange [$feed_top getLocation] 0 1]]
+set trunks [dict create feed [concat [lrange [$feed_top getLocation] 0 1] 0]]
 foreach strip {north south} {
   set members [dict get $sinks $strip]
   if {[llength $members] == 0} {
@@ -246,10 +246,10 @@ foreach strip {north south} {
   set y [strip_middle $strip]
   if {$strip eq $root_strip} {
     set x [mean [lmap iterm $members {lindex [$iterm getAvgXY] 1}]]
-    dict set trunks $strip [list $root_x $root_y]
+    dict set trunks $strip [list $root_x $root_y 0]
   } else {
     set x $channel_x
-    dict set trunks $strip [list $channel_x $y]
+    dict set trunks $strip [list $channel_x $y 1]
   }
   set tap [clock_buffer clock_$strip $clock_root_buffer $x $y $root_out]
   dict set taps $strip $tap
@@ -266,10 +266,10 @@ foreach strip {north south} {
 
 # Clock gates in classes by the depth of the tree behind them, which the
 # builder sets by the number of their registers. Each class hangs from a
-# buffer at the middle of its gates, beside the strip's tap at the end of its
-# segment. The builder gives a class with more gates than a leaf takes a tree
-# of its own; the buffer of a smaller class drives its gates directly, so
-# such a class is halved along the strip until it spans at most
+# buffer at the middle of its gates, fed beside the strip's tree from the
+# strip's tap. The builder gives a class with more gates than a leaf takes a
+# tree of its own; the buffer of a smaller class drives its gates directly,
+# so such a class is halved along the strip until it spans at most
 # gate_class_span. The trees below and behind the gates then make up most of
 # the difference in depth between the gates' branches and the ungated
 # registers' tree; what is left is trimmed below.
@@ -302,7 +302,6 @@ foreach key [lsort [dict keys $classes]] {
       $input connect [[$buffer findITerm X] getNet]
     }
     dict set class_buffers $buffer [list $strip $inputs]
-    dict lappend trunk_loads $strip [$buffer findITerm A]
     progress "[$buffer getName]: [llength $inputs] clock gates with $levels levels of tree behind"
   }
 }
@@ -383,6 +382,10 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -b
 set_propagated_clock [all_clocks]
 foreach buffer $own_buffers {
   $buffer setPlacementStatus PLACED
+}
+dict for {buffer entry} $class_buffers {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[[dict get $taps [lindex $entry 0]] findITerm X] getNet]
 }
 
 # Take out the repeaters that the builder's repair put on the port's, the
@@ -465,6 +468,39 @@ proc tree_below {net} {
   return [list $nets $leaves]
 }
 
+# Split the loads of any builder's net that drives more than a leaf takes
+# into groups, each behind a buffer of the net's driver. With a buffer only
+# every 300 um, the builder's small trees lose the buffers of their short
+# branches, and the root of each peak lane's gated tree drove 32 leaves.
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend nodes [list $iterm $x $y]
+    }
+  }
+  if {[llength $nodes] <= $clock_cluster_size} {
+    continue
+  }
+  foreach group [split_groups $nodes $clock_cluster_size] {
+    set x [mean [lmap node $group {lindex $node 1}]]
+    set y [mean [lmap node $group {lindex $node 2}]]
+    set buffer [clock_buffer [[$driver getInst] getName]_split_[incr split] [[[$driver getInst] getMaster] getName] \
+      $x $y $net]
+    foreach node $group {
+      [lindex $node 0] disconnect
+      [lindex $node 0] connect [[$buffer findITerm X] getNet]
+    }
+  }
+}
+progress "$split buffers added below the builder's nets with more loads than a leaf takes"
+
 # Move leaf buffers that the builder left far from their registers
 source flow/clock_leaves.tcl
 progress "[move_leaf_buffers $block $clock_buffers $leaf_distance] leaf buffers moved to their registers"
@@ -521,7 +557,9 @@ proc slice_targets {} {
 # the root or the head of the channel, toward the side with more room and
 # back, segment_pitch apart and further by the extra um that the sizing asks
 # for, so that the last stage stands beside the trunk's loads. The channels
-# between the slices are blocked to cells and carry only wire.
+# between the slices are blocked to cells and carry only wire; past one, the
+# first stage stands at its head, so that no net runs both up the channel and
+# along the strip.
 proc place_segment {trunk count extra} {
   global trunks trunk_loads trunk_sources segments segment_buffer clock_root_buffer segment_pitch dbu core
   set loads [dict get $trunk_loads $trunk]
@@ -539,16 +577,17 @@ proc place_segment {trunk count extra} {
   if {$count == 0} {
     return
   }
-  lassign [dict get $trunks $trunk] x y
+  lassign [dict get $trunks $trunk] x y head
   set low [$core xMin]
   set high [$core xMax]
   set direction [expr {$high - $x > $x - $low ? 1 : -1}]
   set pitch [expr {($segment_pitch + $extra / $count) * $dbu}]
-  set turn [expr {($count + 1) / 2}]
+  set turn [expr {($count - $head + 1) / 2}]
   set net $source
   set stages {}
   for {set stage 1} {$stage <= $count} {incr stage} {
-    set place [expr {$x + $direction * ($stage <= $turn ? $stage : 2 * $turn - $stage) * $pitch}]
+    set step [expr {$stage - $head}]
+    set place [expr {$x + $direction * ($step <= $turn ? $step : 2 * $turn - $step) * $pitch}]
     while {$place < $low || $place > $high} {
       set place [expr {$place < $low ? 2 * $low - $place : 2 * $high - $place}]
     }
@@ -591,110 +630,13 @@ proc status {when} {
 
 # Delay in ns of a trunk's segment for each of its stages
 proc stage_delay {trunk} {
-  global segments root_buffer slow
+  global segments slow
   set stages [dict get $segments $trunk]
   return [expr {([arrival [[lindex $stages end] findITerm X] $slow] - [arrival [[lindex $stages 0] findITerm A] $slow]) \
     / [llength $stages]}]
 }
 
-# Size each strip's segment from the slices' views, on the strip's ungated
-# registers.
-# Whole stages come first, counted from the delay of the stages in place,
-# until the registers lie early of the target by less than a stage; the
-# segment is then drawn out until they lie within segment_tolerance of it.
-# A strip that is late without any stage delays the slices' feed instead.
-set counts {}
-set extras {}
-foreach trunk [concat [dict keys $taps] feed] {
-  dict set counts $trunk 0
-  dict set extras $trunk 0.0
-}
-set slopes {}
-set history {}
-set visited {}
-set settled {}
-for {set round 0} {$round < 24} {incr round} {
-  set target [slice_targets]
-  set errors {}
-  set late 0.0
-  dict for {strip mean} [ungated_means $slow] {
-    dict set errors $strip [expr {$target - $mean}]
-    if {[dict get $counts $strip] == 0} {
-      set late [expr {max($late, $mean - $target)}]
-    }
-    progress [format "%s strip's ungated registers at %.3f ns, target %.3f ns, %d stages drawn out by %.0f um" \
-      $strip $mean $target [dict get $counts $strip] [dict get $extras $strip]]
-  }
-  dict set errors feed $late
-  set changed 0
-  dict for {trunk error} $errors {
-    set count [dict get $counts $trunk]
-    set extra [dict get $extras $trunk]
-    dict set visited $trunk [list $count $extra] $error
-    if {[dict exists $settled $trunk]} {
-      continue
-    }
-    if {[dict exists $history $trunk]} {
-      lassign [dict get $history $trunk] last_count last_extra last_error
-      if {$count == $last_count && $extra != $last_extra} {
-        dict set slopes $trunk [expr {($last_error - $error) / ($extra - $last_extra)}]
-      }
-    }
-    dict set history $trunk [list $count $extra $error]
-
-    # Next count and length
-    if {$count == 0} {
-      if {$error > $segment_tolerance} {
-        dict set counts $trunk 1
-      }
-    } else {
-      set delay [stage_delay $trunk]
-      set slope [expr {[dict exists $slopes $trunk] && [dict get $slopes $trunk] > 0 ? [dict get $slopes $trunk] \
-        : $delay / $segment_pitch}]
-      if {$error >= $delay} {
-        dict set counts $trunk [expr {$count + int(floor($error / $delay))}]
-        dict set extras $trunk 0.0
-      } elseif {$error > $segment_tolerance} {
-        dict set extras $trunk [expr {$extra + $error / $slope}]
-      } elseif {$error < -$segment_tolerance && $extra > 0} {
-        dict set extras $trunk [expr {max(0.0, $extra + $error / $slope)}]
-      } elseif {$error < -$segment_tolerance} {
-        dict incr counts $trunk -1
-      }
-    }
-
-    # A trunk that comes back to a length it had, or that drawing out no
-    # longer moves, settles on the best length it had
-    set state [list [dict get $counts $trunk] [dict get $extras $trunk]]
-    set stuck [expr {[dict exists $slopes $trunk] && [dict get $slopes $trunk] <= 0}]
-    if {$state ne [list $count $extra] && ([dict exists $visited $trunk $state] || $stuck)} {
-      set state [lindex [lsort -real -index 1 [lmap {seen miss} [dict get $visited $trunk] {
-        list $seen [expr {abs($miss)}]
-      }]] 0 0]
-      dict set counts $trunk [lindex $state 0]
-      dict set extras $trunk [lindex $state 1]
-      dict set settled $trunk 1
-    }
-    if {$state ne [list $count $extra]} {
-      place_segment $trunk {*}$state
-      incr changed
-    }
-  }
-  if {$changed == 0} {
-    break
-  }
-  legalize
-}
-dict for {trunk count} $counts {
-  if {$count > 0} {
-    progress [format "%s segment: %d stages of %.3f ns, drawn out by %.0f um" \
-      $trunk $count [stage_delay $trunk] [dict get $extras $trunk]]
-  }
-}
-
-# Trim each gate class by the drive of its buffer, a weaker one for a class
-# whose registers come early, until the class lies within segment_tolerance
-# of its strip's ungated registers or a weaker drive takes it further away
+# Offset in ns of each gate class's registers from its strip's ungated ones
 proc class_offsets {} {
   global class_buffers gate_registers slow
   set arrivals [top_arrivals $slow]
@@ -708,40 +650,163 @@ proc class_offsets {} {
   }
   return $offsets
 }
-set trimmed {}
-set done {}
-for {set pass 0} {$pass <= [llength $clock_buffers]} {incr pass} {
-  set changed 0
-  dict for {buffer offset} [class_offsets] {
-    if {[dict exists $done $buffer]} {
-      continue
+
+# Size each strip's segment from the slices' views, on the strip's ungated
+# registers. Whole stages come first, counted from the delay of the stages
+# in place, until the registers lie early of the target by less than a
+# stage; the segment is then drawn out until they lie within
+# segment_tolerance of it. A strip that is late without any stage delays the
+# slices' feed instead. A trunk that comes back to a length it had, or that
+# drawing out no longer moves, settles on the best length it had.
+set counts {}
+set extras {}
+foreach trunk [concat [dict keys $taps] feed] {
+  dict set counts $trunk 0
+  dict set extras $trunk 0.0
+}
+set slopes {}
+proc size_segments {} {
+  global counts extras slopes taps slow segment_tolerance segment_pitch
+  set history {}
+  set visited {}
+  set settled {}
+  for {set round 0} {$round < 24} {incr round} {
+    set target [slice_targets]
+    set errors {}
+    set late 0.0
+    dict for {strip mean} [ungated_means $slow] {
+      dict set errors $strip [expr {$target - $mean}]
+      if {[dict get $counts $strip] == 0} {
+        set late [expr {max($late, $mean - $target)}]
+      }
+      progress [format "%s strip's ungated registers at %.3f ns, target %.3f ns, %d stages drawn out by %.0f um" \
+        $strip $mean $target [dict get $counts $strip] [dict get $extras $strip]]
     }
-    if {[dict exists $trimmed $buffer]} {
-      lassign [dict get $trimmed $buffer] last_master last_offset
-      if {abs($last_offset) < abs($offset)} {
-        $buffer swapMaster [[ord::get_db] findMaster $last_master]
-        dict set done $buffer 1
-        incr changed
+    dict set errors feed $late
+    set changed 0
+    dict for {trunk error} $errors {
+      set count [dict get $counts $trunk]
+      set extra [dict get $extras $trunk]
+      dict set visited $trunk [list $count $extra] $error
+      if {[dict exists $settled $trunk]} {
         continue
       }
+      if {[dict exists $history $trunk]} {
+        lassign [dict get $history $trunk] last_count last_extra last_error
+        if {$count == $last_count && $extra != $last_extra} {
+          dict set slopes $trunk [expr {($last_error - $error) / ($extra - $last_extra)}]
+        }
+      }
+      dict set history $trunk [list $count $extra $error]
+
+      # Next count and length
+      if {$count == 0} {
+        if {$error > $segment_tolerance} {
+          dict set counts $trunk 1
+        }
+      } else {
+        set delay [stage_delay $trunk]
+        set slope [expr {[dict exists $slopes $trunk] && [dict get $slopes $trunk] > 0 ? [dict get $slopes $trunk] \
+          : $delay / $segment_pitch}]
+        if {$error >= $delay} {
+          dict set counts $trunk [expr {$count + int(floor($error / $delay))}]
+          dict set extras $trunk 0.0
+        } elseif {$error > $segment_tolerance} {
+          dict set extras $trunk [expr {$extra + $error / $slope}]
+        } elseif {$error < -$segment_tolerance && $extra > 0} {
+          dict set extras $trunk [expr {max(0.0, $extra + $error / $slope)}]
+        } elseif {$error < -$segment_tolerance} {
+          dict incr counts $trunk -1
+        }
+      }
+
+      set state [list [dict get $counts $trunk] [dict get $extras $trunk]]
+      set stuck [expr {[dict exists $slopes $trunk] && [dict get $slopes $trunk] <= 0}]
+      if {$state ne [list $count $extra] && ([dict exists $visited $trunk $state] || $stuck)} {
+        set state [lindex [lsort -real -index 1 [lmap {seen miss} [dict get $visited $trunk] {
+          list $seen [expr {abs($miss)}]
+        }]] 0 0]
+        dict set counts $trunk [lindex $state 0]
+        dict set extras $trunk [lindex $state 1]
+        dict set settled $trunk 1
+      }
+      if {$state ne [list $count $extra]} {
+        place_segment $trunk {*}$state
+        incr changed
+      }
     }
-    set index [lsearch $clock_buffers [[$buffer getMaster] getName]]
-    if {$offset < -$segment_tolerance && $index > 0} {
-      dict set trimmed $buffer [list [[$buffer getMaster] getName] $offset]
-      $buffer swapMaster [[ord::get_db] findMaster [lindex $clock_buffers $index-1]]
-      incr changed
-    } else {
-      dict set done $buffer 1
+    if {$changed == 0} {
+      break
+    }
+    legalize
+  }
+  dict for {trunk count} $counts {
+    if {$count > 0} {
+      progress [format "%s segment: %d stages of %.3f ns, drawn out by %.0f um" \
+        $trunk $count [stage_delay $trunk] [dict get $extras $trunk]]
     }
   }
-  if {$changed == 0} {
-    break
+}
+
+# Trim each gate class by the drive of its buffer, a weaker one for a class
+# whose registers come early, until the class lies within segment_tolerance
+# of its strip's ungated registers or a weaker drive takes it further away.
+# A class that comes late hangs from the tap's input instead, a buffer
+# earlier, and is trimmed again from the strongest drive.
+set earlier {}
+proc trim_classes {} {
+  global class_buffers clock_buffers clock_root_buffer segment_tolerance taps trunk_loads earlier
+  set trimmed {}
+  set done {}
+  for {set pass 0} {$pass <= 2 * [llength $clock_buffers]} {incr pass} {
+    set changed 0
+    dict for {buffer offset} [class_offsets] {
+      if {[dict exists $done $buffer]} {
+        continue
+      }
+      if {[dict exists $trimmed $buffer] && $offset > $segment_tolerance} {
+        lassign [dict get $trimmed $buffer] last_master last_offset
+        if {abs($last_offset) < abs($offset)} {
+          $buffer swapMaster [[ord::get_db] findMaster $last_master]
+          dict set done $buffer 1
+          incr changed
+          continue
+        }
+      }
+      set index [lsearch $clock_buffers [[$buffer getMaster] getName]]
+      if {$offset < -$segment_tolerance && $index > 0} {
+        dict set trimmed $buffer [list [[$buffer getMaster] getName] $offset]
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $clock_buffers $index-1]]
+        incr changed
+      } elseif {$offset > $segment_tolerance && ![dict exists $earlier $buffer]} {
+        set strip [lindex [dict get $class_buffers $buffer] 0]
+        dict lappend trunk_loads $strip [$buffer findITerm A]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[[dict get $taps $strip] findITerm A] getNet]
+        $buffer swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+        dict set earlier $buffer 1
+        dict unset trimmed $buffer
+        incr changed
+      } else {
+        dict set done $buffer 1
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
+  dict for {buffer offset} [class_offsets] {
+    progress [format "%s: %s, registers %+.3f ns off the ungated ones" [$buffer getName] [[$buffer getMaster] getName] $offset]
+  }
 }
-dict for {buffer offset} [class_offsets] {
-  progress [format "%s: %s, registers %+.3f ns off the ungated ones" [$buffer getName] [[$buffer getMaster] getName] $offset]
-}
+
+# Size, trim, and size and trim again, since a trimmed class moves its
+# strip's ungated registers a little
+size_segments
+trim_classes
+size_segments
+trim_classes
 
 # Keep the repairs off the nets built here
 status "segments placed"

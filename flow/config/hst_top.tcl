@@ -119,7 +119,7 @@ set strip_buffer_distance 300
 # should a strip come late: stages at least segment_pitch (um) apart, so
 # that each stage's net runs on the clock layers
 set segment_buffer sg13g2_buf_8
-set segment_pitch 300
+set segment_pitch 200
 # A segment is drawn out until its strip's registers lie this close (ns) to
 # their target
 set segment_tolerance 0.02
