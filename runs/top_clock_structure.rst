@@ -246,8 +246,10 @@ following points remain:
   routes (2.561 ns). Moving every builder buffer to the centre of its loads
   made the whole north strip 0.4 ns later and was not kept.
 - At fast the top's spread on the global routes (0.287 ns) is wider than
-  before (0.236 ns). The strips are balanced at slow, and the south strip's
-  nine stages scale differently from the north strip's deeper tree.
+  before (0.236 ns). The strips are balanced at slow only. At the
+  clock-tree stage the south strip's registers already lie 0.05 ns ahead of
+  the north strip's at fast (means 0.868 and 0.919 ns), since its nine
+  stages scale differently from the north strip's deeper tree.
 - The spread over both levels estimated from the views (0.66 ns) is over
   the limit of 0.6 ns. The slice's own spread is to be narrowed, which will
   narrow the slices' part of it, but the top's own spread on the global
