@@ -392,3 +392,25 @@ clocks up to placement. Area is the standard-cell area without fill.
      - not run
      - 
      - ``top_global_route_fault.rst``
+   * - top, new outline, on the slice of ``c5ffc19``
+     - ``c5ffc19``
+     - top
+     - sign-off
+     - +0.190 (sign-off)
+     - 0
+     - +0.029
+     - 0
+     - 0 (router and sign-off DRC)
+     - 503,400
+     - ``README.md`` (sign-off run of record)
+   * - top, clock structure trial
+     - ``48c43ab`` on ``c5ffc19``
+     - top
+     - GDS
+     - +0.402 (extracted)
+     - 0
+     - -0.013
+     - 0
+     - 0
+     - 
+     - ``top_clock_trial.rst``

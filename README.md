@@ -11,13 +11,24 @@ row, each with four 256 x 32 two-port SRAMs.
 <img src="runs/hst_top_final.png" alt="Routed top level: four slices in a row, the top's logic in the strips above and below" width="480">
 
 The design is not signed off. Figures below come from the layouts of
-`c5ffc19` (slice) and TOPCOMMIT (top), each run named in its row.
+`c5ffc19` at both levels, each run named in its row. `main` has moved on
+since: the top's new clock structure (`9e37416`) and the global-route
+stage's overflow count are merged but not yet built into a layout of
+record (`runs/top_clock_trial.rst`).
 
 The slice's `signoff` run of record is `SIGNOFF OPEN`: 28 groups pass,
 among them DRC, LVS, routing, antennas, IR drop, mutants, gate-level
 simulation, the outline goal and the clocks group, and two small misses are
 open: hold at fast on one SRAM address pin (-0.009 ns) and one clock buffer
-with a fanout of 11 (limit 8). TOPSUMMARY
+with a fanout of 11 (limit 8). The top's run of record is `SIGNOFF OPEN`
+with 27 groups passing, among them slack in all three modes (setup +0.190
+ns, hold +0.029 ns), DRC, LVS, antennas, IR drop, crossings, equivalence,
+gate-level simulation, mutants and the outline goal; open are the clocks
+group (6 of 3,854 clock pins over 150 ps of slew), the electrical group
+(two clock buffers at a fanout of 16) and levels, since the slice is open.
+Flat timing over both levels spreads the clock over 0.432 ns at slow (limit
+0.6) and meets setup in every mode; its one miss is the slice's own 9 ps of
+hold.
 
 ## Targets and results
 
@@ -47,13 +58,13 @@ levels' netlists and parasitics.
 | Slice padding, reserved tracks | 0, 0 | 0, 0 (9 padding violations at `8ac1cf8`) (`c5ffc19`) | rule check | met |
 | Slice IR drop and power | 2.0%; recorded | pass; 19.89 mW (`c5ffc19`) | slice sign-off | met |
 | Top outline | at most 5,550,000 um2, about 2.5:1, slices in a row, channels at most 40 um | 3695.52 x 1490.58 um, 5,508,450 um2, 2.48:1, channels 30.24 um (`c5ffc19`) | top floorplan check, sign-off goals | met |
-| Top setup and hold | 0 ns in every mode | func setup +0.190 ns, hold +0.069 ns on the flow's extraction; sign-off's slack group passes in func, shift and capture (`c5ffc19`) | finish stage, top sign-off | met |
+| Top setup and hold | 0 ns in every mode | setup +0.190 ns, hold +0.029 ns; the slack group passes in func, shift and capture (`c5ffc19`) | finish stage, top sign-off | met |
 | Top electrical | Liberty and sign-off limits | two clock buffers of a peak lane's gated clock at a fanout of 16 (limit 8) (`c5ffc19`) | top sign-off | open |
 | Top clock slew | at most 150 ps at the sinks | 181.1 ps at typical on 6 of 3,854 register clock pins (`c5ffc19`) | top sign-off | open |
 | Top clock above the leaf level on Metal4 and Metal5 | at least 95% | 92.2% with about 400 delay stages (`c5ffc19`); a structure with 8 stages is built to the clock tree stage (`48c43ab`) | rule check | open |
 | Top padding, reserved tracks | 0, 0 | 0, 0 (1 padding violation at `8ac1cf8`) (`c5ffc19`) | rule check | met |
-| Top DRC, LVS, routing, antennas, IR drop | no violation, 1.0% drop | TOPDRC | top sign-off | TOPDRCSTATUS |
-| Top power | recorded | TOPPOWER | top sign-off | recorded |
+| Top DRC, LVS, routing, antennas, IR drop | no violation, 1.0% drop | all pass (`c5ffc19`) | top sign-off | met |
+| Top power | recorded | 107.04 mW, each slice at the power of its own run (`c5ffc19`) | top sign-off | recorded |
 | Flat timing | setup and hold met in every mode, spread at most 0.6 ns, insertion at most 5.1 ns | spread 0.432 ns at slow and 0.276 ns at fast over 9,585 sinks, insertion 2.295 to 2.727 ns; setup met in every mode; hold -0.009 ns at fast, the slice's own SRAM pin in each slice (`c5ffc19`) | flat timing (`scripts/flat_timing.tcl`) | open |
 | Slice feeds | within about 50 ps | 48 ps at slow, 37 ps at fast (first register of each slice, flat timing) (`c5ffc19`) | flat timing | met |
 | Scan shift on the routed netlists | every chain | 11 of 11 chains at the top, 2 of 2 in the slice, planted faults caught (`c5ffc19`) | `make scan-check NETLIST_STAGE=final` | met |
@@ -86,8 +97,9 @@ Closed:
   the four slices' feeds within 48 ps
 - the top's global-route fault after a netlist change (GRT-0229, EST-0104)
   and the routed top's unknown `scan_out[9]`
-- the rule report and the hand-off views (`make views`, `runs/views_check.rst`,
-  `runs/rules_hst_slice.txt`, `runs/rules_hst_top.txt`)
+- the rule report on both layouts of `c5ffc19` (`runs/rules_hst_slice.txt`,
+  `runs/rules_hst_top.txt`) and the hand-off views with their check
+  (`make views`, run on the layouts of `8ac1cf8`, `runs/views_check.rst`)
 - `make ci` in 19 min 28 s
 
 Open (each item stands in `signoff/pending` with its figure and cause):
