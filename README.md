@@ -11,19 +11,16 @@ row, each with four 256 x 32 two-port SRAMs.
 <img src="runs/hst_top_final.png" alt="Routed top level: four slices in a row, the top's logic in the strips above and below" width="480">
 
 Release 1.0 is built from the flow of `86119be` (tag `v1.0`, at `ec95bd1`,
-whose flow, RTL, constraints and sign-off files are those of `86119be`). `main` has moved on
-since by two changes to the top's clock-tree stage (`609fbec`, `76f8338`),
-which close flat timing on a routed trial top that is not yet signed off;
-a `make` of this checkout builds that top, not the released one. Both levels
-are signed off: the installed `signoff` command gives `SIGNOFF PASS` for the
-slice (29 groups) and for the top (30 groups) on the layouts of
-`86119be`, each with an empty pending list, and `signoff run --release`
-passes at both levels (slice 30 groups, top 31). One target of the project's own
-checks is missed: flat timing over both levels spreads the clock over
-0.610 ns at slow, 10 ps over the specification's 0.6 ns. Its cause and the
-trials so far are under Status; the last trial passes flat timing but is
-not yet signed off. Figures below come from the layouts
-of `86119be` unless a row names another run.
+whose flow, RTL, constraints and sign-off files are those of `86119be`).
+`main` adds two changes to the top's clock-tree stage (`609fbec`,
+`76f8338`) that close flat timing. Both levels are signed off with an empty
+pending list: the installed `signoff` command gives `SIGNOFF PASS` for the
+slice (29 groups, layout of `86119be`, whose slice files `main` keeps) and
+for the top (30 groups, layout of `d9ce681`), and every own check passes on
+those layouts, flat timing with a clock spread of 0.569 ns at slow against
+the specification's 0.6 ns (`runs/signoff_d9ce681.rst`). Figures below come
+from those layouts unless a row names another run; the release runs and a
+clean-checkout `make signoff` of `main` are under Status.
 
 ## Targets and results
 
@@ -52,18 +49,18 @@ levels' netlists and parasitics.
 | Slice padding, reserved tracks | 0, 0 | 0, 0 | rule check | met |
 | Slice IR drop and power | 2.0%; recorded | pass; 19.919 mW | slice sign-off | met |
 | Top outline | at most 5,550,000 um2, about 2.5:1, slices in a row, channels at most 40 um | 3695.52 x 1490.58 um, 5,508,450 um2, 2.48:1, channels 30.24 um | top floorplan check, sign-off goals | met |
-| Top setup and hold | 0 ns in every mode | setup +0.347 ns, hold +0.082 ns; the slack group passes in func, shift and capture | top sign-off | met |
+| Top setup and hold | 0 ns in every mode | setup +0.371 ns, hold +0.042 ns; the slack group passes in func, shift and capture | top sign-off (`d9ce681`) | met |
 | Top electrical | Liberty and sign-off limits | all pass | top sign-off | met |
-| Top clock slew | at most 150 ps at the sinks | clocks group passes; largest clock-pin slew 148 ps at slow | top sign-off, finish stage | met |
-| Top clock above the leaf level on Metal4 and Metal5 | at least 95% | 95.9%, with 15 delay stages (about 400 before) | rule check | met |
+| Top clock slew | at most 150 ps at the sinks | clocks group passes; largest clock-pin slew 149 ps at slow | top sign-off, finish stage (`d9ce681`) | met |
+| Top clock above the leaf level on Metal4 and Metal5 | at least 95% | 95.2%, with 15 delay stages (about 400 before) | rule check (`d9ce681`) | met |
 | Top padding, reserved tracks | 0, 0 | 0, 0 | rule check | met |
 | Top DRC, LVS, routing, antennas, IR drop | no violation, 1.0% drop | all pass | top sign-off | met |
-| Top power | recorded | 99.86 mW (107.04 mW with the old tree of about 400 stages at `c5ffc19`), each slice at the power of its own run | top sign-off | recorded |
-| Flat timing, slack | setup and hold met in every mode | setup +0.343 ns (func), +0.347 ns (shift, capture); hold +0.062 ns at fast | flat timing (`scripts/flat_timing.tcl`) | met |
-| Flat timing, clock | spread at most 0.6 ns, insertion at most 5.1 ns | spread 0.610 ns at slow (2.351 to 2.961 ns) and 0.331 ns at fast over 9,585 sinks | flat timing | missed by 10 ps |
-| Slice feeds | within about 50 ps | 1 ps at slow, 4 ps at fast (first register of each slice, flat timing) | flat timing | met |
-| Scan shift on the routed netlists | every chain | 11 of 11 chains at the top, 2 of 2 in the slice, planted faults caught (clean-checkout run of `86119be`) | `make scan-check NETLIST_STAGE=final` | met |
-| Four-state run of the routed netlists | no control output unknown after reset | none at either level, on the RTL and on the routed netlists (clean-checkout run of `86119be`) | `make netlist-x-check NETLIST_STAGE=final` | met |
+| Top power | recorded | 99.70 mW (107.04 mW with the old tree of about 400 stages at `c5ffc19`), each slice at the power of its own run | top sign-off (`d9ce681`) | recorded |
+| Flat timing, slack | setup and hold met in every mode | setup +0.343 ns (func), +0.902 ns (shift, capture); hold +0.062 ns at fast | flat timing (`scripts/flat_timing.tcl`, `d9ce681`) | met |
+| Flat timing, clock | spread at most 0.6 ns, insertion at most 5.1 ns | spread 0.569 ns at slow (2.184 to 2.753 ns) and 0.303 ns at fast over 9,585 sinks (0.610 ns at slow on the release 1.0 layouts) | flat timing (`d9ce681`) | met |
+| Slice feeds | within about 50 ps | 21 ps at slow, 16 ps at fast (first register of each slice) | flat timing (`d9ce681`) | met |
+| Scan shift on the routed netlists | every chain | 11 of 11 chains at the top, 2 of 2 in the slice, planted faults caught (`d9ce681`) | `make scan-check NETLIST_STAGE=final` | met |
+| Four-state run of the routed netlists | no control output unknown after reset | none at either level, on the RTL and on the routed netlists (`d9ce681`) | `make netlist-x-check NETLIST_STAGE=final` | met |
 
 ## Status
 
@@ -90,7 +87,8 @@ Closed:
   leaf splits kept under the fanout limit (`runs/slice_clock_trunk.rst`,
   `runs/slice_sram_edge.rst`)
 - the top's clock: one delay segment per strip (15 stages in all, about 400
-  before), balanced slice feeds within 4 ps, gate classes, and the core
+  before), balanced slice feeds (within 4 ps at `86119be`, 21 ps at
+  `d9ce681` with its feed spacing), gate classes, and the core
   reset as a buffer tree of 548 buffers on five levels
   (`runs/top_clock_structure.rst`)
 - slew and capacitance repaired at global route with a 20% margin, after an
@@ -105,27 +103,24 @@ Closed:
   timing (spread 0.616 ns). Its top came out 8 ps different in setup from
   the run of record, since the top's clock-tree stage does not write the
   same database twice (`runs/signoff_86119be.rst`)
+- flat timing over both levels, on the top of `d9ce681`: clock spread
+  0.569 ns at slow and 0.303 ns at fast (0.610 and 0.331 ns on the release
+  1.0 layouts). On those layouts the top's tree was sized on the
+  placement's estimate, and routed and derated its latest registers (leaves
+  at the far ends of the north tree) came out 0.41 ns later than that
+  estimate, against 0.20 ns for the slices' sinks. Two changes fix it: the
+  top's registers targeted 0.08 ns earlier (`609fbec`), and the slice feed
+  tree's nets on twice the spacing on Metal4 and Metal5 (`76f8338`), since
+  coupling on its 950 um Metal5 halves had unbalanced the feeds by 50 ps
+  (`runs/top_target_offset.rst`). A shorter SRAM lead (0.25 ns) was tried
+  and built the same slice, since the SRAM clock buffers hang on the tree
+  net nearest the target. The top of `d9ce681` is signed off (`SIGNOFF
+  PASS`, 30 groups) and passes every own check (`runs/signoff_d9ce681.rst`)
 
 Open:
-- Flat timing's clock spread, 0.610 ns at slow against 0.6 ns, listed in
-  `signoff/pending` as `flat_timing` since the release runs. The top's
-  tree is sized on the placement's estimate, and routed and derated the
-  top's registers come out 0.41 ns later than that estimate at their
-  latest, against 0.20 ns for the slices' sinks. The latest are leaves at
-  the far ends of the tree builder's north tree (`g_peak[2]`, `u_fit`,
-  `u_tdc_capture`, 2.94 to 2.96 ns), the earliest the slices' SRAM pins
-  (2.351 ns). A trial (`2371591`, taken back off `main` by `52e5ab6`) targets the top's
-  registers 0.08 ns earlier: they then fall inside the slices' span, but
-  the router unbalanced the slices' feed tree by 50 ps, and the spread
-  read 0.601 ns (`runs/top_target_offset.rst`). It is not in release 1.0.
-  A shorter SRAM lead (0.25 ns, `947d078` on the branch `top2`) built the same slice, since the SRAM clock
-  buffers hang on the tree net nearest the target; a lead between the
-  tree's levels was not tried. The clean-checkout run read 0.616 ns.
-  The coupling on the feed tree's Metal5 halves is the cause of that 50 ps:
-  with the feed nets on twice the spacing as well (`fde3d5f` on the branch
-  `top2`, now on `main` as `609fbec` and `76f8338`), flat timing passes with a spread of 0.569 ns at slow and the
-  feeds within 22 ps. That top is routed clean but not signed off and not
-  in release 1.0 (`runs/top_target_offset.rst`).
+- release 1.1: the release run (`signoff run --release`) of the top of
+  `d9ce681` and a `make signoff` from a clean checkout of `861f8b0` (the
+  flow of `d9ce681`) have not ended at this commit, and no tag is set
 - The ECO on a saved database, which the router cannot read back
   (`runs/eco_attempts.rst`). No layout of record needs it: both levels
   route clean and meet timing without it.
