@@ -97,3 +97,12 @@ Own checks
   at the top, planted faults caught;
 - four-state runs on the RTL and on the routed netlists: no unknown
   control output after reset at either level, forced unknowns caught.
+
+Release run
+-----------
+
+``signoff run -j 7 --release --out build/signoff/hst_top_release
+signoff/hst_top.toml`` on the same top, after the run above had written
+its figures to ``runs/signoff.csv``, about 19 minutes (DRC at 694 s):
+``SIGNOFF PASS hst_top: 31 passed; not applicable: frozen, rebuilt,
+faults``, its record group comparing 18 of 18 figures.
