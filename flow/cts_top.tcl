@@ -93,7 +93,14 @@ proc remove_buffers {insts} {
   foreach inst $insts {
     odb::dbInst_destroy $inst
   }
-  foreach net [lsort -unique $nets] {
+  # Each net once, in the buffers' order: sorting the handles would order
+  # them by memory address, which differs from run to run, and the order of
+  # destruction sets which ids the nets created later take
+  set unique [dict create]
+  foreach net $nets {
+    dict set unique $net 1
+  }
+  foreach net [dict keys $unique] {
     if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
       odb::dbNet_destroy $net
     }
