@@ -106,3 +106,34 @@ signoff/hst_top.toml`` on the same top, after the run above had written
 its figures to ``runs/signoff.csv``, about 19 minutes (DRC at 694 s):
 ``SIGNOFF PASS hst_top: 31 passed; not applicable: frozen, rebuilt,
 faults``, its record group comparing 18 of 18 figures.
+
+Clean-checkout run
+------------------
+
+``make signoff`` ran as one command in a fresh clone of ``861f8b0`` (the
+flow of ``d9ce681``) with an empty build folder, from 05:28:51 to 07:59:49
+UTC: 9,058 s of wall time, 8 threads a tool, on 15 cores shared with the
+runs above. It exited with an error for one own check:
+
+- slice: ``SIGNOFF PASS hst_slice: 28 passed``, the same layout as the run
+  of record (``final.odb`` md5 ``303bb939`` in both), setup +0.328 ns, hold
+  +0.062 ns, 19.919 mW; lock and record are not applicable in a clone
+  outside the project's folder;
+- top: ``SIGNOFF PASS hst_top: 29 passed``; setup +0.374 ns, hold
+  +0.045 ns, 99.704 mW, against +0.371, +0.042 ns and 99.697 mW above. Its
+  layout is not the one above (md5 ``2d426b20`` and ``84c4e54d``): the
+  clock-tree stage of this flow did not repeat (``runs/top_cts_repeat.rst``);
+- rule check: every rule met at both levels (95.2% at the top), every
+  planted fault caught; floorplan check, scan shift (2 of 2, 11 of 11) and
+  the four-state runs on the RTL and routed netlists pass, with their
+  planted faults caught;
+- flat timing stopped without a result. Its six mode-and-corner loads ran
+  in one session, and in the sixth (capture at fast) the sign-off SDC
+  helper, which the constraints source, refused ``set_input_delay`` on
+  ``tdc_bin[16]``: "already has an input delay with a reference pin". The
+  helper keeps the input delays set with a reference pin by object handle
+  and keeps them over ``sta::clear_sta``, so a handle of the new design can
+  match one of an earlier load; the runs of the same script on the layouts
+  of ``d9ce681`` and on the trial layouts passed by the same chance. The
+  script now times each mode and corner in a session of its own
+  (``runs/flat_timing_sessions.rst``).

@@ -40,3 +40,19 @@ Result
 With the fix, the stage was run twice from the same ``place.odb`` (4 min
 48 s and 5 min 22 s): both ``cts.odb`` files are byte-identical (md5
 ``cbe28c75``), and so are their id-order dumps.
+
+The whole top was then built twice from the clock-tree stage with the fix
+(``make top-backend``, 8 threads, two build folders, the second while other
+runs shared the cores): ``cts.odb``, ``global_route.odb``, ``route.odb``,
+``final.odb`` and ``final.def`` are byte-identical in both builds (final
+md5 ``ac03fa2a``). ``final.gds`` and the SPEF files differ only in the
+write times in their headers.
+
+That top (the layout of ``9e1072d``) routes with 0 markers, setup
++0.349 ns and hold +0.067 ns at the flow's finish, largest clock-pin slew
+149 ps at slow. Flat timing with the slice of record, by the one-session
+script then in use: spread 0.569 ns at slow (2.184 to 2.753 ns) and
+0.304 ns at fast, setup +0.343 ns, hold +0.062 ns, PASS. Sign-off of it
+in the trial worktree, whose folder has no lock to compare:
+``SIGNOFF PASS hst_top: 29 passed; not applicable: lock, frozen, rebuilt,
+faults, record``.

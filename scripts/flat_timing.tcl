@@ -30,8 +30,64 @@ set corners {
   fast fast_1p32V_m40C fast_1p32V_m55C {min}
 }
 
+# Each mode and corner is timed in a session of its own. The constraints
+# source the sign-off command's SDC helper, which keeps its record of the
+# input delays set with a reference pin by object handle and keeps it over
+# sta::clear_sta, so a later design loaded in the same session could meet a
+# handle of an earlier one and stop on an input delay it never had (the
+# clean-checkout run of 861f8b0 stopped so in capture at fast). This
+# session runs the others, each writing a part report that ends with an END
+# line, and a part without it is a failure.
+if {![info exists ::env(FLAT_RUN)]} {
+  set parts {}
+  foreach {view corner sram_corner checks} $corners {
+    foreach mode {func shift capture} {
+      set part $report_file.$view.$mode
+      file delete -force $part
+      set ::env(FLAT_RUN) "$view $mode"
+      set ::env(REPORT) $part
+      catch {exec sta -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr}
+      set lines {}
+      if {[file exists $part]} {
+        set channel [open $part]
+        set lines [split [string trimright [read $channel] \n] \n]
+        close $channel
+      }
+      if {[lindex $lines end] ne "END $view $mode"} {
+        lappend failures "the session of $mode at $view ended without its result"
+        continue
+      }
+      foreach line [lrange $lines 0 end-1] {
+        if {[regexp {^FAIL (.*)$} $line -> failure]} {
+          lappend failures $failure
+        } else {
+          lappend results $line
+        }
+      }
+    }
+  }
+  set channel [open $report_file w]
+  foreach line $results {
+    puts $line
+    puts $channel $line
+  }
+  foreach failure $failures {
+    puts "FAIL $failure"
+    puts $channel "FAIL $failure"
+  }
+  if {$failures eq ""} {
+    puts "PASS flat timing"
+    puts $channel "PASS flat timing"
+  }
+  close $channel
+  exit [expr {$failures eq "" ? 0 : 1}]
+}
+
 foreach {view corner sram_corner checks} $corners {
   foreach mode {func shift capture} {
+    if {"$view $mode" ne $::env(FLAT_RUN)} {
+      continue
+    }
     progress "$mode at $view: read netlists, views and parasitics"
     sta::clear_sta
     read_liberty [need $platform/lib/sg13g2_stdcell_$corner.lib]
@@ -159,19 +215,14 @@ foreach {view corner sram_corner checks} $corners {
   }
 }
 
-# Summary
+# This session's part of the report
 set channel [open $report_file w]
 foreach line $results {
-  puts $line
   puts $channel $line
 }
 foreach failure $failures {
-  puts "FAIL $failure"
   puts $channel "FAIL $failure"
 }
-if {$failures eq ""} {
-  puts "PASS flat timing"
-  puts $channel "PASS flat timing"
-}
+puts $channel "END $::env(FLAT_RUN)"
 close $channel
-exit [expr {$failures eq "" ? 0 : 1}]
+exit 0
