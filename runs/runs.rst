@@ -502,3 +502,25 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 0
      - 
      - ``top_target_offset.rst`` (flat spread 0.569 ns, passes)
+   * - top, clock-tree stage in the buffers' order, two builds
+     - ``9e1072d``
+     - top
+     - GDS
+     - +0.349 (flow's extraction)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 
+     - ``top_cts_repeat.rst`` (byte-identical databases)
+   * - both levels, ``make signoff`` from a clean checkout, empty build folder
+     - ``8b1d37e``
+     - slice and top
+     - sign-off and own checks
+     - +0.328 (slice), +0.349 (top, sign-off)
+     - 0
+     - +0.062 (slice), +0.042 (top)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 297,020 and 488,652
+     - ``signoff_8b1d37e.rst`` (flat spread 0.569 ns, every own check passes)

@@ -10,17 +10,18 @@ row, each with four 256 x 32 two-port SRAMs.
 
 <img src="runs/hst_top_final.png" alt="Routed top level: four slices in a row, the top's logic in the strips above and below" width="480">
 
-Release 1.0 is built from the flow of `86119be` (tag `v1.0`, at `ec95bd1`,
-whose flow, RTL, constraints and sign-off files are those of `86119be`).
-`main` adds two changes to the top's clock-tree stage (`609fbec`,
-`76f8338`) that close flat timing. Both levels are signed off with an empty
-pending list: the installed `signoff` command gives `SIGNOFF PASS` for the
-slice (29 groups, layout of `86119be`, whose slice files `main` keeps) and
-for the top (30 groups, layout of `d9ce681`), and every own check passes on
-those layouts, flat timing with a clock spread of 0.569 ns at slow against
-the specification's 0.6 ns (`runs/signoff_d9ce681.rst`). Figures below come
-from those layouts unless a row names another run; the release runs and a
-clean-checkout `make signoff` of `main` are under Status.
+Release 1.1 is tag `v1.1` (at `86b34ff`: the slice of `86119be` and the
+top of `d9ce681`). `main` adds a top clock-tree stage that writes the same
+database every run (`9e1072d`) and a flat-timing check that times each mode
+and corner in a session of its own (`8b1d37e`). At `8b1d37e`, one `make
+signoff` from a clean checkout with an empty build folder rebuilt both
+levels from the RTL, gave `SIGNOFF PASS` for the slice (29 groups) and the
+top (30 groups) with an empty pending list, and passed every own check,
+flat timing with a clock spread of 0.569 ns at slow against the
+specification's 0.6 ns; the release runs (`signoff run --release`) of those
+layouts pass at both levels (`runs/signoff_8b1d37e.rst`). Release 1.2
+(tag `v1.2`) is the flow of `8b1d37e` with the record of that run. Figures below come
+from the layouts of that run, unless a row names another.
 
 ## Targets and results
 
@@ -49,18 +50,18 @@ levels' netlists and parasitics.
 | Slice padding, reserved tracks | 0, 0 | 0, 0 | rule check | met |
 | Slice IR drop and power | 2.0%; recorded | pass; 19.919 mW | slice sign-off | met |
 | Top outline | at most 5,550,000 um2, about 2.5:1, slices in a row, channels at most 40 um | 3695.52 x 1490.58 um, 5,508,450 um2, 2.48:1, channels 30.24 um | top floorplan check, sign-off goals | met |
-| Top setup and hold | 0 ns in every mode | setup +0.371 ns, hold +0.042 ns; the slack group passes in func, shift and capture | top sign-off (`d9ce681`) | met |
+| Top setup and hold | 0 ns in every mode | setup +0.349 ns, hold +0.042 ns; the slack group passes in func, shift and capture (+0.371 and +0.042 ns on the top of release 1.1) | top sign-off (`8b1d37e`) | met |
 | Top electrical | Liberty and sign-off limits | all pass | top sign-off | met |
-| Top clock slew | at most 150 ps at the sinks | clocks group passes; largest clock-pin slew 149 ps at slow | top sign-off, finish stage (`d9ce681`) | met |
-| Top clock above the leaf level on Metal4 and Metal5 | at least 95% | 95.2%, with 15 delay stages (about 400 before) | rule check (`d9ce681`) | met |
+| Top clock slew | at most 150 ps at the sinks | clocks group passes; largest clock-pin slew 149 ps at slow | top sign-off, finish stage (`8b1d37e`) | met |
+| Top clock above the leaf level on Metal4 and Metal5 | at least 95% | 95.3%, with 14 delay stages (about 400 before) | rule check (`8b1d37e`) | met |
 | Top padding, reserved tracks | 0, 0 | 0, 0 | rule check | met |
 | Top DRC, LVS, routing, antennas, IR drop | no violation, 1.0% drop | all pass | top sign-off | met |
-| Top power | recorded | 99.70 mW (107.04 mW with the old tree of about 400 stages at `c5ffc19`), each slice at the power of its own run | top sign-off (`d9ce681`) | recorded |
-| Flat timing, slack | setup and hold met in every mode | setup +0.343 ns (func), +0.902 ns (shift, capture); hold +0.062 ns at fast | flat timing (`scripts/flat_timing.tcl`, `d9ce681`) | met |
-| Flat timing, clock | spread at most 0.6 ns, insertion at most 5.1 ns | spread 0.569 ns at slow (2.184 to 2.753 ns) and 0.303 ns at fast over 9,585 sinks (0.610 ns at slow on the release 1.0 layouts) | flat timing (`d9ce681`) | met |
-| Slice feeds | within about 50 ps | 21 ps at slow, 16 ps at fast (first register of each slice) | flat timing (`d9ce681`) | met |
-| Scan shift on the routed netlists | every chain | 11 of 11 chains at the top, 2 of 2 in the slice, planted faults caught (`d9ce681`) | `make scan-check NETLIST_STAGE=final` | met |
-| Four-state run of the routed netlists | no control output unknown after reset | none at either level, on the RTL and on the routed netlists (`d9ce681`) | `make netlist-x-check NETLIST_STAGE=final` | met |
+| Top power | recorded | 99.71 mW (107.04 mW with the old tree of about 400 stages at `c5ffc19`), each slice at the power of its own run | top sign-off (`8b1d37e`) | recorded |
+| Flat timing, slack | setup and hold met in every mode | setup +0.343 ns (func), +0.924 ns (shift, capture); hold +0.062 ns at fast | flat timing (`scripts/flat_timing.tcl`, `8b1d37e`) | met |
+| Flat timing, clock | spread at most 0.6 ns, insertion at most 5.1 ns | spread 0.569 ns at slow (2.184 to 2.753 ns) and 0.304 ns at fast over 9,585 sinks (0.610 ns at slow on the release 1.0 layouts) | flat timing (`8b1d37e`) | met |
+| Slice feeds | within about 50 ps | 21 ps at slow, 17 ps at fast (first register of each slice) | flat timing (`8b1d37e`) | met |
+| Scan shift on the routed netlists | every chain | 11 of 11 chains at the top, 2 of 2 in the slice, planted faults caught (`8b1d37e`) | `make scan-check NETLIST_STAGE=final` | met |
+| Four-state run of the routed netlists | no control output unknown after reset | none at either level, on the RTL and on the routed netlists (`8b1d37e`) | `make netlist-x-check NETLIST_STAGE=final` | met |
 
 ## Status
 
@@ -97,7 +98,7 @@ Closed:
 - the rule report on both layouts (`runs/rules_hst_slice.txt`,
   `runs/rules_hst_top.txt`) and the hand-off views with their check
   (`make views`, run on the layouts of `86119be`, `runs/views_check.rst`)
-- `make ci` in 19 min 28 s
+- `make ci` in 17 min 45 s at `8b1d37e` (19 min 28 s at `268ea68`)
 - `make signoff` from a clean checkout of `86119be`, as one command: 9,660
   s, `SIGNOFF PASS` at both levels, and every own check passing but flat
   timing (spread 0.616 ns). Its top came out 8 ps different in setup from
@@ -116,11 +117,25 @@ Closed:
   and built the same slice, since the SRAM clock buffers hang on the tree
   net nearest the target. The top of `d9ce681` is signed off (`SIGNOFF
   PASS`, 30 groups) and passes every own check (`runs/signoff_d9ce681.rst`)
+- release 1.1, tag `v1.1`: the slice of `86119be` and the top of
+  `d9ce681`, each with `signoff run --record` and `signoff run --release`
+  passing (`runs/signoff_d9ce681.rst`)
+- the top's clock-tree stage repeats exactly: `remove_buffers` destroyed
+  nets in the order of their handles (memory addresses), which gave 581
+  nets other ids from run to run; fixed in `9e1072d`, and two builds then
+  wrote byte-identical databases (`runs/top_cts_repeat.rst`)
+- flat timing in one session a mode and corner (`8b1d37e`), since the
+  sign-off SDC helper keeps its record of input delays set with a reference
+  pin over `sta::clear_sta` and refused one in the clean run of `861f8b0`
+  (`runs/flat_timing_sessions.rst`)
+- `make signoff` from a clean checkout of `8b1d37e` with an empty build
+  folder, as one command: 9,189 s, `SIGNOFF PASS` at both levels and every
+  own check passing; its top is byte for byte the top of the two builds of
+  `9e1072d`, and the release runs of its layouts pass (slice 30 groups,
+  17 of 17 recorded figures; top 31 groups, 18 of 18)
+  (`runs/signoff_8b1d37e.rst`)
 
 Open:
-- release 1.1: the release run (`signoff run --release`) of the top of
-  `d9ce681` and a `make signoff` from a clean checkout of `861f8b0` (the
-  flow of `d9ce681`) have not ended at this commit, and no tag is set
 - The ECO on a saved database, which the router cannot read back
   (`runs/eco_attempts.rst`). No layout of record needs it: both levels
   route clean and meet timing without it.
@@ -140,13 +155,13 @@ writes large databases there.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model, bench, the bench from random starts 1 to 8, mutants and coverage, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels, all side by side (19 min 28 s from a clean clone with an empty HOME on 15 cores shared with other runs at a load average of about 16, at `268ea68`; the mutant groups run on one core each, and the top's, 1,166 s, sets the time) |
+| `make ci` | the test command: model, bench, the bench from random starts 1 to 8, mutants and coverage, slice flow to placement with the floorplan and flow gate checks, and `signoff run --early` on both levels, all side by side (17 min 45 s from a clean clone with an empty HOME on 15 cores shared with a `make signoff`, at `8b1d37e`; the mutant groups run on one core each, and the top's, 1,062 s there, sets the time) |
 | `make slice` | the slice to placement and its views |
 | `make top` | the top to placement on the slice's views |
 | `make slice-backend` | the slice through clock tree, routing, fill and GDS, and its timing views, one corner a session |
 | `make slice-eco`, `make top-eco` | the ECO on a routed level, kept only if clean and no worse; out of the chain (`runs/eco_attempts.rst`) |
 | `make top-backend` | the top on the slice's views through the same stages |
-| `make signoff` | both levels rebuilt to GDS, then `signoff run --record` on each and every own check (9,660 s from a clean checkout of `86119be`, on 15 cores shared with other runs; `runs/signoff_86119be.rst`) |
+| `make signoff` | both levels rebuilt to GDS, then `signoff run --record` on each and every own check (9,189 s from a clean checkout of `8b1d37e` with an empty build folder, on 15 cores; `runs/signoff_8b1d37e.rst`) |
 | `make views` | the hand-off views of both levels in `build/views/<level>/`: GDS, LEF, Liberty for each corner (one corner a session), netlist, SPEF and the SDC of each mode, each read back once (`runs/views_check.rst`) |
 | `make scan-check x-check netlist-x-check rules-check flat-timing final-floorplan-check` | the project's own checks, each seen to fail on a planted fault; give `NETLIST_STAGE=final` for the routed netlists |
 | `make vectors` | regenerates the vector cases in `tests/cases/` from the reference model |
@@ -224,11 +239,13 @@ runs coverage at both levels. Changes since freeze:
   `c5ffc19`) were gone in every build from `5492f61` on, without a change
   aimed at them; which change of the clock tree stage cleared them was not
   isolated (`runs/slice_sram_edge.rst`).
-- The top's clock-tree stage writes a different database from the same
-  inputs: in two runs of `86119be` the DEFs were identical and the binaries
-  not, and the layouts from the global route on differed by 8 ps of setup
-  and 6 ps of flat spread. The slice's stages repeat exactly. Both tops pass
-  sign-off; the cause was not found.
+- The GDS and SPEF files carry their write time in the header, so two
+  builds of the same layout differ in those bytes; the databases and DEFs
+  repeat exactly at both levels.
+- The sign-off SDC helper keeps, over `sta::clear_sta`, a record of the
+  input delays set with a reference pin, so a script that loads a second
+  design into one session can have a delay refused. Each own check that
+  reads constraints loads one design a session.
 - `flow/cts_top.tcl` repeats the repair sequence and the view reading of
   `flow/cts.tcl`, and `flow/global_route.tcl` repeats its legalize-and-route
   lines for the final antenna repair; a change to those files reruns their
