@@ -80,3 +80,17 @@ Continuous integration
 ``.ci/run`` in a fresh clone of ``8b1d37e`` with an empty build folder and
 an empty ``HOME``, beside the run above: ``ci: every check passed`` in
 17 min 45 s.
+
+Release runs
+------------
+
+After the run above had written its figures to ``runs/signoff.csv``, on the
+same layouts, side by side from 14:09 UTC:
+
+- ``signoff run -j 6 --release --out build/signoff/hst_slice_release
+  signoff/hst_slice.toml``: ``SIGNOFF PASS hst_slice: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults``, its record group
+  comparing 17 of 17 figures (DRC at 379 s);
+- ``signoff run -j 8 --release --out build/signoff/hst_top_release
+  signoff/hst_top.toml``: ``SIGNOFF PASS hst_top: 31 passed; not
+  applicable: frozen, rebuilt, faults``, 18 of 18 figures (DRC at 645 s).
