@@ -53,5 +53,12 @@ What stands instead
   0.1 ns; with 0.05 ns the slice of ``b705cc2`` missed hold by 2 ps at fast
   on an SRAM address pin once extracted.
 
+The same message is a known fault of OpenROAD's router: issue 3385 of
+The-OpenROAD-Project/OpenROAD ("Detailled Router complains about 'Non
+orthogonal Routes' even though there aren't any") reports it on wires with
+vias that were not drawn by the router in the same session, and the fix
+proposed for it (pull request 3411) was still open in the thread found.
+This was looked up, not reproduced on a smaller case.
+
 Not tried: streaming the routed level out as DEF and running the ECO from
 that, which the tool's notes name as a way round a crash on read-back.
