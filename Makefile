@@ -149,3 +149,4 @@ include flow/checks.mk
 include flow/backend.mk
 include flow/signoff.mk
 include flow/own_sim.mk
+include flow/reports.mk

@@ -49,7 +49,10 @@ if {$view eq "slow" && $stage eq "final"} {
 
   # Cut the Metal5 cover back from each chip line by the narrow-wire spacing.
   # The cover keeps the top's router out of the slice, whose free tracks are
-  # too scattered for global routing to count.
+  # too scattered for global routing to count. It stands for wires of a chip
+  # line's width, so a router reads its spacing as that of narrow wires
+  # (DESIGNRULEWIDTH); read at its drawn width it would ask the wide-metal
+  # spacing of the kit's rule Mn.e from every chip line.
   set channel [open $out/$level.lef]
   set text [read $channel]
   close $channel
@@ -57,7 +60,7 @@ if {$view eq "slow" && $stage eq "final"} {
     error "no Metal5 cover in $out/$level.lef"
   }
   set keep_out [expr {$line_width / 2 + [lindex $line_spacing 1]}]
-  set rects "LAYER Metal5 ;"
+  set rects [format "LAYER Metal5 DESIGNRULEWIDTH %.2f ;" $line_width]
   for {set line 0} {$line * $line_pitch < $y_high} {incr line} {
     set low [expr {max($y_low, $line * $line_pitch + $keep_out)}]
     set high [expr {min($y_high, ($line + 1) * $line_pitch - $keep_out)}]

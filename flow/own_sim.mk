@@ -20,6 +20,9 @@ slice-scan-check:
 top-scan-check:
 	$(SCAN_SHIFT) --level hst_top
 	$(SCAN_SHIFT) --level hst_top --self-test skip
+	@if $(SCAN_SHIFT) --level hst_top --judge-lengths 724,724,724,724,724,724,724,724,1881,1880; then \
+	  echo "the chain balance passed the lengths of release 1.2"; exit 1; \
+	fi
 
 # No unknown control output after reset in the RTL of both levels, the check
 # seen to fail on a forced unknown

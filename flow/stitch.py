@@ -101,7 +101,130 @@ def is_first_stage(inst):
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in first_stages if pattern)
 
 
+# Snake through bins along the sweep, turning back in every other bin
+def snake(group, along, forward):
+    def key(inst):
+        position = centre(inst)
+        step = position[along] // bin_size
+        step = step if forward else -step
+        side = position[1 - along] if step % 2 == 0 else -position[1 - along]
+        return step, side
+    return sorted(group, key=key)
+
+
+# End a chain on a flop that is reset, so that scan_out is known after reset
+# in functional mode, and never on a synchronizer's first stage
+def end_on_reset(order):
+    if order and (is_first_stage(order[-1]) or not is_reset(order[-1])):
+        swap = next(i for i in range(len(order) - 2, -1, -1)
+                    if not is_first_stage(order[i]) and is_reset(order[i]))
+        order[-1], order[swap] = order[swap], order[-1]
+
+
+# Connect shift data from a net through every flop to an output port
+def connect_chain(source, order, start, port, index):
+    length = 0
+    previous = start
+    for inst in order:
+        inst.findITerm("SCD").connect(source)
+        here = centre(inst)
+        length += abs(here[0] - previous[0]) + abs(here[1] - previous[1])
+        previous = here
+        output = inst.findITerm("Q")
+        source = output.getNet()
+        if source is None:
+            source = odb.dbNet_create(block, f"scan_{index}_{plain_name(inst)}")
+            output.connect(source)
+    release(port)
+    port.connect(source)
+    end_point = pin_centre(port)
+    return length + abs(end_point[0] - previous[0]) + abs(end_point[1] - previous[1])
+
+
+# Find the hardened blocks' chains that pass through to an output port, with
+# the buffers that placement put on the way
+def block_chains():
+    found = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        net = bterm.getNet()
+        if not name.startswith("scan_out[") or net is None:
+            continue
+        buffers = []
+        while True:
+            drivers = [each for each in net.getITerms() if each.isOutputSignal()]
+            if len(drivers) != 1:
+                break
+            inst = drivers[0].getInst()
+            if inst.getMaster().isBlock():
+                found.append((int(name[len("scan_out["):-1]), bterm, drivers[0], buffers))
+                break
+            loads = [each for each in net.getITerms() if each.isInputSignal()]
+            if not inst.getMaster().getName().startswith("sg13g2_buf") or len(loads) + len(list(net.getBTerms())) != 1:
+                break
+            buffers.append(inst)
+            net = inst.findITerm("A").getNet()
+    return sorted(found, key=lambda each: each[0])
+
+
+# Take out the buffers between a block's scan_out and its port
+def unbuffer(bterm, buffers):
+    bterm.disconnect()
+    for inst in buffers:
+        output = inst.findITerm("X").getNet()
+        odb.dbInst.destroy(inst)
+        if output is not None and not list(output.getITerms()) and not list(output.getBTerms()):
+            odb.dbNet.destroy(output)
+
+
 total_length = 0
+
+# Lengthen each block chain with the top's flops from the strip above its
+# block, between the block's scan_out and the port, so that every chain of
+# the clock holds about the same number of flops. Top flops ahead of a block
+# chain would drive the block's scan_in, which equivalence compares with the
+# RTL's port connection.
+tail_clock = plan.tcl("expr {[info exists block_chain_clock] ? $block_chain_clock : {}}")
+passing = block_chains() if tail_clock else []
+if passing:
+    tail_block_flops = int(plan.number("block_chain_flops"))
+    own_chains = [index for clock, index in chains if clock == tail_clock]
+    count = len(passing) + len(own_chains)
+    target = round((len(flops[tail_clock]) + len(passing) * tail_block_flops) / count)
+    tail_size = target - tail_block_flops
+    if tail_size < 0 or tail_size * len(passing) > len(flops[tail_clock]):
+        raise RuntimeError(f"no tail of top flops fits: target {target}, block chains of {tail_block_flops}")
+    taken = set()
+    instances = {}
+    for index, bterm, output, buffers in passing:
+        instances.setdefault(output.getInst().getName(), []).append((index, bterm, output, buffers))
+    for name in sorted(instances, key=lambda each: block.findInst(each).getBBox().xMin()):
+        box = block.findInst(name).getBBox()
+        members = sorted(instances[name], key=lambda each: each[2].getBBox().xMin())
+
+        # Take the flops nearest above the block, then split them west to east
+        above = [inst for inst in flops[tail_clock] if inst.getName() not in taken
+                 and centre(inst)[1] > box.yMax() and box.xMin() <= centre(inst)[0] <= box.xMax()]
+        above.sort(key=lambda inst: (centre(inst)[1], centre(inst)[0]))
+        group = above[:tail_size * len(members)]
+        if len(group) < tail_size * len(members):
+            raise RuntimeError(f"only {len(above)} top flops above {name}")
+        group.sort(key=lambda inst: centre(inst)[0])
+        for part, (index, bterm, output, buffers) in enumerate(members):
+            order = snake(group[part * tail_size:(part + 1) * tail_size], 0, True)
+            end_on_reset(order)
+            taken.update(inst.getName() for inst in order)
+            unbuffer(bterm, buffers)
+            source = output.getNet()
+            box_pin = output.getBBox()
+            start = ((box_pin.xMin() + box_pin.xMax()) // 2, (box_pin.yMin() + box_pin.yMax()) // 2)
+            length = connect_chain(source, order, start, bterm, index)
+            total_length += length
+            plan.report(f"chain {index:<3} {tail_clock:<9} {len(order):>5} flops, {plan.to_um(length):>8.0f} um, "
+                        f"{plain_name(order[0])} to {plain_name(order[-1])}, after {name}/"
+                        f"{output.getMTerm().getName()}")
+    flops[tail_clock] = [inst for inst in flops[tail_clock] if inst.getName() not in taken]
+
 for clock in sorted(flops):
     indices = [int(index) for each_clock, index in chains if each_clock == clock]
     ins = {index: port_net(f"scan_in[{index}]") for index in indices}
@@ -131,46 +254,15 @@ for clock in sorted(flops):
             bands[-1].append(inst)
         order = []
         for number, band in enumerate(bands):
-            ahead = forward if number % 2 == 0 else not forward
-
-            def key(inst):
-                position = centre(inst)
-                step = position[along] // bin_size
-                step = step if ahead else -step
-                side = position[across] if step % 2 == 0 else -position[across]
-                return step, side
-            order += sorted(band, key=key)
-
-        # End each chain on a flop that is reset, so that scan_out is known
-        # after reset in functional mode, and never on a synchronizer's first stage
-        if order and (is_first_stage(order[-1]) or not is_reset(order[-1])):
-            swap = next(i for i in range(len(order) - 2, -1, -1)
-                        if not is_first_stage(order[i]) and is_reset(order[i]))
-            order[-1], order[swap] = order[swap], order[-1]
+            order += snake(band, along, forward if number % 2 == 0 else not forward)
+        end_on_reset(order)
 
         # Connect shift data from the port through every flop
         source = ins[index].getNet()
         if source is None:
             source = odb.dbNet_create(block, f"scan_in_{index}")
             ins[index].connect(source)
-        length = 0
-        previous = pin_centre(ins[index])
-        for inst in order:
-            inst.findITerm("SCD").connect(source)
-            here = centre(inst)
-            length += abs(here[0] - previous[0]) + abs(here[1] - previous[1])
-            previous = here
-            output = inst.findITerm("Q")
-            source = output.getNet()
-            if source is None:
-                source = odb.dbNet_create(block, f"scan_{index}_{plain_name(inst)}")
-                output.connect(source)
-
-        # Drive the shift output port from the last flop, dropping its tie
-        release(outs[index])
-        outs[index].connect(source)
-        end_point = pin_centre(outs[index])
-        length += abs(end_point[0] - previous[0]) + abs(end_point[1] - previous[1])
+        length = connect_chain(source, order, pin_centre(ins[index]), outs[index], index)
         total_length += length
         plan.report(f"chain {index:<3} {clock:<9} {len(order):>5} flops, {plan.to_um(length):>8.0f} um, "
                     f"{plain_name(order[0])} to {plain_name(order[-1])}")

@@ -29,6 +29,9 @@ LEVEL_CHAINS = {"hst_slice": 2, "hst_top": 11}
 COMPILE_SECONDS = 1800
 RUN_SECONDS = 1800
 MARGIN = 256
+# Chains of one clock that share the shift time, and how far each may stray from their mean
+BALANCED_CHAINS = {"hst_slice": range(2), "hst_top": range(10)}
+BALANCE = 0.05
 
 
 def progress(message):
@@ -458,6 +461,13 @@ def judge_shift(inputs, outputs, index, chain_count, expected, inverted):
     return unknown, mismatch, measured
 
 
+def judge_balance(lengths):
+    mean = sum(lengths) / len(lengths)
+    worst = max(abs(length - mean) / mean for length in lengths)
+    return worst <= BALANCE, (f"chain balance: {min(lengths)} to {max(lengths)} flops on the clk_core chains, "
+                              f"mean {mean:.1f}, at most {100 * worst:.1f}% from it, limit {100 * BALANCE:.0f}%")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist")
     parser.add_argument("--level", choices=sorted(LEVEL_CHAINS), required=True)
@@ -466,7 +476,15 @@ def main():
     parser.add_argument("--self-test", choices=["open", "skip"],
                         help="plant a broken chain connection and pass only if the shift catches it")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--judge-lengths", metavar="N,N,...",
+                        help="judge only the balance of the given chain lengths, and run nothing")
     options = parser.parse_args()
+
+    # Judge given lengths alone
+    if options.judge_lengths:
+        passed, text = judge_balance([int(each) for each in options.judge_lengths.split(",")])
+        print(f"{'pass' if passed else 'FAIL'} {text}", flush=True)
+        sys.exit(0 if passed else 1)
 
     level = options.level
     chain_count = LEVEL_CHAINS[level]
@@ -534,8 +552,8 @@ def main():
         own = stitch_counts(level)
         if level == "hst_top":
             through = stitch_counts("hst_slice")
-            intended = {index: through[index % 2] for index in range(8)}
-            intended.update(own)
+            intended = {index: through[index % 2] + own.get(index, 0) for index in range(8)}
+            intended.update({index: count for index, count in own.items() if index >= 8})
         else:
             intended = own
         for index in range(chain_count):
@@ -549,6 +567,8 @@ def main():
             last = chains[index]["last"] or ""
             if any(fnmatch.fnmatchcase(last, pattern) for pattern in patterns):
                 report(False, f"chain {index} ends on the synchronizer first stage {last}")
+        passed, text = judge_balance([chains[index]["length"] for index in BALANCED_CHAINS[level]])
+        report(passed, text)
         report(not off_chain, f"scan flops on no chain: {len(off_chain)}"
                + (f", first {off_chain[0]}" if off_chain else ""))
 

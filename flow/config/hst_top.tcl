@@ -75,8 +75,12 @@ set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3}
 set place_density 0.55
 
 # Scan chains: clock and port index, stitched in bins along the sweep and in
-# bands split at wide gaps across it; the slices' chains 0 to 7 pass through
+# bands split at wide gaps across it. The slices' chains 0 to 7 go on through
+# the top's flops above each slice, so that all ten clk_core chains come out
+# within a flop of each other; each slice chain holds 724 flops.
 set scan_chains {{clk_core 8} {clk_core 9} {pclk 10}}
+set block_chain_clock clk_core
+set block_chain_flops 724
 set synchronizer_first_stages {*.meta$*}
 set scan_bin 40.0
 set scan_band_gap 100.0
