@@ -150,3 +150,4 @@ include flow/backend.mk
 include flow/signoff.mk
 include flow/own_sim.mk
 include flow/reports.mk
+include flow/lines.mk

@@ -27,7 +27,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
-# Budgets against the port registers' mean clock arrival
+# Budgets against the mean clock arrival over all of the level's registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set apb_outside [at_mean_arrival pclk]

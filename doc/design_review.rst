@@ -170,3 +170,62 @@ the interface rather than a line of the plan.
        ``apb_pready`` and ``apb_pslverr`` are reset only with the handshake.
      - bench run ``test=apb_reset``
      - closed, ``apb_reset`` passes at ``7d100e9``
+
+Three cases concern what the block hands to the chip: the reference of the
+port budgets, the order of the top's scan chains and the slice's Metal5
+cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 14 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - E2
+     - Sign-off and the SDC count every port budget from the mean clock
+       arrival over all of a level's registers, but the integration notes
+       give the mean of the port registers, as does the fix of P4. At the
+       top the TDC capture registers arrive about 0.2 ns after the level's
+       mean on the layouts of ``86119be``, so a view SDC or a chip clock tree
+       built to the port registers' mean moves every TDC budget by about
+       0.2 ns.
+     - high
+     - The view SDC writes out sign-off's reference for each corner. The
+       integration notes give the level's mean arrival, and the port
+       registers of each interface as an offset from it.
+     - view check: the slack of each port group under the view SDC within
+       1 ps of its slack under the sign-off SDC, at slow and at fast
+     - open
+   * - E3
+     - The top's scan inputs enter in the south strip and the slices'
+       ``scan_in`` pins are on their south edges, while about 3,470 of the
+       top's 3,761 flops sit in the north strip. With top flops ahead of
+       each slice chain, a top flop drives each slice's ``scan_in``, which
+       the equivalence checks compare against the RTL's port connection,
+       and each chain crosses the row of slices twice.
+     - high
+     - The top's flops go after each slice chain, between the slice's
+       ``scan_out`` on its north edge and the top's ``scan_out`` port.
+     - the top's sign-off run (equivalence), and the scan shift check on
+       the routed netlist with the new chain lengths
+     - open
+   * - E5
+     - The slice's abstract keeps a solid Metal5 cover so that the top's
+       router stays out of the slices. A cover that follows the real shapes
+       would expose the slices' free Metal5 segments to the top's global
+       router, which could route top nets beside slice wires with a
+       coupling that neither level's extraction sees, and would open the top
+       to chip routes other than the reserved lines.
+     - medium
+     - The solid cover stays, and a router reads it as the narrow wires it
+       stands for (``DESIGNRULEWIDTH``). A separate check draws a line on
+       every reserved track over each level's GDS and runs the kit's Metal5
+       rules against the real shapes.
+     - the router's check on a chip-level floorplan with lines on every
+       reserved track, and the kit's Metal5 rules on each level's GDS with
+       those lines
+     - open

@@ -30,20 +30,23 @@ read_liberty $cell_lib($corner)
 
 # Read the mode's constraints as given, or under the conditions that the
 # Liberty views were written in: ideal edges at every port, no driving cell
-# and no derate, since a check arc of the view takes no derate of its own
+# and no derate, since a check arc of the view takes no derate of its own.
+# Budgets count from the clock edge on both readings because the Liberty
+# view has no register pin to refer to.
 proc read_constraints {} {
+  set channel [open $::sdc]
+  set text [regsub -all {\s-reference_pin \[get_pins \{[^\}]*\}\]} [read $channel] ""]
+  close $channel
   if {$::env(PORTS) eq "ideal"} {
-    set channel [open $::sdc]
-    set text [regsub -all -line {^set_(driving_cell|timing_derate) .*$} [read $channel] ""]
-    close $channel
-    set ideal [file rootname $::env(FIGURES)].sdc
-    set channel [open $ideal w]
-    puts $channel $text
-    close $channel
-    read_sdc $ideal
+    set text [regsub -all -line {^set_(driving_cell|timing_derate) .*$} $text ""]
+  }
+  set edge_sdc [file rootname $::env(FIGURES)].sdc
+  set channel [open $edge_sdc w]
+  puts $channel $text
+  close $channel
+  read_sdc $edge_sdc
+  if {$::env(PORTS) eq "ideal"} {
     set_input_transition 0.0 [all_inputs]
-  } else {
-    read_sdc $::sdc
   }
 }
 
@@ -111,6 +114,7 @@ if {$reading eq "liberty"} {
   figure metal5_cover [llength $boxes] $lines_checked [expr {$narrowest eq "" ? "none" : $narrowest / 1000.0}] \
     [lindex $line_spacing 1]
   figure supply_layer [lindex [lindex $upper_straps end] 0]
+  figure line_width [format %.2f $line_width]
 
   # Wrap the block in a netlist of its own pins, buses rebuilt from their bits
   set buses [dict create]
@@ -161,16 +165,9 @@ if {$reading eq "liberty"} {
   }
   read_verilog $views/$level.v
   link_design $level
-  if {$reading eq "signoff"} {
-    # Budgets against the registers' mean clock arrival, as sign-off reads them
-    set ::clock_tree_built 1
-    read_spef $views/${level}_$corner.spef
-    read_constraints
-  } else {
-    read_constraints
-    set_propagated_clock [all_clocks]
-    read_spef $views/${level}_$corner.spef
-  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+  read_spef $views/${level}_$corner.spef
   progress "linked $level from its netlist and $corner parasitics"
 
   # Every driver with a net must be annotated
@@ -195,7 +192,6 @@ if {$reading eq "liberty"} {
     }
   }
   figure unannotated $missing
-  figure mean_arrival [format %.4f [mean_clock_arrival clk_core]]
   figure setup_all [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   figure hold_all [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }

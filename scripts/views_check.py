@@ -19,12 +19,21 @@ parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--tolerance", type=float, default=0.010,
                     help="largest difference in ns between a port's figure on the Liberty view and on the "
                          "netlist, both read under the conditions the view was written in")
-parser.add_argument("--fault", choices=["corner", "lines"],
-                    help="plant a bad view in the first level: its slow Liberty view as the fast one, or a "
-                         "LEF whose Metal5 cover closes the chip lines")
+parser.add_argument("--sdc-tolerance", type=float, default=0.001,
+                    help="largest difference in ns between a port's or a port group's worst slack under the "
+                         "view SDC and under the sign-off SDC")
+parser.add_argument("--constraints", default="constraints", help="folder of the sign-off SDC files")
+parser.add_argument("--build", help="folder of the levels' layouts, which the reference fault is written from")
+parser.add_argument("--fault", choices=["corner", "lines", "reference"],
+                    help="plant a bad view in the first level: its slow Liberty view as the fast one, a "
+                         "LEF whose Metal5 cover closes the chip lines, or a functional view SDC whose "
+                         "reference pin is 0.2 ns later than the mean clock arrival")
 args = parser.parse_args()
 
 MODES = ["func", "shift", "capture"]
+# The view SDC is timed against the sign-off SDC at these corners
+SDC_CORNERS = [corner for corner in args.corners if corner in ("slow_1p08V_125C", "fast_1p32V_m40C")]
+HELPER_WORDS = ("sdc.tcl", "at_mean_arrival", "mean_clock_arrival")
 SAMPLE_PORTS = {"hst_slice": ["ro_valid", "ro_data0[0]", "st_ready", "scan_out[0]"],
                 "hst_top": ["res_valid", "res_data[0]", "apb_prdata[0]", "tdc_gate", "scan_out[10]"]}
 
@@ -62,6 +71,19 @@ if args.fault:
         os.remove(target)
         shutil.copy(os.path.join(args.views, level, f"{level}_slow.lib"), target)
         say(f"planted: {target} holds the slow view")
+    elif args.fault == "reference":
+        corner = SDC_CORNERS[0]
+        target = os.path.join(views, level, f"{level}_func_{corner}.sdc")
+        os.remove(target)
+        environment = dict(os.environ, LEVEL=level, CORNER=corner, OFFSET="0.2",
+                           SDC=os.path.join(args.constraints, f"{level}_func.sdc"),
+                           DB=os.path.join(args.build, level, "final.odb"),
+                           SPEF=os.path.join(args.build, level, f"final_{corner}.spef"),
+                           SLICE_DIR=os.path.join(args.build, "hst_slice"), VIEW_SDC=target)
+        with open(os.path.join(args.out, "planted_sdc.log"), "w") as log:
+            subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/view_constraints.tcl"],
+                           env=environment, stdout=log, stderr=subprocess.STDOUT)
+        say(f"planted: {target} refers to the register nearest 0.2 ns after the mean clock arrival")
     else:
         target = os.path.join(views, level, f"{level}.lef")
         os.remove(target)
@@ -74,6 +96,10 @@ if args.fault:
         say(f"planted: {target} covers Metal5 whole")
 
 
+def view_sdc(level, mode, corner):
+    return os.path.join(views, level, f"{level}_{mode}_{corner}.sdc")
+
+
 def session(job):
     """Run one OpenROAD session on the views and return its figures, or None."""
     level, corner, reading, ports, mode = job
@@ -81,7 +107,7 @@ def session(job):
     figures_path = os.path.join(args.out, f"{name}.txt")
     log_path = os.path.join(args.out, f"{name}.log")
     environment = dict(os.environ, LEVEL=level, VIEW_DIR=os.path.join(views, level), CORNER=corner,
-                       READING=reading, PORTS=ports, VIEW_SDC=os.path.join(views, level, f"{level}_{mode}.sdc"),
+                       READING=reading, PORTS=ports, VIEW_SDC=view_sdc(level, mode, corner),
                        FIGURES=figures_path, SLICE_DIR=os.path.join(views, "hst_slice"))
     if os.path.exists(figures_path):
         os.remove(figures_path)
@@ -113,6 +139,140 @@ def session(job):
     return figures
 
 
+def sdc_session(job):
+    """Time the view netlist under a view SDC or the sign-off SDC; return its port slacks, or None."""
+    level, corner, reading, mode = job
+    name = f"{level}_{corner}_{reading}_{mode}_sdc"
+    figures_path = os.path.join(args.out, f"{name}.txt")
+    log_path = os.path.join(args.out, f"{name}.log")
+    sdc = view_sdc(level, mode, corner) if reading == "view" else \
+        os.path.join(args.constraints, f"{level}_{mode}.sdc")
+    environment = dict(os.environ, LEVEL=level, VIEW_DIR=os.path.join(views, level), CORNER=corner,
+                       READING=reading, SDC=sdc, FIGURES=figures_path, SLICE_DIR=os.path.join(views, "hst_slice"))
+    if os.path.exists(figures_path):
+        os.remove(figures_path)
+    started = time.time()
+    with open(log_path, "w") as log:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                                 "scripts/view_sdc_check.tcl"], env=environment, stdout=log, stderr=subprocess.STDOUT)
+    say(f"  read {level} {corner} {mode} under the {'view' if reading == 'view' else 'sign-off'} SDC: "
+        f"exit {result.returncode}, {time.time() - started:.0f} s")
+    figures = {"sdc": sdc, "delay": [], "port": {}, "mean": {}, "chosen": {}}
+    if result.returncode == 0 and os.path.isfile(figures_path):
+        with open(figures_path) as text:
+            for words in (line.split() for line in text):
+                if not words:
+                    continue
+                if words[0] == "delay":
+                    figures["delay"].append((int(words[1]), words[2:]))
+                elif words[0] == "port":
+                    figures["port"][words[1]] = [None if word == "none" else float(word) for word in words[3:5]]
+                elif words[0] == "all":
+                    figures["all"] = [None if word == "none" else float(word) for word in words[1:3]]
+                elif words[0] in ("mean", "chosen"):
+                    figures[words[0]][words[1]] = words[2]
+                elif words[0] == "helper":
+                    figures["helper"] = " ".join(words[1:])
+    if "helper" not in figures:
+        with open(log_path) as log:
+            errors = [line.strip() for line in log if re.search(r"error", line, re.I)]
+        fail(f"{name} failed: {errors[-1] if errors else 'no figures, see ' + log_path}")
+        return None
+    return figures
+
+
+def section_labels(path):
+    """The heading of the SDC section that holds each line: the first line of its paragraph."""
+    labels = {}
+    label = None
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            stripped = line.strip()
+            if not stripped:
+                label = None
+                continue
+            if label is None:
+                label = stripped.lstrip("#").strip() if stripped.startswith("#") else f"line {number}"
+            labels[number] = label
+    return labels
+
+
+def helper_lines(path):
+    """Lines of a view SDC that still need the sign-off helper."""
+    with open(path) as text:
+        return [(number, line.strip()) for number, line in enumerate(text, 1)
+                if any(word in line for word in HELPER_WORDS)]
+
+
+def slack_text(value):
+    return "none" if value is None else f"{value:+.4f}"
+
+
+def compare_sdc(level, mode, corner, view, signoff):
+    """Port group by port group, worst setup and hold slack under the view SDC against the sign-off SDC."""
+    label = f"{level} {mode} {corner}"
+    if view["helper"] != "absent":
+        fail(f"{label}: the session that read the view SDC had the sign-off helper ({view['helper']})")
+    if signoff["helper"] == "absent":
+        fail(f"{label}: the session that read the sign-off SDC never loaded its helper")
+    references = re.findall(r"-clock (\S+) -reference_pin \[get_pins \{([^}]*)\}\]", open(view["sdc"]).read())
+    for clock, pin in sorted(set(references)):
+        chosen = signoff["chosen"].get(clock, "none")
+        say(f"    {clock}: view refers to {pin}, the helper to {chosen}, "
+            f"mean arrival {signoff['mean'].get(clock, 'none')} ns")
+    if set(view["port"]) != set(signoff["port"]):
+        fail(f"{label}: the two readings time different ports: "
+             f"{' '.join(sorted(set(view['port']) ^ set(signoff['port'])))}")
+        return
+
+    # Each port in the group of its first delay, groups in the SDC's order
+    sections = section_labels(view["sdc"])
+    groups = {}
+    for line, ports in view["delay"]:
+        for port in ports:
+            if port in view["port"] and not any(port in members for members in groups.values()):
+                groups.setdefault(sections.get(line, f"line {line}"), []).append(port)
+    ungrouped = sorted(set(view["port"]) - {port for members in groups.values() for port in members})
+    if ungrouped:
+        groups["no port delay"] = ungrouped
+
+    for group, members in groups.items():
+        for column, check in ((0, "setup"), (1, "hold")):
+            worst = []
+            for figures in (view, signoff):
+                values = [figures["port"][port][column] for port in members
+                          if figures["port"][port][column] is not None]
+                worst.append(min(values) if values else None)
+            largest, where = 0.0, None
+            for port in members:
+                pair = [figures["port"][port][column] for figures in (view, signoff)]
+                if (pair[0] is None) != (pair[1] is None):
+                    fail(f"{label}: {port} {check} is timed under the "
+                         f"{'sign-off' if pair[0] is None else 'view'} SDC only")
+                elif pair[0] is not None and abs(pair[0] - pair[1]) >= abs(largest):
+                    largest, where = pair[0] - pair[1], port
+            if None in worst:
+                difference = 0.0
+                agree = worst[0] is None and worst[1] is None
+            else:
+                difference = worst[0] - worst[1]
+                agree = abs(difference) <= args.sdc_tolerance
+            agree = agree and abs(largest) <= args.sdc_tolerance
+            say(f"    {group[:36]:36s} {check:5s} worst {slack_text(worst[0])} against {slack_text(worst[1])} ns, "
+                f"largest port difference {largest * 1000:+.1f} ps{' at ' + where if where else ''}: "
+                f"{'pass' if agree else 'FAIL'}")
+            if not agree:
+                fail(f"{label}: {group} {check} slack differs by {difference * 1000:+.1f} ps between the view SDC "
+                     f"and the sign-off SDC (worst {slack_text(worst[0])} against {slack_text(worst[1])} ns), "
+                     f"{largest * 1000:+.1f} ps at {where}")
+    for column, check in ((0, "setup"), (1, "hold")):
+        pair = [figures["all"][column] for figures in (view, signoff)]
+        if None in pair or abs(pair[0] - pair[1]) > args.sdc_tolerance:
+            fail(f"{label}: worst {check} slack over all paths is {slack_text(pair[0])} under the view SDC "
+                 f"and {slack_text(pair[1])} ns under the sign-off SDC")
+    say(f"    all paths: setup {slack_text(view['all'][0])}, hold {slack_text(view['all'][1])} ns under both")
+
+
 def gds_check(level, width, height):
     """Open the stream and hold its top cell to the abstract's outline."""
     import klayout.db
@@ -129,9 +289,26 @@ def gds_check(level, width, height):
         fail(f"{level}.gds reaches outside the abstract's {width} x {height} um")
 
 
+def lef_cover(level, width):
+    """Every Metal5 layer statement of the abstract's obstructions must give the chip lines' width as
+    DESIGNRULEWIDTH, so that a router spaces from the cover as from narrow wires."""
+    with open(os.path.join(views, level, f"{level}.lef")) as text:
+        obstructions = re.findall(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text.read(), re.M | re.S)
+    statements = [" ".join(found.split()) for block in obstructions
+                  for found in re.findall(r"\bLAYER\s+Metal5\b[^;]*;", block)]
+    wanted = f"LAYER Metal5 DESIGNRULEWIDTH {width} ;"
+    without = [statement for statement in statements if statement != wanted]
+    say(f"  LEF Metal5 cover in {len(statements)} layer statements, {len(statements) - len(without)} "
+        f"with DESIGNRULEWIDTH {width}")
+    if not statements:
+        fail(f"{level}.lef has no Metal5 cover")
+    for statement in sorted(set(without)):
+        fail(f"{level}.lef: a Metal5 cover statement without DESIGNRULEWIDTH {width}: '{statement}'")
+
+
 def bound_ports(level):
     """Ports that a path exception of the functional SDC names, which a Liberty view can't carry."""
-    with open(os.path.join(views, level, f"{level}_func.sdc")) as text:
+    with open(view_sdc(level, "func", args.corners[0])) as text:
         found = re.findall(r"^set_max_delay .*-(?:from|to) \[get_ports \{?([^}\]]+)\}?\]", text.read(), re.M)
     return {port for group in found for port in group.split()}
 
@@ -183,7 +360,7 @@ for level in args.levels:
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
     names += [f"{level}_{corner_view(corner)}.lib" for corner in args.corners]
     names += [f"{level}_{corner}.spef" for corner in args.corners]
-    names += [f"{level}_{mode}.sdc" for mode in MODES]
+    names += [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in args.corners]
     missing = [name for name in names if not os.path.isfile(os.path.join(views, level, name))
                or os.path.getsize(os.path.join(views, level, name)) == 0]
     for name in missing:
@@ -192,13 +369,21 @@ for level in args.levels:
         continue
     say(f"  {len(names)} files")
 
+    # View SDCs that would still need the sign-off helper
+    for mode in MODES:
+        for corner in args.corners:
+            for number, line in helper_lines(view_sdc(level, mode, corner)):
+                fail(f"{level}_{mode}_{corner}.sdc line {number} still needs the sign-off helper: {line}")
+
     # One session for each corner, reading and port condition, a few at a time
     jobs = [(level, corner, reading, ports, "func") for corner in args.corners
             for reading in ("liberty", "netlist") for ports in ("ideal", "sdc")]
     jobs += [(level, args.corners[0], "liberty", "sdc", mode) for mode in MODES[1:]]
-    jobs += [(level, args.corners[0], "signoff", "sdc", "func")]
+    sdc_jobs = [(level, corner, reading, mode) for mode in MODES for corner in SDC_CORNERS
+                for reading in ("view", "signoff")]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = dict(zip(jobs, pool.map(session, jobs)))
+        sdc_results = dict(zip(sdc_jobs, pool.map(sdc_session, sdc_jobs)))
 
     # Abstract: outline, supplies, chip lines and stream
     liberty = results[jobs[0]]
@@ -215,6 +400,7 @@ for level in args.levels:
         say(f"  LEF Metal5 cover {count} shapes, narrowest gap to a chip line {gap} um over {lines_checked} lines")
         if gap == "none" or float(gap) < float(spacing) - 0.0005:
             fail(f"{level}.lef: the Metal5 cover comes to {gap} um of a chip line's edge, less than {spacing}")
+        lef_cover(level, liberty["line_width"][0])
         gds_check(level, width, height)
 
     # Port by port, first as the view was written, then with the SDC as given
@@ -242,20 +428,22 @@ for level in args.levels:
                 row += [worst_port(figures, "in", "max", 0), worst_port(figures, "in", "min", 0),
                         worst_port(figures, "out", "max", 1), worst_port(figures, "out", "min", 1)]
                 table.append(row)
-            say(f"    netlist over all paths: setup {netlist['setup_all'][0]} ns, hold {netlist['hold_all'][0]} ns, "
-                f"mean clock arrival {netlist['mean_arrival'][0]} ns")
+            say(f"    netlist over all paths: setup {netlist['setup_all'][0]} ns, hold {netlist['hold_all'][0]} ns")
             for port in SAMPLE_PORTS[level]:
                 for delay in ("max", "min"):
                     values = [figures["out"].get((port, delay), [None])[0] for figures in (liberty, netlist)]
                     samples.append((level, corner, port, delay, *values))
 
-    # The registers' mean clock arrival as the budgets' reference, as sign-off reads them
-    signoff = results[jobs[-1]]
-    if signoff is not None:
-        row = [level, args.corners[0], "signoff"]
-        row += [worst_port(signoff, "in", "max", 0), worst_port(signoff, "in", "min", 0),
-                worst_port(signoff, "out", "max", 1), worst_port(signoff, "out", "min", 1)]
-        table.append(row)
+    # The view SDC against the sign-off SDC, which counts the budgets from the
+    # register nearest the mean clock arrival
+    for mode in MODES:
+        for corner in SDC_CORNERS:
+            view = sdc_results[(level, corner, "view", mode)]
+            signoff = sdc_results[(level, corner, "signoff", mode)]
+            if view is None or signoff is None:
+                continue
+            say(f"  {mode} {corner}, view SDC against the sign-off SDC:")
+            compare_sdc(level, mode, corner, view, signoff)
 
 
 def cell(value):
