@@ -6,13 +6,13 @@ set mode $::env(MODE)
 set what $::env(WHAT)
 set report [open $::env(REPORT) w]
 
-# Load one corner, its parasitics, then the mode's constraints
+# Load one corner and its parasitics
 read_db $out/final.odb
 read_libs $corner
 read_spef $out/final_$corner.spef
+# Read the mode's constraints as sign-off does, its case analysis kept
 set ::clock_tree_built 1
-set ::env(SDC) constraints/${level}_$mode.sdc
-read_constraints
+read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
