@@ -120,10 +120,8 @@ proc report_arrivals {} {
     "result stream" clk_core {res_ready} {res_valid res_data*}
     "APB" pclk {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}
       {apb_prdata* apb_pready apb_pslverr}
-    "scan, clk_core" clk_core {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-      scan_in[7] scan_in[8] scan_in[9]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
-      scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
-    "scan, pclk" pclk {scan_in[10]} {scan_out[10]}
+    "scan, clk_core" clk_core {scan_in*} {scan_out*}
+    "scan, pclk" pclk {scan_in*} {scan_out*}
   }
   set interfaces(hst_slice) {
     "timestamps" clk_core {ts_* seq_readout} {st_ready st_busy}
@@ -140,10 +138,13 @@ proc report_arrivals {} {
         }
       }
     }
-    foreach path_end [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000] {
-      set pin_name [get_full_name [get_property $path_end startpoint]]
-      if {[info exists latency($pin_name)] && [dict exists $latency($pin_name) $clock]} {
-        dict set clock_pins $pin_name 1
+    foreach path_end [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 100 -unique_paths_to_endpoint] {
+      foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects [get_property $path_end startpoint]]] {
+        set pin_name [get_full_name $clock_pin]
+        if {[info exists latency($pin_name)] && [dict exists $latency($pin_name) $clock]} {
+          dict set clock_pins $pin_name 1
+        }
       }
     }
     if {![dict size $clock_pins]} {
