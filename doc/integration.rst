@@ -10,52 +10,111 @@ engine: interface*.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout. Each level gives:
+``make views`` builds every view from a clean checkout into
+``build/views/<level>/``, one folder for ``hst_top`` and one for
+``hst_slice``. You need only the top's folder to place the block, and the
+slice's folder to read the top's netlist and SPEF below the slices.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under ``build/<level>/``
+     - File in ``build/views/<level>/``
    * - GDS
-     - ``final.gds``
+     - ``<level>.gds``
    * - LEF abstract
      - ``<level>.lef``
    * - Liberty, one per corner
      - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
    * - Netlist
-     - ``final.v``
+     - ``<level>.v``
    * - SPEF, one per corner
-     - ``final_<corner>.spef``
-   * - SDC, one per mode
-     - ``constraints/<level>_<mode>.sdc``
+     - ``<level>_<corner>.spef``
+   * - SDC, one per mode and corner
+     - ``<level>_<mode>_<corner>.sdc``
 
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, and the modes ``func``, ``shift`` and ``capture``.
 Each Liberty view is written in a session with its corner alone, so the fast
-view holds the fast clock-to-output delays. The LEF abstract covers every
-layer that the level uses over its whole outline, except for the chip lines
-on Metal5, which stay open (see below). The top uses every layer up to
-TopMetal2, so chip routes other than those lines pass around it.
+view holds the fast clock-to-output delays. Each SDC view reads in any STA
+tool on its own. It names, as the reference of every port budget, the clock
+pin of the register that sits nearest the level's mean clock arrival at its
+corner, the same pin that the block's sign-off uses (see Clocks). The view
+check of ``make views`` times every port group at the slow and fast corners
+under the SDC view and under the sign-off constraints and requires the same
+worst setup and hold slack within 1 ps.
+
+The LEF abstract covers every layer that the level uses over its whole
+outline, except for the chip lines on Metal5, which stay open (see Power and
+layers). The Metal5 cover is written with ``DESIGNRULEWIDTH 0.20``, so that
+your router reads it as the 0.20 um wires that it stands for and a chip line
+at 0.21 um from it is legal. The top uses every layer up to TopMetal2, so
+chip routes other than those lines pass around it.
 
 Clocks
 ------
 
 ``clk_core`` (137.5 MHz) and ``pclk`` (50 MHz) are asynchronous to each
-other. Every port budget counts from the mean clock arrival at the block's own
-port registers. Your clock tree must therefore deliver the clocks of the TDC
-array, the laser timing block, the result receiver and the APB master with
-the same latency as those registers, within the skew that the chip allows.
-The Liberty views carry the block's insertion delay for each corner.
+other. Every port budget counts from the mean clock arrival over all of the
+top's own registers on the port's clock, the reference that sign-off uses.
+The slices' registers and the SRAMs are not part of that mean, and neither
+is any register's distance from the port. Your clock tree must deliver the
+clocks of the TDC array, the laser timing block, the result receiver and
+the APB master at that mean arrival, within the skew that the chip allows.
+Each SDC view names the register nearest the mean as the reference pin of
+its corner, so an STA run of the chip with the views counts from the same
+point.
 
-In the layout of ``86119be`` (release 1.0) the top's own registers see
-``clk_core`` 2.516 to 2.961 ns after the pin at the slow corner (2.725 ns on
-average) and 1.060 to 1.368 ns at the fast corner, and the slices' registers
-and SRAM pins lie at 2.351 to 2.900 ns and 1.037 to 1.328 ns (flat timing
-over both levels, 5% late derate). The port budgets assume your clocks reach
-the neighbouring flops at the mean arrival of the block's port registers,
-which lie inside those ranges: plan for about 2.7 ns at slow and 1.2 ns at
-fast. The mean of the port registers alone was not measured on this layout.
+The table gives the mean arrival after the clock pin on the layout of
+release 1.3 (``make path-report``, functional mode, each corner in a session
+of its own, 5% OCV, the arrival taken midway between early and late). Each
+interface's port registers follow as their average offset from the mean and
+the range of those offsets.
 
-In scan modes both clocks run at 25 MHz from the tester. The chains are:
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core`` mean arrival, 3,761 registers
+     - 2.386 ns
+     - 1.533 ns
+     - 1.052 ns
+   * - ``pclk`` mean arrival, 93 registers
+     - 0.823 ns
+     - 0.529 ns
+     - 0.361 ns
+   * - TDC and laser timing, 44 registers
+     - -0.086 ns (-0.128 to +0.117)
+     - -0.085 ns (-0.108 to +0.071)
+     - -0.072 ns (-0.091 to +0.054)
+   * - Result stream, 57 registers
+     - +0.036 ns (-0.001 to +0.113)
+     - +0.005 ns (-0.025 to +0.068)
+     - -0.000 ns (-0.025 to +0.052)
+   * - APB, 85 registers on ``pclk``
+     - +0.003 ns (-0.038 to +0.023)
+     - +0.003 ns (-0.028 to +0.018)
+     - +0.001 ns (-0.024 to +0.012)
+   * - Scan, 12 registers on ``clk_core``
+     - +0.039 ns (-0.027 to +0.126)
+     - +0.023 ns (-0.032 to +0.077)
+     - +0.018 ns (-0.023 to +0.060)
+   * - Scan, 2 registers on ``pclk``
+     - +0.006 ns (-0.007 to +0.019)
+     - +0.004 ns (-0.005 to +0.013)
+     - +0.000 ns (-0.007 to +0.007)
+
+The TDC capture registers therefore see ``clk_core`` about 0.1 ns before
+the mean at every corner, and the registers of ``tdc_gate`` and ``lt_*`` up
+to 0.12 ns after it. Build the TDC array's clock to the mean, not to
+those registers, or every TDC budget moves by that offset.
+
+In scan modes both clocks run at 25 MHz from the tester. Each slice chain
+goes on through top registers from the strip above its slice, so every
+``clk_core`` chain takes about the same number of shift cycles:
 
 .. list-table::
    :header-rows: 1
@@ -66,12 +125,16 @@ In scan modes both clocks run at 25 MHz from the tester. The chains are:
      - Contents
    * - 0 to 7
      - ``clk_core``
-     - 724 each
-     - the two chains of each slice
-   * - 8, 9
+     - 955 each
+     - one chain of a slice (724) and then 231 of the top's registers
+   * - 8
      - ``clk_core``
-     - 1,881 and 1,880
-     - the top's own core logic
+     - 957
+     - the rest of the top's core logic
+   * - 9
+     - ``clk_core``
+     - 956
+     - the rest of the top's core logic
    * - 10
      - ``pclk``
      - 93

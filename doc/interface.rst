@@ -119,18 +119,21 @@ Top level ports
      - in, out
      - 11 each
      - Scan chains. Chains 0 to 7 run through the slices (two each, slice k
-       on chains ``2k`` and ``2k+1``), chains 8 and 9 through the top's
-       ``clk_core`` registers and chain 10 through its ``pclk`` registers.
+       on chains ``2k`` and ``2k+1``) and then through part of the top's
+       ``clk_core`` registers, chains 8 and 9 through the rest of those
+       registers and chain 10 through the top's ``pclk`` registers.
 
 Port timing
 ~~~~~~~~~~~
 
-Every port budget counts from the mean clock arrival at the block's own port
-registers, not from the ``clk_core`` or ``pclk`` pin. The chip's clock tree
-must therefore deliver the clock of the TDC array, the laser timing block and
-the result receiver with the same latency as the block's port registers at
-every corner, within the skew that the chip allows. The block reports that
-latency for each corner in its timing views.
+Every port budget counts from the mean clock arrival over all of the
+block's registers on that clock, not from the ``clk_core`` or ``pclk`` pin
+and not from the port registers alone. The chip's clock tree must therefore
+deliver the clock of the TDC array, the laser timing block and the result
+receiver at that mean arrival at every corner, within the skew that the chip
+allows. The view SDC of each mode and corner names the register whose clock
+pin sits nearest that mean as the reference of every budget, and the
+integration notes give the mean and the port registers' offsets from it.
 
 .. list-table::
    :header-rows: 1
