@@ -229,3 +229,154 @@ cover.
        reserved track, and the kit's Metal5 rules on each level's GDS with
        those lines
      - open
+
+The near-field blanking of release 1.4 (``BLANK``) is an ECO on the
+released top. The request's own findings (E1, E4) concern the ECO's form,
+and rows B1 to B5 come from a review of the specification of the change,
+worked through with concrete histograms, before any of it was built. Every
+case uses 7 taps (1, 2, 3, 4, 3, 2, 1), ``GAIN`` 256, ``OFFSET`` 0 and
+``THRESHOLD`` 16, a base zone of 4 counts in every bin, a target of 8 counts
+at bin 300 and a near return of 400 counts in each of bins 0 to 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 14 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - E1
+     - The blanking change rewrites the fan-in of the peak lanes' best-bin
+       registers, the fit unit's edge flag and the register read mux.
+       Copying the new cones into the routed top leaves the old cones'
+       gates dead, and they are swept. The frozen check's placement item
+       compares every start cell, so each swept gate shows as removed. With
+       only the added flops under except, the check fails, and an except
+       pattern that matches no change fails it too.
+     - high
+     - The replaced cones' cells are named under except with the reason.
+       Added cells are not, since placement does not show them. Cells
+       removed is a goal and a figure of the record.
+     - the ``hst_top_eco`` sign-off run, frozen group
+     - open
+   * - E4
+     - ``make views`` builds views of the base levels only. Release 1.4
+       would hand the chip the GDS, netlist, SPEF and Liberty of release
+       1.3, without the new register, and chain lengths that no longer
+       hold.
+     - medium
+     - Make builds and checks the ECO's top views apart from the base's,
+       and the integration notes give the register and the new chain
+       lengths.
+     - ``make views`` with its view checks on the ECO's layout
+     - open
+   * - B1
+     - The ambient keeps the blanked return, so the target that blanking
+       finds is reported invalid. Base zone with the target and the near
+       return, ``BLANK`` = 9. The search correctly picks k = 300
+       (y0 = 96, position 76,800). S is 67,216, so the ambient is 131
+       instead of the 64 of the same zone without the near return, and
+       A = 96 - 131 = -35. The result has valid 0 and amplitude 0. Without
+       the near return the same target gives A = 32, valid 1, amplitude 32.
+       This is the case the change is made for. A saturated bin 0, as in
+       B3, raises the ambient to 1,343. ``THRESHOLD`` cannot make up
+       for it, because it is one value for all 16 zones while the return
+       differs from zone to zone, and because the amplitude stays 0 for any
+       A <= 0. The specification's remark that the amplitude falls by
+       R / 512 also holds only at ``GAIN`` 256.
+     - high
+     - Leave the blanked outputs out of the ambient. The cheapest form
+       restarts S at the start pair, as the maximum already is, and keeps
+       S >>> 9. In this case it gives ambient 63 and A = 33. The bias of
+       ambient x ``BLANK`` / 512 is the same in every zone and is about one
+       count here. An exact mean over the last 2^m bins, with 2^m the
+       largest power of two not above 512 - ``BLANK``, gives 64 and A = 32
+       at the cost of a shift of 0 to 9 places in the fit unit. Either rule
+       keeps ``BLANK`` = 0 equal to release 1.3 and adds no cycle. The
+       chosen rule, its cells and its cycles go into the specification.
+     - bench case: base zone, target and near return at ``BLANK`` 9. It
+       expects k = 300, position 76,800, valid 1 and an amplitude within
+       one count of the 32 that the zone without the near return reports.
+       The same zone at ``BLANK`` 0 must still report k = 3.
+     - open
+   * - B2
+     - A ``BLANK`` just past the return reports the filtered tail of the
+       cover glass. Same zone, ``BLANK`` = 6, the first bin after the raw
+       return. The filter carries the return 3 bins further, so y[6] =
+       2,464 is the largest searched output. The result is k = 6, edge 1,
+       position 1,536, valid 1, amplitude 2,333, which is the cover glass
+       again. ``BLANK`` 7 and 8 give k = 7 (amplitude 1,133) and k = 8
+       (amplitude 333). Only ``BLANK`` 9 reports the target. Nothing in the
+       specification tells the user how far past the return ``BLANK`` must
+       go, and a falling tail always lands on k = ``BLANK`` with the same
+       flags as a real target there.
+     - medium
+     - State in the interface that ``BLANK`` must be at least the last bin
+       of the near return plus floor((``TAPS`` - 1) / 2) + 1, which is 4
+       bins past the return with 7 taps. State that an edge result at
+       k = ``BLANK`` usually means that the search started on the falling
+       tail and ``BLANK`` is too small. The slices filter before the lanes
+       see any bin, so blanking cannot act on raw counts.
+     - bench case: the same zone at ``BLANK`` 6, 7, 8 and 9. It expects
+       k = ``BLANK`` with edge 1 at 6 to 8, and k = 300 with edge 0 at 9.
+     - open
+   * - B3
+     - A saturated count in the blanked bins flags every result of the
+       zone as saturated. Base zone with 70,000 hits in bin 0 (held at
+       65,535) and the target, ``BLANK`` = 4. Outputs at 0 to 3 carry the
+       saturated count (262,164 down to 65,595), and no searched output
+       does. ``ro_sat`` is high during the zone, so the saturated flag is
+       set on a result at k = 300 whose outputs were never clipped. A host
+       that drops saturated results drops every zone with a strong cover
+       glass return, the zones this change is for.
+     - medium
+     - Set the flag only when a saturated count enters an output at or
+       above ``BLANK``. This is a raw bin at or above ``BLANK`` - 3 with 7
+       taps. Otherwise keep the rule of release 1.3 and say in the
+       interface that the flag covers the blanked bins as well.
+     - bench case: bin 0 saturated, target at 300. It expects the flag
+       clear at ``BLANK`` 4 and set at ``BLANK`` 3, where y[3] takes the
+       saturated count through tap 0.
+     - open
+   * - B4
+     - A real peak exactly on ``BLANK`` loses its fit. Base zone with
+       40 counts added at bin 100 and 30 at bin 101 (outputs 244, 314, 304
+       at bins 99 to 101). At ``BLANK`` 0 or 99 the fit gives D = 80,
+       offset +96, position 25,696. At ``BLANK`` 100 the peak sits on
+       ``BLANK`` with a smaller neighbour below, D is still 80, but the rule
+       forces the edge flag and offset 0. The position is 25,600, which is
+       0.375 bin (23 ps, 3.5 mm) off. A host also cannot tell this case
+       from the falling tail of B2.
+     - low
+     - Set the k = ``BLANK`` flag only when y- >= y0, decided in the lane
+       at the hand-over and registered, so it stays off the fit unit's worst
+       path. With y- < y0 and y+ <= y0, D is at least 1 and Q at most 128,
+       so the divider's input rule holds. The edge flag at k = ``BLANK`` then
+       means a falling slope only. The cost is one 28-bit compare a lane.
+       If it does not fit the ECO, state the loss of the fit in the
+       interface instead.
+     - bench case: the zone above at ``BLANK`` 100 expects position 25,696
+       and edge 0 with the fix (25,600 and edge 1 without it). At
+       ``BLANK`` 101 it expects k = 101, edge 1 and position 25,856.
+     - open
+   * - B5
+     - The stated reason for keeping every bin does not follow from the
+       stated figures. The specification rejects the exact mean because
+       it costs "more than the ECO can take". Its own figures are 2,300
+       cells against 2,626 left, or 19,516 + 2,300 = 21,816 cells against
+       the limit of 22,000, and 1,195 cycles against 1,200. The masked sum
+       costs 730 cells and no cycle (20,246 cells) and is rejected for a
+       bias of about one count in the case of B1. The rule that was kept
+       has an error of 67 counts in that case.
+     - low
+     - Give the limit that actually decides, such as the free area in the
+       north strip, or take the masked sum as in B1. Give the cell count
+       and the frame report time of the chosen rule from a trial synthesis
+       of the patched top.
+     - trial synthesis of the patched top in the ECO's run record (cells
+       at the top, below 22,000), and the bench's frame report time with
+       ``BLANK`` set, at most 1,200 cycles
+     - open

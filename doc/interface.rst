@@ -359,6 +359,14 @@ Values written during a frame take effect as the last column says.
      - 0
      - Bits 23:0, hits taken on lane k since the current or last frame
        started. Cleared at each frame start.
+   * - 0x030
+     - ``BLANK``
+     - RW
+     - 0
+     - Release 1.4 only. Bits 8:0, the lowest fine bin that the peak search
+       of every zone may choose. Outputs of lower bins never become the peak.
+       At 0 the block behaves as release 1.3. Next readout start. In release
+       1.3 this offset is unmapped.
    * - 0x040 + 4w
      - ``TAPS0`` to ``TAPS2``
      - RW
@@ -406,10 +414,12 @@ One word per zone and frame, 16 a frame, in the order of global zones 0, 4,
        cycle of this frame and the last ``DRAIN`` cycle after its last guard.
    * - 40
      - edge
-     - The peak lies at fine bin 0 or 511. The offset is then 0.
+     - The peak lies at fine bin ``BLANK`` or 511 (release 1.3: 0 or 511).
+       The offset is then 0.
    * - 39:24
      - amplitude
-     - Peak above ambient, after gain, saturated to 16 bits.
+     - Peak above ambient, after gain, saturated to 16 bits. The ambient
+       is taken over all 512 bins, blanked ones included.
    * - 23:18
      - frame
      - Frame number, modulo 64. The first frame after reset is 0.
@@ -419,6 +429,17 @@ One word per zone and frame, 16 a frame, in the order of global zones 0, 4,
 
 The arithmetic behind each field is given in the plan, section Top
 processing.
+
+In release 1.4 the peak search of each zone starts at fine bin ``BLANK``.
+A zone whose first maximum over all 512 bins lies at or above ``BLANK`` keeps
+the peak of release 1.3, and its word differs only when that peak lies on
+``BLANK`` > 0. The edge flag is then set and the offset is 0, so the position
+is 256 ``BLANK`` + ``OFFSET``\ z, clamped at 0. In a zone whose first maximum
+lies below ``BLANK``, the peak and with it the valid, amplitude, edge and
+position fields come from bins ``BLANK`` to 511 alone. A peak on ``BLANK`` > 0
+is an edge because bin ``BLANK`` - 1 is blanked and its output can exceed the
+peak, which leaves the sub-bin fit without a valid divisor. The ambient and
+the saturated flag still cover all 512 bins.
 
 Requests that meet
 ------------------
@@ -454,8 +475,8 @@ it never writes ``CTRL.ONCE`` twice before a frame starts.
      - Dropped and counted, never credited to the next sub-frame.
    * - ``WINDOW``, ``GUARD`` or ``LATENCY`` written during a frame
      - The running frame keeps its values. The next frame uses the new ones.
-   * - ``THRESHOLD``, taps, offsets or gains written during acquisition,
-       readout or the fits
+   * - ``THRESHOLD``, ``BLANK``, taps, offsets or gains written during
+       acquisition, readout or the fits
      - A frame uses the values present when its readout started, for every
        zone, even if its last fits run after the next frame has started.
    * - ``res_ready`` held low for longer than a frame

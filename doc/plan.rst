@@ -57,10 +57,10 @@ readout start is cycle S_3 + W + G + 10. A dropped hit of zone z sets the
 zone's dropped flag when it is at the pins between S_0 and the last
 ``DRAIN`` cycle, S_3 + W + G + 9.
 
-The frame copy holds ``THRESHOLD``, the taps, the 16 offsets, the 16 gains,
-the frame number and the dropped flags. The slices' ``cfg_taps`` and the fit
-unit read only the copy, so a write during a frame changes nothing until the
-next readout start.
+The frame copy holds ``THRESHOLD``, ``BLANK`` (release 1.4), the taps, the
+16 offsets, the 16 gains, the frame number and the dropped flags. The slices'
+``cfg_taps`` and the fit unit read only the copy, so a write during a frame
+changes nothing until the next readout start.
 
 Bank map
 ~~~~~~~~
@@ -179,12 +179,17 @@ Top processing
 A peak lane above each slice takes its two outputs per cycle. For each zone it
 forms
 
-- the sum S of the 512 outputs, 37-bit signed,
-- the first maximum y0 and its bin k (a later output replaces it only when it
-  is strictly greater),
+- the sum S of the 512 outputs, 37-bit signed, blanked bins included,
+- the first maximum y0 over the bins k >= ``BLANK`` and its bin k (a later
+  output replaces it only when it is strictly greater),
 - the neighbours y- = y[k - 1] and y+ = y[k + 1], each 0 where the bin does
-  not exist,
+  not exist. With k = ``BLANK`` > 0, y- is the output of a blanked bin,
+- the flag k = ``BLANK`` > 0,
 - the saturated flag, set when ``ro_sat`` was high in the zone.
+
+``BLANK`` is the near-field blanking of release 1.4, taken from the frame
+copy. Release 1.3 has no ``BLANK`` register and follows every rule of this
+section with ``BLANK`` = 0.
 
 At the end of each zone the lane hands these to one shared fit unit, which
 works on slices 0 to 3 in turn, in at most 20 cycles each. Per zone it
@@ -202,10 +207,12 @@ computes:
    * - valid
      - A >= ``THRESHOLD``
    * - edge
-     - k = 0 or k = 511
+     - k = ``BLANK`` or k = 511. Because k >= ``BLANK``, k = 0 is an edge
+       only with ``BLANK`` = 0, the rule of release 1.3.
    * - D
      - 2 y0 - y- - y+, used only away from the edges, where it is at least 1
-       because y0 is the first maximum
+       because y0 is the first maximum of the bins searched, y- belongs to
+       one of them and y+ is at most y0
    * - Q
      - floor(128 \|y+ - y-\| / D), from a serial divider of 8 steps. Q is at
        most 128 because \|y+ - y-\| <= D.
@@ -217,13 +224,58 @@ computes:
    * - amplitude
      - 0 when A <= 0; otherwise min(65,535, (A x ``GAIN``\ z) >> 8)
 
-A zone whose outputs are all equal (a dark zone) has its peak at k = 0, so it
-reports the edge flag and a position equal to its offset.
+A zone whose outputs are all equal (a dark zone) has its peak at k =
+``BLANK``, so it reports the edge flag and a position of 256 ``BLANK`` plus
+its offset.
 
 The vertex of a parabola through (k - 1, y-), (k, y0), (k + 1, y+) lies at
 k + (y+ - y-) / (2 D) bins, so offset is that fraction in 1/256 bin. Results
 enter a 16-word buffer in the order in which their zones finish and leave on
 the valid/ready stream.
+
+Near-field blanking (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Light that the cover glass scatters back lands in the first fine bins of every
+zone. In a zone with a far, weak target that return can be the largest output,
+and ``BLANK`` keeps the peak search above it. The slices are unchanged, and
+the change lies in the peak lanes, the fit unit, the register file and the
+frame copy.
+
+The lane starts its search at pair ``BLANK`` >> 1, which always replaces the
+maximum and its neighbours, so the loads of earlier pairs in the zone are
+overwritten. When ``BLANK`` is odd the start pair offers only its odd bin. At
+the hand-over the lane compares k with ``BLANK`` and passes the fit unit the
+result as a registered flag. The fit ORs the flag into the edge flag, and
+while the flag is set the divider takes only zero quotient bits, so Q and the
+offset are 0. D can be 0 or negative at such a peak, and the divider still
+runs its 8 steps on it. The decision stays off the top's worst setup path,
+from the fit unit's lane select to the divider's divisor register, and the
+position logic is as in release 1.3. With ``BLANK`` = 0 the search starts at
+pair 0 and the flag is never set, so every register of release 1.3 takes the
+values it takes there.
+
+The ambient keeps every bin. A near return whose outputs sum to R raises the
+ambient by R / 512 and lowers A by the same amount, which ``THRESHOLD``
+must allow for. The alternatives cost more than the ECO can
+take:
+
+- The mean of the unblanked bins, S over 512 - ``BLANK``, needs a division
+  that no shift can do. A serial divider of 28 steps in each peak lane costs
+  about 400 cells, and masking the blanked outputs out of S about 180 cells,
+  together about 2,300 cells for the four lanes against the 2,626 cells left
+  to the top's limit. It also adds about 29 cycles to the frame report time
+  (1,195 of 1,200). One divider in the fit unit would add 28 steps to each
+  zone, and the report time would reach about 1,280 cycles.
+- The sum of the unblanked bins shifted by 9 costs about 730 cells and no
+  cycle, but it is not a mean. It lowers the ambient of every zone by the
+  share ``BLANK`` / 512, with or without a near return.
+
+These cell counts come from a trial synthesis of the divider and of the masked
+sum alone, with the flow's mapping at the slow corner. Blanking as specified
+adds 22 flops (``BLANK``, its frame copy and one flag a lane) and synthesizes
+to 19,516 cells at the top, 142 more than release 1.3. It adds no cycle, so
+the frame report time below holds for both releases.
 
 Frame report time
 ~~~~~~~~~~~~~~~~~
