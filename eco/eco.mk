@@ -1,0 +1,74 @@
+# Near-field blanking ECO on the released top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD ?= build
+TIMED ?= /usr/bin/time -f "%e s elapsed"
+RTL_FILES ?= $(wildcard rtl/*.sv)
+ECO_BUILD ?= $(BUILD)/hst_top_eco
+ECO_START ?= $(BUILD)/hst_top
+ECO_SLICE ?= $(BUILD)/hst_slice
+ECO_SRC := $(ECO_BUILD)/src
+ECO_ROUTE ?= full
+ECO_THREADS ?= 4
+ECO_ENV = LEVEL=hst_top OUT_DIR=$(abspath $(ECO_BUILD)) SDC=constraints/hst_top_func.sdc \
+  SLICE_DIR=$(abspath $(ECO_SLICE)) ECO_START=$(abspath $(ECO_START)) ECO_THREADS=$(ECO_THREADS)
+
+.PHONY: eco-blanking eco-blanking-synth eco-blanking-route
+eco-blanking: $(ECO_BUILD)/final.gds
+eco-blanking-synth: $(ECO_BUILD)/synth.v
+eco-blanking-route: $(ECO_BUILD)/eco_blanking.odb
+
+# Patch a copy of the released sources
+$(ECO_SRC)/rtl/hst_top.sv: eco/blanking_rtl.patch $(RTL_FILES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl flow constraints eco $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --quiet < eco/blanking_rtl.patch
+
+# Synthesize the patched top as the released one was
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/rtl/hst_top.sv $(ECO_SLICE)/hst_slice_ports.lib
+	cd $(ECO_SRC) && $(ECO_ENV) \
+	  RTL_FILES="rtl/hst_pkg.sv $$(ls rtl/*.sv | grep -v -e '^rtl/hst_pkg.sv$$' -e '^rtl/hst_slice.sv$$' | sort | tr '\n' ' ')" \
+	  $(TIMED) yosys -c flow/synth.tcl > $(abspath $(ECO_BUILD))/synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+	@cat $(ECO_BUILD)/synth.rpt
+
+# Transplant the cones into the routed top read from its DEF, and route
+$(ECO_BUILD)/eco_blanking.odb: eco/eco_blanking.tcl eco/eco_cones.py eco/eco_hold.tcl eco/eco_splice.py \
+    eco/eco_load.tcl eco/changed_registers.txt \
+    $(ECO_BUILD)/synth.v $(ECO_START)/final.def
+	$(ECO_ENV) ECO_NETLIST=$(abspath $(ECO_BUILD))/synth.v ECO_PYTHON=python3 ECO_ROUTE=$(ECO_ROUTE) \
+	  $(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/eco_blanking.tcl \
+	  2>&1 | tee $(ECO_BUILD)/eco.log
+	if [ "$(ECO_ROUTE)" = held ]; then \
+	  $(ECO_ENV) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/eco_load.tcl 2>&1 \
+	    | tee -a $(ECO_BUILD)/eco.log; fi
+	@cat $(ECO_BUILD)/eco_blanking.rpt
+
+# Fill, extraction and GDS by the flow's own scripts
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def: $(ECO_BUILD)/eco_blanking.odb flow/finish.tcl
+	$(ECO_ENV) FINISH_FROM=eco_blanking $(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) \
+	  -exit flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/finish.log
+	@cat $(ECO_BUILD)/final.rpt
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
+	$(ECO_ENV) $(TIMED) $(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/final.def $@ 2>&1 | tee $(ECO_BUILD)/gds.log
+
+# Compare the ECO's top with the released one: no start cell may move, and
+# the router must leave no marker
+.PHONY: eco-blanking-compare eco-blanking-compare-selftest
+eco-blanking-compare: $(ECO_BUILD)/final.def
+	$(TIMED) python3 eco/eco_compare.py $(ECO_START)/final.def $(ECO_BUILD)/final.def \
+	  --report $(ECO_BUILD)/eco_compare.rpt
+	grep -q "^DRC markers  *0$$" $(ECO_BUILD)/eco_blanking.rpt || { grep "^DRC markers" $(ECO_BUILD)/eco_blanking.rpt; exit 1; }
+
+# Planted fault: one start cell shifted by a site must fail the comparison
+eco-blanking-compare-selftest: $(ECO_START)/final.def
+	mkdir -p $(ECO_BUILD)/selftest
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"(\n    - g_peak\S+ sg13g2_sdfrbpq_1 \+ PLACED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1), end="")' \
+	  $(ECO_START)/final.def > $(ECO_BUILD)/selftest/moved.def
+	! python3 eco/eco_compare.py $(ECO_START)/final.def $(ECO_BUILD)/selftest/moved.def \
+	  --report $(ECO_BUILD)/selftest/compare.rpt > $(ECO_BUILD)/selftest/compare.log 2>&1
+	grep -q "^compare: 1 start cells moved or resized" $(ECO_BUILD)/selftest/compare.log
+	@echo "compare selftest: the shifted cell was caught"
