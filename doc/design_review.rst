@@ -199,7 +199,7 @@ cover.
        registers of each interface as an offset from it.
      - view check: the slack of each port group under the view SDC within
        1 ps of its slack under the sign-off SDC, at slow and at fast
-     - open
+     - closed, the view check of ``make views`` at ``56364ef`` passes at slow and fast (``runs/signoff_56364ef.rst``)
    * - E3
      - The top's scan inputs enter in the south strip and the slices'
        ``scan_in`` pins are on their south edges, while about 3,470 of the
@@ -212,7 +212,7 @@ cover.
        ``scan_out`` on its north edge and the top's ``scan_out`` port.
      - the top's sign-off run (equivalence), and the scan shift check on
        the routed netlist with the new chain lengths
-     - open
+     - closed, the top's sign-off (equivalence) and the scan shift check at ``56364ef`` pass, chains of 955 to 957 flops (``runs/signoff_56364ef.rst``)
    * - E5
      - The slice's abstract keeps a solid Metal5 cover so that the top's
        router stays out of the slices. A cover that follows the real shapes
@@ -228,7 +228,7 @@ cover.
      - the router's check on a chip-level floorplan with lines on every
        reserved track, and the kit's Metal5 rules on each level's GDS with
        those lines
-     - open
+     - closed, ``make lines-check`` at ``56364ef`` passes at both levels and catches its planted faults (``runs/reserved_lines.rst``)
 
 The near-field blanking of release 1.4 (``BLANK``) is an ECO on the
 released top. The request's own findings (E1, E4) concern the ECO's form,

@@ -1,10 +1,13 @@
 Reserved chip lines
 ===================
 
-``make lines-check`` ran at ``9fb7151`` on the layouts built from commit
-``9fb7151``, with a build folder that linked to the two level folders and
-took every output in ``lines/``. Both checks passed at both levels, and each
-planted fault was caught. The whole run took 2 min 11 s at four threads.
+``make lines-check`` first ran on the layouts built from ``9fb7151``, with
+a build folder that linked to the two level folders and took every output
+in ``lines/``. Both checks passed at both levels, and each planted fault was
+caught. The whole run took 2 min 11 s at four threads. The same check then
+ran inside the clean-checkout ``make signoff`` of release 1.3 (``56364ef``),
+whose layouts are the same bytes, with the same figures
+(``runs/signoff_56364ef.rst``).
 
 Layouts
 -------

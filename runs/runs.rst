@@ -524,3 +524,14 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 0 (router and sign-off DRC)
      - 297,020 and 488,652
      - ``signoff_8b1d37e.rst`` (flat spread 0.569 ns, every own check passes)
+   * - both levels, ``make signoff`` and ``make views`` from a clean checkout, release 1.3
+     - ``56364ef``
+     - slice and top
+     - sign-off, own checks and views
+     - +0.328 (slice), +0.439 (top, sign-off)
+     - 0
+     - +0.062 (slice), +0.052 (top)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 297,025 and 490,343
+     - ``signoff_56364ef.rst`` (flat spread 0.562 ns, chains 955 to 957 flops)

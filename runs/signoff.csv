@@ -17,16 +17,16 @@ hst_slice,wire_length_um,975735
 hst_top,bench_hits_per_kcycle,1000
 hst_top,bench_hits_per_kcycle_frame,505
 hst_top,bench_report_cycles,1160
-hst_top,cell_area_um2,488652
+hst_top,cell_area_um2,490343
 hst_top,core_area_um2,5.39043e+06
 hst_top,die_area_um2,5.50847e+06
 hst_top,excepted_endpoints,4710
 hst_top,exceptions,20
-hst_top,hold_slack_ns,0.04241
+hst_top,hold_slack_ns,0.051679
 hst_top,max_delays_ns,7.272
 hst_top,period_ns,7.272
-hst_top,power_mw,99.7071
-hst_top,setup_slack_ns,0.348503
+hst_top,power_mw,99.8448
+hst_top,setup_slack_ns,0.438851
 hst_top,synth_cells,19370
 hst_top,timed_endpoints,35889
-hst_top,wire_length_um,1.79812e+06
+hst_top,wire_length_um,1.80002e+06
