@@ -136,7 +136,8 @@ Top, ``func`` setup at slow, all in the fit unit in the north strip::
     +0.481  u_fit.order[2]  -> u_fit.overflow
 
 Top, ``shift`` and ``capture`` setup at slow (40 ns), the same five paths
-in both, each bounded by the 7.272 ns crossing delay::
+in both, from the APB slave into the register file across the two clocks,
+each bounded by the 7.272 ns crossing delay, all in the north strip::
 
     +0.563  u_apb_slave.bus_address[1] -> u_regfile.read_data[15]
     +0.826  u_apb_slave.bus_address[1] -> u_regfile.read_data[17]
@@ -144,8 +145,10 @@ in both, each bounded by the 7.272 ns crossing delay::
     +0.896  u_apb_slave.bus_address[1] -> u_regfile.read_data[20]
     +0.913  u_apb_slave.bus_address[1] -> u_regfile.read_data[22]
 
-Top, hold at fast, the same five shift hops in all three modes, in the
-north strip::
+Top, hold at fast, the same five shift hops in all three modes, each from
+one register's output into the next register's shift input, in the north
+strip (register file into TDC capture, frame copy into fit unit, and within
+two peak lanes)::
 
     +0.052  u_regfile.g_threshold[0].u_byte.q[7] -> u_tdc_capture.hits[64]/SCD
     +0.057  u_frame_copy.copy_offsets[176]       -> u_fit.step[0]/SCD
@@ -154,7 +157,8 @@ north strip::
     +0.066  g_peak[2].u_peak_lane.above[11]      -> g_peak[2].u_peak_lane.previous_odd[16]/SCD
 
 Slice, ``func`` setup at slow, SRAM read data into each bank's word
-register::
+register within one bank, from the SRAM rows through a buffer in band S
+(bank 0) or band N (bank 3) and back::
 
     +0.328  g_bank[0] SRAM A_DOUT[16] -> g_bank[0].u_bank.word[16]
     +0.366  g_bank[0] SRAM A_DOUT[15] -> g_bank[0].u_bank.word[15]
@@ -163,9 +167,12 @@ register::
     +0.585  g_bank[0] SRAM A_DOUT[11] -> g_bank[0].u_bank.word[11]
 
 Slice, ``shift`` and ``capture`` setup at slow (40 ns): +26.999 to
-+27.134 ns, from the port ``seq_readout`` into ``u_readout.count``.
++27.134 ns, from the port ``seq_readout`` into ``u_readout.count``, whose
+registers sit between the SRAM rows (band C).
 
-Slice, hold at fast, the same in all three modes::
+Slice, hold at fast, the same in all three modes, bank address registers
+into their SRAM's address pins between the SRAM rows, and one tap input
+from the north edge through band N into the filter::
 
     +0.062  g_bank[2].u_bank.request_address[5] -> g_bank[2] SRAM A_ADDR[5]
     +0.076  port cfg_taps[33]                   -> u_filter.tap[4][1]
