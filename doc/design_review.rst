@@ -380,3 +380,74 @@ at bin 300 and a near return of 400 counts in each of bins 0 to 5.
        at the top, below 22,000), and the bench's frame report time with
        ``BLANK`` set, at most 1,200 cycles
      - open
+
+After B1 changed the lane rule, the specification was reviewed again from the
+same three documents and the interface, with the rows above withheld. Rows C1
+to C5 come from that review. It confirmed the B1 case (ambient 63, A = 33,
+valid), the modulo ambient at ``BLANK`` 0, 1, 9, 255, 256, 510 and 511, the
+value -2^27 below every output with signed taps, and D of at least 1 away
+from ``BLANK``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 14 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - C1
+     - The ambient divides the unblanked sum by 512, so it is low by
+       ambient x ``BLANK`` / 512 and a zone without a target can read
+       valid. Base zone with target and return, ``BLANK`` 320: k = 320 on
+       the background (y0 = 64), ambient 23, A = 41, valid. A base of 4
+       counts alone is valid from ``BLANK`` 120 at ``THRESHOLD`` 16 (the
+       model's figure; the review gave 128, leaving out the floor and the
+       lower outputs of bins 509 to 511).
+     - medium
+     - An exact mean needs a divider or a per-frame factor and a serial
+       multiply in each lane (about 1,185 of the 1,200 report cycles),
+       which the ECO does not take. The interface gives the condition
+       and tells you to raise ``THRESHOLD`` by the share, and states that
+       ``BLANK`` is meant for the first bins.
+     - the interface, Choosing ``BLANK``
+     - closed by the interface statement; the bias stays
+   * - C2
+     - A saturated cover glass return sets the saturated flag in every zone,
+       although no searched output is clipped (return of 65,535 counts in
+       bins 0 to 5, ``BLANK`` 9).
+     - low
+     - The interface states that the flag covers the blanked bins, as B3
+       chose. Masking ``ro_sat`` per pair would cost a compare a lane and
+       is left out of the ECO.
+     - the bench's B3 case (flag set at ``BLANK`` 4)
+     - closed by the interface statement
+   * - C3
+     - A flat background with no target above ``BLANK`` peaks at its first
+       searched bin, a third cause of an edge at ``BLANK`` that the
+       interface did not list (base of 4 counts, ``BLANK`` 9: k = 9,
+       edge 1, A = 2, valid 0).
+     - low
+     - The interface lists the three causes and tells you to read the edge
+       together with the valid flag.
+     - the interface, Choosing ``BLANK``
+     - closed
+   * - C4
+     - The core reset row did not name the peak lanes and the frame copy,
+       so a reset in the middle of a frame had no stated outcome for the
+       new state.
+     - low
+     - The row names them, with ``BLANK`` and its copies at 0, no result of
+       the cut frame, and frame 0 first after release.
+     - the bench's reset part of test=blank
+     - closed in the interface
+   * - C5
+     - The plan's cell figure is the difference of two syntheses and gives
+       neither the cells an ECO adds nor those it removes.
+     - low
+     - The ECO's run record gives the cells added, removed and kept against
+       the cone analysis, beside the synthesized totals.
+     - the ECO's run record
+     - open until the record of the ECO's sign-off run

@@ -419,7 +419,7 @@ One word per zone and frame, 16 a frame, in the order of global zones 0, 4,
    * - 39:24
      - amplitude
      - Peak above ambient, after gain, saturated to 16 bits. The ambient
-       is taken over all 512 bins, blanked ones included.
+       is the sum of the outputs of bins ``BLANK`` to 511 over 512.
    * - 23:18
      - frame
      - Frame number, modulo 64. The first frame after reset is 0.
@@ -430,16 +430,37 @@ One word per zone and frame, 16 a frame, in the order of global zones 0, 4,
 The arithmetic behind each field is given in the plan, section Top
 processing.
 
-In release 1.4 the peak search of each zone starts at fine bin ``BLANK``.
-A zone whose first maximum over all 512 bins lies at or above ``BLANK`` keeps
-the peak of release 1.3, and its word differs only when that peak lies on
-``BLANK`` > 0. The edge flag is then set and the offset is 0, so the position
-is 256 ``BLANK`` + ``OFFSET``\ z, clamped at 0. In a zone whose first maximum
-lies below ``BLANK``, the peak and with it the valid, amplitude, edge and
-position fields come from bins ``BLANK`` to 511 alone. A peak on ``BLANK`` > 0
-is an edge because bin ``BLANK`` - 1 is blanked and its output can exceed the
-peak, which leaves the sub-bin fit without a valid divisor. The ambient and
-the saturated flag still cover all 512 bins.
+In release 1.4 the outputs of bins below ``BLANK`` (the blanked bins) take
+part neither in the peak search nor in the ambient. A zone whose first
+maximum over all 512 bins lies at or above ``BLANK`` keeps the peak of
+release 1.3; its amplitude and valid flag change only through the ambient,
+and its edge and position only when that peak lies on ``BLANK`` > 0. The edge
+flag is then set and the offset is 0, so the position is 256 ``BLANK`` +
+``OFFSET``\ z, clamped at 0. In a zone whose first maximum lies below
+``BLANK``, the peak and with it the valid, amplitude, edge and position
+fields come from bins ``BLANK`` to 511 alone.
+
+Choosing ``BLANK``:
+
+- The slices filter the counts before the peak search, and the filter
+  carries a near return floor((``TAPS`` - 1) / 2) bins further. Set
+  ``BLANK`` to at least the last bin of the return plus floor((``TAPS`` -
+  1) / 2) + 1, which is 4 bins past the return with 7 taps.
+- An edge result at k = ``BLANK`` has three causes, which the word cannot
+  tell apart. The search started on the return's falling tail because
+  ``BLANK`` is too small; a real target peaks exactly on ``BLANK`` and is
+  reported without its sub-bin fit (up to half a bin off); or no target
+  lies above ``BLANK`` and the flat background peaks at its first searched
+  bin. Read such a result together with its valid flag.
+- The saturated flag still covers all 512 bins: a saturated count in the
+  blanked bins sets it on a result whose searched outputs were not clipped.
+- The ambient leaves out the blanked bins but still divides by 512, so it is
+  lower by ambient x ``BLANK`` / 512, and A higher by the same amount. A
+  zone with no target reads valid once that share reaches ``THRESHOLD``:
+  with a flat background of 64 per output, from ``BLANK`` 120 at
+  ``THRESHOLD`` 16. Raise ``THRESHOLD`` by the expected ambient x ``BLANK``
+  / 512. ``BLANK`` is meant for the first bins of the zone, where the share
+  is a few percent.
 
 Requests that meet
 ------------------
@@ -507,8 +528,10 @@ either can be asserted alone at any time.
    * - Event
      - Outcome
    * - ``core_rst_n`` asserted
-     - The sequencer, slices, fit unit, result buffer and register file
-       return to their reset values at once. ``res_valid``, ``tdc_gate`` and
+     - The sequencer, slices, peak lanes, frame copy, fit unit, result
+       buffer and register file return to their reset values at once
+       (``BLANK`` and its copies to 0). No result of the frame that the
+       reset cut is sent, and the first frame after release is frame 0. ``res_valid``, ``tdc_gate`` and
        ``lt_strobe`` go low and ``lt_phase`` to 0. TDC hits are ignored and
        not counted. After release each slice clears its SRAMs for 256 cycles
        before ``READY`` is set.

@@ -179,13 +179,19 @@ Top processing
 A peak lane above each slice takes its two outputs per cycle. For each zone it
 forms
 
-- the sum S of the 512 outputs, 37-bit signed, blanked bins included,
-- the first maximum y0 over the bins k >= ``BLANK`` and its bin k (a later
-  output replaces it only when it is strictly greater),
-- the neighbours y- = y[k - 1] and y+ = y[k + 1], each 0 where the bin does
-  not exist. With k = ``BLANK`` > 0, y- is the output of a blanked bin,
+- the lane value v[k] of each bin: the output y[k], or -2^27 for a bin below
+  ``BLANK`` (a blanked bin),
+- the sum S of the 512 lane values, 37-bit signed,
+- the first maximum y0 of the lane values and its bin k (a later value
+  replaces it only when it is strictly greater),
+- the neighbours y- = v[k - 1] and y+ = v[k + 1], each 0 where the bin does
+  not exist,
 - the flag k = ``BLANK`` > 0,
 - the saturated flag, set when ``ro_sat`` was high in the zone.
+
+No output reaches -2^27: with at most 12 taps of at least -128 and counts of
+at most 65,535 the least output is -100,661,760. A blanked bin is therefore
+below every searched bin, and k >= ``BLANK`` in every zone.
 
 ``BLANK`` is the near-field blanking of release 1.4, taken from the frame
 copy. Release 1.3 has no ``BLANK`` register and follows every rule of this
@@ -201,18 +207,21 @@ computes:
    * - Quantity
      - Definition
    * - ambient
-     - S >>> 9 (floor of S / 512)
+     - (S >>> 9) + 2^18 ``BLANK``, taken modulo 2^28. Each blanked bin adds
+       -2^27 to S, which is -2^18 after the shift, so this is the floor of
+       the sum of the unblanked outputs over 512
    * - A
      - y0 - ambient, 29-bit signed
    * - valid
      - A >= ``THRESHOLD``
    * - edge
      - k = ``BLANK`` or k = 511. Because k >= ``BLANK``, k = 0 is an edge
-       only with ``BLANK`` = 0, the rule of release 1.3.
+       only with ``BLANK`` = 0, the rule of release 1.3. At k = ``BLANK`` >
+       0, y- is the value of a blanked bin, so the fit is not made there
    * - D
      - 2 y0 - y- - y+, used only away from the edges, where it is at least 1
-       because y0 is the first maximum of the bins searched, y- belongs to
-       one of them and y+ is at most y0
+       because y0 is the first maximum of the lane values, y- comes before it
+       and y+ is at most y0
    * - Q
      - floor(128 \|y+ - y-\| / D), from a serial divider of 8 steps. Q is at
        most 128 because \|y+ - y-\| <= D.
@@ -242,40 +251,58 @@ and ``BLANK`` keeps the peak search above it. The slices are unchanged, and
 the change lies in the peak lanes, the fit unit, the register file and the
 frame copy.
 
-The lane starts its search at pair ``BLANK`` >> 1, which always replaces the
-maximum and its neighbours, so the loads of earlier pairs in the zone are
-overwritten. When ``BLANK`` is odd the start pair offers only its odd bin. At
-the hand-over the lane compares k with ``BLANK`` and passes the fit unit the
-result as a registered flag. The fit ORs the flag into the edge flag, and
-while the flag is set the divider takes only zero quotient bits, so Q and the
-offset are 0. D can be 0 or negative at such a peak, and the divider still
-runs its 8 steps on it. The decision stays off the top's worst setup path,
-from the fit unit's lane select to the divider's divisor register, and the
-position logic is as in release 1.3. With ``BLANK`` = 0 the search starts at
-pair 0 and the flag is never set, so every register of release 1.3 takes the
-values it takes there.
+The lane replaces each blanked output by -2^27 as it registers the slice's
+pair, before the search and the sum, and the rest of the lane is as in
+release 1.3: the search keeps the first maximum of the lane values, which
+lies at or above ``BLANK``. The rule touches only the lane's two input
+registers and the upper ten bits of the ambient, which the ECO then changes
+and no more. Each lane keeps its own copy of ``BLANK``, loaded from the frame
+copy every cycle, so that the compare with the slice's pair index stays
+inside the lane. The copy lags the frame copy by one cycle, and the first
+pair of a readout reaches the lane many cycles after readout start. At the
+hand-over the lane compares k with ``BLANK`` and passes
+the fit unit the result as a registered flag. The fit ORs the flag into the
+edge flag, and while the flag is set the divider takes only zero quotient
+bits, so Q and the offset are 0. D can be out of range at such a peak, since
+y- is -2^27, and the divider still runs its 8 steps on it. The decision stays
+off the top's worst setup path, from the fit unit's lane select to the
+divider's divisor register, and the position logic is as in release 1.3.
+With ``BLANK`` = 0 no bin is blanked, the ambient adds 0 and the flag is
+never set, so every register of release 1.3 takes the values it takes there.
 
-The ambient keeps every bin. A near return whose outputs sum to R raises the
-ambient by R / 512 and lowers A by the same amount, which ``THRESHOLD``
-must allow for. The alternatives cost more than the ECO can
-take:
+The ambient is the sum of the unblanked outputs over 512. Keeping the
+blanked bins would let a near return of outputs summing to R raise the
+ambient by R / 512, and in the case the change is made for (a return of 400
+counts in bins 0 to 5 and a target of 8 counts at bin 300, ``BLANK`` 9) the
+ambient would be 131 against 64, and the target invalid. Leaving the blanked
+bins out gives 63 there. Its bias is ambient x ``BLANK`` / 512 in every zone,
+about one count here. The choices, from trial syntheses of the patched top
+with the flow's mapping at the slow corner:
 
-- The mean of the unblanked bins, S over 512 - ``BLANK``, needs a division
-  that no shift can do. A serial divider of 28 steps in each peak lane costs
-  about 400 cells, and masking the blanked outputs out of S about 180 cells,
-  together about 2,300 cells for the four lanes against the 2,626 cells left
-  to the top's limit. It also adds about 29 cycles to the frame report time
-  (1,195 of 1,200). One divider in the fit unit would add 28 steps to each
-  zone, and the report time would reach about 1,280 cycles.
-- The sum of the unblanked bins shifted by 9 costs about 730 cells and no
-  cycle, but it is not a mean. It lowers the ambient of every zone by the
-  share ``BLANK`` / 512, with or without a near return.
+- S over 512 - ``BLANK``, the exact mean of the unblanked bins, needs a
+  division that no shift can do: a serial divider of 28 steps in each lane,
+  about 400 cells a lane and about 29 more cycles in the frame report time
+  (1,195 of 1,200). Not taken: it leaves the frame report time 5 cycles of
+  margin and adds more than 1,600 cells to an ECO.
+- The sum of the unblanked outputs over 512, taken by the lane's own sum
+  from the replaced values and corrected in the ambient's upper ten bits:
+  chosen. The top synthesizes to 19,629 cells, 255 more than release 1.3,
+  with 58 more flops (``BLANK``, its frame copy, and a copy and one flag a
+  lane). It adds no cycle, so the frame report time below holds for both
+  releases.
 
-These cell counts come from a trial synthesis of the divider and of the masked
-sum alone, with the flow's mapping at the slow corner. Blanking as specified
-adds 22 flops (``BLANK``, its frame copy and one flag a lane) and synthesizes
-to 19,516 cells at the top, 142 more than release 1.3. It adds no cycle, so
-the frame report time below holds for both releases.
+Three limits of the rule are stated in the interface:
+
+- The slices filter before the lanes see any bin, so the filter carries a
+  return floor((``TAPS`` - 1) / 2) bins further. ``BLANK`` must be at least
+  the last bin of the return plus floor((``TAPS`` - 1) / 2) + 1, 4 bins past
+  it with 7 taps, or the search starts on the return's falling tail and
+  reports it at k = ``BLANK`` with the edge flag.
+- A peak exactly on ``BLANK`` > 0 is reported as an edge with offset 0, even
+  when its blanked neighbour is smaller, so its fit is lost (up to half a
+  bin). The lane does not keep the blanked neighbour's output.
+- The saturated flag is the rule of release 1.3: it is set when ``ro_sat``
+  was high anywhere in the zone, blanked bins included.
 
 Frame report time
 ~~~~~~~~~~~~~~~~~

@@ -10,21 +10,34 @@ ECO_START ?= $(BUILD)/hst_top
 ECO_SLICE ?= $(BUILD)/hst_slice
 ECO_SRC := $(ECO_BUILD)/src
 ECO_ROUTE ?= full
-ECO_THREADS ?= 4
+ECO_FREE ?= 1
+ECO_THREADS ?= 7
 ECO_ENV = LEVEL=hst_top OUT_DIR=$(abspath $(ECO_BUILD)) SDC=constraints/hst_top_func.sdc \
   SLICE_DIR=$(abspath $(ECO_SLICE)) ECO_START=$(abspath $(ECO_START)) ECO_THREADS=$(ECO_THREADS)
 
 .PHONY: eco-blanking eco-blanking-synth eco-blanking-route
-eco-blanking: $(ECO_BUILD)/final.gds
+eco-blanking: $(ECO_BUILD)/final.gds $(ECO_BUILD)/design.json
 eco-blanking-synth: $(ECO_BUILD)/synth.v
-eco-blanking-route: $(ECO_BUILD)/eco_blanking.odb
+eco-blanking-route: $(ECO_BUILD)/eco_routed.def
 
-# Patch a copy of the released sources
-$(ECO_SRC)/rtl/hst_top.sv: eco/blanking_rtl.patch $(RTL_FILES)
+# Patch a copy of the released sources: RTL, model, bench and vectors
+ECO_COPY := rtl flow constraints eco model tb tests designs
+$(ECO_SRC)/rtl/hst_top.sv: eco/blanking.patch $(RTL_FILES) $(wildcard model/*.py tb/*.sv) designs/hst_top.json
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl flow constraints eco $(ECO_SRC)/
-	cd $(ECO_SRC) && patch -p1 --quiet < eco/blanking_rtl.patch
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --quiet < eco/blanking.patch
+
+# The patched design for sign-off, its paths from the repository's root
+$(ECO_BUILD)/design.json: $(ECO_SRC)/rtl/hst_top.sv
+	python3 -c 'import json, sys; \
+	  src = sys.argv[1]; design = json.load(open(src + "/designs/hst_top.json")); \
+	  moved = lambda path: f"{src}/{path}" if path.split("/")[0] in ("rtl", "tb", "tests", "model") else path; \
+	  design["files"] = [moved(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+	  design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]; \
+	  design["model"] = moved(design["model"]); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
 
 # Synthesize the patched top as the released one was
 $(ECO_BUILD)/synth.v: $(ECO_SRC)/rtl/hst_top.sv $(ECO_SLICE)/hst_slice_ports.lib
@@ -35,16 +48,32 @@ $(ECO_BUILD)/synth.v: $(ECO_SRC)/rtl/hst_top.sv $(ECO_SLICE)/hst_slice_ports.lib
 	@cat $(ECO_BUILD)/synth.rpt
 
 # Transplant the cones into the routed top read from its DEF, and route
-$(ECO_BUILD)/eco_blanking.odb: eco/eco_blanking.tcl eco/eco_cones.py eco/eco_hold.tcl eco/eco_splice.py \
-    eco/eco_load.tcl eco/changed_registers.txt \
+$(ECO_BUILD)/eco_routed.def: eco/eco_blanking.tcl eco/eco_cones.py eco/eco_free.tcl eco/eco_hold.tcl \
+    eco/eco_splice.py eco/eco_load.tcl eco/changed_registers.txt \
     $(ECO_BUILD)/synth.v $(ECO_START)/final.def
-	$(ECO_ENV) ECO_NETLIST=$(abspath $(ECO_BUILD))/synth.v ECO_PYTHON=python3 ECO_ROUTE=$(ECO_ROUTE) \
+	$(ECO_ENV) ECO_NETLIST=$(abspath $(ECO_BUILD))/synth.v ECO_PYTHON=python3 ECO_ROUTE=$(ECO_ROUTE) ECO_FREE=$(ECO_FREE) \
 	  $(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/eco_blanking.tcl \
 	  2>&1 | tee $(ECO_BUILD)/eco.log
 	if [ "$(ECO_ROUTE)" = held ]; then \
 	  $(ECO_ENV) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/eco_load.tcl 2>&1 \
 	    | tee -a $(ECO_BUILD)/eco.log; fi
 	@cat $(ECO_BUILD)/eco_blanking.rpt
+
+# Diodes on the new routes' antenna nets, in a session that reads the route
+# from its DEF, and the nets of any router marker routed again
+$(ECO_BUILD)/eco_antenna.def: $(ECO_BUILD)/eco_routed.def eco/eco_antenna.tcl eco/eco_clean.tcl
+	$(ECO_ENV) $(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/eco_antenna.tcl \
+	  2>&1 | tee $(ECO_BUILD)/eco_antenna.log
+	@tail -5 $(ECO_BUILD)/eco_blanking.rpt
+
+# Setup closed by sizing up the ECO's own gates on extracted wires, their
+# nets routed again
+$(ECO_BUILD)/eco_blanking.odb: $(ECO_BUILD)/eco_antenna.def eco/eco_timing.tcl eco/eco_clean.tcl
+	$(ECO_ENV) ECO_TIMING_STEP=extract $(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) \
+	  -exit eco/eco_timing.tcl 2>&1 | tee $(ECO_BUILD)/eco_extract.log
+	$(ECO_ENV) ECO_TIMING_STEP=repair $(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) \
+	  -exit eco/eco_timing.tcl 2>&1 | tee $(ECO_BUILD)/eco_timing.log
+	@tail -4 $(ECO_BUILD)/eco_blanking.rpt
 
 # Fill, extraction and GDS by the flow's own scripts
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def: $(ECO_BUILD)/eco_blanking.odb flow/finish.tcl
@@ -72,3 +101,14 @@ eco-blanking-compare-selftest: $(ECO_START)/final.def
 	  --report $(ECO_BUILD)/selftest/compare.rpt > $(ECO_BUILD)/selftest/compare.log 2>&1
 	grep -q "^compare: 1 start cells moved or resized" $(ECO_BUILD)/selftest/compare.log
 	@echo "compare selftest: the shifted cell was caught"
+
+# The sign-off configuration, from the top's and the cells that the ECO
+# sweeps. The estimates are the placed stage's counts: 865 cells added, 53
+# swept, and 1,434 touched nets with 3,392 freed beside the new cells.
+.PHONY: eco-toml
+eco-toml: $(ECO_BUILD)/eco_routed.def
+	python3 eco/eco_toml.py --removed $(ECO_BUILD)/eco_removed.txt --added-estimate 865 \
+	  --removed-estimate 53 --rerouted-estimate 4826 --output signoff/hst_top_eco.toml
+
+include eco/eco_checks.mk
+include eco/eco_views.mk

@@ -128,7 +128,7 @@ progress "created [llength $eco_nets] nets, [llength $eco_cells] gates and [llen
 set old_data {}
 set deferred {}
 foreach entry $eco_connections {
-  lassign $entry inst_name pin kind target
+  lassign $entry inst_name pin kind target register
   set inst [find_inst $inst_name]
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -136,7 +136,7 @@ foreach entry $eco_connections {
   }
   set old [$iterm getNet]
   if {$old ne "NULL"} {
-    lappend old_data [list $old $inst_name]
+    lappend old_data [list $old $register]
     touch $old
     $iterm disconnect
   }
@@ -145,7 +145,7 @@ foreach entry $eco_connections {
     $iterm connect $net
     touch $net
   } else {
-    lappend deferred [list $iterm $target]
+    lappend deferred [list $iterm $target $register]
   }
 }
 progress "[expr {[llength $eco_connections] - [llength $deferred]}] pins on new nets, [llength $old_data] data pins moved"
@@ -180,6 +180,7 @@ foreach entry $deferred {
   dict set protected [lindex $entry 1 0] 1
 }
 set removed {}
+set old_inputs [dict create]
 set queue $old_data
 while {[llength $queue]} {
   set queue [lassign $queue entry]
@@ -215,6 +216,7 @@ while {[llength $queue]} {
     if {$input ne "NULL" && ![$input isSpecial] && ![$iterm isOutputSignal]} {
       touch $input
       lappend queue [list $input $register]
+      dict set old_inputs $register [$input getName] 1
     }
   }
   lappend removed [list [$inst getName] $master "fan-in of $register, dead after the patch"]
@@ -231,14 +233,64 @@ close $channel
 
 # Join each remaining pin to the nearest of its nets that has room under the
 # fanout limit of 8. Where none has room, a new buffer takes the new loads of
-# the nearest, or its furthest old load when it has no new ones.
+# the nearest, or its furthest old load when it has no new ones, and its net
+# serves the later pins of the same nets.
 set fanout_limit 8
 set buffers {}
+set crowded_leaves 0
+# First give each pin the slot that the swept logic it replaces left on a
+# net that fed its register's old cone
+set remaining {}
+set slot_joins 0
 foreach entry $deferred {
-  lassign $entry iterm candidates
+  lassign $entry iterm candidates register
   set inst [$iterm getInst]
   set best ""
   set best_distance 1e18
+  foreach name $candidates {
+    if {![dict exists $old_inputs $register $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [load_count $net] >= $fanout_limit} {
+      continue
+    }
+    set gap [distance $inst $net]
+    if {$gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    lappend remaining $entry
+    continue
+  }
+  $iterm connect $best
+  touch $best
+  incr slot_joins
+}
+progress "$slot_joins pins took the slots of the logic they replace"
+
+set splits [dict create]
+foreach entry $remaining {
+  lassign $entry iterm candidates register
+  set group $candidates
+  if {[dict exists $splits $group]} {
+    lappend candidates {*}[dict get $splits $group]
+  }
+  set inst [$iterm getInst]
+  set best ""
+  set best_distance 1e18
+
+  # The nets that fed the register's old cone come first, so the new logic
+  # takes the tree taps that the swept logic used
+  set preferred {}
+  if {[dict exists $old_inputs $register]} {
+    set preferred [lmap name $candidates {expr {[dict exists $old_inputs $register $name] ? $name : [continue]}}]
+  }
+  if {[llength $preferred]} {
+    set candidates [concat $preferred [lmap name $candidates {expr {$name in $preferred ? [continue] : $name}}]]
+  }
   set nearest ""
   set nearest_distance 1e18
   foreach name $candidates {
@@ -251,10 +303,19 @@ foreach entry $deferred {
       set nearest $net
       set nearest_distance $gap
     }
+    if {$name in $preferred} {
+      set gap [expr {$gap - 1e12}]
+    }
     if {[load_count $net] < $fanout_limit && $gap < $best_distance} {
       set best $net
       set best_distance $gap
     }
+  }
+  # A clock pin takes the nearest leaf of its tree, since a buffer there
+  # would skew the frozen flops behind it
+  if {$best eq "" && [[$iterm getMTerm] getName] eq "CLK"} {
+    set best $nearest
+    incr crowded_leaves
   }
   if {$best eq "" && $nearest ne ""} {
     set moving {}
@@ -290,6 +351,7 @@ foreach entry $deferred {
     }
     lappend buffers $buffer
     lappend new_cells $buffer
+    dict lappend splits $group [$split getName]
     touch $nearest
     set best $split
   }
@@ -299,9 +361,59 @@ foreach entry $deferred {
   $iterm connect $best
   touch $best
 }
-progress "[llength $deferred] pins joined to routed nets, [llength $buffers] buffers added for the fanout limit"
+progress "[llength $deferred] pins joined to routed nets, [llength $buffers] buffers added for the fanout limit, $crowded_leaves clock leaves above it"
 if {[llength $buffers]} {
   legalize $buffers
+}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Repair the new logic alone: every start cell and every net that the ECO did
+# not create is held, so only new cells are sized and only new nets buffered
+set new_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" && ![$net isSpecial]} {
+    dict set new_nets [$net getName] 1
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+progress "repair the new logic, [dict size $new_nets] nets free"
+estimate_parasitics -placement
+puts [join [slack_lines [list [lindex $corners 0] [lindex $corners end]]] \n]
+repair_design
+write_db $out/eco_unrepaired.odb
+repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend repaired $inst
+  }
+}
+legalize $repaired
+estimate_parasitics -placement
+puts [join [slack_lines [list [lindex $corners 0] [lindex $corners end]]] \n]
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    touch $net
+  }
 }
 
 # Put each new flop into the scan chain after a flop on its clock leaf
@@ -377,10 +489,6 @@ foreach entry $eco_flops {
   incr scan_links
   progress "scan: [$flop getName] after [$previous getName], before [[$next getInst] getName]"
 }
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
 # Count the change against the routed top
 set added 0
 set moved {}
@@ -423,9 +531,16 @@ set channel [open $out/eco_touched.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
 
+if {$route_mode eq "none"} {
+  progress "placed only, not routed"
+  exit
+}
 if {$route_mode eq "held"} {
   source eco/eco_hold.tcl
   return
+}
+if {[info exists ::env(ECO_FREE)] && $::env(ECO_FREE)} {
+  source eco/eco_free.tcl
 }
 if {$route_mode eq "incremental"} {
   global_route -end_incremental -allow_congestion
@@ -439,7 +554,8 @@ set channel [open $out/eco_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 set antennas [check_antennas -report_file $out/eco_antennas.rpt]
-write_db $out/eco_blanking.odb
+write_db $out/eco_routed.odb
+write_def $out/eco_routed.def
 
 # Summary
 set report [open $out/eco_blanking.rpt a]

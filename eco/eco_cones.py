@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import hashlib
 import re
 import sys
 import time
@@ -26,6 +27,7 @@ def read_liberty(paths):
     token = re.compile(
         r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)|\b(?:pin|bus)\s*\(\s*"?([\w$\[\]]+)"?\s*\)'
         r'|\bdirection\s*:\s*"?(\w+)"?|\b(ff|latch|clock_gating_integrated_cell)\b'
+        r'|\bfunction\s*:\s*"([^"]*)"'
     )
     for path in paths:
         with open(path) as channel:
@@ -40,7 +42,72 @@ def read_liberty(paths):
                 directions[cell][pin] = match.group(3)
             elif match.group(4) and cell:
                 sequential.add(cell)
+            elif match.group(5) is not None and cell and pin:
+                FUNCTIONS[cell][pin] = match.group(5)
     return directions, sequential
+
+
+# Output functions of the combinational cells, as Liberty writes them
+FUNCTIONS = collections.defaultdict(dict)
+
+# Signatures: every net's value under the same random words at the leaves,
+# one bit a pattern. Leaves are register and macro outputs, ports and ties,
+# named alike in both netlists.
+PATTERNS = 8192
+ALL = (1 << PATTERNS) - 1
+
+
+def leaf_value(key):
+    return int.from_bytes(hashlib.shake_256(key.encode()).digest(PATTERNS // 8), "little")
+
+
+COMPILED = {}
+
+
+def evaluate(master, pin, values):
+    key = (master, pin)
+    if key not in COMPILED:
+        text = FUNCTIONS[master][pin]
+        if text.strip() in ("0", "1"):
+            COMPILED[key] = ALL if text.strip() == "1" else 0
+            return COMPILED[key]
+        expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+        if not re.fullmatch(r"[\w\s~&|^()]*", expression):
+            raise ValueError(f"cannot read the function {text!r} of {master}/{pin}")
+        COMPILED[key] = compile(expression, f"{master}/{pin}", "eval")
+    if isinstance(COMPILED[key], int):
+        return COMPILED[key]
+    return eval(COMPILED[key], {"__builtins__": {}}, values) & ALL
+
+
+# Value of each net named in wanted, through the drivers given by source(net):
+# ("leaf", key), ("const", value) or ("gate", master, output pin, {pin: net})
+def signatures(nets, source, memo):
+    expanded = set()
+    for start in nets:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in memo:
+                stack.pop()
+                continue
+            kind = source(net)
+            if kind[0] == "leaf":
+                memo[net] = leaf_value(kind[1])
+            elif kind[0] == "const":
+                memo[net] = kind[1]
+            else:
+                master, out_pin, inputs = kind[1], kind[2], kind[3]
+                waiting = [n for n in inputs.values() if n not in memo]
+                if waiting:
+                    if net in expanded:
+                        raise ValueError(f"combinational loop through {net}")
+                    expanded.add(net)
+                    stack.extend(waiting)
+                    continue
+                memo[net] = evaluate(master, out_pin, {pin: memo[n] for pin, n in inputs.items()})
+            stack.pop()
+    return memo
 
 
 # Bits of a connection, most significant first
@@ -166,6 +233,7 @@ class Routed:
         self.drivers = {}
         self.loads = collections.defaultdict(list)
         self.port_nets = {}
+        self.tainted = set()
         with open(path) as channel:
             for line in channel:
                 fields = line.split()
@@ -184,7 +252,7 @@ class Routed:
                         self.drivers[net] = (inst, pin)
                     else:
                         self.loads[net].append((inst, pin))
-                elif fields[0] == "B" and fields[4] == "SIGNAL":
+                elif fields[0] == "B" and fields[4] not in ("POWER", "GROUND"):
                     net = plain(fields[2])
                     self.db_names[net] = fields[2]
                     self.port_nets[fields[1]] = net
@@ -213,12 +281,22 @@ class Routed:
         for current in found:
             for inst, pin in self.loads.get(current, []):
                 if inst != "PORT" and re.match(r"sg13g2_buf_\d+$", self.master(inst)):
-                    found.append(self.pins[inst]["X"])
+                    if self.pins[inst]["X"] not in self.tainted:
+                        found.append(self.pins[inst]["X"])
         return found
 
 
 def is_buffer(master):
     return re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", master) is not None
+
+
+def shared_scope(first, second):
+    count = 0
+    for a, b in zip(first.split(".")[:-1], second.split(".")[:-1]):
+        if a != b:
+            break
+        count += 1
+    return count
 
 
 def family(master):
@@ -255,6 +333,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--write-registers", action="store_true",
+                        help="write the register list that the signatures give, and stop")
     args = parser.parse_args()
 
     directions, sequential = read_liberty(args.liberty)
@@ -263,18 +343,6 @@ def main():
     progress(f"{len(instances)} instances in {args.netlist}")
     routed = Routed(args.routed)
     progress(f"{len(routed.insts)} instances in {args.routed}")
-
-    # Read the register list
-    registers = []
-    with open(args.registers) as channel:
-        for line in channel:
-            line = line.split("#")[0].strip()
-            if not line:
-                continue
-            name, reason = line.split(None, 1)
-            registers.append((name, reason.split(":")[0]))
-    if not registers:
-        sys.exit("cones: the register list is empty")
 
     # Drivers of the patched netlist
     def resolve(bit):
@@ -296,6 +364,103 @@ def main():
     for bit, direction in port_bits.items():
         if direction == "input":
             drivers[bit] = ("PORT", bit)
+
+
+    # Signatures of every routed net and of every patched net
+    def routed_source(net):
+        source = routed.drivers.get(net)
+        if source is None:
+            raise KeyError(f"the routed net {net} has no driver")
+        inst, pin = source
+        if inst == "PORT":
+            return ("leaf", f"port:{pin}")
+        master = routed.master(inst)
+        if master in sequential or pin not in FUNCTIONS.get(master, {}):
+            return ("leaf", f"pin:{inst}/{pin}")
+        inputs = {p: n for p, n in routed.pins[inst].items()
+                  if pin_direction(directions, master, p) == "input"}
+        return ("gate", master, pin, inputs)
+
+    def patched_source(bit):
+        if bit in ("1'b0", "1'b1"):
+            return ("const", ALL if bit == "1'b1" else 0)
+        source = drivers.get(bit)
+        if source is None:
+            raise KeyError(f"the patched net {bit} has no driver")
+        inst, pin = source
+        if inst == "PORT":
+            return ("leaf", f"port:{bit}")
+        master, pins = instances[inst]
+        if master in sequential or pin not in FUNCTIONS.get(master, {}):
+            return ("leaf", f"pin:{inst}/{pin}")
+        inputs = {p: resolve(n) for p, n in pins.items()
+                  if pin_direction(directions, master, p) == "input"}
+        return ("gate", master, pin, inputs)
+
+    routed_sig = signatures([net for net in routed.drivers], routed_source, {})
+    by_signature = collections.defaultdict(list)
+    for net, value in routed_sig.items():
+        by_signature[value].append(net)
+    progress(f"{len(routed_sig)} routed nets simulated on {PATTERNS} patterns, "
+             f"{len(by_signature)} distinct functions")
+    patched_sig = signatures(list(drivers), patched_source, {})
+    progress(f"{len(patched_sig)} patched nets simulated")
+
+    # Changed registers: a register of the patched netlist whose next state
+    # differs from the routed register of the same name; new: not in the
+    # routed top. A clock gate or a reset that differs is not handled.
+    derived = []
+    faults = []
+    for name in sorted(instances):
+        master, pins = instances[name]
+        if master not in sequential:
+            continue
+        if "D" not in pins:
+            if name in routed.insts:
+                for pin, bit in pins.items():
+                    if pin_direction(directions, master, pin) != "input":
+                        continue
+                    net = routed.pins[name].get(pin)
+                    if net is None or patched_sig[resolve(bit)] != routed_sig[net]:
+                        faults.append(f"the clock gate {name} changes at {pin}")
+            continue
+        if name not in routed.insts:
+            derived.append((name, "new"))
+            continue
+        for pin in ("RESET_B", "SET_B"):
+            if pin in pins and patched_sig[resolve(pins[pin])] != routed_sig[routed.pins[name][pin]]:
+                faults.append(f"the register {name} changes at {pin}")
+        if patched_sig[resolve(pins["D"])] != routed_sig[routed.pins[name]["D"]]:
+            derived.append((name, "changed"))
+    if faults:
+        sys.exit("cones: " + "; ".join(faults[:10]))
+    progress(f"{len(derived)} registers to patch: "
+             f"{sum(kind == 'changed' for name, kind in derived)} changed, "
+             f"{sum(kind == 'new' for name, kind in derived)} new")
+    if args.write_registers:
+        with open(args.registers, "w") as channel:
+            channel.write("# Registers that the blanking patch adds or whose next state it changes,\n"
+                          "# found by eco/eco_cones.py --write-registers (generated, do not edit)\n")
+            for name, kind in derived:
+                channel.write(f"{name:50s} {kind}\n")
+        return
+
+    # The committed list must be what the signatures give
+    registers = []
+    with open(args.registers) as channel:
+        for line in channel:
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            name, kind = line.split()
+            registers.append((name, kind))
+    if not registers:
+        sys.exit("cones: the register list is empty")
+    if sorted(registers) != sorted(derived):
+        missing = sorted(set(derived) - set(registers))
+        extra = sorted(set(registers) - set(derived))
+        sys.exit(f"cones: the register list differs from the signatures: "
+                 f"{len(missing)} missing (first {missing[:3]}), {len(extra)} not changed (first {extra[:3]})")
 
     new_registers = [name for name, kind in registers if kind == "new"]
     changed_registers = [name for name, kind in registers if kind == "changed"]
@@ -325,7 +490,18 @@ def main():
     connections = []
     cone_of = collections.defaultdict(set)
     reused = set()
+    matched = set()
+    inverted = set()
     counter = [0]
+    alternates = {}
+    owner = {}
+
+    # Of the routed nets with one function, the one driven by a gate rather
+    # than a buffer; the others stay candidates for the join
+    def choose(nets):
+        ranked = sorted(nets, key=lambda net: (routed.canonical(net) != net, net))
+        alternates[ranked[0]] = ranked
+        return ranked[0]
 
     def new_net(hint=None):
         if hint and hint not in routed.db_names and hint not in new_nets:
@@ -375,6 +551,26 @@ def main():
                 mapping[current] = found
                 stack.pop()
                 continue
+            # A net whose function a routed net already computes is taken
+            # from the routed top, and its cone is not walked
+            value = patched_sig[current]
+            if value in by_signature:
+                mapping[current] = ("routed", choose(by_signature[value]))
+                matched.add(current)
+                stack.pop()
+                continue
+            if (ALL ^ value) in by_signature:
+                counter[0] += 1
+                cell = f"eco_blank_{counter[0]}"
+                new_cells.append((cell, "sg13g2_inv_1", "complement"))
+                owner[cell] = register
+                connections.append((cell, "A", "routed", choose(by_signature[ALL ^ value])))
+                net = new_net()
+                connections.append((cell, "Y", "new", net))
+                mapping[current] = ("new", net)
+                inverted.add(current)
+                stack.pop()
+                continue
             inst, out_pin = drivers[current]
             master, pins = instances[inst]
             inputs = {pin: resolve(net) for pin, net in pins.items()
@@ -392,7 +588,7 @@ def main():
                     reused.add(inst)
                     continue
                 key = gate_key(master, {pin: value for pin, (kind, value) in mapped.items()})
-                if key in index:
+                if key in index and index[key] not in routed.tainted:
                     mapping[current] = ("routed", index[key])
                     reused.add(inst)
                     continue
@@ -400,6 +596,7 @@ def main():
             counter[0] += 1
             cell = f"eco_blank_{counter[0]}"
             new_cells.append((cell, master, inst))
+            owner[cell] = register
             for pin, (kind, value) in mapped.items():
                 connections.append((cell, pin, kind, value))
             for pin in outputs:
@@ -434,18 +631,169 @@ def main():
             net = resolve(pins[pin])
             if net not in mapping:
                 mapping[net] = ("new", new_net(net))
+    # A changed register keeps as much of its routed cone as still serves:
+    # walking down from D, a routed gate of the patched gate's family whose
+    # output feeds only this cone is kept, and each of its inputs that
+    # computes the wrong function is followed in turn, or rewired to new
+    # logic where the two netlists part
+    paired = set()
+    rewired = []
+
+    def buffer_depth(net):
+        depth = 0
+        while net in routed.drivers and routed.drivers[net][0] != "PORT":
+            inst = routed.drivers[net][0]
+            if not is_buffer(routed.master(inst)):
+                break
+            net = routed.pins[inst]["A"]
+            depth += 1
+        return depth
+
+    def live_loads(net):
+        return [(inst, pin) for inst, pin in routed.loads.get(net, [])
+                if inst == "PORT" or "antenna" not in routed.master(inst)]
+
+    def patched_gate(net):
+        source = drivers.get(net)
+        if source is None or source[0] == "PORT":
+            return None
+        master = instances[source[0]][0]
+        if master in sequential or source[1] not in FUNCTIONS.get(master, {}):
+            return None
+        return source[0]
+
+    def routed_gate(net):
+        source = routed.drivers.get(net)
+        if source is None or source[0] == "PORT":
+            return None
+        master = routed.master(source[0])
+        if master in sequential or source[1] not in FUNCTIONS.get(master, {}):
+            return None
+        return source[0]
+
+    def rewire(patched_net, routed_net, register, sink, dry=False):
+        patched_net = resolve(patched_net)
+        if patched_sig[patched_net] == routed_sig[routed_net]:
+            return
+        gate = patched_gate(patched_net)
+        other = routed_gate(routed_net)
+        single = len(live_loads(routed_net)) == 1
+        if gate and is_buffer(instances[gate][0]):
+            rewire(instances[gate][1]["A"], routed_net, register, sink, dry)
+            return
+        if other and single and is_buffer(routed.master(other)) and other not in paired:
+            paired.add(other)
+            rewire(patched_net, routed.pins[other]["A"], register, (other, "A"), dry)
+            return
+        if (gate and other and single and other not in paired
+                and family(instances[gate][0]) == family(routed.master(other))):
+            paired.add(other)
+            master = instances[gate][0]
+            patched_inputs = {pin: resolve(net) for pin, net in instances[gate][1].items()
+                              if pin_direction(directions, master, pin) == "input"}
+            routed_inputs = {pin: net for pin, net in routed.pins[other].items()
+                             if pin_direction(directions, routed.master(other), pin) == "input"}
+            kind = family(master).replace("sg13g2_", "")
+            if re.match(r"(nand|nor|and|or|xor|xnor)\d$", kind):
+                groups = [sorted(patched_inputs)]
+            else:
+                groups = [sorted(group) for group in SWAPPABLE.get(kind, [])]
+            grouped = set(pin for group in groups for pin in group)
+            groups += [[pin] for pin in sorted(patched_inputs) if pin not in grouped]
+            for group in groups:
+                free = list(group)
+                pending = []
+                for pin in group:
+                    same = [q for q in free if routed_sig[routed_inputs[q]] == patched_sig[patched_inputs[pin]]]
+                    if same:
+                        free.remove(same[0])
+                    else:
+                        pending.append(pin)
+                for pin, q in zip(pending, free):
+                    rewire(patched_inputs[pin], routed_inputs[q], register, (other, q), dry)
+            return
+        # A routed gate with one input fewer than its patched twin is kept,
+        # and the least buffered of its inputs takes a new two-input gate
+        # that adds the extra term, so the late inputs keep their taps
+        if gate and other and single and other not in paired:
+            kind = family(instances[gate][0]).replace("sg13g2_", "")
+            routed_kind = family(routed.master(other)).replace("sg13g2_", "")
+            match = re.fullmatch(r"(nand|and|nor|or)(\d)", kind)
+            if match and routed_kind == f"{match.group(1)}{int(match.group(2)) - 1}":
+                patched_inputs = [resolve(net) for pin, net in sorted(instances[gate][1].items())
+                                  if pin_direction(directions, instances[gate][0], pin) == "input"]
+                routed_inputs = {pin: net for pin, net in routed.pins[other].items()
+                                 if pin_direction(directions, routed.master(other), pin) == "input"}
+                choice = None
+                for pin in sorted(routed_inputs, key=lambda q: (buffer_depth(routed_inputs[q]), q)):
+                    left = list(patched_inputs)
+                    fits = True
+                    for q, net in routed_inputs.items():
+                        if q == pin:
+                            continue
+                        same = [n for n in left if patched_sig[n] == routed_sig[net]]
+                        if not same:
+                            fits = False
+                            break
+                        left.remove(same[0])
+                    if fits:
+                        kept = [n for n in left if patched_sig[n] == routed_sig[routed_inputs[pin]]]
+                        if kept:
+                            left.remove(kept[0])
+                            choice = (pin, left[0])
+                            break
+                if choice:
+                    paired.add(other)
+                    if dry:
+                        return
+                    pin, extra = choice
+                    counter[0] += 1
+                    cell = f"eco_blank_{counter[0]}"
+                    joiner = "sg13g2_and2_1" if match.group(1) in ("and", "nand") else "sg13g2_or2_1"
+                    new_cells.append((cell, joiner, "split"))
+                    owner[cell] = register
+                    connections.append((cell, "A", "routed", routed_inputs[pin]))
+                    connections.append((cell, "B", *build(extra, register)))
+                    net = new_net()
+                    connections.append((cell, "X", "new", net))
+                    connections.append((other, pin, "new", net))
+                    owner[other] = register
+                    rewired.append((other, pin))
+                    return
+        if dry:
+            return
+        data = build(patched_net, register)
+        connections.append((sink[0], sink[1], *data))
+        owner[sink[0]] = register
+        rewired.append(sink)
+
+    # A kept gate's output takes a new function, so neither it nor a buffer
+    # behind it may stand for its old function anywhere else
+    for name, kind in registers:
+        if kind == "changed":
+            rewire(instances[name][1]["D"], routed.pins[name]["D"], name, (name, "D"), dry=True)
+    tainted = set()
+    for gate in paired:
+        for pin, net in routed.pins[gate].items():
+            if pin_direction(directions, routed.master(gate), pin) == "output":
+                tainted.add(net)
+    for value in list(by_signature):
+        kept = [net for net in by_signature[value] if net not in tainted]
+        if kept:
+            by_signature[value] = kept
+        else:
+            del by_signature[value]
+    routed.tainted = tainted
+    progress(f"{len(paired)} routed gates to keep with new inputs, {len(tainted)} nets left out of matching")
+    paired.clear()
+
     for name, kind in registers:
         master, pins = instances[name]
         before = len(new_cells)
-        data = build(pins["D"], name)
         if kind == "changed":
-            current = routed.canonical(routed.pins[name]["D"])
-            if data == ("routed", current):
-                unchanged.append(name)
-                report.append(f"{name:50s} changed  D unchanged in the routed database")
-                continue
-            connections.append((name, "D", *data))
+            rewire(pins["D"], routed.pins[name]["D"], name, (name, "D"))
         else:
+            data = build(pins["D"], name)
             scan_master = master.replace("sg13g2_df", "sg13g2_sdf")
             if scan_master not in directions:
                 sys.exit(f"cones: no scan twin {scan_master} for {name}")
@@ -460,10 +808,17 @@ def main():
                     continue
                 # Clock and reset take a leaf of the tree that serves the same
                 # net at the registers already placed
+                # Of those, the leaves that serve the flop's own unit, so
+                # that it shares their clock arrival and scan neighbours
                 leaves = set()
+                best_score = -1
                 for other, other_pin in users.get(net, []):
                     if other in routed.insts and other_pin == pin and routed.master(other).startswith("sg13g2_sdf"):
-                        leaves.add(routed.pins[other][pin])
+                        score = shared_scope(name, other)
+                        if score > best_score:
+                            leaves, best_score = set(), score
+                        if score == best_score:
+                            leaves.add(routed.pins[other][pin])
                 if leaves:
                     connections.append((name, pin, "any", sorted(leaves)))
                 else:
@@ -482,8 +837,9 @@ def main():
         if kind == "new":
             groups[value].add(cell)
             continue
+        # A macro's origin is not where its pin lies, so macros do not pull
         source = routed.drivers.get(value if kind == "routed" else value[0])
-        if source and source[0] != "PORT":
+        if source and source[0] != "PORT" and routed.master(source[0]).startswith("sg13g2_"):
             edges[cell].add(source[0])
     for cells in groups.values():
         for cell in cells:
@@ -496,6 +852,30 @@ def main():
     unplaced = [cell for cell in movable if cell not in location]
     if unplaced:
         sys.exit(f"cones: no placed neighbour for {', '.join(unplaced[:5])}")
+
+    # Each new flop goes to the middle of the clock leaf nearest to it and
+    # takes that leaf alone, so that its clock arrives as its neighbours' do;
+    # the gates then settle around the flops
+    sinks = collections.defaultdict(list)
+    for inst, pins in routed.pins.items():
+        if "CLK" in pins and routed.master(inst).startswith("sg13g2_sdf"):
+            sinks[pins["CLK"]].append(routed.insts[inst][1:3])
+    centre = {leaf: (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+              for leaf, points in sinks.items()}
+    flop_names = set(name for name, master in flops)
+    for index, (cell, pin, kind, value) in enumerate(connections):
+        if cell in flop_names and pin == "CLK" and kind == "any":
+            here = location[cell]
+            leaf = min((leaf for leaf in value if leaf in centre),
+                       key=lambda leaf: abs(centre[leaf][0] - here[0]) + abs(centre[leaf][1] - here[1]))
+            location[cell] = centre[leaf]
+            connections[index] = (cell, pin, kind, [leaf])
+    gates = [cell for cell in movable if cell not in flop_names]
+    for sweep in range(100):
+        for cell in gates:
+            points = [location[other] for other in edges[cell] if other in location]
+            if points:
+                location[cell] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
     # Write the edits for the ECO script
     with open(args.edits, "w") as channel:
@@ -517,11 +897,15 @@ def main():
             if kind == "new":
                 target = f"{{{escaped(value)}}}"
             elif kind == "routed":
-                target = "{" + " ".join(f"{{{routed.db_names[net]}}}" for net in routed.copies(value)) + "}"
+                nets = []
+                for alternate in alternates.get(value, [value]):
+                    nets.extend(net for net in routed.copies(alternate) if net not in nets)
+                target = "{" + " ".join(f"{{{routed.db_names[net]}}}" for net in nets) + "}"
                 kind = "any"
             else:
                 target = "{" + " ".join(f"{{{routed.db_names[net]}}}" for net in value) + "}"
-            channel.write(f"  {{{{{inst}}} {pin} {kind} {target}}}\n")
+            register = owner.get(cell, cell)
+            channel.write(f"  {{{{{inst}}} {pin} {kind} {target} {{{routed.db_names.get(register, escaped(register))}}}}}\n")
         channel.write("}\n")
 
     # Summary
@@ -531,11 +915,14 @@ def main():
         channel.write(f"D unchanged       {len(unchanged)}\n")
         channel.write(f"cone gates        {len(cone_of)}\n")
         channel.write(f"reused in place   {len(reused)}\n")
+        channel.write(f"nets matched      {len(matched)} by function, {len(inverted)} by complement\n")
+        channel.write(f"routed gates kept {len(paired)}, {len(rewired)} pins rewired\n")
         channel.write(f"new gates         {len(new_cells)}\n")
         channel.write(f"new flops         {len(flops)}\n")
         channel.write(f"new nets          {len(new_nets)}\n")
         channel.write("new gates by cell " + ", ".join(f"{m} {n}" for m, n in masters.most_common()) + "\n")
         channel.write("\n".join(report) + "\n")
+    progress(f"{len(matched)} nets matched by function, {len(inverted)} by complement")
     progress(f"{len(cone_of)} cone gates, {len(reused)} reused, {len(new_cells)} new gates, "
              f"{len(flops)} new flops, {len(unchanged)} registers unchanged")
 

@@ -9,7 +9,8 @@ global_connect
 set channel [open $out/eco_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
-write_db $out/eco_blanking.odb
+write_db $out/eco_routed.odb
+write_def $out/eco_routed.def
 set report [open $out/eco_blanking.rpt a]
 puts $report "route mode        held"
 puts $report "DRC markers       $markers"

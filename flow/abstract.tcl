@@ -1,6 +1,9 @@
 # Abstract views, one corner a session
 
 source flow/common.tcl
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
 set corner $::env(CORNER)
 set view $::env(VIEW)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
@@ -14,7 +17,9 @@ read_libs $corner
 set channel [open $::env(SDC)]
 set constraints [regsub -all -line {^set_driving_cell .*$} [read $channel] ""]
 close $channel
-set ::env(SDC) $out/abstract_$view.sdc
+# Write the copy beside the layout, or to WORK_DIR where that folder is read-only
+set work [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : $out}]
+set ::env(SDC) $work/abstract_$view.sdc
 set channel [open $::env(SDC) w]
 puts $channel $constraints
 close $channel

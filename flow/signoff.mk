@@ -5,19 +5,21 @@ LEVELS := hst_slice hst_top
 
 .PHONY: signoff own-checks rules-check flat-timing final-floorplan-check views
 
-# Rebuild both levels to GDS, run signoff on each, recording its figures in
-# runs/signoff.csv, and every own check, and fail at the end if any of them
-# failed. The slice's sign-off runs beside the top's build, and the own checks
-# beside the top's sign-off. The top's sign-off waits for the slice's, since
-# its layout check takes the slice as clean only once the slice's GDS is
-# signed off.
+# Rebuild both levels to GDS, then the blanking ECO on the released top, run
+# signoff on each, recording its figures in runs/signoff.csv, and every own
+# check on the base levels and on the ECO's top, and fail at the end if any of
+# them failed. The slice's sign-off runs beside the top's build, and the own
+# checks and the ECO beside the top's sign-off. Each top's sign-off waits for
+# the slice's, since its layout check takes the slice as clean only once the
+# slice's GDS is signed off.
 signoff:
 	$(MAKE) slice-backend
-	status=0; checks=; \
+	status=0; checks=; eco=; \
 	{ signoff run -j 8 --record signoff/hst_slice.toml > $(BUILD)/signoff_hst_slice.log 2>&1 & }; slice=$$!; \
 	$(MAKE) top-backend top-abstract || status=1; \
 	if [ $$status = 0 ]; then \
 	  { $(MAKE) -k own-checks NETLIST_STAGE=final > $(BUILD)/own_checks.log 2>&1 & }; checks=$$!; \
+	  { $(MAKE) -f eco/eco.mk eco-blanking > $(BUILD)/eco_blanking.log 2>&1 & }; eco=$$!; \
 	fi; \
 	wait $$slice || status=1; \
 	cat $(BUILD)/signoff_hst_slice.log; \
@@ -25,6 +27,17 @@ signoff:
 	  signoff run -j 8 --record signoff/hst_top.toml || status=1; \
 	  wait $$checks || status=1; \
 	  cat $(BUILD)/own_checks.log; \
+	fi; \
+	if [ -n "$$eco" ]; then \
+	  if wait $$eco; then \
+	    tail -20 $(BUILD)/eco_blanking.log; \
+	    { $(MAKE) -k -f eco/eco.mk eco-own-checks > $(BUILD)/eco_own_checks.log 2>&1 & }; checks=$$!; \
+	    signoff run -j 8 --record signoff/hst_top_eco.toml || status=1; \
+	    wait $$checks || status=1; \
+	    cat $(BUILD)/eco_own_checks.log; \
+	  else \
+	    tail -40 $(BUILD)/eco_blanking.log; status=1; \
+	  fi; \
 	fi; \
 	exit $$status
 

@@ -33,6 +33,7 @@ PIN_SIDES = {
 }
 
 failures = []
+sequential_cells = set()
 
 
 def report(name, passed, detail):
@@ -187,7 +188,8 @@ def check_scan(block, level):
     plain = []
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or not master.isSequential() or CLOCK_GATE.match(master.getName()):
+        sequential = master.isSequential() or master.getName() in sequential_cells
+        if master.isBlock() or not sequential or CLOCK_GATE.match(master.getName()):
             continue
         flops.append(inst)
         if not SCAN_FLOP.match(master.getName()):
@@ -295,7 +297,23 @@ def main():
     parser.add_argument("--db", required=True)
     parser.add_argument("--settings", required=True, help="the flow's routing settings")
     parser.add_argument("--fault", help="plant a deliberate fault and expect a failure")
+    parser.add_argument("--liberty",
+                        help="cell Liberty whose flops and latches count as sequential beside the database's "
+                             "flags, which a database written from a DEF lacks")
     args = parser.parse_args()
+
+    # Take the sequential cells from the Liberty
+    if args.liberty:
+        cell = None
+        with open(args.liberty) as text:
+            for match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)|\b(?:ff|latch|statetable)\s*\(|'
+                                     r'\bclock_gating_integrated_cell\s*:', text.read()):
+                if match.group(1):
+                    cell = match.group(1)
+                elif cell:
+                    sequential_cells.add(cell)
+        if not sequential_cells:
+            raise SystemExit(f"no sequential cell in {args.liberty}")
 
     db = odb.dbDatabase.create()
     if odb.read_db(db, args.db) is None:

@@ -2,6 +2,15 @@
 
 set build $::env(BUILD)
 set report_file $::env(REPORT)
+
+# Level folders, the build's own unless named, as for an ECO of the top
+proc folder {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set top_dir [folder TOP_DIR $build/hst_top]
+set slice_dir [folder SLICE_DIR $build/hst_slice]
+set port_nets_dir [folder PORT_NETS_DIR $build/flat]
+
 set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
 set pdk_sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -92,17 +101,17 @@ foreach {view corner sram_corner checks} $corners {
     sta::clear_sta
     read_liberty [need $platform/lib/sg13g2_stdcell_$corner.lib]
     read_liberty [need $pdk_sram/${sram}_$sram_corner.lib]
-    read_verilog [need $build/hst_slice/final.v]
-    read_verilog [need $build/hst_top/final.v]
+    read_verilog [need $slice_dir/final.v]
+    read_verilog [need $top_dir/final.v]
     link_design hst_top
-    read_spef [need $build/hst_top/final_$corner.spef]
+    read_spef [need $top_dir/final_$corner.spef]
     foreach slice $slices {
-      read_spef -path $slice [need $build/hst_slice/final_$corner.spef]
+      read_spef -path $slice [need $slice_dir/final_$corner.spef]
     }
     # The nets that join two of a slice's ports, which neither level's SPEF
     # annotates in the flat design, from scripts/merge_port_nets.py; with a
     # buffer at every slice port there is none, and its SPEF holds no net
-    set port_nets [need $build/flat/port_nets_$corner.spef]
+    set port_nets [need $port_nets_dir/port_nets_$corner.spef]
     set channel [open $port_nets]
     set joined [regexp -line {^\*D_NET } [read $channel]]
     close $channel

@@ -333,8 +333,8 @@ def first_stage_patterns(level):
     return patterns + ["*.meta$*"]
 
 
-def stitch_counts(level):
-    path = Path(f"build/{level}/stitch.rpt")
+def stitch_counts(folder):
+    path = Path(folder) / "stitch.rpt"
     if not path.exists():
         raise CheckError(f"missing {path}")
     counts = {}
@@ -397,6 +397,17 @@ def plant_fault(netlist, module, chain, kind, target):
     if kind == "open":
         replacement = ""
         note = f"shift input of {victim} left open"
+    elif kind == "drop":
+        # Close the chain around the victim, so that the chain is one flop
+        # short with no fork and no open end, as an ECO that unlinks a flop
+        after = members[len(members) // 2 + 1]
+        after_start, after_end = module.instances[after][2]["SCD"]
+        text = netlist.text
+        edits = [(start, end, "1'b0"), (after_start, after_end, text[start:end])]
+        for edit_start, edit_end, replacement in sorted(edits, reverse=True):
+            text = text[:edit_start] + replacement + text[edit_end:]
+        target.write_text(text)
+        return f"{victim} taken off the chain, its shift input tied low and {after} given it instead"
     else:
         before_start, before_end = module.instances[before][2]["SCD"]
         replacement = netlist.text[before_start:before_end]
@@ -473,12 +484,20 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVEL_CHAINS), required=True)
     parser.add_argument("--stage", choices=["place", "final"], default="place")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
-    parser.add_argument("--self-test", choices=["open", "skip"],
+    parser.add_argument("--self-test", choices=["open", "skip", "drop"],
                         help="plant a broken chain connection and pass only if the shift catches it")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--judge-lengths", metavar="N,N,...",
                         help="judge only the balance of the given chain lengths, and run nothing")
+    parser.add_argument("--slice-dir", default="build/hst_slice", help="folder of the slice's netlists")
+    parser.add_argument("--top-dir", default="build/hst_top", help="folder of the top's netlists")
+    parser.add_argument("--base-dir",
+                        help="folder of the top that this one is an ECO of: the stitch report there, with "
+                             "the flops that are not in its netlist, gives each chain's length")
+    parser.add_argument("--out", default=str(OUT), help="folder for the work folders and reports")
     options = parser.parse_args()
+    if options.base_dir and options.level != "hst_top":
+        parser.error("--base-dir applies to the top alone")
 
     # Judge given lengths alone
     if options.judge_lengths:
@@ -489,7 +508,7 @@ def main():
     level = options.level
     chain_count = LEVEL_CHAINS[level]
     variant = f"{level}_{options.stage}_{options.simulator}" + (f"_{options.self_test}" if options.self_test else "")
-    work = OUT / variant
+    work = Path(options.out) / variant
     work.mkdir(parents=True, exist_ok=True)
     report_path = work / "scan_shift.rpt"
     lines = []
@@ -507,8 +526,8 @@ def main():
         # Read the netlists and trace every chain
         if not os.environ.get("PDK_ROOT"):
             raise CheckError("PDK_ROOT is not set")
-        slice_path = Path(f"build/hst_slice/{options.stage}.v")
-        top_path = Path(f"build/{level}/{options.stage}.v")
+        slice_path = Path(options.slice_dir) / f"{options.stage}.v"
+        top_path = Path(options.slice_dir if level == "hst_slice" else options.top_dir) / f"{options.stage}.v"
         for path in {slice_path, top_path}:
             if not path.exists():
                 raise CheckError(f"missing {path}")
@@ -549,19 +568,44 @@ def main():
         progress(f"traced {chain_count} chains in {sources_netlists[0]}")
 
         # Compare the traced lengths with the stitching report
-        own = stitch_counts(level)
+        own = stitch_counts(options.slice_dir if level == "hst_slice" else options.base_dir or options.top_dir)
         if level == "hst_top":
-            through = stitch_counts("hst_slice")
+            through = stitch_counts(options.slice_dir)
             intended = {index: through[index % 2] + own.get(index, 0) for index in range(8)}
             intended.update({index: count for index, count in own.items() if index >= 8})
         else:
             intended = own
+
+        # Add the flops that an ECO linked into each chain: those that the
+        # base netlist does not hold
+        added = {}
+        if options.base_dir:
+            base_path = Path(options.base_dir) / f"{options.stage}.v"
+            if not base_path.exists():
+                raise CheckError(f"missing {base_path}")
+            progress(f"read {base_path}")
+            base_netlist = Netlist(base_path)
+            if "hst_top" not in base_netlist.modules:
+                raise CheckError(f"{base_path} holds no module hst_top")
+            base_cells = base_netlist.modules["hst_top"].instances
+            for index in range(chain_count):
+                added[index] = sum(1 for name in chains[index]["members"] if name not in base_cells)
+                if index in intended:
+                    intended[index] += added[index]
+            lines.append(f"ECO flops on the chains: {sum(added.values())}, against {base_path} and "
+                         f"{Path(options.base_dir) / 'stitch.rpt'}")
+
+        def planned(index):
+            if index not in added or index not in intended:
+                return f"{intended.get(index)}"
+            return f"{intended[index] - added[index]} + {added[index]} ECO flops"
+
         for index in range(chain_count):
             chain = chains[index]
             if chain["problem"]:
                 report(False, f"chain {index} netlist: {chain['problem']}")
             elif intended.get(index) != chain["length"]:
-                report(False, f"chain {index} netlist: {chain['length']} flops, stitch report {intended.get(index)}")
+                report(False, f"chain {index} netlist: {chain['length']} flops, stitch report {planned(index)}")
         patterns = first_stage_patterns(level)
         for index in range(chain_count):
             last = chains[index]["last"] or ""
@@ -582,7 +626,7 @@ def main():
             unknown, mismatch, measured = judge_shift(inputs, outputs, index, chain_count,
                                                       expected[index], chains[index]["inverted"])
             passed = not unknown and not mismatch and measured == expected[index]
-            detail = (f"chain {index:<2} flops: stitch report {intended.get(index)}, "
+            detail = (f"chain {index:<2} flops: stitch report {planned(index)}, "
                       f"netlist {chains[index]['length']}, shift {measured}")
             if unknown:
                 detail += f", {len(unknown)} unknown bits from cycle {unknown[0]}"

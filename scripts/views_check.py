@@ -24,6 +24,13 @@ parser.add_argument("--sdc-tolerance", type=float, default=0.001,
                          "view SDC and under the sign-off SDC")
 parser.add_argument("--constraints", default="constraints", help="folder of the sign-off SDC files")
 parser.add_argument("--build", help="folder of the levels' layouts, which the reference fault is written from")
+parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=NAME",
+                    help="folder under --views that holds a level's views, when it is not named for the level")
+parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=PATH",
+                    help="folder of a level's layout for the reference fault, in place of the level's folder "
+                         "under --build")
+parser.add_argument("--slice", help="folder of the slice's LEF and Liberty views that the top's sessions read, "
+                                    "in place of the slice's views folder")
 parser.add_argument("--fault", choices=["corner", "lines", "reference"],
                     help="plant a bad view in the first level: its slow Liberty view as the fast one, a "
                          "LEF whose Metal5 cover closes the chip lines, or a functional view SDC whose "
@@ -36,6 +43,18 @@ SDC_CORNERS = [corner for corner in args.corners if corner in ("slow_1p08V_125C"
 HELPER_WORDS = ("sdc.tcl", "at_mean_arrival", "mean_clock_arrival")
 SAMPLE_PORTS = {"hst_slice": ["ro_valid", "ro_data0[0]", "st_ready", "scan_out[0]"],
                 "hst_top": ["res_valid", "res_data[0]", "apb_prdata[0]", "tdc_gate", "scan_out[10]"]}
+
+FOLDERS = dict(pair.split("=", 1) for pair in args.folder)
+LAYOUTS = dict(pair.split("=", 1) for pair in args.layout)
+
+
+def folder(level):
+    return FOLDERS.get(level, level)
+
+
+def layout_folder(level):
+    return LAYOUTS[level] if level in LAYOUTS else os.path.join(args.build, level)
+
 
 os.makedirs(args.out, exist_ok=True)
 lines = []
@@ -62,32 +81,34 @@ if args.fault:
     views = os.path.join(args.out, "views")
     shutil.rmtree(views, ignore_errors=True)
     for level in args.levels:
-        os.makedirs(os.path.join(views, level))
-        for name in os.listdir(os.path.join(args.views, level)):
-            os.symlink(os.path.abspath(os.path.join(args.views, level, name)), os.path.join(views, level, name))
+        os.makedirs(os.path.join(views, folder(level)))
+        for name in os.listdir(os.path.join(args.views, folder(level))):
+            source = os.path.join(args.views, folder(level), name)
+            if os.path.isfile(source):
+                os.symlink(os.path.abspath(source), os.path.join(views, folder(level), name))
     level = args.levels[0]
     if args.fault == "corner":
-        target = os.path.join(views, level, f"{level}_fast.lib")
+        target = os.path.join(views, folder(level), f"{level}_fast.lib")
         os.remove(target)
-        shutil.copy(os.path.join(args.views, level, f"{level}_slow.lib"), target)
+        shutil.copy(os.path.join(args.views, folder(level), f"{level}_slow.lib"), target)
         say(f"planted: {target} holds the slow view")
     elif args.fault == "reference":
         corner = SDC_CORNERS[0]
-        target = os.path.join(views, level, f"{level}_func_{corner}.sdc")
+        target = os.path.join(views, folder(level), f"{level}_func_{corner}.sdc")
         os.remove(target)
         environment = dict(os.environ, LEVEL=level, CORNER=corner, OFFSET="0.2",
                            SDC=os.path.join(args.constraints, f"{level}_func.sdc"),
-                           DB=os.path.join(args.build, level, "final.odb"),
-                           SPEF=os.path.join(args.build, level, f"final_{corner}.spef"),
-                           SLICE_DIR=os.path.join(args.build, "hst_slice"), VIEW_SDC=target)
+                           DB=os.path.join(layout_folder(level), "final.odb"),
+                           SPEF=os.path.join(layout_folder(level), f"final_{corner}.spef"),
+                           SLICE_DIR=layout_folder("hst_slice"), VIEW_SDC=target)
         with open(os.path.join(args.out, "planted_sdc.log"), "w") as log:
             subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/view_constraints.tcl"],
                            env=environment, stdout=log, stderr=subprocess.STDOUT)
         say(f"planted: {target} refers to the register nearest 0.2 ns after the mean clock arrival")
     else:
-        target = os.path.join(views, level, f"{level}.lef")
+        target = os.path.join(views, folder(level), f"{level}.lef")
         os.remove(target)
-        with open(os.path.join(args.views, level, f"{level}.lef")) as source:
+        with open(os.path.join(args.views, folder(level), f"{level}.lef")) as source:
             text = source.read()
         size = re.search(r"SIZE (\S+) BY (\S+) ;", text)
         text = text.replace("  OBS\n", f"  OBS\n    LAYER Metal5 ;\n     RECT 0 0 {size.group(1)} {size.group(2)} ;\n", 1)
@@ -96,8 +117,11 @@ if args.fault:
         say(f"planted: {target} covers Metal5 whole")
 
 
+slice_views = args.slice or os.path.join(views, "hst_slice")
+
+
 def view_sdc(level, mode, corner):
-    return os.path.join(views, level, f"{level}_{mode}_{corner}.sdc")
+    return os.path.join(views, folder(level), f"{level}_{mode}_{corner}.sdc")
 
 
 def session(job):
@@ -106,9 +130,9 @@ def session(job):
     name = f"{level}_{corner}_{reading}_{ports}_{mode}"
     figures_path = os.path.join(args.out, f"{name}.txt")
     log_path = os.path.join(args.out, f"{name}.log")
-    environment = dict(os.environ, LEVEL=level, VIEW_DIR=os.path.join(views, level), CORNER=corner,
+    environment = dict(os.environ, LEVEL=level, VIEW_DIR=os.path.join(views, folder(level)), CORNER=corner,
                        READING=reading, PORTS=ports, VIEW_SDC=view_sdc(level, mode, corner),
-                       FIGURES=figures_path, SLICE_DIR=os.path.join(views, "hst_slice"))
+                       FIGURES=figures_path, SLICE_DIR=slice_views)
     if os.path.exists(figures_path):
         os.remove(figures_path)
     started = time.time()
@@ -147,8 +171,8 @@ def sdc_session(job):
     log_path = os.path.join(args.out, f"{name}.log")
     sdc = view_sdc(level, mode, corner) if reading == "view" else \
         os.path.join(args.constraints, f"{level}_{mode}.sdc")
-    environment = dict(os.environ, LEVEL=level, VIEW_DIR=os.path.join(views, level), CORNER=corner,
-                       READING=reading, SDC=sdc, FIGURES=figures_path, SLICE_DIR=os.path.join(views, "hst_slice"))
+    environment = dict(os.environ, LEVEL=level, VIEW_DIR=os.path.join(views, folder(level)), CORNER=corner,
+                       READING=reading, SDC=sdc, FIGURES=figures_path, SLICE_DIR=slice_views)
     if os.path.exists(figures_path):
         os.remove(figures_path)
     started = time.time()
@@ -278,7 +302,7 @@ def gds_check(level, width, height):
     import klayout.db
 
     layout = klayout.db.Layout()
-    layout.read(os.path.join(views, level, f"{level}.gds"))
+    layout.read(os.path.join(views, folder(level), f"{level}.gds"))
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [level]:
         fail(f"{level}.gds has top cells {tops}, not {level}")
@@ -292,7 +316,7 @@ def gds_check(level, width, height):
 def lef_cover(level, width):
     """Every Metal5 layer statement of the abstract's obstructions must give the chip lines' width as
     DESIGNRULEWIDTH, so that a router spaces from the cover as from narrow wires."""
-    with open(os.path.join(views, level, f"{level}.lef")) as text:
+    with open(os.path.join(views, folder(level), f"{level}.lef")) as text:
         obstructions = re.findall(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text.read(), re.M | re.S)
     statements = [" ".join(found.split()) for block in obstructions
                   for found in re.findall(r"\bLAYER\s+Metal5\b[^;]*;", block)]
@@ -356,15 +380,15 @@ def worst_port(figures, kind, delay, column):
 table = []
 samples = []
 for level in args.levels:
-    say(f"{level}")
+    say(level if folder(level) == level else f"{level}, views in {os.path.join(views, folder(level))}")
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
     names += [f"{level}_{corner_view(corner)}.lib" for corner in args.corners]
     names += [f"{level}_{corner}.spef" for corner in args.corners]
     names += [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in args.corners]
-    missing = [name for name in names if not os.path.isfile(os.path.join(views, level, name))
-               or os.path.getsize(os.path.join(views, level, name)) == 0]
+    missing = [name for name in names if not os.path.isfile(os.path.join(views, folder(level), name))
+               or os.path.getsize(os.path.join(views, folder(level), name)) == 0]
     for name in missing:
-        fail(f"missing or empty {os.path.join(views, level, name)}")
+        fail(f"missing or empty {os.path.join(views, folder(level), name)}")
     if missing:
         continue
     say(f"  {len(names)} files")

@@ -76,12 +76,12 @@ def copy_rtl(files, folder):
 
 # The package gives the slice bench its tap count, the cell models come
 # from the scan check
-def netlist_sources(level, stage, work):
+def netlist_sources(level, stage, work, options):
     sys.path.insert(0, "scripts")
     from scan_shift import CheckError as ModelError, write_models
-    netlists = [Path(f"build/hst_slice/{stage}.v")]
+    netlists = [Path(options.slice_dir) / f"{stage}.v"]
     if level == "hst_top":
-        netlists.append(Path(f"build/hst_top/{stage}.v"))
+        netlists.append(Path(options.top_dir) / f"{stage}.v")
     for path in netlists:
         if not path.exists():
             raise CheckError(f"missing {path}")
@@ -89,7 +89,7 @@ def netlist_sources(level, stage, work):
         cells, _, clock_gate = write_models(work / "models")
     except ModelError as error:
         raise CheckError(str(error))
-    return [Path("rtl/hst_pkg.sv"), cells, clock_gate] + netlists
+    return [Path(options.source_dir) / "rtl/hst_pkg.sv", cells, clock_gate] + netlists
 
 
 def run(command, log, seconds, what):
@@ -120,12 +120,20 @@ def main():
                         help="run the bench on this netlist of the level instead of the RTL")
     parser.add_argument("--self-test", action="store_true",
                         help="force an unknown onto a control output and pass only if the check catches it")
+    parser.add_argument("--source-dir", default=".",
+                        help="folder that holds the design description, RTL and benches, such as a patched copy")
+    parser.add_argument("--slice-dir", default="build/hst_slice", help="folder of the slice's netlists")
+    parser.add_argument("--top-dir", default="build/hst_top", help="folder of the top's netlists")
+    parser.add_argument("--out", default=str(OUT), help="folder for the work folders and reports")
     options = parser.parse_args()
 
     level = LEVELS[options.level]
-    work = OUT / (f"xcheck_{options.level}" + (f"_{options.netlist}" if options.netlist else "")
-                  + "".join(f"_{define.replace('=', '-')}" for define in options.define)
-                  + ("_fault" if options.self_test else ""))
+    source = Path(options.source_dir)
+    bench = source / level["bench"]
+    clock_gate_model = source / CLOCK_GATE_MODEL
+    work = Path(options.out) / (f"xcheck_{options.level}" + (f"_{options.netlist}" if options.netlist else "")
+                                + "".join(f"_{define.replace('=', '-')}" for define in options.define)
+                                + ("_fault" if options.self_test else ""))
     work.mkdir(parents=True, exist_ok=True)
     lines = [f"control outputs, never unknown: {level['control']}",
              f"data outputs, unknown only while not valid: {level['data']}"]
@@ -135,16 +143,20 @@ def main():
         # Gather the RTL, the kit's SRAM model and the bench
         if not os.environ.get("PDK_ROOT"):
             raise CheckError("PDK_ROOT is not set")
-        design = json.loads(Path(f"designs/{options.level}.json").read_text())
+        design_path = source / f"designs/{options.level}.json"
+        if not design_path.exists():
+            raise CheckError(f"missing {design_path}")
+        design = json.loads(design_path.read_text())
         if design.get("top") != options.level:
-            raise CheckError(f"designs/{options.level}.json names top {design.get('top')}")
-        for path in SRAM_MODELS + [CLOCK_GATE_MODEL, level["bench"]]:
+            raise CheckError(f"{design_path} names top {design.get('top')}")
+        for path in SRAM_MODELS + [clock_gate_model, bench]:
             if not path.exists():
                 raise CheckError(f"missing {path}")
         if options.netlist:
-            sources = netlist_sources(options.level, options.netlist, work) + SRAM_MODELS + [level["bench"]]
+            sources = netlist_sources(options.level, options.netlist, work, options) + SRAM_MODELS + [bench]
         else:
-            sources = copy_rtl(design["files"], work / "rtl") + SRAM_MODELS + [CLOCK_GATE_MODEL, level["bench"]]
+            files = [source / name for name in design["files"]]
+            sources = copy_rtl(files, work / "rtl") + SRAM_MODELS + [clock_gate_model, bench]
 
         # Build and run the bench
         image = work / "xcheck.vvp"
