@@ -37,6 +37,8 @@ $(ECO_BUILD)/design.json: $(ECO_SRC)/rtl/hst_top.sv
 	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
 	  design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]; \
 	  design["model"] = moved(design["model"]); \
+	  root = f"+vector_root={src}/tests/cases"; \
+	  design["bench"]["plusargs"] = [f"{args} {root}" for args in design["bench"]["plusargs"]]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
 
 # Synthesize the patched top as the released one was
@@ -103,12 +105,12 @@ eco-blanking-compare-selftest: $(ECO_START)/final.def
 	@echo "compare selftest: the shifted cell was caught"
 
 # The sign-off configuration, from the top's and the cells that the ECO
-# sweeps. The estimates are the placed stage's counts: 865 cells added, 53
-# swept, and 1,434 touched nets with 3,392 freed beside the new cells.
+# sweeps. The estimates are the placed stage's counts: 876 cells added, 52
+# swept, and 1,442 touched nets with 3,264 freed beside the new cells.
 .PHONY: eco-toml
 eco-toml: $(ECO_BUILD)/eco_routed.def
-	python3 eco/eco_toml.py --removed $(ECO_BUILD)/eco_removed.txt --added-estimate 865 \
-	  --removed-estimate 53 --rerouted-estimate 4826 --output signoff/hst_top_eco.toml
+	python3 eco/eco_toml.py --removed $(ECO_BUILD)/eco_removed.txt --added-estimate 876 \
+	  --removed-estimate 52 --rerouted-estimate 4706 --output signoff/hst_top_eco.toml
 
 include eco/eco_checks.mk
 include eco/eco_views.mk

@@ -238,6 +238,8 @@ close $channel
 set fanout_limit 8
 set buffers {}
 set crowded_leaves 0
+set cloned_leaves 0
+set clone_of [dict create]
 # First give each pin the slot that the swept logic it replaces left on a
 # net that fed its register's old cone
 set remaining {}
@@ -311,11 +313,37 @@ foreach entry $remaining {
       set best_distance $gap
     }
   }
-  # A clock pin takes the nearest leaf of its tree, since a buffer there
-  # would skew the frozen flops behind it
+  # A clock pin on a full leaf takes a copy of the leaf's buffer, driven by
+  # the same net one level up, so that it arrives as the leaf's flops do and
+  # no frozen flop moves. Only where that net is full too does the leaf go
+  # over the limit.
   if {$best eq "" && [[$iterm getMTerm] getName] eq "CLK"} {
-    set best $nearest
-    incr crowded_leaves
+    set driver [$nearest getFirstOutput]
+    set parent [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
+    if {$parent ne "NULL" && [$parent getNet] ne "NULL" && [load_count [$parent getNet]] < $fanout_limit} {
+      set leaf_buffer [$driver getInst]
+      set clone [odb::dbInst_create $block [$leaf_buffer getMaster] eco_blank_clock_[llength $buffers]]
+      set clone_net [odb::dbNet_create $block eco_blank_clock_net_[llength $buffers]]
+      $clone_net setSigType CLOCK
+      $clone setLocation {*}[$inst getLocation]
+      $clone setPlacementStatus PLACED
+      [$clone findITerm A] connect [$parent getNet]
+      [$clone findITerm X] connect $clone_net
+      touch [$parent getNet]
+      lappend buffers $clone
+      lappend new_cells $clone
+      dict lappend splits $group [$clone_net getName]
+      set original [$nearest getName]
+      if {[dict exists $clone_of $original]} {
+        set original [dict get $clone_of $original]
+      }
+      dict set clone_of [$clone_net getName] $original
+      set best $clone_net
+      incr cloned_leaves
+    } else {
+      set best $nearest
+      incr crowded_leaves
+    }
   }
   if {$best eq "" && $nearest ne ""} {
     set moving {}
@@ -361,7 +389,7 @@ foreach entry $remaining {
   $iterm connect $best
   touch $best
 }
-progress "[llength $deferred] pins joined to routed nets, [llength $buffers] buffers added for the fanout limit, $crowded_leaves clock leaves above it"
+progress "[llength $deferred] pins joined to routed nets, [llength $buffers] buffers added for the fanout limit, $cloned_leaves clock leaves copied, $crowded_leaves above the limit"
 if {[llength $buffers]} {
   legalize $buffers
 }
@@ -374,7 +402,18 @@ global_connect
 # not create is held, so only new cells are sized and only new nets buffered
 set new_nets [dict create]
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" && ![$net isSpecial]} {
+  if {[$net getWire] ne "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  # A new net that reaches a start cell's pin stays as it is too, since the
+  # resizer cannot buffer in front of a held pin
+  set frozen_load 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [dict exists $cells_before [[$iterm getInst] getName]]} {
+      set frozen_load 1
+    }
+  }
+  if {!$frozen_load} {
     dict set new_nets [$net getName] 1
   }
 }
@@ -429,6 +468,9 @@ set scan_links 0
 foreach entry $eco_flops {
   set flop [find_inst [lindex $entry 0]]
   set clock [[$flop findITerm CLK] getNet]
+  if {[dict exists $clone_of [$clock getName]]} {
+    set clock [find_net [dict get $clone_of [$clock getName]]]
+  }
   set chained {}
   foreach iterm [$clock getITerms] {
     set other [$iterm getInst]

@@ -52,13 +52,26 @@ FUNCTIONS = collections.defaultdict(dict)
 
 # Signatures: every net's value under the same random words at the leaves,
 # one bit a pattern. Leaves are register and macro outputs, ports and ties,
-# named alike in both netlists.
-PATTERNS = 8192
+# named alike in both netlists. Besides even patterns, blocks of patterns set
+# each leaf with probability 1/8, 7/8, 1/32 and 31/32, so that address decodes
+# and other rare terms are met: with even patterns alone, the decode of an
+# unused address matched a routed net that differs only at other addresses.
+BLOCK = 16384
+PATTERNS = 6 * BLOCK
 ALL = (1 << PATTERNS) - 1
 
 
 def leaf_value(key):
-    return int.from_bytes(hashlib.shake_256(key.encode()).digest(PATTERNS // 8), "little")
+    words = [int.from_bytes(hashlib.shake_256(f"{key}/{index}".encode()).digest(BLOCK // 8), "little")
+             for index in range(7)]
+    blocks = [words[0], words[1],
+              words[2] & words[3] & words[4], words[2] | words[3] | words[4],
+              words[2] & words[3] & words[4] & words[5] & words[6],
+              words[2] | words[3] | words[4] | words[5] | words[6]]
+    value = 0
+    for index, block in enumerate(blocks):
+        value |= block << (index * BLOCK)
+    return value
 
 
 COMPILED = {}
@@ -495,6 +508,7 @@ def main():
     counter = [0]
     alternates = {}
     owner = {}
+    leaf_scores = {}
 
     # Of the routed nets with one function, the one driven by a gate rather
     # than a buffer; the others stay candidates for the join
@@ -815,10 +829,13 @@ def main():
                 for other, other_pin in users.get(net, []):
                     if other in routed.insts and other_pin == pin and routed.master(other).startswith("sg13g2_sdf"):
                         score = shared_scope(name, other)
+                        leaf_net = routed.pins[other][pin]
+                        scores = leaf_scores.setdefault(name, {}) if pin == "CLK" else {}
+                        scores[leaf_net] = max(score, scores.get(leaf_net, -1))
                         if score > best_score:
                             leaves, best_score = set(), score
                         if score == best_score:
-                            leaves.add(routed.pins[other][pin])
+                            leaves.add(leaf_net)
                 if leaves:
                     connections.append((name, pin, "any", sorted(leaves)))
                 else:
@@ -862,14 +879,24 @@ def main():
             sinks[pins["CLK"]].append(routed.insts[inst][1:3])
     centre = {leaf: (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
               for leaf, points in sinks.items()}
+    # The leaves of the flop's own unit come first, and of those the nearest
+    # with room under the fanout limit of 8; a full one is copied when the
+    # flop is joined
     flop_names = set(name for name, master in flops)
+    taken = collections.Counter()
     for index, (cell, pin, kind, value) in enumerate(connections):
         if cell in flop_names and pin == "CLK" and kind == "any":
             here = location[cell]
-            leaf = min((leaf for leaf in value if leaf in centre),
-                       key=lambda leaf: abs(centre[leaf][0] - here[0]) + abs(centre[leaf][1] - here[1]))
-            location[cell] = centre[leaf]
-            connections[index] = (cell, pin, kind, [leaf])
+            scores = leaf_scores[cell]
+
+            def rank(net):
+                full = len(live_loads(net)) + taken[net] >= 8
+                return (-scores[net], full, abs(centre[net][0] - here[0]) + abs(centre[net][1] - here[1]))
+
+            chosen = min((net for net in scores if net in centre), key=rank)
+            taken[chosen] += 1
+            location[cell] = centre[chosen]
+            connections[index] = (cell, pin, kind, [chosen])
     gates = [cell for cell in movable if cell not in flop_names]
     for sweep in range(100):
         for cell in gates:

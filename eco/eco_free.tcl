@@ -74,61 +74,88 @@ proc wire_rectangles {wire} {
   return $rectangles
 }
 
-# Free the untouched nets whose wires pass over a new cell or a rewired pin,
-# so that the router can reach those pins
-set margin [expr {round(1.5 * $dbu)}]
-set grid [expr {10 * $dbu}]
-set boxes [dict create]
-set crowded [dict create]
-foreach entry $eco_connections {
-  dict set crowded [lindex $entry 0] 1
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && ![dict exists $crowded [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  for {set gx [expr {[lindex $area 0] / $grid}]} {$gx <= [lindex $area 2] / $grid} {incr gx} {
-    for {set gy [expr {[lindex $area 1] / $grid}]} {$gy <= [lindex $area 3] / $grid} {incr gy} {
-      dict lappend boxes "$gx,$gy" $area
+# A clock net that reaches a register's clock pin
+proc clock_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      return 1
     }
   }
+  return 0
 }
-set freed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
-    continue
+
+# Free the routed nets whose wires pass over any of the given cells, on the
+# lower three layers, so that the router can reach those cells' pins. Clock
+# nets above the leaves keep their wires, which the tree placed on Metal4 and
+# Metal5.
+proc free_nets_near {block insts skip} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(1.5 * $dbu)}]
+  set grid [expr {10 * $dbu}]
+  set boxes [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set gx [expr {[lindex $area 0] / $grid}]} {$gx <= [lindex $area 2] / $grid} {incr gx} {
+      for {set gy [expr {[lindex $area 1] / $grid}]} {$gy <= [lindex $area 3] / $grid} {incr gy} {
+        dict lappend boxes "$gx,$gy" $area
+      }
+    }
   }
-  set hit 0
-  foreach rectangle [wire_rectangles [$net getWire]] {
-    lassign $rectangle layer x0 y0 x1 y1
-    if {[$layer getRoutingLevel] > 3} {
+  set freed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]] || [$net getWire] eq "NULL"
+        || ([$net getSigType] eq "CLOCK" && ![clock_leaf $net])} {
       continue
     }
-    for {set gx [expr {$x0 / $grid}]} {!$hit && $gx <= $x1 / $grid} {incr gx} {
-      for {set gy [expr {$y0 / $grid}]} {!$hit && $gy <= $y1 / $grid} {incr gy} {
-        if {![dict exists $boxes "$gx,$gy"]} {
-          continue
-        }
-        foreach area [dict get $boxes "$gx,$gy"] {
-          lassign $area ax0 ay0 ax1 ay1
-          if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} {
-            set hit 1
-            break
+    set hit 0
+    foreach rectangle [wire_rectangles [$net getWire]] {
+      lassign $rectangle layer x0 y0 x1 y1
+      if {[$layer getRoutingLevel] > 3} {
+        continue
+      }
+      for {set gx [expr {$x0 / $grid}]} {!$hit && $gx <= $x1 / $grid} {incr gx} {
+        for {set gy [expr {$y0 / $grid}]} {!$hit && $gy <= $y1 / $grid} {incr gy} {
+          if {![dict exists $boxes "$gx,$gy"]} {
+            continue
+          }
+          foreach area [dict get $boxes "$gx,$gy"] {
+            lassign $area ax0 ay0 ax1 ay1
+            if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} {
+              set hit 1
+              break
+            }
           }
         }
       }
+      if {$hit} {
+        break
+      }
     }
     if {$hit} {
-      break
+      odb::dbWire_destroy [$net getWire]
+      lappend freed [$net getName]
     }
   }
-  if {$hit} {
-    dict set touched [$net getName] 1
-    odb::dbWire_destroy [$net getWire]
-    incr freed
-  }
+  return $freed
 }
-progress "$freed untouched nets freed near the new cells and rewired pins"
+
+# In the ECO's route, the new cells and the start's cells with rewired pins
+if {[info exists eco_connections]} {
+  set crowded [dict create]
+  foreach entry $eco_connections {
+    dict set crowded [lindex $entry 0] 1
+  }
+  set near {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]] || [dict exists $crowded [$inst getName]]} {
+      lappend near $inst
+    }
+  }
+  set freed [free_nets_near $block $near $touched]
+  foreach name $freed {
+    dict set touched $name 1
+  }
+  progress "[llength $freed] untouched nets freed near the new cells and rewired pins"
+}

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/summary.tcl
 source eco/eco_clean.tcl
+source eco/eco_free.tcl
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
 
 # Read the routed ECO from its DEF
@@ -133,7 +134,8 @@ foreach net [dict values $rerouted] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-progress "[llength $movable] cells sized up, [dict size $rerouted] nets routed again"
+set freed [free_nets_near $block $movable $rerouted]
+progress "[llength $movable] cells sized up, [dict size $rerouted] of their nets and [llength $freed] nets over them routed again"
 set sized [llength $movable]
 if {$sized} {
   global_route -allow_congestion
@@ -147,7 +149,7 @@ write_db $out/eco_blanking.odb
 # Summary
 set report [open $out/eco_blanking.rpt a]
 puts $report "cells sized up    $sized"
-puts $report "nets routed again [dict size $rerouted]"
+puts $report "nets routed again [expr {[dict size $rerouted] + [llength $freed]}]"
 puts $report "DRC markers       $markers"
 puts $report "antenna nets      $antennas"
 close $report

@@ -159,7 +159,8 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNER_NAME
 # Read every view as a user would, time each Liberty view against its
 # level's netlist and each view SDC against the sign-off SDC, and see the
 # check fail on a slow view given as the fast one, on a LEF that covers the
-# chip lines and on a view SDC whose reference pin is 0.2 ns late
+# chip lines and on a view SDC whose reference pin is 0.2 ns late; then the
+# same for the blanking ECO's top, in its own folder
 views: $(foreach level,$(LEVELS),$($(level)_VIEW_FILES))
 	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS) --out $(VIEWS)/check
 	@for fault in corner lines reference; do \
@@ -177,3 +178,4 @@ views: $(foreach level,$(LEVELS),$($(level)_VIEW_FILES))
 	  esac || { echo "the view check failed for another reason than the planted $$fault fault"; exit 1; }; \
 	  echo "the view check caught a planted $$fault fault"; \
 	done
+	$(MAKE) -f eco/eco.mk eco-views

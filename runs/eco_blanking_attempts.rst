@@ -1,6 +1,136 @@
 Near-field blanking ECO on the routed top
 =========================================
 
+Two series of runs are recorded here. The first transplanted the change of
+the first specification as whole cones and did not route. The second, after
+review row B1 changed the lane rule, made the change small enough to route
+clean. The second series comes first.
+
+Second series: a small change
+-----------------------------
+
+The lane now replaces each blanked output by -2^27 as it registers the
+slice's pair, and corrects the ambient's upper ten bits at the hand-over.
+The change touches the lanes' input registers, the ambient, one flag a lane,
+two registers of the fit unit and the register file's read data: 275 changed
+registers and 58 new ones (``eco/changed_registers.txt``, which
+``eco/eco_cones.py --write-registers`` derives and every run checks). The
+patched top synthesizes to 19,629 cells.
+
+The transplant changed in four ways, each from a cause seen in the placed
+timing of the first series and of the trial runs below:
+
+- Nets are matched by function. Every net of both netlists is simulated on
+  8,192 random patterns from the same leaf values (register and macro
+  outputs, ports), and a patched net whose signature equals a routed net's
+  is taken from the routed top without walking its cone. The changed
+  registers themselves are found the same way.
+- A changed register keeps its routed cone where it still serves. Walking
+  down from D, a routed gate of the patched gate's family whose output feeds
+  only that cone is kept, and only its inputs that differ are followed or
+  rewired. A routed NAND2 whose patched twin is a NAND3 keeps its late input
+  and takes an AND2 on the least buffered one. The outputs of kept gates are
+  left out of the matching, since their function changes.
+- Each new gate takes the buffer-tree tap that the gate it replaces used.
+  The lanes' ``ro_valid`` tree is a chain of ten buffers, and in the first
+  trial the new gates joined its last taps and missed setup by 1.8 ns.
+- Each new flop sits at the middle of a clock leaf of its own unit, and its
+  gates settle around it. In the first trial a lane's copy of ``BLANK``
+  joined a TDC leaf 1.5 ns earlier than its lane and broke hold. A leaf
+  already at the fanout limit of 8 gets a copy of its buffer on the same
+  net one level up, so that no frozen flop moves: a trial that put 9 flops
+  on one leaf failed sign-off's fanout limit (17 loads on two leaves).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First series
+     - Second series
+   * - Registers in the list
+     - 409
+     - 333 (275 changed, 58 new)
+   * - Gates created by the transplant
+     - 3,867
+     - 763
+   * - Routed gates kept with new inputs
+     - 0
+     - 476 (291 pins rewired)
+   * - Cells added at placement, repair included
+     - 3,911
+     - 876 (8 of them copies of full clock leaf buffers)
+   * - Cells swept
+     - 3,909
+     - 52
+   * - Nets touched
+     - 5,911
+     - 1,442
+   * - Placed setup at slow (placement parasitics)
+     - -6.523 ns
+     - -0.030 ns after repair of the new cells only
+
+Route attempts of the second series, each from the same placed ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What was done
+     - Router violations by iteration
+     - Outcome
+   * - 4. Held, with nets freed
+     - Untouched nets held as fixed shapes, as attempt 3, but the 3,392
+       untouched nets with a Metal1 to Metal3 wire within 1.5 um of a new
+       cell or a rewired pin are freed and routed with the touched ones
+     - 15,466, 9,274, 8,832
+     - Stopped in the fourth iteration; the held shapes still block pin
+       access
+   * - 5. Global route of every net
+     - As attempt 2: the untouched nets keep their wires, and the detailed
+       router takes up only the nets without one (track assignment of 6,282
+       and 8,573 wires)
+     - 6,332, 1,617, 1,516, 1,203, 1,106, 1,054, 1,026
+     - Stopped after the seventh iteration; the new pins sit under old wires
+       that the router does not move
+   * - 6. Global route of every net, nets freed
+     - Attempt 5 with the nets of attempt 4 freed
+     - 11,727, 679, 442, 11, 3, 3, 0
+     - 0 markers, 23 antenna nets (``make -f eco/eco.mk`` runs this)
+
+Attempt 6 was repeated with the clock nets kept out of the freed set
+(attempt 7: 11,704, 809, 485, 74, 57, 56, 56, stopped), because the rule
+check of attempt 6's layout found only 94.8% of the clock above the leaf
+level on Metal4 and Metal5. The run of record frees the leaf nets, which
+reach the new flops' neighbours, and keeps the nets above them: 11,153, 726,
+435, 31, 10, 8, 8 and 0 violations, with 23 antenna nets.
+
+A trial sign-off of attempt 6's layout failed equivalence on the nine
+``BLANK`` register bits and two read-data bits. The decode of ``BLANK``'s
+unused address had matched a routed net that differs from it only at other
+addresses, which 8,192 even patterns never set. The signatures now run on
+98,304 patterns, a third of them with each leaf set at 1/8, 7/8, 1/32 or
+31/32, and the same simulation of the trial layout against the patched
+netlist finds 10 of the 11 registers.
+
+The antenna nets are repaired in a session that reads the route back from its
+DEF. ``repair_antennas`` stopped on signal 11 there (with 5 iterations, with
+1, and after a fresh global route), so ``eco/eco_antenna.tcl`` places a diode
+beside each pin of the report as the repair would, and routes those nets
+again: 23 nets, 40 diodes, 0 antenna nets and one Metal2 spacing marker
+between a diode's pin and a frozen net, which two rounds around the marker
+did not clear. The marker rounds now move a diode of the ECO on a marker's
+net 5 um west first.
+
+The routed top then missed setup by 0.112 ns at slow after extraction (the
+``ro_index`` compare into a kept NAND2 whose released output wire is 510 um
+long). ``eco/eco_timing.tcl`` extracts in a session of its own, because
+extraction drops the router's patches and the router then stops on them
+(DRT-1010), and sizes up the ECO's own gates on every path within 0.05 ns:
+15 cells in one round gave +0.151 ns on the extracted wires.
+
+First series
+------------
+
 The ECO takes the released routed top (``build/hst_top/final.def``, the
 top of ``final.odb`` 4245f82b) and gives it the function of the blanking
 patch. ``eco/eco.mk`` patches a copy of the sources, synthesizes the

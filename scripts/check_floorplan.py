@@ -278,7 +278,9 @@ def plant(block, fault):
         inst.setPlacementStatus("PLACED")
         inst.setOrient("MY" if inst.getOrient() != "MY" else "R0")
     elif fault == "pin":
-        bterm = next(b for b in block.getBTerms() if b.getBPins())
+        # Take a signal pin, as the side check passes over the supply pins
+        bterm = next(b for b in block.getBTerms()
+                     if b.getBPins() and b.getSigType() not in ("POWER", "GROUND"))
         pin = bterm.getBPins()[0]
         box = pin.getBoxes()[0]
         layer = box.getTechLayer()
