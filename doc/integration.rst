@@ -201,3 +201,37 @@ Each fine bin spans 250 ps of time of flight and is offset by 187.5 ps
 because of the phase interleave. Fold that offset, and the delays of the
 chip, into the per-zone ``OFFSET`` registers. ``GAIN`` scales the reported
 amplitude with 8 fraction bits.
+
+Release 1.4
+-----------
+
+Release 1.4 adds near-field blanking (register ``BLANK`` at 0x030, see
+*Seoul-HST histogram engine: interface*) as an ECO on the routed top of
+release 1.3. The outline, ports, pins and every placed cell of release 1.3
+are kept, and the slices are unchanged. Take the top's views from
+``build/views/hst_top_eco/``, written by ``make views`` under the same file
+names as release 1.3's, and the slice's from ``build/views/hst_slice/``.
+
+The ECO adds 58 scan flops, each linked into the chain of a flop on its own
+clock leaf, so the ``clk_core`` chains are longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops in release 1.4
+     - Release 1.3
+   * - 0 to 7
+     - 956, 964, 959, 955, 955, 965, 965, 955
+     - 955 each
+   * - 8
+     - 969
+     - 957
+   * - 9
+     - 968
+     - 956
+   * - 10 (``pclk``)
+     - 93
+     - 93
+
+The longest chain sets the shift time: 969 cycles at 25 MHz.

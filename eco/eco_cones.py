@@ -77,20 +77,21 @@ def leaf_value(key):
 COMPILED = {}
 
 
-def evaluate(master, pin, values):
+def evaluate(master, pin, values, mask=None):
+    mask = ALL if mask is None else mask
     key = (master, pin)
     if key not in COMPILED:
         text = FUNCTIONS[master][pin]
         if text.strip() in ("0", "1"):
-            COMPILED[key] = ALL if text.strip() == "1" else 0
-            return COMPILED[key]
+            COMPILED[key] = text.strip() == "1"
+            return mask if COMPILED[key] else 0
         expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
         if not re.fullmatch(r"[\w\s~&|^()]*", expression):
             raise ValueError(f"cannot read the function {text!r} of {master}/{pin}")
         COMPILED[key] = compile(expression, f"{master}/{pin}", "eval")
-    if isinstance(COMPILED[key], int):
-        return COMPILED[key]
-    return eval(COMPILED[key], {"__builtins__": {}}, values) & ALL
+    if isinstance(COMPILED[key], bool):
+        return mask if COMPILED[key] else 0
+    return eval(COMPILED[key], {"__builtins__": {}}, values) & mask
 
 
 # Value of each net named in wanted, through the drivers given by source(net):
@@ -121,6 +122,66 @@ def signatures(nets, source, memo):
                 memo[net] = evaluate(master, out_pin, {pin: memo[n] for pin, n in inputs.items()})
             stack.pop()
     return memo
+
+
+# Leaves of a net's cone, or None past the limit
+def support(net, source, memo, limit):
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        kind = source(current)
+        if kind[0] == "leaf":
+            memo[current] = frozenset([kind[1]])
+        elif kind[0] == "const":
+            memo[current] = frozenset()
+        else:
+            waiting = [n for n in kind[3].values() if n not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            found = set()
+            for n in kind[3].values():
+                if memo[n] is None:
+                    found = None
+                    break
+                found |= memo[n]
+            memo[current] = None if found is None or len(found) > limit else frozenset(found)
+        stack.pop()
+    return memo[net]
+
+
+# A net's value on every assignment of the given leaves
+def exhaustive(net, source, leaves):
+    count = 1 << len(leaves)
+    mask = (1 << count) - 1
+    values = {}
+    for index, key in enumerate(sorted(leaves)):
+        half = 1 << index
+        unit = ((1 << half) - 1) << half
+        values[key] = unit * (mask // ((1 << (2 * half)) - 1))
+    memo = {}
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        kind = source(current)
+        if kind[0] == "leaf":
+            memo[current] = values[kind[1]]
+        elif kind[0] == "const":
+            memo[current] = mask if kind[1] else 0
+        else:
+            waiting = [n for n in kind[3].values() if n not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            memo[current] = evaluate(kind[1], kind[2], {pin: memo[n] for pin, n in kind[3].items()}, mask)
+        stack.pop()
+    return memo[net], mask
 
 
 # Bits of a connection, most significant first
@@ -419,6 +480,32 @@ def main():
     patched_sig = signatures(list(drivers), patched_source, {})
     progress(f"{len(patched_sig)} patched nets simulated")
 
+    # Equal signatures are confirmed on every assignment of the leaves where
+    # the two cones together have at most 20. Where both have more, the
+    # signature stands; a small cone against a large one is refused.
+    support_limit = 20
+    patched_support = {}
+    routed_support = {}
+    proofs = collections.Counter()
+
+    def same(patched_net, routed_net, invert=False):
+        first = support(patched_net, patched_source, patched_support, support_limit)
+        second = support(routed_net, routed_source, routed_support, support_limit)
+        if first is None and second is None:
+            proofs["sampled"] += 1
+            return True
+        # A small cone is never taken as equal to one that it cannot be
+        # compared with exhaustively
+        if first is None or second is None or len(first | second) > support_limit:
+            proofs["refuted"] += 1
+            return False
+        leaves = first | second
+        ours, mask = exhaustive(patched_net, patched_source, leaves)
+        theirs, mask = exhaustive(routed_net, routed_source, leaves)
+        equal = ours == ((theirs ^ mask) if invert else theirs)
+        proofs["proved" if equal else "refuted"] += 1
+        return equal
+
     # Changed registers: a register of the patched netlist whose next state
     # differs from the routed register of the same name; new: not in the
     # routed top. A clock gate or a reset that differs is not handled.
@@ -443,7 +530,8 @@ def main():
         for pin in ("RESET_B", "SET_B"):
             if pin in pins and patched_sig[resolve(pins[pin])] != routed_sig[routed.pins[name][pin]]:
                 faults.append(f"the register {name} changes at {pin}")
-        if patched_sig[resolve(pins["D"])] != routed_sig[routed.pins[name]["D"]]:
+        if (patched_sig[resolve(pins["D"])] != routed_sig[routed.pins[name]["D"]]
+                or not same(resolve(pins["D"]), routed.pins[name]["D"])):
             derived.append((name, "changed"))
     if faults:
         sys.exit("cones: " + "; ".join(faults[:10]))
@@ -568,17 +656,19 @@ def main():
             # A net whose function a routed net already computes is taken
             # from the routed top, and its cone is not walked
             value = patched_sig[current]
-            if value in by_signature:
-                mapping[current] = ("routed", choose(by_signature[value]))
+            equal = [net for net in by_signature.get(value, []) if same(current, net)]
+            if equal:
+                mapping[current] = ("routed", choose(equal))
                 matched.add(current)
                 stack.pop()
                 continue
-            if (ALL ^ value) in by_signature:
+            inverse = [net for net in by_signature.get(ALL ^ value, []) if same(current, net, invert=True)]
+            if inverse:
                 counter[0] += 1
                 cell = f"eco_blank_{counter[0]}"
                 new_cells.append((cell, "sg13g2_inv_1", "complement"))
                 owner[cell] = register
-                connections.append((cell, "A", "routed", choose(by_signature[ALL ^ value])))
+                connections.append((cell, "A", "routed", choose(inverse)))
                 net = new_net()
                 connections.append((cell, "Y", "new", net))
                 mapping[current] = ("new", net)
@@ -687,7 +777,7 @@ def main():
 
     def rewire(patched_net, routed_net, register, sink, dry=False):
         patched_net = resolve(patched_net)
-        if patched_sig[patched_net] == routed_sig[routed_net]:
+        if patched_sig[patched_net] == routed_sig[routed_net] and same(patched_net, routed_net):
             return
         gate = patched_gate(patched_net)
         other = routed_gate(routed_net)
@@ -718,9 +808,10 @@ def main():
                 free = list(group)
                 pending = []
                 for pin in group:
-                    same = [q for q in free if routed_sig[routed_inputs[q]] == patched_sig[patched_inputs[pin]]]
-                    if same:
-                        free.remove(same[0])
+                    alike = [q for q in free if routed_sig[routed_inputs[q]] == patched_sig[patched_inputs[pin]]
+                             and same(patched_inputs[pin], routed_inputs[q])]
+                    if alike:
+                        free.remove(alike[0])
                     else:
                         pending.append(pin)
                 for pin, q in zip(pending, free):
@@ -745,13 +836,14 @@ def main():
                     for q, net in routed_inputs.items():
                         if q == pin:
                             continue
-                        same = [n for n in left if patched_sig[n] == routed_sig[net]]
-                        if not same:
+                        alike = [n for n in left if patched_sig[n] == routed_sig[net] and same(n, net)]
+                        if not alike:
                             fits = False
                             break
-                        left.remove(same[0])
+                        left.remove(alike[0])
                     if fits:
-                        kept = [n for n in left if patched_sig[n] == routed_sig[routed_inputs[pin]]]
+                        kept = [n for n in left if patched_sig[n] == routed_sig[routed_inputs[pin]]
+                                and same(n, routed_inputs[pin])]
                         if kept:
                             left.remove(kept[0])
                             choice = (pin, left[0])
@@ -944,12 +1036,15 @@ def main():
         channel.write(f"reused in place   {len(reused)}\n")
         channel.write(f"nets matched      {len(matched)} by function, {len(inverted)} by complement\n")
         channel.write(f"routed gates kept {len(paired)}, {len(rewired)} pins rewired\n")
+        channel.write(f"equal signatures  {proofs['proved']} proved on every leaf assignment, "
+                      f"{proofs['refuted']} refuted, {proofs['sampled']} resting on the patterns\n")
         channel.write(f"new gates         {len(new_cells)}\n")
         channel.write(f"new flops         {len(flops)}\n")
         channel.write(f"new nets          {len(new_nets)}\n")
         channel.write("new gates by cell " + ", ".join(f"{m} {n}" for m, n in masters.most_common()) + "\n")
         channel.write("\n".join(report) + "\n")
-    progress(f"{len(matched)} nets matched by function, {len(inverted)} by complement")
+    progress(f"{len(matched)} nets matched by function, {len(inverted)} by complement; equal signatures "
+             f"{proofs['proved']} proved, {proofs['refuted']} refuted, {proofs['sampled']} sampled")
     progress(f"{len(cone_of)} cone gates, {len(reused)} reused, {len(new_cells)} new gates, "
              f"{len(flops)} new flops, {len(unchanged)} registers unchanged")
 
