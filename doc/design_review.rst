@@ -261,7 +261,7 @@ at bin 300 and a near return of 400 counts in each of bins 0 to 5.
        Added cells are not, since placement does not show them. Cells
        removed is a goal and a figure of the record.
      - the ``hst_top_eco`` sign-off run, frozen group
-     - closed by the frozen group of the ``hst_top_eco`` sign-off: the 52 swept cells are named under except and pass on a trial layout
+     - closed: the frozen group of the ``hst_top_eco`` sign-off passes with the 52 swept cells named under except (``runs/eco_blanking.rst``)
    * - E4
      - ``make views`` builds views of the base levels only. Release 1.4
        would hand the chip the GDS, netlist, SPEF and Liberty of release
@@ -272,7 +272,7 @@ at bin 300 and a near return of 400 counts in each of bins 0 to 5.
        and the integration notes give the register and the new chain
        lengths.
      - ``make views`` with its view checks on the ECO's layout
-     - open until ``make views`` runs on the ECO's layout; ``make -f eco/eco.mk eco-views`` built the views of a stand-in folder and caught its three planted faults
+     - closed by ``make -f eco/eco_views.mk eco-views`` on the ECO's layout, which ``make views`` now runs after the base's (``runs/eco_blanking.rst``); ``make views`` was not run whole
    * - B1
      - The ambient keeps the blanked return, so the target that blanking
        finds is reported invalid. Base zone with the target and the near
@@ -450,4 +450,4 @@ from ``BLANK``.
      - The ECO's run record gives the cells added, removed and kept against
        the cone analysis, beside the synthesized totals.
      - the ECO's run record
-     - open until the record of the ECO's sign-off run
+     - closed by ``runs/eco_blanking.rst``

@@ -535,3 +535,14 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 0 (router and sign-off DRC)
      - 297,025 and 490,343
      - ``signoff_56364ef.rst`` (flat spread 0.562 ns, chains 955 to 957 flops)
+   * - blanking ECO on the routed top of release 1.3, not released
+     - ``6092766``
+     - top (ECO)
+     - ECO stages, own checks, views, sign-off (equiv, rtl and gatesim fail)
+     - +0.356 (top, flow's report)
+     - 0
+     - +0.023 (top)
+     - 0
+     - 0 (router); sign-off DRC not finished at the record
+     - not recorded
+     - ``eco_blanking.rst`` (918 cells added, 52 swept, chains 955 to 969 flops)

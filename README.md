@@ -19,6 +19,7 @@ constraints are those that built its layouts, and `signoff run --record` and `--
 | 1.1 | `86b34ff` | slice of `86119be`, top of `d9ce681` | `runs/signoff_d9ce681.rst` (slice in `runs/signoff_86119be.rst`) | every own check passes |
 | 1.2 | `6c9e410` | both levels of `8b1d37e` | `runs/signoff_8b1d37e.rst` | both levels rebuilt from the RTL by one `make signoff`, every own check passes |
 | 1.3 | `56364ef` | both levels of `56364ef` | `runs/signoff_56364ef.rst` | one `make signoff` and one `make views` from a clean checkout; balanced scan chains, SDC views that read alone, reserved lines checked in the layouts and the abstracts, worst paths in the record |
+| 1.4 (not released) | — | slice of `56364ef`; top: the ECO of `6092766` on the routed top of `56364ef` | `runs/eco_blanking.rst` | near-field blanking (`BLANK`) as an ECO: 918 cells added, 52 swept, none moved; not signed off, one register of the ECO's netlist differs (below) |
 
 ## Targets and results
 
@@ -73,20 +74,28 @@ Closed:
   clock arrival, and the SDC views write out sign-off's reference pin; the top's flops follow each slice
   chain, so the ten `clk_core` chains hold 955 to 957 flops; the Metal5 cover carries
   `DESIGNRULEWIDTH`, and the reserved lines are checked in both layouts and both abstracts.
+- The specification, interface, model and bench of release 1.4's blanking (`eco/blanking.patch`): the
+  patched bench's 16 runs, its coverage and its mutants pass in sign-off. Review rows B1 to B5, C1 to
+  C5, E1 and E4 are closed.
 - The model with its R1 sweep, the top bench (eleven runs), the slice bench, mutants and coverage in CI,
   and constraints for `func`, `shift` and `capture`.
 - The RTL of release 1.3, frozen at `7ad9a86`. A change needs a reason from a report, the review table or
   a failing test (three since freeze, listed in `runs/history.rst`).
 
 Open:
-- Release 1.4, near-field blanking (`BLANK`) as an ECO on the released top. The specification, the RTL
-  patch and the model and bench patch exist (`eco/`), and the bench's twelve runs pass on a patched copy.
-  Review row B1 (high) shows that the ambient rule as written keeps the blanked return and makes the far
-  target invalid in the case the change is for, so the rule must change first. Rows B2 to B5, E1 and E4
-  are open too. The scripted ECO reads the routed top from its DEF without DRT-1010, adds 3,911 cells
-  and sweeps 3,909 with no frozen cell moved, but its placed cells miss setup by 6.5 ns before any repair,
-  and three route attempts stopped with 2,795 router violations at best (`runs/eco_blanking_attempts.rst`).
-  There is no `hst_top_eco` sign-off yet.
+- Release 1.4, near-field blanking (`BLANK`) as an ECO on the released top (`runs/eco_blanking.rst`,
+  the ECO of `6092766`). Blanked bins enter the peak lanes as -2^27 and the ambient is corrected back
+  to the unblanked sum over 512, which fixed review row B1; rows B1 to B5, C1 to C5, E1 and E4 are
+  closed in `doc/design_review.rst`. The ECO keeps 476 routed gates with new inputs, adds 918 cells
+  (42 of them diodes) and sweeps 52, moves no start cell, and routes with 0 markers and 0 antenna
+  nets; its top has setup +0.356 ns and hold +0.023 ns. Every own check passes on it but the
+  abstract half of the line check, which ran before the ECO's LEF existed, and its views pass the view
+  check. `signoff run` on `hst_top_eco` passed 26 groups, frozen among them, but equiv, rtl and
+  gatesim fail on one register: `BLANK` bit 8's write enable was taken from a routed net that differs
+  only at the other byte strobe. LVS stopped because the build folder held no slice sign-off, and
+  DRC had not finished when this was written. The transplant now proves its matches exhaustively on
+  small cones (`e1d68c5`); its run was still routing. No clean-checkout `make signoff` has run
+  with the ECO in it.
 - The ECO stage of the flow (`make slice-eco`, `make top-eco`), out of the flow's chain because the router
   cannot read back a saved database (`runs/eco_attempts.rst`). No layout of record needs it.
 
@@ -109,7 +118,13 @@ Known weaknesses (records in `runs/`):
 - An antenna round at the top has run over 40 minutes on one tile, on one thread (`top_rebuild.rst`).
 - The slices are assumed to run in lockstep, with `cfg_taps` unregistered in the top.
 - A `GUARD` write of 0x40 stores 0.
-- Surviving mutants, the tap sweep's reach and the bench's gaps are listed in `mutants.rst`.
+- Surviving mutants, the tap sweep's reach and the bench's gaps are listed in `mutants.rst`. On the
+  patched RTL one more survives, `limit != 0` with a bit held at 1, which changes only a flag that the
+  edge rule sets already.
+- The ECO's transplant takes a routed net by its simulated function; only cones of at most 20 leaves
+  are proved, larger ones rest on 98,304 patterns. Its antenna diodes can leave router markers that
+  the marker rounds do not clear, as in the run after `e1d68c5`.
+- The ECO's rule check met the clock-layer rule at exactly 95.0%.
 
 ## Tools and use
 
@@ -123,7 +138,8 @@ flow writes large databases there. A stage reruns when the content of its inputs
 |---|---|
 | `make ci` | the test command: model, bench, bench from random starts 1 to 8, mutants, coverage, slice flow to placement with its floorplan and flow gate checks, and `signoff run --early` on both levels (2,040 s at `56364ef` on 15 cores shared with the release run; 17 min 45 s at `8b1d37e`) |
 | `make slice`, `make top`; `make slice-backend`, `make top-backend` | each level to placement (the top on the slice's views); each level through clock tree, routing, fill and GDS, and its timing views, in `build/<level>/` |
-| `make signoff` | both levels to GDS, `signoff run --record` on each and every own check, the slice's sign-off beside the top's build and the own checks beside the top's sign-off (8,816 s at `56364ef` on 15 shared cores) |
+| `make signoff` | both levels to GDS, then the blanking ECO on the routed top, `signoff run --record` on the slice, the top and `hst_top_eco`, and every own check on the base levels and on the ECO's top (8,816 s at `56364ef` on 15 shared cores, before the ECO was added; not run since) |
+| `make -f eco/eco.mk eco-blanking`, `eco-own-checks`, `eco-views` | the ECO's top in `build/hst_top_eco/` from the released top, the own checks on it, and its views in `build/views/hst_top_eco/` with the view check |
 | `make path-report` | the five worst setup and hold paths of each level and mode, and each interface's clock arrival, in `build/reports/` |
 | `make lines-check` | the reserved Metal5 lines drawn over each level's GDS under the kit's rules, and over each abstract under the router's check |
 | `make views` | the hand-off views of both levels in `build/views/<level>/`, with an SDC view for each mode and corner, each read back and the SDC views compared with the sign-off SDC |
