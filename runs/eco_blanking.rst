@@ -151,9 +151,16 @@ Not done or not met
   DRC had not finished when this record was written.
 - The transplant now proves every function match on all assignments of the
   leaves where both cones have at most 20 (5,011 proved, 232 refused on
-  this change; ``e1d68c5``). Its run on the same start was still routing
-  when this record was written: its antenna stage's diodes left 4 to 6
-  router markers through two rounds around them.
+  this change; ``e1d68c5``). Its ECO on the same start (04:57 to 06:08 UTC,
+  in a scratch folder) adds 919 cells and sweeps 52, with setup +0.341 ns
+  and hold +0.056 ns after the fill. ``signoff run --only
+  equiv,rtl,gatesim,lvs,frozen`` on it passed all five groups (equiv 6 of
+  6, rtl 6 of 6, gatesim 24 of 24, LVS 10 of 10 with the slice's sign-off
+  beside it, frozen 6 of 6). Its route is not clean: the antenna stage's
+  diodes left 4 to 6 router markers (Metal2 shorts between the frame copy's
+  new ``copy_blank`` nets and frozen nets near x = 1,880 um, y = 1,400 um)
+  through two rounds around them, and the timing stage's rounds ended with
+  2 markers and 1 antenna net. That layout has no full sign-off.
 - ``make signoff`` from a clean checkout, which now builds the base, the ECO
   and all three sign-offs, was not run.
 - The mutant that holds one bit of ``limit`` at 1 in the test

@@ -94,8 +94,9 @@ Open:
   gatesim fail on one register: `BLANK` bit 8's write enable was taken from a routed net that differs
   only at the other byte strobe. LVS stopped because the build folder held no slice sign-off, and
   DRC had not finished when this was written. The transplant now proves its matches exhaustively on
-  small cones (`e1d68c5`); its run was still routing. No clean-checkout `make signoff` has run
-  with the ECO in it.
+  small cones (`e1d68c5`), and the ECO it makes passes equiv, rtl, gatesim, LVS and frozen, but its
+  route ends with 2 router markers and 1 antenna net near the frame copy's new nets, so it has no full
+  sign-off. No clean-checkout `make signoff` has run with the ECO in it.
 - The ECO stage of the flow (`make slice-eco`, `make top-eco`), out of the flow's chain because the router
   cannot read back a saved database (`runs/eco_attempts.rst`). No layout of record needs it.
 
