@@ -12,7 +12,6 @@ ODB_PYTHON := openroad -no_init -no_splash -threads 8 -python -exit
 PICTURE := $(PYTHON_EXE) flow/picture.py
 TIMED := /usr/bin/time -f "%e s elapsed"
 RTL_FILES := rtl/hst_pkg.sv $(filter-out rtl/hst_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TOOL_VERSIONS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 export PDK_ROOT FLOW_HOME
 
 .PHONY: all slice top place clean FORCE
@@ -21,12 +20,7 @@ slice: slice-place slice-abstract
 top: top-place
 place: slice-place top-place
 
-# A stage reruns when the checksum of its inputs changes, not their dates
-define checksum
-	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; echo "$(STAGE_SETTINGS)"; md5sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sum=) changed"; fi
-endef
+include flow/checksum.mk
 
 # Both levels' estimates take each corner's capacitance scale and the measured
 # layer figures, and their extracted parasitics the scale too

@@ -20,9 +20,19 @@ eco-blanking: $(ECO_BUILD)/final.gds $(ECO_BUILD)/design.json
 eco-blanking-synth: $(ECO_BUILD)/synth.v
 eco-blanking-route: $(ECO_BUILD)/eco_routed.def
 
+include flow/checksum.mk
+
+# Files that the ECO's Tcl stages read besides their own
+ECO_TCL_COMMON := flow/common.tcl flow/rc.tcl flow/corner_rc.tcl flow/summary.tcl flow/config/kit.tcl \
+  flow/config/hst_top.tcl constraints/hst_top_func.sdc
+ECO_SLICE_VIEWS := $(ECO_SLICE)/hst_slice.lef $(foreach view,slow typ fast,$(ECO_SLICE)/hst_slice_$(view).lib)
+ECO_STAGE_SETTINGS = threads $(ECO_THREADS) route $(ECO_ROUTE) free $(ECO_FREE)
+
 # Patch a copy of the released sources: RTL, model, bench and vectors
 ECO_COPY := rtl flow constraints eco model tb tests designs
-$(ECO_SRC)/rtl/hst_top.sv: eco/blanking.patch $(RTL_FILES) $(wildcard model/*.py tb/*.sv) designs/hst_top.json
+$(ECO_BUILD)/src.sum: $(sort $(shell find $(ECO_COPY) -type f)) FORCE
+	$(checksum)
+$(ECO_SRC)/rtl/hst_top.sv: $(ECO_BUILD)/src.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPY) $(ECO_SRC)/
@@ -41,8 +51,11 @@ $(ECO_BUILD)/design.json: $(ECO_SRC)/rtl/hst_top.sv
 	  design["bench"]["plusargs"] = [f"{args} {root}" for args in design["bench"]["plusargs"]]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
 
-# Synthesize the patched top as the released one was
-$(ECO_BUILD)/synth.v: $(ECO_SRC)/rtl/hst_top.sv $(ECO_SLICE)/hst_slice_ports.lib
+# Synthesize the patched top as the released one was, from the patched copy
+$(ECO_BUILD)/synth.sum: private SUM_FILES = $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/flow/synth.tcl $(ECO_SRC)/flow/config/*.tcl
+$(ECO_BUILD)/synth.sum: $(ECO_SRC)/rtl/hst_top.sv $(ECO_SLICE)/hst_slice_ports.lib FORCE
+	$(checksum)
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
 	cd $(ECO_SRC) && $(ECO_ENV) \
 	  RTL_FILES="rtl/hst_pkg.sv $$(ls rtl/*.sv | grep -v -e '^rtl/hst_pkg.sv$$' -e '^rtl/hst_slice.sv$$' | sort | tr '\n' ' ')" \
 	  $(TIMED) yosys -c flow/synth.tcl > $(abspath $(ECO_BUILD))/synth.log 2>&1 \
@@ -50,9 +63,12 @@ $(ECO_BUILD)/synth.v: $(ECO_SRC)/rtl/hst_top.sv $(ECO_SLICE)/hst_slice_ports.lib
 	@cat $(ECO_BUILD)/synth.rpt
 
 # Transplant the cones into the routed top read from its DEF, and route
-$(ECO_BUILD)/eco_routed.def: eco/eco_blanking.tcl eco/eco_cones.py eco/eco_free.tcl eco/eco_hold.tcl \
-    eco/eco_splice.py eco/eco_load.tcl eco/changed_registers.txt \
-    $(ECO_BUILD)/synth.v $(ECO_START)/final.def
+$(ECO_BUILD)/route.sum: private STAGE_SETTINGS = $(ECO_STAGE_SETTINGS)
+$(ECO_BUILD)/route.sum: eco/eco_blanking.tcl eco/eco_cones.py eco/eco_free.tcl eco/eco_hold.tcl \
+    eco/eco_splice.py eco/eco_load.tcl eco/changed_registers.txt $(ECO_TCL_COMMON) $(ECO_SLICE_VIEWS) \
+    $(ECO_BUILD)/synth.v $(ECO_START)/final.def FORCE
+	$(checksum)
+$(ECO_BUILD)/eco_routed.def: $(ECO_BUILD)/route.sum
 	$(ECO_ENV) ECO_NETLIST=$(abspath $(ECO_BUILD))/synth.v ECO_PYTHON=python3 ECO_ROUTE=$(ECO_ROUTE) ECO_FREE=$(ECO_FREE) \
 	  $(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/eco_blanking.tcl \
 	  2>&1 | tee $(ECO_BUILD)/eco.log
@@ -63,14 +79,22 @@ $(ECO_BUILD)/eco_routed.def: eco/eco_blanking.tcl eco/eco_cones.py eco/eco_free.
 
 # Diodes on the new routes' antenna nets, in a session that reads the route
 # from its DEF, and the nets of any router marker routed again
-$(ECO_BUILD)/eco_antenna.def: $(ECO_BUILD)/eco_routed.def eco/eco_antenna.tcl eco/eco_clean.tcl
+$(ECO_BUILD)/antenna.sum: private STAGE_SETTINGS = $(ECO_STAGE_SETTINGS)
+$(ECO_BUILD)/antenna.sum: $(ECO_BUILD)/eco_routed.def eco/eco_antenna.tcl eco/eco_clean.tcl $(ECO_TCL_COMMON) \
+    $(ECO_SLICE_VIEWS) FORCE
+	$(checksum)
+$(ECO_BUILD)/eco_antenna.def: $(ECO_BUILD)/antenna.sum
 	$(ECO_ENV) $(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/eco_antenna.tcl \
 	  2>&1 | tee $(ECO_BUILD)/eco_antenna.log
 	@tail -5 $(ECO_BUILD)/eco_blanking.rpt
 
 # Setup closed by sizing up the ECO's own gates on extracted wires, their
-# nets routed again
-$(ECO_BUILD)/eco_blanking.odb: $(ECO_BUILD)/eco_antenna.def eco/eco_timing.tcl eco/eco_clean.tcl
+# nets routed again, and diodes on any antenna net that this leaves
+$(ECO_BUILD)/timing.sum: private STAGE_SETTINGS = $(ECO_STAGE_SETTINGS)
+$(ECO_BUILD)/timing.sum: $(ECO_BUILD)/eco_antenna.def eco/eco_timing.tcl eco/eco_clean.tcl eco/eco_free.tcl \
+    $(ECO_TCL_COMMON) $(ECO_SLICE_VIEWS) FORCE
+	$(checksum)
+$(ECO_BUILD)/eco_blanking.odb: $(ECO_BUILD)/timing.sum
 	$(ECO_ENV) ECO_TIMING_STEP=extract $(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) \
 	  -exit eco/eco_timing.tcl 2>&1 | tee $(ECO_BUILD)/eco_extract.log
 	$(ECO_ENV) ECO_TIMING_STEP=repair $(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) \
@@ -78,11 +102,16 @@ $(ECO_BUILD)/eco_blanking.odb: $(ECO_BUILD)/eco_antenna.def eco/eco_timing.tcl e
 	@tail -4 $(ECO_BUILD)/eco_blanking.rpt
 
 # Fill, extraction and GDS by the flow's own scripts
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def: $(ECO_BUILD)/eco_blanking.odb flow/finish.tcl
+$(ECO_BUILD)/finish.sum: private STAGE_SETTINGS = $(ECO_STAGE_SETTINGS)
+$(ECO_BUILD)/finish.sum: $(ECO_BUILD)/eco_blanking.odb flow/finish.tcl $(ECO_TCL_COMMON) $(ECO_SLICE_VIEWS) FORCE
+	$(checksum)
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def &: $(ECO_BUILD)/finish.sum
 	$(ECO_ENV) FINISH_FROM=eco_blanking $(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) \
 	  -exit flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/finish.log
 	@cat $(ECO_BUILD)/final.rpt
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
+$(ECO_BUILD)/gds.sum: $(ECO_BUILD)/final.def flow/gds.py $(ECO_SLICE)/final.gds FORCE
+	$(checksum)
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.sum
 	$(ECO_ENV) $(TIMED) $(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/final.def $@ 2>&1 | tee $(ECO_BUILD)/gds.log
 
 # Compare the ECO's top with the released one: no start cell may move, and

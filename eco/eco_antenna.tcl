@@ -26,64 +26,10 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 set before [check_antennas -report_file $out/eco_antennas_before.rpt]
 progress "$before antenna nets after the ECO's route"
-set rounds 0
-set diodes 0
-set antenna_master [[ord::get_db] findMaster $antenna_cell]
-pad_cells
-while {$rounds < 3 && [check_antennas -report_file $out/eco_antennas_round.rpt] > 0} {
-  progress "antenna diodes, round [incr rounds]"
-  set channel [open $out/eco_antennas_round.rpt]
-  set text [read $channel]
-  close $channel
-  set net ""
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "ECO: no net $name in the antenna report"
-      }
-    } elseif {[regexp {^  Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
-      lappend pins [list $net $inst_name $pin_name]
-    }
-  }
-  if {![llength $pins]} {
-    error "ECO: antenna nets reported but no pin read from $out/eco_antennas_round.rpt"
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set rerouted [dict create]
-  foreach entry $pins {
-    lassign $entry net inst_name pin_name
-    set inst [$block findInst $inst_name]
-    set diode [odb::dbInst_create $block $antenna_master eco_antenna_[incr diodes]]
-    $diode setLocation {*}[$inst getLocation]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    dict set rerouted [$net getName] $net
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  foreach net [dict values $rerouted] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  progress "[llength $pins] diodes on [dict size $rerouted] nets, routed again"
-  global_route -allow_congestion
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-}
+source eco/eco_clean.tcl
+lassign [antenna_rounds $block 3] rounds diodes
 # Route the nets of any markers left afresh, with every net within 10 um of
 # a marker, as the flow's route stage does
-source eco/eco_clean.tcl
 set cleanups [clean_markers $block]
 set markers [marker_count $out/eco_drc.rpt]
 set antennas [check_antennas -report_file $out/eco_antennas.rpt]

@@ -140,9 +140,17 @@ set sized [llength $movable]
 if {$sized} {
   global_route -allow_congestion
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-  set cleanups [clean_markers $block]
+  clean_markers $block
 }
-set markers [marker_count $out/eco_drc.rpt]
+
+# The new routes can break the antenna rule again (one net at 272 against 200
+# in a trial ECO): diodes on them as in the antenna stage, and any marker's
+# nets routed again
+lassign [antenna_rounds $block 2] rounds diodes
+if {$diodes} {
+  clean_markers $block
+}
+set markers [check_markers]
 set antennas [check_antennas -report_file $out/eco_antennas.rpt]
 write_db $out/eco_blanking.odb
 
@@ -150,7 +158,8 @@ write_db $out/eco_blanking.odb
 set report [open $out/eco_blanking.rpt a]
 puts $report "cells sized up    $sized"
 puts $report "nets routed again [expr {[dict size $rerouted] + [llength $freed]}]"
+puts $report "antenna rounds    $rounds, $diodes diodes"
 puts $report "DRC markers       $markers"
 puts $report "antenna nets      $antennas"
 close $report
-progress "ECO timing: $sized cells sized up, $markers markers and $antennas antenna nets after"
+progress "ECO timing: $sized cells sized up, $diodes diodes, $markers markers and $antennas antenna nets after"

@@ -9,9 +9,10 @@ LEVELS := hst_slice hst_top
 # signoff on each, recording its figures in runs/signoff.csv, and every own
 # check on the base levels and on the ECO's top, and fail at the end if any of
 # them failed. The slice's sign-off runs beside the top's build, and the own
-# checks and the ECO beside the top's sign-off. Each top's sign-off waits for
-# the slice's, since its layout check takes the slice as clean only once the
-# slice's GDS is signed off.
+# checks and the ECO beside the top's sign-off. The ECO's abstract is written
+# before its own checks, whose line check reads it. Each top's sign-off waits
+# for the slice's, since its layout check takes the slice as clean only once
+# the slice's GDS is signed off.
 signoff:
 	$(MAKE) slice-backend
 	status=0; checks=; eco=; \
@@ -31,6 +32,7 @@ signoff:
 	if [ -n "$$eco" ]; then \
 	  if wait $$eco; then \
 	    tail -20 $(BUILD)/eco_blanking.log; \
+	    $(MAKE) -f eco/eco_views.mk $(BUILD)/hst_top_eco/hst_top.lef || status=1; \
 	    { $(MAKE) -k -f eco/eco.mk eco-own-checks > $(BUILD)/eco_own_checks.log 2>&1 & }; checks=$$!; \
 	    signoff run -j 8 --record signoff/hst_top_eco.toml || status=1; \
 	    wait $$checks || status=1; \
