@@ -114,6 +114,18 @@ $(ECO_BUILD)/gds.sum: $(ECO_BUILD)/final.def flow/gds.py $(ECO_SLICE)/final.gds 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.sum
 	$(ECO_ENV) $(TIMED) $(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/final.def $@ 2>&1 | tee $(ECO_BUILD)/gds.log
 
+# The ECO's routed top with the cells that it added marked
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.def
+	awk '$$1 == "I" {print $$2}' $(ECO_BUILD)/eco_start.txt | sort > $(ECO_BUILD)/picture_start.txt
+	awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} \
+	  on && $$1 == "-" && $$3 !~ /^sg13g2_(fill|decap)/ {print $$2}' $(ECO_BUILD)/final.def \
+	  | sort > $(ECO_BUILD)/picture_final.txt
+	comm -13 $(ECO_BUILD)/picture_start.txt $(ECO_BUILD)/picture_final.txt > $(ECO_BUILD)/picture_added.txt
+	@echo "$$(wc -l < $(ECO_BUILD)/picture_added.txt) cells added"
+	LEVEL=hst_top $(TIMED) $(PYTHON_EXE) flow/picture.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final_added.png \
+	  --mark $(ECO_BUILD)/picture_added.txt
+
 # Compare the ECO's top with the released one: no start cell may move, and
 # the router must leave no marker
 .PHONY: eco-blanking-compare eco-blanking-compare-selftest

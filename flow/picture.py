@@ -12,7 +12,16 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=1000)
+parser.add_argument("--mark", help="file of instance names, one a line, drawn in magenta and 4 um larger "
+                    "than they are, so that single cells show at the picture's scale")
 args = parser.parse_args()
+marked = set()
+if args.mark:
+    with open(args.mark) as names:
+        # DEF escapes brackets with a backslash, which the reader drops
+        marked = {line.strip().replace("\\", "") for line in names if line.strip()}
+    if not marked:
+        raise SystemExit(f"picture: no instance named in {args.mark}")
 
 # Take the views from the flow's settings
 settings = tkinter.Tcl()
@@ -43,6 +52,7 @@ lefdef.produce_obstructions = False
 lefdef.produce_lef_pins = False
 lefdef.produce_via_geometry = False
 lefdef.produce_blockages = False
+lefdef.produce_inst_names = bool(marked)
 view = klay.LayoutView()
 view.load_layout(args.def_file, options, True)
 view.set_config("text-visible", "false")
@@ -76,6 +86,20 @@ for cell in layout.each_cell():
     # Leave the filler cells out, so that the routed picture shows the logic
     elif cell.name.startswith("sg13g2_fill"):
         cell.shapes(outline).clear()
+
+# Marked cells on a layer of their own, each grown by 2 um a side
+if marked:
+    mark_layer = layout.layer(kdb.LayerInfo(997, 0, "MARK"))
+    grow = round(2.0 / layout.dbu)
+    found = 0
+    for inst in top.each_inst():
+        # The reader keeps the DEF name as the instance's only property
+        if any(value in marked for value in inst.properties().values()):
+            top.shapes(mark_layer).insert(inst.bbox().enlarged(grow, grow))
+            found += 1
+    if found != len(marked):
+        raise SystemExit(f"picture: {found} of the {len(marked)} marked instances found in {args.def_file}")
+    style["MARK"] = ("#e000e0", 0)
 
 # Flatten, so that no cell frame or name is drawn
 top.flatten(True)
