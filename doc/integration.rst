@@ -225,13 +225,13 @@ clock leaf, so the ``clk_core`` chains are longer:
      - 956, 964, 959, 955, 955, 965, 965, 955
      - 955 each
    * - 8
-     - 969
+     - 970
      - 957
    * - 9
-     - 968
+     - 967
      - 956
    * - 10 (``pclk``)
      - 93
      - 93
 
-The longest chain sets the shift time: 969 cycles at 25 MHz.
+The longest chain sets the shift time: 970 cycles at 25 MHz.

@@ -128,6 +128,34 @@ extraction drops the router's patches and the router then stops on them
 (DRT-1010), and sizes up the ECO's own gates on every path within 0.05 ns:
 15 cells in one round gave +0.151 ns on the extracted wires.
 
+A trial sign-off of the first layout of record failed equivalence on
+``BLANK`` bit 8, whose write enable had matched a net that differs only when
+the second byte strobe is low. The transplant now proves each match on every
+assignment of the leaves where both cones have at most 20 (``e1d68c5``). The
+ECO of that commit, in a scratch folder, passed equiv, rtl, gatesim, LVS and
+frozen, but its stages reported router markers to the end: 6 after the
+antenna stage and 2 after the timing stage, with one antenna net (ratio
+271.84 against 200 on Metal3, at an input of the ECO) that the timing
+stage's new routes had made. Sign-off's routing group read 0 shorts and 0
+violations in the same layout: the router's report comes from its last pass
+and named two Metal2 shorts between ``copy_blank[1]`` and ``_07480_`` at x =
+2,660.16 um, y = 1,314.18 um, where the written layout holds only
+``copy_blank[1]``'s Metal3 crossing ``_07480_``'s Metal2. Two changes
+followed (``ba8b7f4``):
+
+- Each stage counts markers with the router's checker (``check_drc``) on the
+  routed block after its last route, and the marker rounds start from that
+  count.
+- The timing stage runs the antenna stage's diode rounds (the same
+  procedure, now shared in ``eco/eco_clean.tcl``) on the nets that its
+  routes leave over the ratio, then the marker rounds.
+
+The ECO run from the same transplant then gave, by the checker, 4 markers
+after the antenna diodes and 0 after one marker round (where the router's
+last pass still counted 4), 1 antenna net after the timing stage's route,
+and 0 markers and 0 antenna nets after one diode on it. Its layout is
+release 1.4's (``runs/eco_blanking.rst``).
+
 First series
 ------------
 

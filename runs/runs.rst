@@ -545,4 +545,26 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 0
      - 0 (router); sign-off DRC not finished at the record
      - not recorded
-     - ``eco_blanking.rst`` (918 cells added, 52 swept, chains 955 to 969 flops)
+     - ``eco_blanking.rst``, earlier layouts (918 cells added, 52 swept, chains 955 to 969 flops)
+   * - blanking ECO with proved matches, scratch folder, not released
+     - ``e1d68c5``
+     - top (ECO)
+     - ECO stages; sign-off groups equiv, rtl, gatesim, LVS, frozen (all pass), then routing and antenna
+     - +0.341 (top, flow's report)
+     - 0
+     - +0.056 (top)
+     - 0
+     - 2 (router's last pass), 0 (sign-off routing); 1 antenna net
+     - not recorded
+     - ``eco_blanking_attempts.rst``
+   * - blanking ECO, release 1.4
+     - ``ba8b7f4``
+     - top (ECO)
+     - ECO stages, sign-off and release run, own checks, views
+     - +0.341 (top, sign-off)
+     - 0
+     - +0.057 (top)
+     - 0
+     - 0 (checker, sign-off routing and DRC)
+     - 501,629
+     - ``eco_blanking.rst`` (876 cells added and 47 diodes, 52 swept, 4,256 nets rerouted, chains 955 to 970 flops)

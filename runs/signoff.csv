@@ -30,3 +30,19 @@ hst_top,setup_slack_ns,0.438851
 hst_top,synth_cells,19370
 hst_top,timed_endpoints,35889
 hst_top,wire_length_um,1.80002e+06
+hst_top_eco,bench_hits_per_kcycle,1000
+hst_top_eco,bench_hits_per_kcycle_frame,505
+hst_top_eco,bench_report_cycles,1160
+hst_top_eco,cell_area_um2,501629
+hst_top_eco,core_area_um2,5.39043e+06
+hst_top_eco,die_area_um2,5.50847e+06
+hst_top_eco,excepted_endpoints,4764
+hst_top_eco,exceptions,20
+hst_top_eco,hold_slack_ns,0.057224
+hst_top_eco,max_delays_ns,7.272
+hst_top_eco,period_ns,7.272
+hst_top_eco,power_mw,100.521
+hst_top_eco,setup_slack_ns,0.341027
+hst_top_eco,synth_cells,19625
+hst_top_eco,timed_endpoints,36411
+hst_top_eco,wire_length_um,1.9297e+06

@@ -12,6 +12,8 @@ which holds four hardened copies of `hst_slice` in a row, each with four 256 x 3
 
 A checkout holds the branch `main` and no tags, so a release is named by its commit. Its flow, RTL and
 constraints are those that built its layouts, and `signoff run --record` and `--release` passed on them.
+Release 1.4 changes the top by an ECO: its RTL is release 1.3's with `eco/blanking.patch` applied, and
+its top is built from release 1.3's routed top by `make -f eco/eco.mk eco-blanking`.
 
 | Release | Commit | Layouts | Record | Notes |
 |---|---|---|---|---|
@@ -19,7 +21,7 @@ constraints are those that built its layouts, and `signoff run --record` and `--
 | 1.1 | `86b34ff` | slice of `86119be`, top of `d9ce681` | `runs/signoff_d9ce681.rst` (slice in `runs/signoff_86119be.rst`) | every own check passes |
 | 1.2 | `6c9e410` | both levels of `8b1d37e` | `runs/signoff_8b1d37e.rst` | both levels rebuilt from the RTL by one `make signoff`, every own check passes |
 | 1.3 | `56364ef` | both levels of `56364ef` | `runs/signoff_56364ef.rst` | one `make signoff` and one `make views` from a clean checkout; balanced scan chains, SDC views that read alone, reserved lines checked in the layouts and the abstracts, worst paths in the record |
-| 1.4 (not released) | — | slice of `56364ef`; top: the ECO of `6092766` on the routed top of `56364ef` | `runs/eco_blanking.rst` | near-field blanking (`BLANK`) as an ECO: 918 cells added, 52 swept, none moved; not signed off, one register of the ECO's netlist differs (below) |
+| 1.4 | `7871770` | slice of `56364ef`; top: the ECO of `ba8b7f4` on the routed top of `56364ef` | `runs/eco_blanking.rst` | near-field blanking (`BLANK`) as an ECO: 876 cells added (and 47 antenna diodes), 52 swept, none moved; `SIGNOFF PASS` on `hst_top_eco`, every own check and the view check pass |
 
 ## Targets and results
 
@@ -63,6 +65,9 @@ since 1.0.
 | Reserved Metal5 lines in the layouts | a 0.20 um line on every track meets the kit's Metal5 rules | 0 markers at both levels with every line drawn over the GDS; planted faults caught | `make lines-check` | `56364ef`, `signoff_56364ef.rst`, `reserved_lines.rst` | met |
 | Reserved Metal5 lines in the abstracts | the router's check passes with every line drawn | 0 markers at both levels; the cover without `DESIGNRULEWIDTH` fails at drawn widths | `make lines-check` | `56364ef`, `reserved_lines.rst` | met |
 | SDC views | each port group's slack within 1 ps of the sign-off SDC's, at slow and fast | 84 of 84 port-group figures agree to the picosecond, each view naming sign-off's reference pin; planted faults caught | `make views` | `56364ef`, `signoff_56364ef.rst` | met |
+| Release 1.4 top, sign-off | `SIGNOFF PASS` | 31 groups pass, equiv against the resynthesized patched RTL among them; setup +0.341 ns, hold +0.057 ns, 100.52 mW, IR drop 0.163% | `signoff run --record signoff/hst_top_eco.toml` | ECO of `ba8b7f4`, `eco_blanking.rst` | met |
+| Release 1.4 ECO goals | cells added at most 1,752, removed at most 104, start cells moved 0, nets rerouted at most 9,412 | 876 (47 antenna diodes besides), 52, 0, 4,256 | sign-off goals and frozen | ECO of `ba8b7f4`, `eco_blanking.rst` | met |
+| Release 1.4 own checks and views | as for release 1.3 | all pass and catch their planted faults: clock on Metal4 and Metal5 95.1%, flat setup +0.341 ns and hold +0.057 ns, spread 0.583 ns at slow, `clk_core` chains 955 to 970 flops, no unknown output, reserved lines clean in the GDS and the LEF; the view check passes | `make -f eco/eco.mk eco-own-checks`, `eco-views` | ECO of `ba8b7f4`, `eco_blanking.rst`, `rules_hst_top_eco.txt` | met |
 
 ## Status
 
@@ -74,6 +79,17 @@ Closed:
   clock arrival, and the SDC views write out sign-off's reference pin; the top's flops follow each slice
   chain, so the ten `clk_core` chains hold 955 to 957 flops; the Metal5 cover carries
   `DESIGNRULEWIDTH`, and the reserved lines are checked in both layouts and both abstracts.
+- Release 1.4, near-field blanking (`BLANK`) as an ECO on release 1.3's routed top
+  (`runs/eco_blanking.rst`): `SIGNOFF PASS` on `hst_top_eco` (the ECO of `ba8b7f4`) with an empty
+  pending list, its release run, every own check on its layout and the view check on its views.
+  Blanked bins enter the peak lanes as -2^27 and the ambient is corrected back to the unblanked sum
+  over 512. The ECO keeps 476 routed gates with new inputs, adds 876 cells and 47 antenna diodes,
+  sweeps 52 (each named under the frozen table's except), moves no start cell and reroutes 4,256
+  nets; setup +0.341 ns, hold +0.057 ns, power 100.52 mW (release 1.3: +0.439 ns, +0.052 ns,
+  99.85 mW). Review rows B1 to B5, C1 to C5, E1 and E4 are closed in `doc/design_review.rst`.
+- `make signoff` from a clean checkout of `ba8b7f4` rebuilt both base levels byte for byte (slice and
+  top `final.odb` as release 1.3's) and the ECO's top byte for byte (`final.odb` md5 `91430953`, the
+  layout signed off above); `SIGNOFF PASS` on `hst_slice` and `hst_top` there (`runs/eco_blanking.rst`).
 - The specification, interface, model and bench of release 1.4's blanking (`eco/blanking.patch`): the
   patched bench's 16 runs, its coverage and its mutants pass in sign-off. Review rows B1 to B5, C1 to
   C5, E1 and E4 are closed.
@@ -83,20 +99,6 @@ Closed:
   a failing test (three since freeze, listed in `runs/history.rst`).
 
 Open:
-- Release 1.4, near-field blanking (`BLANK`) as an ECO on the released top (`runs/eco_blanking.rst`,
-  the ECO of `6092766`). Blanked bins enter the peak lanes as -2^27 and the ambient is corrected back
-  to the unblanked sum over 512, which fixed review row B1; rows B1 to B5, C1 to C5, E1 and E4 are
-  closed in `doc/design_review.rst`. The ECO keeps 476 routed gates with new inputs, adds 918 cells
-  (42 of them diodes) and sweeps 52, moves no start cell, and routes with 0 markers and 0 antenna
-  nets; its top has setup +0.356 ns and hold +0.023 ns. Every own check passes on it but the
-  abstract half of the line check, which ran before the ECO's LEF existed, and its views pass the view
-  check. `signoff run` on `hst_top_eco` passed 26 groups, frozen among them, but equiv, rtl and
-  gatesim fail on one register: `BLANK` bit 8's write enable was taken from a routed net that differs
-  only at the other byte strobe. LVS stopped because the build folder held no slice sign-off, and
-  DRC had not finished when this was written. The transplant now proves its matches exhaustively on
-  small cones (`e1d68c5`), and the ECO it makes passes equiv, rtl, gatesim, LVS and frozen, but its
-  route ends with 2 router markers and 1 antenna net near the frame copy's new nets, so it has no full
-  sign-off. No clean-checkout `make signoff` has run with the ECO in it.
 - The ECO stage of the flow (`make slice-eco`, `make top-eco`), out of the flow's chain because the router
   cannot read back a saved database (`runs/eco_attempts.rst`). No layout of record needs it.
 
@@ -123,9 +125,12 @@ Known weaknesses (records in `runs/`):
   patched RTL one more survives, `limit != 0` with a bit held at 1, which changes only a flag that the
   edge rule sets already.
 - The ECO's transplant takes a routed net by its simulated function; only cones of at most 20 leaves
-  are proved, larger ones rest on 98,304 patterns. Its antenna diodes can leave router markers that
-  the marker rounds do not clear, as in the run after `e1d68c5`.
-- The ECO's rule check met the clock-layer rule at exactly 95.0%.
+  are proved (857 larger ones in the run of record rest on 98,304 patterns), so sign-off's equivalence
+  is what vouches for the result.
+- The router's last pass can count violations that its checker, sign-off's routing group and the kit's
+  DRC deck do not find (4 after the ECO's antenna stage in the run of record). The ECO's stages count
+  markers with the checker (`eco_blanking_attempts.rst`).
+- The ECO's clock above the leaf level on Metal4 and Metal5 is 95.1%, 0.1 point over the limit.
 
 ## Tools and use
 
@@ -139,7 +144,7 @@ flow writes large databases there. A stage reruns when the content of its inputs
 |---|---|
 | `make ci` | the test command: model, bench, bench from random starts 1 to 8, mutants, coverage, slice flow to placement with its floorplan and flow gate checks, and `signoff run --early` on both levels (2,040 s at `56364ef` on 15 cores shared with the release run; 17 min 45 s at `8b1d37e`) |
 | `make slice`, `make top`; `make slice-backend`, `make top-backend` | each level to placement (the top on the slice's views); each level through clock tree, routing, fill and GDS, and its timing views, in `build/<level>/` |
-| `make signoff` | both levels to GDS, then the blanking ECO on the routed top, `signoff run --record` on the slice, the top and `hst_top_eco`, and every own check on the base levels and on the ECO's top (8,816 s at `56364ef` on 15 shared cores, before the ECO was added; not run since) |
+| `make signoff` | both levels to GDS, then the blanking ECO on the routed top, `signoff run --record` on the slice, the top and `hst_top_eco`, and every own check on the base levels and on the ECO's top (8,816 s at `56364ef` on 15 shared cores, before the ECO was added) |
 | `make -f eco/eco.mk eco-blanking`, `eco-own-checks`, `eco-views` | the ECO's top in `build/hst_top_eco/` from the released top, the own checks on it, and its views in `build/views/hst_top_eco/` with the view check |
 | `make path-report` | the five worst setup and hold paths of each level and mode, and each interface's clock arrival, in `build/reports/` |
 | `make lines-check` | the reserved Metal5 lines drawn over each level's GDS under the kit's rules, and over each abstract under the router's check |
