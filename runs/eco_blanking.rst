@@ -104,7 +104,11 @@ to an empty folder, from 06:43 UTC on the same machine as the runs above:
 - the base levels' own checks passed and caught their planted faults;
 - the ECO rebuilt byte for byte: ``eco_routed.def``, ``eco_antenna.def`` and
   ``final.odb`` (md5 ``91430953``) equal this record's;
-- the sign-off of the rebuilt ECO had not ended when this was written.
+- ``SIGNOFF PASS hst_top_eco: 30 passed; not applicable: lock, rebuilt,
+  faults, record``, and every own check on the rebuilt ECO passed and
+  caught its planted faults (the ECO's abstract written before them);
+- ``make signoff`` ended with status 0 at 09:32 UTC. ``make views`` was not
+  run in the clone.
 
 Before and after
 ----------------

@@ -89,7 +89,9 @@ Closed:
   99.85 mW). Review rows B1 to B5, C1 to C5, E1 and E4 are closed in `doc/design_review.rst`.
 - `make signoff` from a clean checkout of `ba8b7f4` rebuilt both base levels byte for byte (slice and
   top `final.odb` as release 1.3's) and the ECO's top byte for byte (`final.odb` md5 `91430953`, the
-  layout signed off above); `SIGNOFF PASS` on `hst_slice` and `hst_top` there (`runs/eco_blanking.rst`).
+  layout signed off above); `SIGNOFF PASS` on `hst_slice`, `hst_top` and `hst_top_eco` there, with every
+  own check passing, in 2 h 49 min on 15 shared cores (`runs/eco_blanking.rst`). `make views` was not
+  run from a clean checkout for release 1.4.
 - The specification, interface, model and bench of release 1.4's blanking (`eco/blanking.patch`): the
   patched bench's 16 runs, its coverage and its mutants pass in sign-off. Review rows B1 to B5, C1 to
   C5, E1 and E4 are closed.
