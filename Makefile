@@ -22,6 +22,13 @@ place: slice-place top-place
 
 include flow/checksum.mk
 
+# Grades: the layouts are built at the 150 MHz grade's core period and signed
+# off at both. The constraints read the period as CORE_PERIOD_NS.
+GRADES := 137p5 150
+PERIOD_137p5 := 7.272
+PERIOD_150 := 6.666
+FLOW_PERIOD_NS := $(PERIOD_150)
+
 # Both levels' estimates take each corner's capacitance scale and the measured
 # layer figures, and their extracted parasitics the scale too
 FLOW_RC := flow/rc.tcl flow/corner_rc.tcl
@@ -29,7 +36,7 @@ FLOW_RC := flow/rc.tcl flow/corner_rc.tcl
 # Stages of one level: name, top module, SDC, views of its hardened blocks, RTL
 define level_stages
 $(1)_OUT := $(BUILD)/$(2)
-$(1)_ENV := LEVEL=$(2) OUT_DIR=$(BUILD)/$(2) SDC=$(3)
+$(1)_ENV := LEVEL=$(2) OUT_DIR=$(BUILD)/$(2) SDC=$(3) CORE_PERIOD_NS=$(FLOW_PERIOD_NS)
 $(1)_COMMON := flow/config/kit.tcl flow/config/$(2).tcl
 $(1)_OPENROAD := flow/common.tcl $(FLOW_RC) $$($(1)_COMMON) $(3)
 $(1)_PYTHON := flow/floorplan_common.py $$($(1)_COMMON)
@@ -44,7 +51,7 @@ $(1)-stitch: $(BUILD)/$(2)/stitch.odb
 $(1)-place: $(BUILD)/$(2)/place.odb
 
 # Synthesis
-$(BUILD)/$(2)/synth.sum: private STAGE_SETTINGS = $(5)
+$(BUILD)/$(2)/synth.sum: private STAGE_SETTINGS = $(5) period $(FLOW_PERIOD_NS)
 $(BUILD)/$(2)/synth.sum: flow/synth.tcl $$($(1)_COMMON) $(5) $(4) FORCE
 	$$(checksum)
 $(BUILD)/$(2)/synth.v: $(BUILD)/$(2)/synth.sum
@@ -142,6 +149,7 @@ clean:
 include flow/checks.mk
 include flow/backend.mk
 include flow/signoff.mk
+include flow/views.mk
 include flow/own_sim.mk
 include flow/reports.mk
 include flow/lines.mk

@@ -1,5 +1,10 @@
 # Top constraints, scan capture
 
+# Grade
+# The core period comes from the grade being built or signed off (7.272 ns
+# or 6.666 ns), as CORE_PERIOD_NS in the environment.
+set core_period $::env(CORE_PERIOD_NS)
+
 # Core clock
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
@@ -79,7 +84,7 @@ set_input_delay {*}$apb_outside -min 0.0 [get_ports presetn]
 # The APB request, acknowledge and core reset copy pass through two-flop
 # synchronizers, and the held buses are stable while sampled. The bound keeps
 # the skew between bits of a held bus under one core period.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]

@@ -1,7 +1,12 @@
 # Top constraints, functional mode
 
+# Grade
+# The core period comes from the grade being built or signed off (7.272 ns
+# or 6.666 ns), as CORE_PERIOD_NS in the environment.
+set core_period $::env(CORE_PERIOD_NS)
+
 # Core clock
-create_clock -name clk_core -period 7.272 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -68,14 +73,14 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[10]}]
 # Asynchronous resets
 # Both resets are asserted asynchronously and released through two-flop
 # synchronizers, so only a bound of one core period is kept on them.
-set_max_delay 7.272 -from [get_ports {core_rst_n presetn}]
+set_max_delay $core_period -from [get_ports {core_rst_n presetn}]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
 # Clock domain crossings
 # The APB request, acknowledge and core reset copy pass through two-flop
 # synchronizers, and the held buses are stable while sampled. The bound keeps
 # the skew between bits of a held bus under one core period.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]

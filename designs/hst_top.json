@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=capture_reset"
+      "+test=capture_reset",
+      "+test=blank"
     ]
   },
   "macros": [

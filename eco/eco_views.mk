@@ -1,5 +1,8 @@
 # Hand-off views of the ECO's top
 
+# Release 1.4 was made at the 137.5 MHz grade
+export CORE_PERIOD_NS ?= 7.272
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 BUILD ?= build

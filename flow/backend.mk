@@ -9,14 +9,12 @@ slice-backend: slice-gds slice-abstract
 top-backend: top-gds
 
 # Stages after placement of one level: name, top module, streams of its
-# macros, clock tree script, and the stage that fill starts from (route, or
-# eco where the repair on the extracted routes is in the chain)
+# macros, clock tree script, and the stage that fill starts from
 define backend_stages
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-finish $(1)-gds
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-finish $(1)-gds
 $(1)-cts: $(BUILD)/$(2)/cts.odb
 $(1)-global-route: $(BUILD)/$(2)/global_route.odb
 $(1)-route: $(BUILD)/$(2)/route.odb
-$(1)-eco: $(BUILD)/$(2)/eco.odb
 $(1)-finish: $(BUILD)/$(2)/final.odb
 $(1)-gds: $(BUILD)/$(2)/final.gds
 
@@ -41,20 +39,6 @@ $(BUILD)/$(2)/route.sum: flow/route.tcl $$($(1)_OPENROAD) $(BUILD)/$(2)/global_r
 $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/route.sum
 	$$($(1)_ENV) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $$($(1)_OUT)/route.log
 	@cat $$($(1)_OUT)/route.rpt
-
-# ECO on the extracted routes: sizing in place and hold buffers, with only
-# the touched nets routed again, kept only if clean and no worse. Out of the
-# chain at both levels: read back from the routed database, the router stops
-# on its own off-grid accesses to the SRAM pins and ports (DRT-1010), and with
-# those nets routed afresh it met 142,594 violations in its first iteration
-# (runs/eco_attempts.rst). The route stage routes its markers' nets again in
-# its own session instead.
-$(BUILD)/$(2)/eco.sum: flow/eco.tcl flow/summary.tcl flow/corner_rc.tcl $$($(1)_OPENROAD) \
-    $(BUILD)/$(2)/route.odb FORCE
-	$$(checksum)
-$(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/eco.sum
-	$$($(1)_ENV) $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $$($(1)_OUT)/eco.log
-	@cat $$($(1)_OUT)/eco.rpt
 
 # Fill, final views, extraction and picture
 $(BUILD)/$(2)/finish.sum: flow/finish.tcl flow/summary.tcl flow/picture.py $$($(1)_OPENROAD) \

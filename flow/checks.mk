@@ -6,6 +6,7 @@ ODB_CHECK := openroad -no_init -no_splash -threads 8 -python -exit scripts/check
 
 .PHONY: ci ci-checks vectors model-check function-check slice-function-check top-function-check
 .PHONY: floorplan-check flow-gate-check early-check slice-early-check top-early-check bench-seeds-check
+.PHONY: slice-150-function-check top-150-function-check slice-150-early-check top-150-early-check
 
 # Run every check side by side. The top's mutant group takes longest on its
 # one core, so it starts first, and the benches, coverage and the slice flow
@@ -17,7 +18,8 @@ ci:
 	@echo "ci: every check passed"
 
 ci-checks: top-mutants-check slice-mutants-check slice-function-check top-function-check model-check \
-  bench-seeds-check floorplan-check flow-gate-check slice-early-check top-early-check
+  slice-150-function-check top-150-function-check bench-seeds-check floorplan-check flow-gate-check \
+  slice-early-check top-early-check slice-150-early-check top-150-early-check
 
 # Regenerate the vector cases from the reference model
 vectors:
@@ -30,7 +32,7 @@ model-check:
 	python3 model/r1_sweep.py
 
 # Design, bench and mutants at both levels
-function-check: slice-function-check top-function-check
+function-check: slice-function-check top-function-check slice-150-function-check top-150-function-check
 	$(MAKE) --no-print-directory -j 2 slice-mutants-check top-mutants-check
 
 # The mutants run on one core in each level's own run, the two runs side by
@@ -44,6 +46,13 @@ top-function-check:
 
 slice-function-check:
 	$(SIGNOFF) signoff/hst_slice.toml --only lock,design,bench,coverage --out $(CHECK_OUT)/hst_slice_function
+
+# The 150 MHz grade's bench runs at its own period
+top-150-function-check:
+	$(SIGNOFF) signoff/hst_top_150.toml --only lock,design,bench --out $(CHECK_OUT)/hst_top_150_function
+
+slice-150-function-check:
+	$(SIGNOFF) signoff/hst_slice_150.toml --only lock,design,bench --out $(CHECK_OUT)/hst_slice_150_function
 
 .PHONY: top-mutants-check slice-mutants-check
 top-mutants-check:
@@ -77,16 +86,22 @@ floorplan-check: $(BUILD)/hst_slice/place.odb
 # The flow's constraint, supply and macro gates, each seen to fail on a planted fault
 flow-gate-check: $(BUILD)/hst_slice/place.odb
 	@mkdir -p $(CHECK_OUT)
-	LEVEL=hst_slice OUT_DIR=$(CHECK_OUT)/flow_gate SDC=$(SLICE_SDC) DB=$< \
+	LEVEL=hst_slice OUT_DIR=$(CHECK_OUT)/flow_gate SDC=$(SLICE_SDC) CORE_PERIOD_NS=$(FLOW_PERIOD_NS) DB=$< \
 	  openroad -no_init -no_splash -threads 8 -exit flow/gate_selftest.tcl > $(CHECK_OUT)/flow_gate.log 2>&1 \
 	  || { grep -v "^unconnected" $(CHECK_OUT)/flow_gate.log | tail -20; exit 1; }
 	@grep -v "^unconnected" $(CHECK_OUT)/flow_gate.log | grep "caught\|self-test"
 
 # Constraints and taps of the placed slice and the synthesized top
-early-check: slice-early-check top-early-check
+early-check: slice-early-check top-early-check slice-150-early-check top-150-early-check
 
 slice-early-check: $(BUILD)/hst_slice/place.odb
 	$(SIGNOFF) signoff/hst_slice.toml --early $(BUILD)/hst_slice/place.odb --out $(CHECK_OUT)/hst_slice_early
 
 top-early-check: $(BUILD)/hst_top/synth.v
 	$(SIGNOFF) signoff/hst_top.toml --early $(BUILD)/hst_top/synth.v --out $(CHECK_OUT)/hst_top_early
+
+slice-150-early-check: $(BUILD)/hst_slice/place.odb
+	$(SIGNOFF) signoff/hst_slice_150.toml --early $(BUILD)/hst_slice/place.odb --out $(CHECK_OUT)/hst_slice_150_early
+
+top-150-early-check: $(BUILD)/hst_top/synth.v
+	$(SIGNOFF) signoff/hst_top_150.toml --early $(BUILD)/hst_top/synth.v --out $(CHECK_OUT)/hst_top_150_early

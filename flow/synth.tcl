@@ -43,6 +43,7 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
+set clock_period $::env(CORE_PERIOD_NS)
 set abc_script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
 abc -script $abc_script -liberty $cell_lib(slow_1p08V_125C) {*}$dont_use_args \
   -constr $out/abc.constr -D [expr {round($clock_period * 1000)}]

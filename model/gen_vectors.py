@@ -21,6 +21,8 @@ class ZonePlan:
     signal_rate: float = 0.0
     ambient_rate: float = 0.0
     jitter_ps: float = 0.0
+    near_ps: float = None
+    near_rate: float = 0.0
 
 
 @dataclass(frozen=True)
@@ -47,10 +49,14 @@ def build_frame(rng, plan, frame):
             for zone in range(hm.LOCAL_ZONES):
                 zone_plan = plan.zones[4 * lane + zone]
                 tof = None if zone_plan.tof_ps is None else zone_plan.tof_ps[frame]
-                zone_bins.append(hm.photon_bins(rng, phase, plan.window, tof,
-                                                zone_plan.signal_rate,
-                                                zone_plan.ambient_rate,
-                                                zone_plan.jitter_ps))
+                bins = hm.photon_bins(rng, phase, plan.window, tof, zone_plan.signal_rate,
+                                      zone_plan.ambient_rate, zone_plan.jitter_ps)
+
+                # add the cover glass return, drawn only where a plan has one
+                if zone_plan.near_rate:
+                    bins += hm.photon_bins(rng, phase, plan.window, zone_plan.near_ps,
+                                           zone_plan.near_rate, 0.0, zone_plan.jitter_ps)
+                zone_bins.append(bins)
 
             # refuse a lane that would lose photons
             load = sum(len(bins) for bins in zone_bins)
@@ -86,6 +92,23 @@ def check_intent(plan, frame, engine, words):
         raise AssertionError(f"{plan.name} frame {frame}:\n  " + "\n  ".join(problems))
 
 
+# Each near return that BLANK hides must be the peak without it, so that
+# the case shows the blanking at work
+def check_blanking(plan, frame, engine):
+    blank = engine.registers.blank
+    problems = []
+    for zone, zone_plan in enumerate(plan.zones):
+        if not zone_plan.near_rate or zone_plan.tof_ps is None:
+            continue
+        pairs = engine.readout[zone // 4][(zone % 4) * hm.PAIRS:(zone % 4 + 1) * hm.PAIRS]
+        unblanked = hm.peak_lane(pairs, 0).peak_bin
+        if unblanked >= blank:
+            problems.append(f"zone {zone}: without BLANK the peak is at bin {unblanked}, "
+                            f"not below BLANK {blank}")
+    if problems:
+        raise AssertionError(f"{plan.name} frame {frame}:\n  " + "\n  ".join(problems))
+
+
 def print_results(words):
     print("    zone valid edge amplitude  position  fine bin")
     for word in words:
@@ -116,6 +139,8 @@ def make_case(plan):
         print(f"  frame {frame}: busiest sub-frame per lane {loads} of {plan.window} cycles")
         print_results(words)
         check_intent(plan, frame, engine, words)
+        if engine.registers.blank:
+            check_blanking(plan, frame, engine)
 
         hits.append(subframes)
         results.append(words)
@@ -181,6 +206,37 @@ def calibrated_plan():
     return CasePlan("vec_calibrated", 202, window, frames, tuple(config), tuple(zones), expect)
 
 
+def blanking_plan():
+    window = 128
+    frames = 2
+    blank = 24
+    offsets = {3: 700, 12: -400, 14: 250}
+
+    # set timing, threshold and BLANK
+    config = [(hm.ADDR_WINDOW, window), (hm.ADDR_GUARD, 8), (hm.ADDR_LATENCY, 16),
+              (hm.ADDR_THRESHOLD, 20), (hm.ADDR_BLANK, blank)]
+    config += [(hm.ADDR_OFFSET + 4 * zone, offset & 0xFFFF) for zone, offset in sorted(offsets.items())]
+
+    # a cover glass return in the first bins and a weaker far target
+    zones = []
+    for zone in range(12):
+        tofs = tuple(9000.0 + 1700.0 * zone + 2900.0 * f for f in range(frames))
+        zones.append(ZonePlan(tofs, 0.04, 0.01, 60.0, 250.0 + 15.0 * zone, 0.12))
+
+    # the return's tail across BLANK with nothing above it, no return, a target below BLANK
+    zones.append(ZonePlan(None, 0.0, 0.002, 60.0, 1312.0, 0.12))
+    zones.append(ZonePlan(None, 0.0, 0.002, 60.0, 1330.0, 0.12))
+    zones.append(ZonePlan((20500.0, 21100.0), 0.05, 0.01, 60.0))
+    zones.append(ZonePlan((600.0, 620.0), 0.1, 0.01, 60.0))
+
+    expect = {
+        12: {"valid": True, "edge": True, "position": 256 * blank - 400},
+        13: {"valid": True, "edge": True, "position": 256 * blank},
+        15: {"valid": False},
+    }
+    return CasePlan("vec_blanking", 303, window, frames, tuple(config), tuple(zones), expect)
+
+
 def check_cases(folder, names):
     failures = 0
     for name in names:
@@ -202,7 +258,7 @@ def main():
                         help="only re-read the existing cases and compare with the model")
     args = parser.parse_args()
 
-    plans = [targets_plan(), calibrated_plan()]
+    plans = [targets_plan(), calibrated_plan(), blanking_plan()]
     if not args.check:
         for plan in plans:
             print(f"generate {plan.name}: {plan.frames} frames, W {plan.window}, seed {plan.seed}")

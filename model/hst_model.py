@@ -28,6 +28,7 @@ COARSE_BINS = 128
 COUNT_MAX = 65535
 FILTER_BITS = 28
 SUM_BITS = 37
+AMBIENT_BITS = 28
 FIT_BITS = 29
 GUARD_MAX = 32
 FRAME_MODULO = 64
@@ -52,6 +53,7 @@ ADDR_LATENCY = 0x014
 ADDR_THRESHOLD = 0x018
 ADDR_LATE_COUNT = 0x01C
 ADDR_HITS = 0x020
+ADDR_BLANK = 0x030
 ADDR_TAPS = 0x040
 ADDR_OFFSET = 0x080
 ADDR_GAIN = 0x0C0
@@ -62,6 +64,8 @@ RESET_GUARD = 16
 RESET_LATENCY = 32
 RESET_THRESHOLD = 64
 RESET_GAIN = 0x0100
+RESET_BLANK = 0
+BLANK_MAX = BINS - 1
 
 # pin word layout
 PIN_VALID_SHIFT = 36
@@ -274,6 +278,10 @@ def slice_readout(zone_counts, taps):
 
 # peak lane
 
+# A blanked bin enters the lane as -2^27, below every filter output
+BLANKED = -(1 << (FILTER_BITS - 1))
+
+
 @dataclass(frozen=True)
 class PeakSummary:
     total: int
@@ -282,27 +290,37 @@ class PeakSummary:
     below: int
     above: int
     saturated: bool
+    at_blank: bool = False
+    blank: int = RESET_BLANK
 
 
-def peak_lane(pairs):
+def check_blank(blank):
+    if not 0 <= blank <= BLANK_MAX:
+        raise ValueError(f"BLANK {blank} outside 0 to {BLANK_MAX}")
+
+
+def lane_values(outputs, blank=RESET_BLANK):
+    check_blank(blank)
+    return [BLANKED if n < blank else value for n, value in enumerate(outputs)]
+
+
+def peak_lane(pairs, blank=RESET_BLANK):
     if len(pairs) != PAIRS:
         raise ValueError(f"a zone has {PAIRS} pairs, got {len(pairs)}")
-    outputs = []
-    total = 0
-    peak = peak_bin = None
-    saturated = False
-    for pair in pairs:
-        for value in (pair.data0, pair.data1):
-            if peak is None or value > peak:
-                peak, peak_bin = value, len(outputs)
-            outputs.append(value)
-            total += value
-        saturated |= pair.sat
+    outputs = [value for pair in pairs for value in (pair.data0, pair.data1)]
+    saturated = any(pair.sat for pair in pairs)
+
+    # replace the blanked outputs, then sum and search the lane values
+    values = lane_values(outputs, blank)
+    total = sum(values)
     if not fits_signed(total, SUM_BITS):
         raise OverflowError(f"zone sum {total} exceeds {SUM_BITS} bits")
-    below = outputs[peak_bin - 1] if peak_bin > 0 else 0
-    above = outputs[peak_bin + 1] if peak_bin < BINS - 1 else 0
-    return PeakSummary(total, peak, peak_bin, below, above, saturated)
+    peak_bin = values.index(max(values))
+    peak = values[peak_bin]
+    below = values[peak_bin - 1] if peak_bin > 0 else 0
+    above = values[peak_bin + 1] if peak_bin < BINS - 1 else 0
+    at_blank = blank > 0 and peak_bin == blank
+    return PeakSummary(total, peak, peak_bin, below, above, saturated, at_blank, blank)
 
 
 # fit unit
@@ -321,12 +339,17 @@ class Fit:
 
 
 def fit_zone(summary, threshold, offset, gain):
-    ambient = summary.total >> 9
+    # Each blanked bin took 2^18 off the shifted sum, and adding it back
+    # leaves the floor of the unblanked outputs' sum over 512
+    ambient = to_signed((summary.total >> 9) + (summary.blank << 18), AMBIENT_BITS)
     above_ambient = summary.peak - ambient
     if not fits_signed(above_ambient, FIT_BITS):
         raise OverflowError(f"peak above ambient {above_ambient} exceeds {FIT_BITS} bits")
     valid = above_ambient >= threshold
-    edge = summary.peak_bin in (0, BINS - 1)
+
+    # A peak on BLANK > 0 has a blanked bin as its lower neighbour, so it
+    # is an edge and its divisor is never formed
+    edge = summary.peak_bin in (0, BINS - 1) or summary.at_blank
 
     # interpolate the vertex, skipped at an edge
     divisor = quotient = fraction = 0
@@ -335,6 +358,8 @@ def fit_zone(summary, threshold, offset, gain):
         if divisor < 1:
             raise ArithmeticError(f"divisor {divisor} below 1 away from an edge")
         quotient = 128 * abs(summary.above - summary.below) // divisor
+        if quotient > 128:
+            raise ArithmeticError(f"quotient {quotient} above 128")
         fraction = quotient if summary.above > summary.below else -quotient
 
     position = 256 * summary.peak_bin + fraction + offset
@@ -395,6 +420,7 @@ class Registers:
         self.taps = reset_taps(taps)
         self.offsets = [0] * ZONES
         self.gains = [RESET_GAIN] * ZONES
+        self.blank = RESET_BLANK
 
     def read(self, address):
         address &= 0xFFC
@@ -417,6 +443,8 @@ class Registers:
             return self.late_count
         if ADDR_HITS <= address < ADDR_HITS + 4 * LANES:
             return self.hits[(address - ADDR_HITS) >> 2]
+        if address == ADDR_BLANK:
+            return self.blank
         if ADDR_TAPS <= address < ADDR_TAPS + TAPS_MAX:
             first = address - ADDR_TAPS
             word = 0
@@ -455,6 +483,8 @@ class Registers:
         elif address == ADDR_LATE_COUNT:
             if strobe & 0xF:
                 self.late_count = 0
+        elif address == ADDR_BLANK:
+            self.blank = merged & BLANK_MAX
         elif ADDR_TAPS <= address < ADDR_TAPS + TAPS_MAX:
             first = address - ADDR_TAPS
             for b in range(4):
@@ -474,6 +504,7 @@ class FrameCopy:
     taps: tuple
     offsets: tuple
     gains: tuple
+    blank: int
     frame: int
     dropped_zones: tuple
 
@@ -529,7 +560,7 @@ class Engine:
         # load the frame copy at readout start
         copy = FrameCopy(registers.threshold, tuple(registers.taps),
                          tuple(registers.offsets), tuple(registers.gains),
-                         registers.frame, tuple(self.dropped_zones))
+                         registers.blank, registers.frame, tuple(self.dropped_zones))
         registers.frame = (registers.frame + 1) % FRAME_MODULO
         self.timing = None
 
@@ -543,7 +574,7 @@ class Engine:
             self.readout.append(pairs)
             for zone in range(LOCAL_ZONES):
                 number = 4 * lane + zone
-                summary = peak_lane(pairs[zone * PAIRS:(zone + 1) * PAIRS])
+                summary = peak_lane(pairs[zone * PAIRS:(zone + 1) * PAIRS], copy.blank)
                 fit = fit_zone(summary, copy.threshold, copy.offsets[number], copy.gains[number])
                 fits[number] = (summary, fit)
                 results[number] = Result(number, fit.valid, summary.saturated,

@@ -14,7 +14,7 @@ import hst_model as hm
 import r1_sweep
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-CASE_NAMES = ("vec_targets", "vec_calibrated")
+CASE_NAMES = ("vec_targets", "vec_calibrated", "vec_blanking")
 
 
 def check(condition, message):
@@ -217,6 +217,273 @@ def test_fit():
     for above, gain, want in cases:
         fit = hm.fit_zone(summary(peak=above, peak_bin=0), 0, 0, gain)
         check(fit.amplitude == want, f"A {above} gain {gain}: {fit.amplitude}, want {want}")
+
+
+def zone_pairs(values):
+    return [hm.ReadoutPair(0, m, values[2 * m], values[2 * m + 1], False) for m in range(hm.PAIRS)]
+
+
+def outputs_with(points, fill=0):
+    values = [fill] * hm.BINS
+    for fine, value in points.items():
+        values[fine] = value
+    return values
+
+
+def test_blank_peak():
+    # hide a strong near return behind BLANK
+    values = outputs_with({3: 400, 4: 900, 5: 420, 300: 50, 301: 80, 302: 30})
+    found = hm.peak_lane(zone_pairs(values))
+    check((found.peak, found.peak_bin, found.at_blank) == (900, 4, False), f"unblanked {found}")
+    found = hm.peak_lane(zone_pairs(values), 16)
+    check((found.peak, found.peak_bin, found.below, found.above, found.at_blank)
+          == (80, 301, 50, 30, False), f"blanked near return {found}")
+    fit = hm.fit_zone(found, 0, 0, 256)
+    check(not fit.edge and fit.position == 256 * 301 - 128 * 20 // 80, f"far fit {fit}")
+
+    # keep the first maximum of the lane values
+    values = outputs_with({10: 70, 40: 70, 90: 70})
+    check(hm.peak_lane(zone_pairs(values), 11).peak_bin == 40, "first maximum above BLANK")
+    check(hm.peak_lane(zone_pairs(values), 10).at_blank, "maximum on BLANK")
+
+    # a dark zone peaks on BLANK
+    found = hm.peak_lane(zone_pairs(outputs_with({}, -3)), 77)
+    check((found.peak_bin, found.below, found.at_blank) == (77, hm.BLANKED, True), f"dark zone {found}")
+
+    # a peak on BLANK has the blanked value below it, whatever the output there
+    for below, peak, above in ((30, 10, 0), (20, 10, 0), (12, 10, 9), (11, 10, 2), (5, 10, 5)):
+        for blank in (1, 200, 510):
+            values = outputs_with({blank - 1: below, blank: peak, blank + 1: above})
+            found = hm.peak_lane(zone_pairs(values), blank)
+            check((found.peak_bin, found.below, found.above, found.at_blank)
+                  == (blank, hm.BLANKED, above, True), f"BLANK {blank}: {found}")
+            fit = hm.fit_zone(found, 0, 100, 256)
+            check(fit.edge and fit.offset == 0 and fit.divisor == 0
+                  and fit.position == 256 * blank + 100, f"BLANK {blank}: {fit}")
+
+    # one bin above BLANK is fitted as usual, its lower neighbour unblanked
+    values = outputs_with({199: 50, 200: 8, 201: 10, 202: 3})
+    fit = hm.fit_zone(hm.peak_lane(zone_pairs(values), 200), 0, 0, 256)
+    check(not fit.edge and (fit.divisor, fit.quotient, fit.position) == (9, 71, 256 * 201 - 71),
+          f"above BLANK {fit}")
+
+    # BLANK 511 leaves one bin, an edge
+    values = outputs_with({100: 500, 510: 40, 511: 7})
+    found = hm.peak_lane(zone_pairs(values), 511)
+    fit = hm.fit_zone(found, 0, -20, 256)
+    check((found.peak_bin, found.below, found.above, found.at_blank) == (511, hm.BLANKED, 0, True)
+          and fit.edge and fit.position == 511 * 256 - 20, f"BLANK 511 {fit}")
+    try:
+        hm.peak_lane(zone_pairs(values), 512)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("BLANK 512 must be refused")
+
+
+def test_blank_zero_unchanged():
+    rng = random.Random(16)
+    for _ in range(200):
+        values = [rng.choice((-40, 0, 3, 3, 17, 250, rng.randint(-9, 900))) for _ in range(hm.BINS)]
+        found = hm.peak_lane(zone_pairs(values), 0)
+        first = values.index(max(values))
+        below = values[first - 1] if first > 0 else 0
+        above = values[first + 1] if first < hm.BINS - 1 else 0
+        check((found.peak_bin, found.total, found.below, found.above, found.at_blank)
+              == (first, sum(values), below, above, False),
+              f"BLANK 0 peak {found.peak_bin}, first maximum {first}")
+        fit = hm.fit_zone(found, 0, 0, 256)
+        check(fit.edge == (first in (0, hm.BINS - 1)), "BLANK 0 edge")
+        check(fit.ambient == sum(values) >> 9, f"BLANK 0 ambient {fit.ambient}")
+
+
+def test_blank_ambient():
+    values = outputs_with({2: 5000, 3: 9000, 4: 5000, 250: 700})
+    for blank in (0, 1, 5, 8, 250, 511):
+        found = hm.peak_lane(zone_pairs(values), blank)
+        check(found.total == sum(values[blank:]) + blank * hm.BLANKED, f"BLANK {blank}: sum {found.total}")
+        fit = hm.fit_zone(found, 0, 0, 256)
+        check(fit.ambient == sum(values[blank:]) // 512, f"BLANK {blank}: ambient {fit.ambient}")
+    fit = hm.fit_zone(hm.peak_lane(zone_pairs(values), 8), 0, 0, 256)
+    check((fit.ambient, fit.amplitude) == (1, 699), f"ambient without the near return {fit}")
+
+    # the least and largest outputs, and random zones across the range
+    least = -12 * 128 * hm.COUNT_MAX
+    largest = 12 * 127 * hm.COUNT_MAX
+    check(least == -100661760 and least > hm.BLANKED, f"least output {least}")
+    rng = random.Random(14)
+    zones = [([least] * hm.BINS, 511), ([least] * hm.BINS, 0), ([least] * hm.BINS, 1),
+             ([largest] * hm.BINS, 511), ([largest] * hm.BINS, 0)]
+    for _ in range(300):
+        spread = rng.choice((1000, 1 << 20, largest))
+        zones.append(([rng.randint(max(least, -spread), spread) for _ in range(hm.BINS)],
+                      rng.choice((0, 1, 2, 9, 255, 256, 510, 511, rng.randint(0, 511)))))
+    for values, blank in zones:
+        found = hm.peak_lane(zone_pairs(values), blank)
+        fit = hm.fit_zone(found, 0, 0, 256)
+        searched = values[blank:]
+        first = blank + searched.index(max(searched))
+        check(hm.fits_signed(found.total, hm.SUM_BITS), f"BLANK {blank}: sum {found.total}")
+        check(fit.ambient == sum(searched) // 512, f"BLANK {blank}: ambient {fit.ambient}")
+        check((found.peak_bin, found.peak) == (first, values[first]), f"BLANK {blank}: peak {found}")
+        check(fit.edge == (first in (0, hm.BINS - 1) or (blank > 0 and first == blank)),
+              f"BLANK {blank}: edge {fit}")
+        check(blank > 0 or fit.above_ambient >= 0, f"BLANK 0: peak below the ambient {fit}")
+
+    # every searched output below the ambient, which only BLANK > 0 allows
+    counts = [10 if fine >= 500 else 0 for fine in range(hm.BINS)]
+    found = hm.peak_lane(hm.slice_readout([counts], [-1] * 7), 500)
+    fit = hm.fit_zone(found, 0, 0, 256)
+    check((found.peak_bin, found.peak, fit.ambient, fit.above_ambient, fit.valid, fit.amplitude)
+          == (500, -40, -2, -38, False, 0), f"peak below the ambient {found} {fit}")
+
+
+def test_blank_register():
+    registers = hm.Registers()
+    check(registers.read(hm.ADDR_BLANK) == 0, "BLANK resets to 0")
+    registers.write(hm.ADDR_BLANK, 0xFFFFFFFF)
+    check(registers.read(hm.ADDR_BLANK) == 0x1FF, f"BLANK {registers.read(hm.ADDR_BLANK):#x}")
+    registers.write(hm.ADDR_BLANK + 3, 0x00000012, 0x1)
+    check(registers.blank == 0x112, f"BLANK low byte {registers.blank:#x}")
+    registers.write(hm.ADDR_BLANK, 0x0000FE00, 0x2)
+    check(registers.blank == 0x012, f"BLANK bit 8 {registers.blank:#x}")
+    registers.write(hm.ADDR_BLANK, 0xFFFF0000, 0xC)
+    check(registers.blank == 0x012, "BLANK upper bytes")
+
+
+def near_and_far_pins():
+    near = hm.pack_pins([(2, 1), None, None, None])
+    far = hm.pack_pins([(2, 60), None, None, None])
+    return [(cycle, near if cycle % 3 else far) for cycle in range(12)]
+
+
+def zone_result(words, zone):
+    return next(result for result in map(hm.Result.unpack, words) if result.zone == zone)
+
+
+def test_blank_frame_copy():
+    engine = hm.Engine()
+    engine.write(hm.ADDR_WINDOW, 16)
+    pins = near_and_far_pins()
+    near = zone_result(engine.run_frame(pins), 2)
+    check(not near.edge and near.position // 256 in range(4, 8), f"near return at BLANK 0 {near}")
+
+    # a write in acquisition reaches this frame's readout
+    engine.begin_frame()
+    engine.write(hm.ADDR_BLANK, 40)
+    engine.acquire(pins)
+    far = zone_result(engine.end_frame(), 2)
+    check(not far.edge and far.position // 256 in range(240, 244), f"far target {far}")
+
+    # a write after readout start waits for the next frame
+    engine.write(hm.ADDR_BLANK, 0)
+    check(engine.fits[2][0].peak_bin == 243, f"copy of frame 1 {engine.fits[2][0]}")
+    again = zone_result(engine.run_frame(pins), 2)
+    check(again.position == near.position and again.frame == 2, f"BLANK 0 again {again}")
+
+
+# Review cases of the blanking change: 7 taps, GAIN 256, OFFSET 0,
+# THRESHOLD 16, 4 counts in every bin, a target of 8 counts at bin 300 and
+# a near return of 400 counts in each of bins 0 to 5
+REVIEW_TAPS = [1, 2, 3, 4, 3, 2, 1]
+REVIEW_THRESHOLD = 16
+
+
+def review_counts(near=True, target=True, extra=None):
+    counts = [4] * hm.BINS
+    if target:
+        counts[300] += 8
+    if near:
+        for fine in range(6):
+            counts[fine] += 400
+    for fine, count in (extra or {}).items():
+        counts[fine] = min(counts[fine] + count, hm.COUNT_MAX)
+    return counts
+
+
+def review_fit(counts, blank):
+    pairs = hm.slice_readout([counts], REVIEW_TAPS)
+    found = hm.peak_lane(pairs, blank)
+    return found, hm.fit_zone(found, REVIEW_THRESHOLD, 0, 256)
+
+
+def test_review_b1_ambient():
+    # the near return at BLANK 0 is the peak, as in release 1.3
+    found, fit = review_fit(review_counts(), 0)
+    check((found.peak_bin, found.total, fit.ambient) == (3, 67216, 131), f"B1 at BLANK 0 {found} {fit}")
+
+    # the same zone without the return sets the amplitude to aim for
+    _, bare = review_fit(review_counts(near=False), 0)
+    check((bare.ambient, bare.above_ambient, bare.valid, bare.amplitude) == (64, 32, True, 32),
+          f"B1 without the return {bare}")
+
+    # BLANK 9 reports the target with the return left out of the ambient
+    found, fit = review_fit(review_counts(), 9)
+    check((found.peak_bin, found.peak, fit.position, fit.valid, fit.edge) == (300, 96, 76800, True, False),
+          f"B1 at BLANK 9 {found} {fit}")
+    check(fit.ambient == 63 and abs(fit.amplitude - 32) <= 1, f"B1 amplitude {fit}")
+    _, bare = review_fit(review_counts(near=False), 9)
+    check(bare.amplitude == fit.amplitude, f"B1 without the return at BLANK 9 {bare}")
+
+    # a saturated bin 0 at BLANK 0
+    _, fit = review_fit(review_counts(near=False, extra={0: 70000}), 0)
+    check(fit.ambient == 1343, f"B1 with bin 0 saturated {fit}")
+
+
+def test_review_b2_tail():
+    outputs = hm.matched_filter(review_counts(), REVIEW_TAPS)
+    check(outputs[6] == 2464 and outputs[6] == max(outputs[6:]), f"B2 outputs {outputs[:10]}")
+    found, fit = review_fit(review_counts(), 6)
+    check((found.peak_bin, fit.edge, fit.position, fit.valid) == (6, True, 1536, True), f"B2 at BLANK 6 {fit}")
+    for blank in (7, 8):
+        found, fit = review_fit(review_counts(), blank)
+        check((found.peak_bin, fit.edge, fit.position) == (blank, True, 256 * blank),
+              f"B2 at BLANK {blank} {found} {fit}")
+    found, fit = review_fit(review_counts(), 9)
+    check((found.peak_bin, fit.edge) == (300, False), f"B2 at BLANK 9 {found} {fit}")
+
+
+def test_review_b3_saturated():
+    counts = review_counts(near=False, extra={0: 70000})
+    outputs = hm.matched_filter(counts, REVIEW_TAPS)
+    check(counts[0] == hm.COUNT_MAX and (outputs[0], outputs[3]) == (262164, 65595),
+          f"B3 outputs {outputs[:5]}")
+
+    # the flag covers the blanked bins, the rule of release 1.3
+    for blank, peak_bin in ((0, 0), (3, 3), (4, 300)):
+        found, fit = review_fit(counts, blank)
+        check(found.saturated and found.peak_bin == peak_bin, f"B3 at BLANK {blank} {found}")
+    found, _ = review_fit(review_counts(near=False), 4)
+    check(not found.saturated, f"B3 without the saturated bin {found}")
+
+
+def test_review_b4_on_blank():
+    counts = review_counts(near=False, target=False, extra={100: 40, 101: 30})
+    outputs = hm.matched_filter(counts, REVIEW_TAPS)
+    check(outputs[99:102] == [244, 314, 304], f"B4 outputs {outputs[99:102]}")
+    for blank in (0, 99):
+        found, fit = review_fit(counts, blank)
+        check((found.peak_bin, fit.edge, fit.divisor, fit.offset, fit.position)
+              == (100, False, 80, 96, 25696), f"B4 at BLANK {blank} {fit}")
+
+    # a peak on BLANK loses its fit, as the specification states
+    found, fit = review_fit(counts, 100)
+    check((found.peak_bin, found.at_blank, fit.edge, fit.offset, fit.position)
+          == (100, True, True, 0, 25600), f"B4 at BLANK 100 {fit}")
+    found, fit = review_fit(counts, 101)
+    check((found.peak_bin, fit.edge, fit.position) == (101, True, 25856), f"B4 at BLANK 101 {fit}")
+
+
+def test_review_c1_c3_background():
+    # a BLANK far past the return peaks on the flat background
+    found, fit = review_fit(review_counts(), 320)
+    check((found.peak_bin, found.peak, fit.ambient, fit.above_ambient, fit.valid, fit.edge)
+          == (320, 64, 23, 41, True, True), f"C1 at BLANK 320 {found} {fit}")
+
+    # a base zone alone at BLANK 9
+    found, fit = review_fit(review_counts(near=False, target=False), 9)
+    check((found.peak_bin, fit.edge, fit.above_ambient, fit.valid) == (9, True, 2, False),
+          f"C3 at BLANK 9 {found} {fit}")
 
 
 def test_result_word():

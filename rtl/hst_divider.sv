@@ -8,6 +8,7 @@ module hst_divider (
   input  logic [28:0] denominator,
   input  logic        absolute,
   input  logic        iterate,
+  input  logic        zero,
   output logic [7:0]  quotient,
   output logic        negative
 );
@@ -37,7 +38,7 @@ module hst_divider (
       negative  <= remainder[29];
     end else if (iterate) begin
       remainder <= {fits ? difference[28:0] : remainder[28:0], 1'b0};
-      quotient  <= {quotient[6:0], fits};
+      quotient  <= {quotient[6:0], fits && !zero};
     end
   end
 

@@ -10,6 +10,7 @@ module hst_fit (
   input  logic [3:0][27:0]    below,
   input  logic [3:0][27:0]    above,
   input  logic [3:0]          saturated,
+  input  logic [3:0]          at_blank,
   input  logic [23:0]         threshold,
   input  logic [15:0][15:0]   offsets,
   input  logic [15:0][15:0]   gains,
@@ -94,7 +95,8 @@ module hst_fit (
     end
   end
 
-  // divide for the offset
+  // A peak on BLANK takes only zero quotient bits, so its offset is 0 while
+  // the position logic and the divisor path stay as released.
   hst_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -103,6 +105,7 @@ module hst_fit (
     .denominator (curvature),
     .absolute    (busy && step == STEP_ABSOLUTE),
     .iterate     (busy && step > STEP_ABSOLUTE && step <= STEP_DIVIDE),
+    .zero        (at_blank[lane]),
     .quotient    (quotient),
     .negative    (negative)
   );
@@ -148,7 +151,7 @@ module hst_fit (
       saturated_held <= 1'b0;
     end else if (busy && step == STEP_MULTIPLY) begin
       position       <= position_sum[18] ? 18'd0 : position_sum[17:0];
-      edge_held      <= edge_bin;
+      edge_held      <= edge_bin || at_blank[lane];
       saturated_held <= saturated[lane];
     end
   end

@@ -8,12 +8,14 @@ module hst_frame_copy
   input  logic                 scan_en,
   input  logic                 load,
   input  logic [23:0]          threshold,
+  input  logic [8:0]           blank,
   input  logic [TAPS-1:0][7:0] taps,
   input  logic [15:0][15:0]    offsets,
   input  logic [15:0][15:0]    gains,
   input  logic [5:0]           frame,
   input  logic [15:0]          dropped,
   output logic [23:0]          copy_threshold,
+  output logic [8:0]           copy_blank,
   output logic [TAPS-1:0][7:0] copy_taps,
   output logic [15:0][15:0]    copy_offsets,
   output logic [15:0][15:0]    copy_gains,
@@ -34,6 +36,7 @@ module hst_frame_copy
   always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_threshold <= '0;
+      copy_blank     <= '0;
       copy_taps      <= '0;
       copy_offsets   <= '0;
       copy_gains     <= '0;
@@ -41,6 +44,7 @@ module hst_frame_copy
       copy_dropped   <= '0;
     end else begin
       copy_threshold <= threshold;
+      copy_blank     <= blank;
       copy_taps      <= taps;
       copy_offsets   <= offsets;
       copy_gains     <= gains;

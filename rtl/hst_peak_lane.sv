@@ -9,14 +9,20 @@ module hst_peak_lane (
   input  logic [27:0] ro_data0,
   input  logic [27:0] ro_data1,
   input  logic        ro_sat,
+  input  logic [8:0]  blank,
   output logic        done,
   output logic [27:0] ambient,
   output logic [27:0] peak,
   output logic [8:0]  peak_bin,
   output logic [27:0] below,
   output logic [27:0] above,
-  output logic        saturated
+  output logic        saturated,
+  output logic        at_blank
 );
+
+  // A bin below BLANK enters the lane as the most negative output, below
+  // every output the filter can make, so that it is never the maximum
+  localparam logic signed [27:0] BLANKED = 28'sh800_0000;
 
   logic               pair_valid;
   logic [7:0]         pair_index;
@@ -39,8 +45,25 @@ module hst_peak_lane (
   logic               above_pending;
   logic               zone_sat;
   logic               hold_clk;
+  logic [8:0]         limit;
+  logic               even_blanked;
+  logic               odd_blanked;
 
-  // register the slice outputs
+  // Keep a copy of BLANK in the lane, so that the compare with the slice's
+  // index stays local. The frame copy changes only at readout start, and the
+  // first pair of a readout comes many cycles later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit <= '0;
+    end else begin
+      limit <= blank;
+    end
+  end
+
+  // register the slice outputs, the blanked ones replaced
+  assign even_blanked = {ro_index, 1'b0} < limit;
+  assign odd_blanked  = {ro_index, 1'b1} < limit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid   <= 1'b0;
@@ -55,8 +78,8 @@ module hst_peak_lane (
       // registers hold known values while the slice sends nothing
       if (ro_valid) begin
         pair_index   <= ro_index;
-        even         <= ro_data0;
-        odd          <= ro_data1;
+        even         <= even_blanked ? BLANKED : ro_data0;
+        odd          <= odd_blanked ? BLANKED : ro_data1;
         previous_odd <= odd;
       end
       pair_sat     <= ro_sat;
@@ -121,13 +144,18 @@ module hst_peak_lane (
       below     <= '0;
       above     <= '0;
       saturated <= 1'b0;
+      at_blank  <= 1'b0;
     end else begin
-      ambient   <= sum[36:9];
+      // Each blanked bin added BLANKED, -2^27, to the sum, which is BLANK
+      // times 2^18 after the shift; adding that back leaves the sum of the
+      // unblanked outputs over 512
+      ambient   <= sum[36:9] + {1'b0, limit, 18'b0};
       peak      <= best;
       peak_bin  <= best_bin;
       below     <= best_below;
       above     <= best_above;
       saturated <= zone_sat;
+      at_blank  <= limit != 9'd0 && best_bin == limit;
     end
   end
 

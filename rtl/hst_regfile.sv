@@ -27,6 +27,7 @@ module hst_regfile
   output logic [5:0]            guard,
   output logic [5:0]            latency,
   output logic [23:0]           threshold,
+  output logic [8:0]            blank,
   output logic [TAPS-1:0][7:0]  taps,
   output logic [15:0][15:0]     offsets,
   output logic [15:0][15:0]     gains
@@ -41,6 +42,7 @@ module hst_regfile
   localparam logic [9:0] ADDR_LATENCY    = 10'h005;
   localparam logic [9:0] ADDR_THRESHOLD  = 10'h006;
   localparam logic [9:0] ADDR_LATE_COUNT = 10'h007;
+  localparam logic [9:0] ADDR_BLANK      = 10'h00C;
   localparam logic [9:0] ADDR_TAPS       = 10'h010;
   localparam logic [9:0] ADDR_OFFSET     = 10'h020;
   localparam logic [9:0] ADDR_GAIN       = 10'h030;
@@ -141,6 +143,21 @@ module hst_regfile
     );
   end
 
+  // Store BLANK in plain flops, so that the change brings no clock gate of
+  // its own into the released top's clock tree.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank <= '0;
+    end else begin
+      if (write_byte[0] && bus_address == ADDR_BLANK) begin
+        blank[7:0] <= bus_wdata[7:0];
+      end
+      if (write_byte[1] && bus_address == ADDR_BLANK) begin
+        blank[8] <= bus_wdata[8];
+      end
+    end
+  end
+
   // store the taps, a triangle at reset
   for (genvar i = 0; i < TAPS; i++) begin : g_tap
     hst_config_byte #(
@@ -205,6 +222,7 @@ module hst_regfile
       ADDR_LATENCY:    read_value = {26'b0, latency};
       ADDR_THRESHOLD:  read_value = {8'b0, threshold};
       ADDR_LATE_COUNT: read_value = {16'b0, late_count};
+      ADDR_BLANK:      read_value = {23'b0, blank};
       default: begin
         if (bus_address[9:2] == 8'h02) begin
           read_value = {8'b0, hits[bus_address[1:0]]};

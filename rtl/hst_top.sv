@@ -56,11 +56,13 @@ module hst_top
   logic [5:0]                        guard;
   logic [5:0]                        latency;
   logic [23:0]                       threshold;
+  logic [8:0]                        blank;
   logic [TAPS-1:0][7:0]              taps;
   logic [15:0][15:0]                 offsets;
   logic [15:0][15:0]                 gains;
 
   logic [23:0]                       copy_threshold;
+  logic [8:0]                        copy_blank;
   logic [TAPS-1:0][7:0]              copy_taps;
   logic [15:0][15:0]                 copy_offsets;
   logic [15:0][15:0]                 copy_gains;
@@ -110,6 +112,7 @@ module hst_top
   logic [3:0][27:0]                  below;
   logic [3:0][27:0]                  above;
   logic [3:0]                        saturated;
+  logic [3:0]                        at_blank;
 
   logic                              fit_write;
   logic [36:0]                       fit_word;
@@ -182,6 +185,7 @@ module hst_top
     .guard        (guard),
     .latency      (latency),
     .threshold    (threshold),
+    .blank        (blank),
     .taps         (taps),
     .offsets      (offsets),
     .gains        (gains)
@@ -193,12 +197,14 @@ module hst_top
     .scan_en        (scan_en),
     .load           (readout_start),
     .threshold      (threshold),
+    .blank          (blank),
     .taps           (taps),
     .offsets        (offsets),
     .gains          (gains),
     .frame          (frame),
     .dropped        (dropped),
     .copy_threshold (copy_threshold),
+    .copy_blank     (copy_blank),
     .copy_taps      (copy_taps),
     .copy_offsets   (copy_offsets),
     .copy_gains     (copy_gains),
@@ -372,13 +378,15 @@ module hst_top
       .ro_data0  (ro_data0[k]),
       .ro_data1  (ro_data1[k]),
       .ro_sat    (ro_sat[k]),
+      .blank     (copy_blank),
       .done      (zone_done[k]),
       .ambient   (ambient[k]),
       .peak      (peak[k]),
       .peak_bin  (peak_bin[k]),
       .below     (below[k]),
       .above     (above[k]),
-      .saturated (saturated[k])
+      .saturated (saturated[k]),
+      .at_blank  (at_blank[k])
     );
   end
 
@@ -393,6 +401,7 @@ module hst_top
     .below       (below),
     .above       (above),
     .saturated   (saturated),
+    .at_blank    (at_blank),
     .threshold   (copy_threshold),
     .offsets     (copy_offsets),
     .gains       (copy_gains),

@@ -7,8 +7,14 @@ other cell locked, drops the wires of the nets on a new, moved or resized
 cell and of the nets that the router's markers name, and routes them again.
 It keeps the result only if it leaves no router marker and no worse slack,
 and otherwise passes the routed database on unchanged. It was tried on two
-routed slices and stays out of the chain of both levels (``make
-slice-eco`` and ``make top-eco`` run it alone).
+routed slices and stayed out of the chain of both levels.
+
+The stage has left the flow, together with ``make slice-eco`` and ``make
+top-eco``, and ``flow/eco.tcl`` is no longer in the repository (its last
+version is in release 1.4's commit). It never ran on a database of record.
+An ECO on a routed level now follows the procedure of release 1.4's
+near-field blanking, under ``eco/``, which reads the route back from DEF
+and so avoids the DRT-1010 stop described below (``eco_blanking.rst``).
 
 Runs
 ----

@@ -17,6 +17,7 @@ gds = "$dir/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/hst_slice_func.sdc"]
+vars = { CORE_PERIOD_NS = "7.272" }
 
 [[mode]]
 name = "shift"

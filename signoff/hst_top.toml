@@ -17,14 +17,17 @@ gds = "$dir/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/hst_top_func.sdc"]
+vars = { CORE_PERIOD_NS = "7.272" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/hst_top_shift.sdc"]
+vars = { CORE_PERIOD_NS = "7.272" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/hst_top_capture.sdc"]
+vars = { CORE_PERIOD_NS = "7.272" }
 
 # Memories and the hardened slice
 [[macro]]

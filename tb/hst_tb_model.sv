@@ -8,8 +8,10 @@ package hst_tb_model;
   localparam int FINE_BINS = 512;
   localparam int COUNT_MAX = 65535;
   localparam int POSITION_MAX = 262143;
+  localparam int BLANK_MAX = 511;
   localparam int TAP_SLOTS = 12;
   localparam longint AMPLITUDE_CAP = (longint'(1) << 24) - 1;
+  localparam longint BLANKED = -(longint'(1) << 27);
 
   // Register map
   localparam logic [11:0] ADDR_ID         = 12'h000;
@@ -21,6 +23,7 @@ package hst_tb_model;
   localparam logic [11:0] ADDR_THRESHOLD  = 12'h018;
   localparam logic [11:0] ADDR_LATE_COUNT = 12'h01C;
   localparam logic [11:0] ADDR_HITS       = 12'h020;
+  localparam logic [11:0] ADDR_BLANK      = 12'h030;
   localparam logic [11:0] ADDR_TAPS       = 12'h040;
   localparam logic [11:0] ADDR_OFFSET     = 12'h080;
   localparam logic [11:0] ADDR_GAIN       = 12'h0C0;
@@ -41,12 +44,14 @@ package hst_tb_model;
   class hst_readout_config;
     logic signed [7:0] taps [TAP_SLOTS];
     int unsigned threshold;
+    int unsigned blank;
     logic signed [15:0] offsets [ZONES];
     logic [15:0] gains [ZONES];
 
     function new();
       for (int i = 0; i < TAP_SLOTS; i++) taps[i] = tap_reset(i);
       threshold = 64;
+      blank = 0;
       for (int z = 0; z < ZONES; z++) begin
         offsets[z] = 0;
         gains[z] = 16'h0100;
@@ -57,6 +62,7 @@ package hst_tb_model;
       copy = new();
       copy.taps = taps;
       copy.threshold = threshold;
+      copy.blank = blank;
       copy.offsets = offsets;
       copy.gains = gains;
     endfunction
@@ -102,7 +108,7 @@ package hst_tb_model;
 
     static function bit readout_register(logic [11:0] addr);
       logic [11:0] word = {addr[11:2], 2'b00};
-      return word == ADDR_THRESHOLD || (word >= ADDR_TAPS && word < ADDR_TAPS + 12)
+      return word == ADDR_THRESHOLD || word == ADDR_BLANK || (word >= ADDR_TAPS && word < ADDR_TAPS + 12)
              || (word >= ADDR_OFFSET && word < ADDR_GAIN + 64);
     endfunction
 
@@ -131,6 +137,7 @@ package hst_tb_model;
         ADDR_GUARD: if (strb[0]) guard = (data[5:0] > 32) ? 32 : data[5:0];
         ADDR_LATENCY: if (strb[0]) latency = data[5:0];
         ADDR_THRESHOLD: cfg.threshold = merge(cfg.threshold, data, strb) & 32'hFF_FFFF;
+        ADDR_BLANK: cfg.blank = merge(cfg.blank, data, strb) & BLANK_MAX;
         ADDR_LATE_COUNT: if (strb != 0) begin
           late_count = 0;
           late_unsure = 0;
@@ -163,6 +170,7 @@ package hst_tb_model;
         ADDR_GUARD: value = guard;
         ADDR_LATENCY: value = latency;
         ADDR_THRESHOLD: value = cfg.threshold;
+        ADDR_BLANK: value = cfg.blank;
         ADDR_STATUS, ADDR_LATE_COUNT: known = 0;
         default: begin
           if (word >= ADDR_HITS && word < ADDR_HITS + 16) known = 0;
@@ -184,14 +192,16 @@ package hst_tb_model;
   // One zone's fit, as the plan's Top processing table defines it
   class hst_zone_fit;
     longint y [FINE_BINS];
+    longint v [FINE_BINS];
     longint sum;
     longint y0, y_minus, y_plus;
     int k;
-    bit valid, at_edge, saturated;
+    bit valid, at_edge, at_blank, saturated;
     longint amplitude, position;
 
     function void run(const ref int counts [FINE_BINS], hst_readout_config cfg, int zone);
       longint ambient, peak_excess, spread, depth, quotient, offset, scaled;
+      logic signed [27:0] ambient_bits;
       int centre;
 
       // filter
@@ -206,25 +216,27 @@ package hst_tb_model;
         end
       end
 
-      // peak lane
+      // peak lane on the lane values, blanked bins at -2^27
       sum = 0;
       k = 0;
-      y0 = y[0];
       for (int n = 0; n < FINE_BINS; n++) begin
-        sum += y[n];
-        if (y[n] > y0) begin
-          y0 = y[n];
+        v[n] = (n < cfg.blank) ? BLANKED : y[n];
+        sum += v[n];
+        if (n == 0 || v[n] > y0) begin
+          y0 = v[n];
           k = n;
         end
       end
-      y_minus = (k > 0) ? y[k - 1] : 0;
-      y_plus = (k < FINE_BINS - 1) ? y[k + 1] : 0;
+      y_minus = (k > 0) ? v[k - 1] : 0;
+      y_plus = (k < FINE_BINS - 1) ? v[k + 1] : 0;
+      at_blank = cfg.blank > 0 && k == cfg.blank;
 
-      // fit
-      ambient = sum >>> 9;
+      // fit, the ambient corrected by 2^18 for each blanked bin
+      ambient_bits = 28'((sum >>> 9) + (longint'(cfg.blank) << 18));
+      ambient = ambient_bits;
       peak_excess = y0 - ambient;
       valid = peak_excess >= longint'(cfg.threshold);
-      at_edge = (k == 0) || (k == FINE_BINS - 1);
+      at_edge = (k == 0) || (k == FINE_BINS - 1) || at_blank;
       offset = 0;
       if (!at_edge) begin
         depth = 2 * y0 - y_minus - y_plus;
@@ -270,6 +282,7 @@ package hst_tb_model;
     logic [47:0] file_words [ZONES];
     int received;
     bit ready_held;
+    int unsigned blank;
 
     function new(int number);
       this.number = number;
@@ -282,6 +295,7 @@ package hst_tb_model;
       received = 0;
       ready_held = 1;
       first_word_at = -1;
+      blank = 0;
     endfunction
 
     function void add_hit(int lane, int zone, int coarse, int phase);
@@ -292,6 +306,7 @@ package hst_tb_model;
 
     function void compute(hst_readout_config cfg);
       hst_zone_fit fit = new();
+      blank = cfg.blank;
       for (int slot = 0; slot < ZONES; slot++) begin
         int zone = stream_zone(slot);
         fit.run(counts[zone], cfg, zone);
@@ -306,6 +321,7 @@ package hst_tb_model;
       hst_zone_fit fit = new();
       compute(earlier);
       either = 1;
+      if (later.blank > blank) blank = later.blank;
       for (int slot = 0; slot < ZONES; slot++) begin
         int zone = stream_zone(slot);
         fit.run(counts[zone], later, zone);

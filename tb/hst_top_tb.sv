@@ -440,6 +440,7 @@ module hst_top_tb;
       int cycles = int'(now - (f.start[3] + effective_window(f) - 1));
       if (f.ready_held) begin
         if (cycles > report_worst) report_worst = cycles;
+        if (f.blank != 0 && cycles > blank_report_worst) blank_report_worst = cycles;
         if (cycles > 1200) fail($sformatf("frame %0d reported %0d cycles after its last window cycle", f.number, cycles));
       end
       $display("[%0d] frame %0d reported, %0d cycles after its last window cycle", now, f.number, cycles);
@@ -1667,14 +1668,15 @@ module hst_top_tb;
 
   // Word addresses that hold a register
   function automatic bit mapped_word(int word);
-    return word < 'h0C || (word >= 'h10 && word < 'h13) || (word >= 'h20 && word < 'h40);
+    return word < 'h0C || word == int'(ADDR_BLANK >> 2) || (word >= 'h10 && word < 'h13)
+           || (word >= 'h20 && word < 'h40);
   endfunction
 
   // Reset values, access rules and counters
   task automatic test_registers();
     logic [31:0] value, expected;
     logic [11:0] rw [$];
-    logic [11:0] unmapped [$] = '{12'h030, 12'h034, 12'h038, 12'h03C, 12'h04C, 12'h050, 12'h07C, 12'h100,
+    logic [11:0] unmapped [$] = '{12'h034, 12'h038, 12'h03C, 12'h04C, 12'h050, 12'h07C, 12'h100,
                                   12'h10C, 12'h1C0, 12'h200, 12'h40C, 12'h80C, 12'hFFC};
     logic [11:0] byte_aliases [] = '{12'h00D, 12'h00E, 12'h00F, 12'h0C7};
     int guards [] = '{63, 33, 32, 31, 0, 5};
@@ -1722,6 +1724,21 @@ module hst_top_tb;
       write_reg(rw[i], $urandom, 4'($urandom));
       read_check(rw[i]);
     end
+
+    // BLANK keeps bits 8:0, then goes back to 0 for the frames below
+    $display("[%0d] registers: BLANK", now);
+    write_reg(ADDR_BLANK, 32'hFFFF_FFFF);
+    read_check(ADDR_BLANK);
+    write_reg(ADDR_BLANK, 32'h0000_0012, 4'b0001);
+    read_check(ADDR_BLANK);
+    write_reg(ADDR_BLANK, 32'h0000_00FF, 4'b0010);
+    read_check(ADDR_BLANK);
+    write_reg(ADDR_BLANK, 32'hFFFF_FEFF, 4'b1101);
+    read_check(ADDR_BLANK);
+    write_reg(ADDR_BLANK, 32'h0000_0100, 4'b0010);
+    read_check(ADDR_BLANK);
+    write_reg(ADDR_BLANK, 32'h0);
+    read_check(ADDR_BLANK);
 
     // read-only, unmapped and alias addresses
     $display("[%0d] registers: read-only and unmapped", now);
@@ -1887,6 +1904,599 @@ module hst_top_tb;
     quiet();
     check_late_count();
     check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Near-field blanking
+  // ------------------------------------------------------------------
+
+  localparam int BLANK_WINDOW = 160;
+  localparam int NEAR_BLANK = 16;
+
+  string blank_part;
+  int blank_errors_at;
+  int blank_used [4][4];
+  int blank_slots;
+  int blank_report_worst = -1;
+
+  task automatic blank_begin(string part);
+    blank_part = part;
+    blank_errors_at = errors;
+    $display("[%0d] blank: %s", now, part);
+  endtask
+
+  task automatic blank_end();
+    if (errors == blank_errors_at) $display("[%0d] blank: %s pass", now, blank_part);
+    else $display("[%0d] blank: %s FAIL, %0d errors", now, blank_part, errors - blank_errors_at);
+  endtask
+
+  // Script whose hits fill each lane's sub-frames from their first cycle
+  function automatic hst_script blank_script(int slots = BLANK_WINDOW);
+    hst_script s = new();
+    foreach (blank_used[p, k]) blank_used[p][k] = 0;
+    blank_slots = slots;
+    return s;
+  endfunction
+
+  // Put count hits of one zone on one fine bin, each in a cycle of its own
+  task automatic put_counts(hst_script s, int zone, int fine, int count);
+    int lane = zone / 4;
+    int p = 3 - fine % 4;
+    if (fine < 0 || fine >= FINE_BINS) begin
+      fail($sformatf("bench stimulus: fine bin %0d", fine));
+      return;
+    end
+    repeat (count) begin
+      if (blank_used[p][lane] >= blank_slots) begin
+        fail($sformatf("bench stimulus: lane %0d has no cycle left in sub-frame %0d", lane, p));
+        return;
+      end
+      s.put(p, blank_used[p][lane], lane, zone % 4, fine / 4);
+      blank_used[p][lane]++;
+    end
+  endtask
+
+  // Word of one zone in the last frame reported
+  function automatic logic [47:0] reported(int zone);
+    logic [47:0] word = 'x;
+    for (int i = words_seen.size() - ZONES; i < words_seen.size(); i++)
+      if (i >= 0 && words_seen[i][47:44] == 4'(zone)) word = words_seen[i];
+    return word;
+  endfunction
+
+  // Peak of one zone where the stimulus put it, with OFFSET at 0
+  task automatic expect_peak(int zone, int fine, bit as_edge);
+    logic [47:0] word = reported(zone);
+    int position = int'(word[17:0]);
+    bit close = position >= 256 * fine - 128 && position <= 256 * fine + 128;
+    if (word[40] !== as_edge || (as_edge && position != 256 * fine) || !close)
+      fail($sformatf("zone %0d: %s, expected its peak %s fine bin %0d", zone, word_text(word),
+                     as_edge ? "as an edge at" : "near", fine));
+  endtask
+
+  // Reset taps, or a single centre tap of the given height
+  task automatic set_taps(bit impulse, int height = 1);
+    for (int w = 0; w < 3; w++) begin
+      logic [31:0] word = '0;
+      for (int b = 0; b < 4; b++)
+        word[8 * b +: 8] = !impulse ? tap_reset(4 * w + b) : (4 * w + b == (TAPS - 1) / 2) ? 8'(height) : 8'd0;
+      write_reg(ADDR_TAPS + 12'(4 * w), word);
+    end
+  endtask
+
+  // A cover glass return around bin 3 to 5 of every zone, and a weaker
+  // target from bin 40 on that it outshines while BLANK is 0
+  function automatic int near_bin(int zone);
+    return 3 + zone % 3;
+  endfunction
+
+  function automatic int far_bin(int zone);
+    return 40 + 29 * zone;
+  endfunction
+
+  task automatic near_far_script(output hst_script s);
+    s = blank_script();
+    for (int z = 0; z < ZONES; z++) begin
+      put_counts(s, z, near_bin(z) - 1, 12);
+      put_counts(s, z, near_bin(z), 24);
+      put_counts(s, z, near_bin(z) + 1, 12);
+      put_counts(s, z, far_bin(z), 16);
+      put_counts(s, z, far_bin(z) + 1, 10);
+    end
+  endtask
+
+  task automatic expect_near_far(bit far);
+    for (int z = 0; z < ZONES; z++) expect_peak(z, far ? far_bin(z) : near_bin(z), 0);
+  endtask
+
+  // One frame of the near and far script, checked against where its peaks must lie
+  task automatic near_far_frame(bit far);
+    hst_script s;
+    near_far_script(s);
+    one_frame(s);
+    expect_near_far(far);
+  endtask
+
+  // Outputs around BLANK = b, with the impulse taps, where the peak of
+  // most zones lands on b beside a larger blanked output
+  task automatic on_blank_frame(int b);
+    hst_script s = blank_script();
+    int peaks [ZONES];
+    bit edges [ZONES];
+    foreach (peaks[z]) begin
+      peaks[z] = b;
+      edges[z] = 1;
+    end
+
+    // larger outputs just below BLANK, and a true peak on BLANK
+    put_counts(s, 0, b - 1, 30);
+    put_counts(s, 0, b, 10);
+    put_counts(s, 1, b - 1, 20);
+    put_counts(s, 1, b, 10);
+    put_counts(s, 2, b - 1, 12);
+    put_counts(s, 2, b, 10);
+    put_counts(s, 2, b + 1, 9);
+    put_counts(s, 3, b - 1, 11);
+    put_counts(s, 3, b, 10);
+    put_counts(s, 3, b + 1, 2);
+    put_counts(s, 4, b - 1, 5);
+    put_counts(s, 4, b, 10);
+    put_counts(s, 4, b + 1, 5);
+
+    // one bin above BLANK, fitted with the output on BLANK as its neighbour
+    put_counts(s, 5, b - 1, 50);
+    put_counts(s, 5, b, 8);
+    put_counts(s, 5, b + 1, 10);
+    put_counts(s, 5, b + 2, 3);
+    peaks[5] = b + 1;
+    edges[5] = 0;
+
+    // ties keep the first maximum from BLANK up
+    put_counts(s, 6, b, 9);
+    put_counts(s, 6, b + 40, 9);
+    put_counts(s, 7, b, 5);
+    put_counts(s, 7, b + 2, 2);
+    put_counts(s, 7, b + 3, 9);
+    put_counts(s, 7, b + 4, 1);
+    peaks[7] = b + 3;
+    edges[7] = 0;
+
+    // nothing from BLANK up, or only a little
+    put_counts(s, 8, b - 1, 25);
+    if (b > 30) put_counts(s, 8, b - 30, 25);
+    put_counts(s, 9, 0, 40);
+    put_counts(s, 9, b - 1, 3);
+    put_counts(s, 9, b, 1);
+
+    // the top edge above a peak on BLANK
+    put_counts(s, 10, 511, 6);
+    put_counts(s, 10, b, 5);
+    put_counts(s, 10, b - 1, 20);
+    peaks[10] = 511;
+
+    // equal outputs on and above BLANK, and the largest offset one bin up
+    put_counts(s, 11, b - 1, 30);
+    put_counts(s, 11, b, 20);
+    put_counts(s, 11, b + 1, 20);
+    put_counts(s, 12, b - 1, 60);
+    put_counts(s, 12, b, 3);
+    put_counts(s, 12, b + 1, 7);
+    put_counts(s, 12, b + 2, 7);
+    peaks[12] = b + 1;
+    edges[12] = 0;
+
+    // a peak on BLANK with an empty bin below, a dark zone and a falling ramp
+    if (b > 1) put_counts(s, 13, b - 2, 60);
+    put_counts(s, 13, b, 4);
+    put_counts(s, 13, b + 1, 2);
+    for (int i = 0; i < 5; i++) put_counts(s, 15, b - 1 + i, 25 - i);
+
+    write_reg(ADDR_BLANK, b);
+    one_frame(s);
+    for (int z = 0; z < ZONES; z++) expect_peak(z, peaks[z], edges[z]);
+  endtask
+
+  // Every zone peaks on bin 511, the only bin searched, and its ambient is
+  // that bin's output over 512. Larger outputs below it are all blanked.
+  task automatic blank_511_frame();
+    hst_script s = blank_script();
+    for (int z = 0; z < ZONES; z++) begin
+      put_counts(s, z, 511, 12 * (z % 4));
+      put_counts(s, z, 510, 30);
+      put_counts(s, z, 100 + 20 * z, 40);
+    end
+    set_taps(1, 127);
+    write_reg(ADDR_BLANK, 511);
+    one_frame(s);
+    for (int z = 0; z < ZONES; z++) begin
+      int peak = 127 * 12 * (z % 4);
+      logic [47:0] word = reported(z);
+      expect_peak(z, 511, 1);
+      if (word[39:24] !== 16'(peak - peak / 512) || word[43] !== (peak > 0))
+        fail($sformatf("zone %0d: %s, expected amplitude %0d from output %0d and ambient %0d",
+                       z, word_text(word), peak - peak / 512, peak, peak / 512));
+    end
+  endtask
+
+  // With negative taps and BLANK 500 every searched output can lie below
+  // the ambient, which BLANK 0 never allows: A < 0 gives amplitude 0.
+  task automatic negative_peak_frame();
+    hst_script s = blank_script();
+    for (int z = 0; z < ZONES; z++) begin
+      case (z % 4)
+        0: for (int n = 500; n < FINE_BINS; n++) put_counts(s, z, n, 10);
+        1: put_counts(s, z, 511, 3);
+        2: ;
+        default: for (int n = 497; n < FINE_BINS; n++) put_counts(s, z, n, 4);
+      endcase
+    end
+    write_reg(ADDR_TAPS, 32'hFFFF_FFFF);
+    write_reg(ADDR_TAPS + 12'h4, 32'h00FF_FFFF);
+    write_reg(ADDR_TAPS + 12'h8, 32'h0);
+    write_reg(ADDR_THRESHOLD, 0);
+    write_reg(ADDR_BLANK, 500);
+    one_frame(s);
+    for (int z = 0; z < ZONES; z++) begin
+      logic [47:0] word = reported(z);
+      bit negative = z % 4 == 0 || z % 4 == 3;
+      if ($isunknown(word) || word[43] !== !negative || (negative && word[39:24] !== 16'd0))
+        fail($sformatf("zone %0d: %s, expected valid %0d%s", z, word_text(word), !negative,
+                       negative ? " and amplitude 0 with every searched output below the ambient" : ""));
+    end
+  endtask
+
+  task automatic blank_random_write();
+    int value;
+    case ($urandom_range(5))
+      0: value = 0;
+      1: value = 1;
+      2: value = 511;
+      3: value = $urandom_range(2, 16);
+      default: value = $urandom_range(0, 511);
+    endcase
+    write_reg(ADDR_BLANK, value | ($urandom_range(1) << $urandom_range(9, 31)), 4'($urandom_range(1, 15)));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Review cases of the blanking change: 7 taps (1, 2, 3, 4, 3, 2, 1),
+  // GAIN 256, OFFSET 0, THRESHOLD 16, 4 counts in every bin, a target of
+  // 8 counts at bin 300 and a near return of 400 counts in bins 0 to 5
+  // ------------------------------------------------------------------
+
+  localparam int REVIEW_WINDOW = 2400;
+  localparam int REVIEW_GUARD = 8;
+  localparam int REVIEW_THRESHOLD = 16;
+  localparam int REVIEW_TARGET = 300;
+
+  // Zone kinds, rotated so that every lane and local zone holds each
+  localparam int ZONE_RETURN = 0;
+  localparam int ZONE_BARE = 1;
+  localparam int ZONE_ON_BLANK = 2;
+  localparam int ZONE_DARK = 3;
+
+  function automatic int review_kind(int zone);
+    return (zone % 4 - zone / 4 + 4) % 4;
+  endfunction
+
+  task automatic review_setup(int window, int guard);
+    set_timing(window, guard, 8);
+    write_reg(ADDR_THRESHOLD, REVIEW_THRESHOLD);
+    write_reg(ADDR_TAPS, 32'h0403_0201);
+    write_reg(ADDR_TAPS + 12'h4, 32'h0001_0203);
+    write_reg(ADDR_TAPS + 12'h8, 32'h0);
+    for (int z = 0; z < ZONES; z++) begin
+      write_reg(ADDR_OFFSET + 12'(4 * z), 0);
+      write_reg(ADDR_GAIN + 12'(4 * z), 256);
+    end
+  endtask
+
+  // Base zone, with the near return and the target where asked
+  task automatic put_base_zone(hst_script s, int zone, bit near, bit target);
+    for (int n = 0; n < FINE_BINS; n++)
+      put_counts(s, zone, n, 4 + ((near && n < 6) ? 400 : 0) + ((target && n == REVIEW_TARGET) ? 8 : 0));
+  endtask
+
+  // Fields of one zone's word in the last frame, -1 for a field left unchecked
+  task automatic expect_fields(string row, int zone, int position, int at_edge, int valid = -1,
+                               int amplitude = -1, int saturated = -1);
+    logic [47:0] word = reported(zone);
+    if ($isunknown(word) || (position >= 0 && int'(word[17:0]) != position)
+        || (at_edge >= 0 && word[40] !== 1'(at_edge)) || (valid >= 0 && word[43] !== 1'(valid))
+        || (amplitude >= 0 && int'(word[39:24]) != amplitude) || (saturated >= 0 && word[42] !== 1'(saturated)))
+      fail($sformatf("%s, zone %0d: %s; expected position %0d edge %0d valid %0d amplitude %0d saturated %0d (-1 unchecked)",
+                     row, zone, word_text(word), position, at_edge, valid, amplitude, saturated));
+  endtask
+
+  // One frame of the review zones at BLANK b, each zone checked against its row
+  task automatic review_frame(int b);
+    hst_script s = blank_script(REVIEW_WINDOW);
+    int bare_amplitude = -1;
+    for (int z = 0; z < ZONES; z++) begin
+      int kind = review_kind(z);
+      if (kind == ZONE_DARK) continue;
+      put_base_zone(s, z, kind == ZONE_RETURN, kind != ZONE_ON_BLANK);
+      if (kind == ZONE_ON_BLANK) begin
+        put_counts(s, z, 100, 40);
+        put_counts(s, z, 101, 30);
+      end
+    end
+    write_reg(ADDR_BLANK, b);
+    read_check(ADDR_BLANK);
+    one_frame(s);
+    $display("[%0d] blank: review zones at BLANK %0d reported", now, b);
+
+    // B1 and B2 on the zone with the return, B4 on the peak at 100, and dark zones on BLANK
+    for (int z = 0; z < ZONES; z++) begin
+      int kind = review_kind(z);
+      logic [47:0] word = reported(z);
+      string row = "dark zone";
+      int position = 256 * b;
+      int at_edge = 1;
+      int valid = 0;
+      int amplitude = 0;
+      if (kind == ZONE_RETURN && b < 9) begin
+        row = (b == 0) ? "B1" : "B2";
+        position = (b == 0) ? -1 : 256 * b;
+        at_edge = (b == 0) ? 0 : 1;
+        valid = (b == 6) ? 1 : -1;
+        amplitude = -1;
+      end else if (kind == ZONE_RETURN || kind == ZONE_BARE) begin
+        row = (kind == ZONE_RETURN) ? "B1" : "B1 without the return";
+        position = 256 * REVIEW_TARGET;
+        at_edge = 0;
+        valid = 1;
+        amplitude = (kind == ZONE_BARE && b == 0) ? 32 : -1;
+        if (kind == ZONE_BARE) bare_amplitude = int'(word[39:24]);
+      end else if (kind == ZONE_ON_BLANK) begin
+        row = "B4";
+        position = (b < 100) ? 25696 : 256 * b;
+        at_edge = (b < 100) ? 0 : 1;
+        valid = -1;
+        amplitude = -1;
+      end
+      expect_fields($sformatf("%s at BLANK %0d", row, b), z, position, at_edge, valid, amplitude, 0);
+      if (kind == ZONE_RETURN && b == 0 && (word[17:0] < 18'(256 * 3 - 128) || word[17:0] > 18'(256 * 3 + 128)))
+        fail($sformatf("B1 at BLANK 0, zone %0d: %s, expected the peak at fine bin 3", z, word_text(word)));
+    end
+
+    // the zones with and without the return agree once the return is blanked
+    for (int z = 0; z < ZONES; z++) begin
+      int amplitude = int'(reported(z)[39:24]);
+      if (review_kind(z) != ZONE_RETURN || b < 9) continue;
+      if (b == 9 && (amplitude < 31 || amplitude > 33))
+        fail($sformatf("B1 at BLANK 9, zone %0d: amplitude %0d, more than one count from 32", z, amplitude));
+      if (amplitude != bare_amplitude)
+        fail($sformatf("B1 at BLANK %0d, zone %0d: amplitude %0d, the zone without the return %0d",
+                       b, z, amplitude, bare_amplitude));
+    end
+  endtask
+
+  // Row B3 holds bin 0 at 65,535, which takes 65,535 hits of one lane in
+  // sub-frame 3. A sub-frame takes at most WINDOW + GUARD = 65,567 hits a
+  // lane, so of the base counts in sub-frame 3 (bins 4m) only those at bins
+  // 4, 296, 300 and 304 are kept, the ones that outputs 0 to 3 and 297 to
+  // 303 read.
+  task automatic review_saturated_frame(int b);
+    hst_script s = blank_script(65535 + 32);
+    for (int z = 0; z < ZONES; z++) begin
+      if (review_kind(z) != ZONE_RETURN) continue;
+      for (int n = 0; n < FINE_BINS; n++) begin
+        int count = (n % 4 != 0 || n == 4 || (n >= 296 && n <= 304)) ? 4 : 0;
+        if (n == 0) count = COUNT_MAX;
+        if (n == REVIEW_TARGET) count += 8;
+        put_counts(s, z, n, count);
+      end
+    end
+    write_reg(ADDR_BLANK, b);
+    one_frame(s);
+    $display("[%0d] blank: saturated zones at BLANK %0d reported", now, b);
+    for (int z = 0; z < ZONES; z++) begin
+      bit saturated = review_kind(z) == ZONE_RETURN;
+      expect_fields($sformatf("B3 at BLANK %0d", b), z, saturated ? 256 * REVIEW_TARGET : 256 * b, !saturated,
+                    saturated ? -1 : 0, saturated ? -1 : 0, saturated);
+    end
+  endtask
+
+  // Core reset in a frame after BLANK was written; the register and the
+  // next frame must be back at BLANK 0
+  task automatic blank_reset(bit in_readout);
+    logic [31:0] value;
+    hst_script s;
+    write_reg(ADDR_BLANK, NEAR_BLANK);
+    near_far_script(s);
+    scripts.push_back(s);
+    write_reg(ADDR_CTRL, 32'h2);
+    if (in_readout) begin
+      wait_read(frames_read + 1);
+      cycles(300);
+    end else begin
+      wait (phase == 1);
+      cycles(10);
+    end
+    #(1.9) core_rst_n = 1'b0;
+    cycles(3);
+    @(posedge pclk);
+    #(PCLK_PERIOD / 2.0 - 1.0) core_rst_n = 1'b1;
+    after_core_reset();
+    read_reg(ADDR_BLANK, value);
+    if (value !== 32'h0) fail($sformatf("BLANK reads %0d after a core reset", value));
+    set_timing(BLANK_WINDOW, 4, 8);
+    near_far_frame(0);
+  endtask
+
+  task automatic test_blank();
+    hst_script s;
+    int first_started, first_done;
+    int racing_leads [] = '{14, 11, 8, 6, 4, 2};
+    string review_parts [] = '{"review B1: near return at BLANK 0 and 9", "review B2: BLANK 6, 7, 8 and 9",
+                               "review B4: peak on BLANK 99, 100 and 101"};
+    int review_blanks [] = '{0, 9, 6, 7, 8, 9, 99, 100, 101};
+    int review_part [] = '{0, 0, 1, 1, 1, 1, 2, 2, 2};
+    watchdog_limit = 1500000;
+    set_timing(BLANK_WINDOW, 4, 8);
+
+    // BLANK 0 reports the near return, as release 1.3 does, and BLANK hides it
+    blank_begin("near return");
+    near_far_frame(0);
+    write_reg(ADDR_BLANK, NEAR_BLANK);
+    read_check(ADDR_BLANK);
+    near_far_frame(1);
+    write_reg(ADDR_BLANK, 0);
+    near_far_frame(0);
+    blank_end();
+
+    // peaks on BLANK beside larger blanked outputs, the outputs equal to the counts
+    blank_begin("peak on BLANK");
+    write_reg(ADDR_THRESHOLD, 1);
+    set_taps(1);
+    on_blank_frame(200);
+    on_blank_frame(1);
+    blank_end();
+
+    blank_begin("BLANK 511");
+    blank_511_frame();
+    blank_end();
+
+    blank_begin("peak below the ambient");
+    negative_peak_frame();
+    blank_end();
+
+    // review rows B1 to B4, with the zones that the rows define
+    if (TAPS != 7) begin
+      fail($sformatf("the review cases are defined for 7 taps, the package has %0d", TAPS));
+    end else begin
+      review_setup(REVIEW_WINDOW, REVIEW_GUARD);
+
+      foreach (review_blanks[i]) begin
+        if (i == 0 || review_part[i] != review_part[i - 1]) blank_begin(review_parts[review_part[i]]);
+        review_frame(review_blanks[i]);
+        if (i == review_blanks.size() - 1 || review_part[i] != review_part[i + 1]) blank_end();
+      end
+
+      blank_begin("review B3: saturated bin 0 at BLANK 4");
+      review_setup(65535, 32);
+      review_saturated_frame(4);
+      blank_end();
+    end
+    set_timing(BLANK_WINDOW, 4, 8);
+
+    // writes in acquisition, in readout and in the last fits
+    blank_begin("write during a frame");
+    set_taps(0);
+    write_reg(ADDR_THRESHOLD, 64);
+    write_reg(ADDR_BLANK, 0);
+    near_far_script(s);
+    scripts.push_back(s);
+    write_reg(ADDR_CTRL, 32'h2);
+    wait (phase == 1);
+    write_reg(ADDR_BLANK, NEAR_BLANK);
+    wait_done(frames_done + 1);
+    expect_near_far(1);
+    $display("[%0d] blank: BLANK written in acquisition counts for the same frame", now);
+
+    near_far_script(s);
+    scripts.push_back(s);
+    write_reg(ADDR_CTRL, 32'h2);
+    wait_read(frames_read + 1);
+    cycles(40);
+    write_reg(ADDR_BLANK, 0);
+    wait_done(frames_done + 1);
+    expect_near_far(1);
+    $display("[%0d] blank: BLANK written in readout waits for the next frame", now);
+
+    near_far_script(s);
+    scripts.push_back(s);
+    write_reg(ADDR_CTRL, 32'h2);
+    while (!(read_out.size() > 0 && read_out[0].received >= 13)) @(posedge clk_core);
+    write_reg(ADDR_BLANK, NEAR_BLANK);
+    wait_done(frames_done + 1);
+    expect_near_far(0);
+    near_far_frame(1);
+    $display("[%0d] blank: BLANK written in the last fits waits for the next frame", now);
+
+    // across the readout start every zone takes the old value or every zone the new
+    foreach (racing_leads[point]) begin
+      int lead = racing_leads[point];
+      int next = (regs.cfg.blank == 0) ? NEAR_BLANK : 0;
+      longint readout_at;
+      hst_frame f;
+      hst_script s;
+      string taken;
+      wait_idle();
+      near_far_script(s);
+      scripts.push_back(s);
+      write_reg(ADDR_CTRL, 32'h2);
+      while (acquiring == null) @(posedge clk_core);
+      readout_at = acquiring.start[0] + 3 * (BLANK_WINDOW + 8) + BLANK_WINDOW + 4 + 10;
+      racing_frame = acquiring.number;
+      racing_before = regs.cfg.copy();
+      racing_after = regs.cfg.copy();
+      racing_after.blank = next;
+      while (now < readout_at - lead) @(posedge clk_core);
+      write_reg(ADDR_BLANK, next);
+      wait_done(frames_done + 1);
+      f = finished[finished.size() - 1];
+      taken = (f.choice == 1) ? "new" : (f.choice == 0) ? "old" : "either";
+      $display("[%0d] blank: BLANK %0d written %0d cycles ahead of the readout start of frame %0d, which took the %s value",
+               now, next, lead, f.number, taken);
+      racing_frame = -1;
+    end
+    near_far_frame(regs.cfg.blank != 0);
+    blank_end();
+
+    blank_begin("reset in a frame");
+    blank_reset(0);
+    blank_reset(1);
+    blank_end();
+
+    // random BLANK at every stage of short frames with random settings and targets at the edges
+    blank_begin("random");
+    set_timing(5, 8, 24);
+    random_readout_config(1);
+    traffic_rate = 100;
+    traffic_retarget = 1;
+    traffic_edges = 1;
+    traffic_on = 1;
+    first_started = frames_started;
+    first_done = frames_done;
+    write_reg(ADDR_CTRL, 32'h1);
+    for (int n = 0; n < 6; n++) begin
+      wait_started(first_started + n + 1);
+      blank_random_write();
+      if (n == 5) write_reg(ADDR_CTRL, 32'h0);
+      wait_read(first_started + n + 1);
+      cycles(40);
+      blank_random_write();
+      while (frames_done <= first_done + n
+             && !(read_out.size() > 0 && read_out[0].number == first_started + n && read_out[0].received >= 13))
+        @(posedge clk_core);
+      if (n < 5) blank_random_write();
+    end
+    wait_done(first_done + 6);
+    quiet();
+    cycles(1500);
+    if (frames_started != first_started + 6)
+      fail($sformatf("%0d frames ran, expected %0d", frames_started - first_started, 6));
+    check_late_count();
+    check_status_idle();
+    traffic_edges = 0;
+    blank_end();
+
+    // the model's case, which also checks the bench model against the file
+    blank_begin("vector case");
+    begin
+      string root;
+      if (!$value$plusargs("vector_root=%s", root)) root = "tests/cases";
+      run_case(root, "vec_blanking");
+    end
+    blank_end();
+
+    // every frame with BLANK set was held to 1,200 cycles as it was reported
+    blank_begin("report time with BLANK set");
+    if (blank_report_worst < 0) fail("no frame with BLANK set was reported with res_ready held");
+    else $display("[%0d] blank: worst report time with BLANK set %0d cycles after the last window cycle, limit 1200",
+                  now, blank_report_worst);
+    blank_end();
   endtask
 
   // ------------------------------------------------------------------
@@ -2063,7 +2673,7 @@ module hst_top_tb;
     $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
 
     if (!(test_name inside {"workload", "vectors", "r1_sweep", "forward", "guard", "config", "stall", "core_reset",
-                            "apb_reset", "registers", "capture_reset"})) begin
+                            "apb_reset", "registers", "capture_reset", "blank"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2157,6 +2767,14 @@ module hst_top_tb;
     wait (started);
     if (test_name == "capture_reset") begin
       test_capture_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "blank") begin
+      test_blank();
       finish_run();
     end
   end

@@ -1,7 +1,6 @@
 # Histogram slice settings
 
 # Synthesis
-set clock_period 7.272
 set black_box_libs [list $sram_lib(slow_1p08V_125C)]
 set slang_options {}
 

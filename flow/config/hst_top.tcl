@@ -1,7 +1,6 @@
 # Histogram engine top settings
 
 # Synthesis
-set clock_period 7.272
 # The slice views come from the slice build, or from another build named for a trial
 set slice_dir [expr {[info exists ::env(SLICE_DIR)] ? $::env(SLICE_DIR) : "build/hst_slice"}]
 set black_box_libs [list $slice_dir/hst_slice_ports.lib]

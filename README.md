@@ -1,6 +1,7 @@
 # Seoul-HST histogram engine
 
-The histogram engine of a 16-zone SPAD time-of-flight sensor, in IHP SG13G2 at 137.5 MHz. It takes up
+The histogram engine of a 16-zone SPAD time-of-flight sensor, in IHP SG13G2 at 137.5 MHz, with a
+150 MHz grade in preparation as release 2.0. It takes up
 to four TDC timestamps a cycle, builds a 512-bin phase-vernier histogram for each zone in sixteen SRAMs,
 filters each histogram, finds and fits its peak, and reports one 48-bit distance result per zone and
 frame on a valid/ready stream. An APB4 port on its own clock configures it. The block is `hst_top`,
@@ -13,7 +14,18 @@ which holds four hardened copies of `hst_slice` in a row, each with four 256 x 3
 A checkout holds the branch `main` and no tags, so a release is named by its commit. Its flow, RTL and
 constraints are those that built its layouts, and `signoff run --record` and `--release` passed on them.
 Release 1.4 changes the top by an ECO: its RTL is release 1.3's with `eco/blanking.patch` applied, and
-its top is built from release 1.3's routed top by `make -f eco/eco.mk eco-blanking`.
+its top is built from release 1.3's routed top by `make -f eco/eco.mk eco-blanking`. To rebuild it, check
+out `7871770` (or `ba8b7f4`, the commit its ECO ran from) and run `make signoff` there, which builds release
+1.3's levels and then the ECO.
+
+The branch now holds the sources of release 2.0: the blanking change is in the RTL, model, bench and
+vectors, and `make` builds both levels from them at the 150 MHz grade's period (6.666 ns). Each level is
+signed off at both grades on the same layouts, by `signoff/hst_slice.toml` and `signoff/hst_top.toml`
+(137.5 MHz) and `signoff/hst_slice_150.toml` and `signoff/hst_top_150.toml` (150 MHz). The constraints
+take the core period from `CORE_PERIOD_NS`, which each configuration sets for its modes. The ECO scripts
+under `eco/` stay as the procedure for the next ECO. They patch the sources with `eco/blanking.patch`,
+which is now already applied, so on this branch they serve as a template and run only from release
+1.4's commit.
 
 | Release | Commit | Layouts | Record | Notes |
 |---|---|---|---|---|
@@ -100,9 +112,13 @@ Closed:
 - The RTL of release 1.3, frozen at `7ad9a86`. A change needs a reason from a report, the review table or
   a failing test (three since freeze, listed in `runs/history.rst`).
 
+- The ECO stage of the flow (`make slice-eco`, `make top-eco`), which never ran on a database of record,
+  has left the flow (`runs/eco_attempts.rst`). ECOs follow the procedure under `eco/`.
+
 Open:
-- The ECO stage of the flow (`make slice-eco`, `make top-eco`), out of the flow's chain because the router
-  cannot read back a saved database (`runs/eco_attempts.rst`). No layout of record needs it.
+- Release 2.0, the 150 MHz grade. The sources hold the blanking change and the grade's configurations,
+  and `signoff lock` passes. No layout of 2.0 is built or signed off yet, and the figures above are
+  those of releases 1.3 and 1.4.
 
 Known weaknesses (records in `runs/`):
 - Flat timing grounds the coupling of the 12 nets that join two slice ports (`top_rebuild.rst`).
@@ -144,13 +160,13 @@ flow writes large databases there. A stage reruns when the content of its inputs
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model, bench, bench from random starts 1 to 8, mutants, coverage, slice flow to placement with its floorplan and flow gate checks, and `signoff run --early` on both levels (2,040 s at `56364ef` on 15 cores shared with the release run; 17 min 45 s at `8b1d37e`) |
+| `make ci` | the test command: model, bench at both grades' periods, bench from random starts 1 to 8, mutants, coverage, slice flow to placement with its floorplan and flow gate checks, and `signoff run --early` on both levels at both grades (2,040 s at `56364ef` on 15 cores shared with the release run; 17 min 45 s at `8b1d37e`) |
 | `make slice`, `make top`; `make slice-backend`, `make top-backend` | each level to placement (the top on the slice's views); each level through clock tree, routing, fill and GDS, and its timing views, in `build/<level>/` |
-| `make signoff` | both levels to GDS, then the blanking ECO on the routed top, `signoff run --record` on the slice, the top and `hst_top_eco`, and every own check on the base levels and on the ECO's top (8,816 s at `56364ef` on 15 shared cores, before the ECO was added) |
-| `make -f eco/eco.mk eco-blanking`, `eco-own-checks`, `eco-views` | the ECO's top in `build/hst_top_eco/` from the released top, the own checks on it, and its views in `build/views/hst_top_eco/` with the view check |
+| `make signoff` | both levels to GDS at 6.666 ns, `signoff run --record` on the four configurations, and every own check, flat timing at both periods |
+| `make -f eco/eco.mk eco-blanking`, `eco-own-checks`, `eco-views` | at release 1.4's commit: the ECO's top in `build/hst_top_eco/` from the released top, the own checks on it, and its views in `build/views/hst_top_eco/` with the view check |
 | `make path-report` | the five worst setup and hold paths of each level and mode, and each interface's clock arrival, in `build/reports/` |
 | `make lines-check` | the reserved Metal5 lines drawn over each level's GDS under the kit's rules, and over each abstract under the router's check |
-| `make views` | the hand-off views of both levels in `build/views/<level>/`, with an SDC view for each mode and corner, each read back and the SDC views compared with the sign-off SDC |
+| `make views` | the hand-off views of both levels in `build/views/<level>/`, with an SDC view for each mode and corner at 137.5 MHz, each read back and the SDC views compared with the sign-off SDC |
 | `make scan-check x-check netlist-x-check rules-check flat-timing final-floorplan-check` | the own checks, each seen to fail on a planted fault; add `NETLIST_STAGE=final` for the routed netlists |
 | `make vectors` | the vector cases in `tests/cases/`, regenerated from the reference model |
 
