@@ -451,3 +451,135 @@ from ``BLANK``.
        the cone analysis, beside the synthesized totals.
      - the ECO's run record
      - closed by ``runs/eco_blanking.rst``
+
+150 MHz grade (release 2.0)
+---------------------------
+
+The request for the 150 MHz grade was reviewed before it was filed, which
+gave rows G1 to G5. The grade's changes to the specification and the
+interface were then read against the request and the requirements by a
+reviewer with no part in them, which gave rows D1 to D7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 14 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - G1
+     - With a second pending list beside ``signoff/pending`` every sign-off
+       run stops on two lists, and a list whose one row is ``*`` would let
+       a miss of the 137.5 MHz configurations stand.
+     - high
+     - Misses stay in ``signoff/pending``, one row each. A listed miss is
+       still a miss, and the release needs SIGNOFF PASS on all four
+       configurations.
+     - ``signoff lock``; the release runs of the four configurations
+     - open
+   * - G2
+     - The known failing classes were taken from release 1.3, but the
+       sources are release 1.4's, whose worst path lies in a peak lane
+       (``odd[27]`` to ``best_above[21]``, about -0.27 ns at 6.666 ns), and
+       the APB crossing into ``u_regfile.read_data`` misses the 6.666 ns
+       bound by about 0.04 ns in ``shift`` and ``capture``.
+     - medium
+     - Both classes are named, and the trial times every mode.
+     - the trial's path classes at placement (``grade150_trial.rst``);
+       the slack groups of ``hst_top_150``
+     - open
+   * - G3
+     - Another 0.28 ns of SRAM clock lead for the slice's read path would
+       take the flat spread from 0.562 ns to about 0.84 ns.
+     - medium
+     - The read path is mended without an earlier SRAM clock, and the trial
+       reports the SRAM and word register arrivals against the latest sink.
+     - flat timing at both periods on the layouts of release 2.0
+     - open
+   * - G4
+     - At 47.8% the slice leaves no room for the grade's cells under the
+       48% floorplan rule if its outline is also held.
+     - medium
+     - The slice's height may move within its die-area goal, and the top
+       keeps its outline with the strips taking up the change.
+     - the floorplan check and the die-area goals at both grades
+     - open
+   * - G5
+     - Freezing the cycle behaviour of every top port forbids a register
+       stage on the readout and result path, whose only port is the result
+       stream.
+     - medium
+     - The acquisition ports, the register map and the cycle at which each
+       write takes effect stay exact. The result stream may take more
+       cycles within 1,200, stated in the specification.
+     - the bench's workload run at both periods; the lockstep test against
+       release 1.4
+     - open
+   * - D1
+     - A frame starts only when the previous frame's last result is in the
+       buffer. With the fit's select step that word comes four cycles
+       later, so every frame after the first, with its ``tdc_gate``,
+       ``lt_*`` and hit acceptance, would start four cycles later, and a
+       ``CTRL`` or ``WINDOW`` write near a frame start would take effect one
+       frame apart from release 1.4.
+     - high
+     - The fit unit raises its notice to the sequencer in step 15 of the
+       frame's last zone, the cycle in which release 1.4 wrote the word,
+       and the word follows four cycles later. ``STATUS.BUSY`` falls in the
+       same cycle as in release 1.4.
+     - the lockstep test against release 1.4 (``make lockstep-check``)
+     - open
+   * - D2
+     - The pair maximum puts a 28-bit compare and select on the path from
+       the slice's ``ro_*`` outputs into the lane's registers, which the
+       half-period port budget did not plan for.
+     - medium
+     - The top side of that path is timed in the trial at placement and in
+       flat timing. See the record of the grade's trial.
+     - the top's placement trial of the changed RTL; flat timing of release
+       2.0
+     - open
+   * - D3
+     - The APB crossing into ``u_regfile.read_data`` was named in the
+       request but not in the specification's changes, and a core-side
+       address register would add a read cycle.
+     - medium
+     - No read cycle is added. The path is to meet the bound by its
+       structure and placement.
+     - the slack groups of ``hst_top_150`` in ``shift`` and ``capture``
+     - open
+   * - D4
+     - The crossing bound was written as one core period, but
+       ``clk_core`` is 40 ns in ``shift`` and ``capture``.
+     - low
+     - The bound is the grade's functional period in every mode, in the
+       Budgets table and in Resets and crossings.
+     - the SDC of each mode (``set_max_delay $core_period``)
+     - closed in the specification
+   * - D5
+     - The budgets at 6.666 ns were rounded up (1.75 and 3.15 ns for
+       1.746 and 3.146 ns), and the interface gave only the 137.5 MHz
+       figures.
+     - low
+     - Rounded down to 1.74 and 3.14 ns, and a column for 6.666 ns in the
+       interface's port timing table and the grade in ``clk_core``'s row.
+     - the port budgets of ``hst_top_150``
+     - closed in the specification and the interface
+   * - D6
+     - "Every later step reads only these registers" was false: the
+       threshold, the frame number and the dropped flag are still read
+       from the frame copy.
+     - low
+     - The text names those reads, which are constant from one readout
+       start to the next.
+     - the bench's ``config`` run at both periods
+     - closed in the specification
+   * - D7
+     - The register map marked ``BLANK`` as release 1.4 only.
+     - low
+     - "From release 1.4".
+     - the bench's blanking vectors at both periods
+     - closed in the interface

@@ -21,7 +21,8 @@ Top level ports
    * - ``clk_core``
      - in
      - 1
-     - Core clock, 137.5 MHz (7.272 ns).
+     - Core clock, 137.5 MHz (7.272 ns), or 150 MHz (6.666 ns) at the 150 MHz
+       grade.
    * - ``core_rst_n``
      - in
      - 1
@@ -141,26 +142,32 @@ integration notes give the mean and the port registers' offsets from it.
    * - Ports
      - Edge
      - Outside delay (func)
-     - Left inside the block
+     - Left inside the block at 7.272 ns
+     - At 6.666 ns
    * - ``tdc_*`` inputs
      - south, centre
      - 4.7 ns
      - 2.35 ns to the capture flops
+     - 1.74 ns
    * - ``tdc_gate``, ``lt_*`` outputs
      - south
      - 4.7 ns
      - 2.35 ns from the flops
+     - 1.74 ns
    * - ``res_*``
      - north, centre
      - 3.3 ns
      - 3.75 ns
+     - 3.14 ns
    * - ``apb_*``
      - north
      - 9 ns on ``pclk``
      - 10.78 ns
+     - 10.78 ns
    * - ``scan_*``, and every port in shift and capture
      - west and east for scan
      - 25% of the 40 ns period
+     -
      -
 
 Every output of the top comes straight from a flip-flop, except the scan
@@ -280,7 +287,8 @@ Slice port timing
 The slice's ports face the top's strips and nothing else. ``ts_*`` and
 ``seq_readout`` come from flops in the south strip, and the ``ro_*`` outputs
 go to flops in the north strip, so the slice leaves each of them half a
-period (3.6 ns) outside. ``cfg_taps`` is static during readout and has the
+period outside, rounded down to 0.1 ns (3.6 ns at 137.5 MHz, 3.3 ns at
+150 MHz). ``cfg_taps`` is static during readout and has the
 same budget.
 
 Registers
@@ -317,7 +325,9 @@ Values written during a frame take effect as the last column says.
      - RO, W1C
      - 0
      - Bit 0 ``READY``: all four slices have cleared their SRAMs. Bit 1
-       ``BUSY``: a frame is being acquired, read out or fitted. Bits 13:8
+       ``BUSY``: a frame is being acquired, read out or fitted. From release
+       2.0 it falls four cycles before the frame's last result enters the
+       buffer, in the cycle in which release 1.4 wrote it. Bits 13:8
        ``FRAME``: number of the next frame to be read out, modulo 64.
        Bit 16 ``LATE``: sticky, a hit was dropped. Bit 17 ``SAT``: sticky, a
        fitted result carried the saturated flag. Writing 1 clears a sticky bit. A
@@ -363,7 +373,7 @@ Values written during a frame take effect as the last column says.
      - ``BLANK``
      - RW
      - 0
-     - Release 1.4 only. Bits 8:0, the lowest fine bin that the peak search
+     - From release 1.4. Bits 8:0, the lowest fine bin that the peak search
        of every zone may choose. Outputs of lower bins never become the peak.
        At 0 the block behaves as release 1.3. Next readout start. In release
        1.3 this offset is unmapped.

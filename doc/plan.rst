@@ -4,7 +4,8 @@ Seoul-HST histogram engine: specification
 The engine builds the time-of-flight histograms of a 16-zone SPAD sensor and
 reports one distance result per zone and frame. It runs on ``clk_core`` at
 137.5 MHz (7.272 ns) in IHP SG13G2, with an APB4 port on its own asynchronous
-``pclk`` at 50 MHz. It is built as two levels: the hardened slice
+``pclk`` at 50 MHz. From release 2.0 the same layouts also serve a 150 MHz
+grade (6.666 ns), and each level is signed off at both periods. It is built as two levels: the hardened slice
 ``hst_slice``, placed four times as ``u_slice0`` to ``u_slice3``, and the top
 ``hst_top``. Ports and registers are specified in *Seoul-HST histogram engine:
 interface*.
@@ -242,6 +243,48 @@ k + (y+ - y-) / (2 D) bins, so offset is that fraction in 1/256 bin. Results
 enter a 16-word buffer in the order in which their zones finish and leave on
 the valid/ready stream.
 
+Zone select and pair maximum (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 6.666 ns two paths of the top do not fit in one cycle, and both are cut
+by a register stage (record "150 MHz grade: trial of the merged RTL").
+
+The fit unit takes each zone in a select step before its load. In step 0 it
+registers the selected lane's hand-over values (the peak, its bin, both
+neighbours, the lane's ambient, and the saturated and blanking flags)
+together with the zone's ``GAIN`` and ``OFFSET`` from the frame copy. The
+later steps read these registers in place of the four-lane and sixteen-zone
+selects, whose wires cross the north strip. The load (amplitude before gain,
+slope and curvature into the divider) follows in step 1 and every later step
+moves one cycle, so a zone takes 20 cycles instead of 19 and writes its word
+one cycle later. The values are the same as before, because the lanes hold
+their hand-over registers until their next zone ends, 256 pairs later, and
+the frame copy changes only at readout start, at least 14 cycles after the
+next frame starts. ``THRESHOLD``, the frame number and the zone's dropped
+flag are still read from the frame copy as the word is written, as in
+release 1.4.
+
+The sequencer starts a frame once the previous frame's last result is
+decided. The fit unit tells it in step 15 of the frame's last zone, the
+cycle in which release 1.4 wrote that word, and the word itself enters the
+buffer four cycles later, before any readout start can follow. Every frame
+therefore starts in the same cycle as in release 1.4, and so do
+``tdc_gate``, ``lt_*``, the hit acceptance, ``STATUS.BUSY`` and the cycle
+at which each register write takes effect.
+
+Each peak lane registers, with the slice's pair, which of the two lane
+values is larger (the odd one only when strictly greater) and that larger
+value. The search then compares one registered value with the best so far.
+This adds no cycle, since the pair's registers load on the same edge as
+before and the search uses them in the next cycle as it did. The compare
+now lies on the path from the slice's ``ro_*`` outputs, which leave the
+slice from flops, into the lane's pair registers (see Budgets).
+
+Only the result stream changes its timing. Each frame's results enter the
+buffer one to four cycles later than in release 1.4 (the n-th zone of a
+hand-over n cycles later), and every result word and its order are the
+same.
+
 Near-field blanking (release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -323,7 +366,7 @@ cycles of the last window cycle:
      - 1,024
    * - read, filter, peak lane and hand-over
      - 16
-   * - fits of the last four zones
+   * - fits of the last four zones (20 cycles each from release 2.0, 19 before)
      - 4 x 20
    * - buffer and stream
      - 4
@@ -363,8 +406,9 @@ its handshake and the core executes it with the values it presented.
 
 The crossings are the request, the acknowledge, the held buses (qualified by
 the request), the read data (qualified by the acknowledge) and the copy of
-the core reset. Each synchronized signal crosses with at most one period of
-``clk_core`` of skew, bounded by a maximum delay.
+the core reset. Each synchronized signal crosses with at most one functional
+period of ``clk_core`` of skew (7.272 ns, or 6.666 ns at the 150 MHz grade),
+bounded by a maximum delay in every mode.
 
 Clocks and modes
 ----------------
@@ -380,7 +424,7 @@ Clocks and modes
    * - func
      - 0
      - 0
-     - 7.272 ns
+     - 7.272 ns, or 6.666 ns at the 150 MHz grade
      - 20 ns
    * - shift
      - 1
@@ -548,11 +592,18 @@ Budgets
    * - Item
      - Budget
    * - TDC input, pin to capture flop
-     - 7.272 - 4.7 - 0.22 = 2.35 ns
+     - 7.272 - 4.7 - 0.22 = 2.35 ns, and 1.74 ns at 6.666 ns
    * - result outputs, flop to pin
-     - 7.272 - 3.3 - 0.22 = 3.75 ns
+     - 7.272 - 3.3 - 0.22 = 3.75 ns, and 3.14 ns at 6.666 ns
+   * - slice ports, each side
+     - half the period rounded down to 0.1 ns: 3.6 ns, and 3.3 ns at 6.666 ns
+   * - crossings and asynchronous resets
+     - the grade's functional core period (7.272 ns or 6.666 ns), in every
+       mode
    * - SRAM read, A_CLK to capture flop
-     - 5.3 ns access, 5% derate, setup and 0.22 ns leave about 1.1 ns
+     - 5.3 ns access, 5% derate, setup and 0.22 ns leave about 1.1 ns at
+       7.272 ns and 0.5 ns at 6.666 ns, plus the SRAM clock's lead of
+       about 0.4 ns, so the word register must sit at its SRAM's pin edge
    * - hit latency, pins to SRAM write
      - 8 edges, at most 10
    * - frame report
