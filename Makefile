@@ -153,3 +153,4 @@ include flow/views.mk
 include flow/own_sim.mk
 include flow/reports.mk
 include flow/lines.mk
+include flow/lockstep.mk

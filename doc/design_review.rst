@@ -583,3 +583,20 @@ reviewer with no part in them, which gave rows D1 to D7.
      - "From release 1.4".
      - the bench's blanking vectors at both periods
      - closed in the interface
+   * - D8
+     - Found by the lockstep test against release 1.4, not by the reading.
+       With the receiver stalled just after release 1.4's last word of a
+       frame left, release 2.0's last word is still in the buffer, so the
+       next readout start, which waits for an empty buffer, and every later
+       frame move (by 807 cycles in the test's ``frame-stalls`` run). In a
+       second case ``STATUS.SAT`` was set up to four cycles later than in
+       release 1.4, so a write-one-to-clear in that gap left it set.
+     - high
+     - The saturated event now comes in the cycle in which release 1.4
+       wrote the word, which closes the second case. The first cannot be
+       closed by any added result latency while the readout start waits
+       for an empty buffer. It is stated in the specification, and the
+       acquisition ports are exact only with ``res_ready`` high.
+     - ``make lockstep-check``: five runs pass, the three stalled runs are
+       listed misses
+     - open: listed miss

@@ -267,10 +267,21 @@ release 1.4.
 The sequencer starts a frame once the previous frame's last result is
 decided. The fit unit tells it in step 15 of the frame's last zone, the
 cycle in which release 1.4 wrote that word, and the word itself enters the
-buffer four cycles later, before any readout start can follow. Every frame
-therefore starts in the same cycle as in release 1.4, and so do
-``tdc_gate``, ``lt_*``, the hit acceptance, ``STATUS.BUSY`` and the cycle
-at which each register write takes effect.
+buffer four cycles later, before any readout start can follow. The
+saturated event that sets ``STATUS.SAT`` comes in the same way, in the cycle
+in which release 1.4 wrote the saturated word. With ``res_ready`` high,
+every frame therefore starts in the same cycle as in release 1.4, and so do
+``tdc_gate``, ``lt_*``, the hit acceptance, ``STATUS`` and the cycle at
+which each register write takes effect.
+
+A readout starts only when the result buffer is empty. When the receiver
+holds ``res_ready`` low while the last words of a frame are in the buffer,
+those words leave later than in release 1.4, since they entered up to four
+cycles later, and a stall that begins in that gap delays the next readout
+start, and with it every later frame, until the buffer drains. No added
+result latency can avoid this, because the readout start waits on the
+stream by design. The lockstep test against release 1.4 shows it in its
+three stalled runs, which it lists as misses.
 
 Each peak lane registers, with the slice's pair, which of the two lane
 values is larger (the odd one only when strictly greater) and that larger
@@ -654,6 +665,12 @@ unit, and it was wrong: the slice's estimate held (18,019 cells against
 the estimate and inside the limit of 22,000. The layout of ``8ac1cf8`` was
 built from 18,417. Each count includes the four slices and the buffers that
 mapping inserts.
+
+Release 1.4's blanking change brings the top to 19,629 cells. Release 2.0's
+select step and pair maxima add 271 flops (155 in the fit unit, 29 in each
+lane), and the top maps to 20,450 cells at 6.666 ns (4,183 flops), 93% of
+the limit. The synthesis at 6.666 ns maps the unchanged RTL to the same
+19,629 cells as at 7.272 ns, so the period itself costs no cells.
 
 The table breaks the count of ``ee153f0`` down by unit. It is the Yosys
 ``stat`` of each module, taken just before the flow's synthesis script

@@ -20,10 +20,11 @@ module hst_fit (
   output logic                sat_event
 );
 
-  localparam logic [4:0] STEP_ABSOLUTE = 5'd1;
-  localparam logic [4:0] STEP_DIVIDE   = 5'd9;
-  localparam logic [4:0] STEP_MULTIPLY = 5'd17;
-  localparam logic [4:0] STEP_FINISH   = 5'd18;
+  localparam logic [4:0] STEP_LOAD     = 5'd1;
+  localparam logic [4:0] STEP_ABSOLUTE = 5'd2;
+  localparam logic [4:0] STEP_DIVIDE   = 5'd10;
+  localparam logic [4:0] STEP_MULTIPLY = 5'd18;
+  localparam logic [4:0] STEP_FINISH   = 5'd19;
 
   logic                busy;
   logic [4:0]          step;
@@ -36,7 +37,18 @@ module hst_fit (
   logic [23:0]         product;
   logic                overflow;
 
+  logic                take;
+  logic                decided;
   logic                load;
+  logic signed [27:0]  zone_peak;
+  logic signed [27:0]  zone_below;
+  logic signed [27:0]  zone_above;
+  logic signed [27:0]  zone_ambient;
+  logic [8:0]          zone_bin;
+  logic                zone_saturated;
+  logic                zone_at_blank;
+  logic [15:0]         zone_gain;
+  logic [15:0]         zone_offset;
   logic                multiplying;
   logic [3:0]          gain_index;
   logic                gain_bit;
@@ -61,11 +73,17 @@ module hst_fit (
   assign zone = {order[1:0], order[3:2]};
 
   // step through one zone
-  assign load        = busy && step == 5'd0;
+  assign take        = busy && step == 5'd0;
+  assign load        = busy && step == STEP_LOAD;
   assign multiplying = busy && step > STEP_ABSOLUTE && step <= STEP_MULTIPLY;
   assign write       = busy && step == STEP_FINISH;
-  assign last_result = write && order == 4'hf;
-  assign sat_event   = write && saturated[lane];
+  // The select step delays the k-th write after a hand-over by k cycles.
+  // The sequencer's notice of the frame's last result and the saturated
+  // event come in the cycle in which the fit without that step wrote the
+  // word, so that frame starts and STATUS.SAT keep their cycles.
+  assign decided     = busy && step == STEP_FINISH - 5'd1 - 5'(lane);
+  assign last_result = decided && order == 4'hf;
+  assign sat_event   = decided && zone_saturated;
 
   // count steps and zones
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,15 +101,42 @@ module hst_fit (
     end
   end
 
-  // take the lane's zone
-  assign curvature = {peak[lane], 1'b0} - 29'(signed'(below[lane])) - 29'(signed'(above[lane]));
-  assign slope     = 29'(signed'(above[lane])) - 29'(signed'(below[lane]));
+  // Take the lane's zone and the zone's gain and offset in a step of their
+  // own, so that the lane and zone selects across the north strip end in a
+  // register. The lanes hold these values until their next zone ends.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zone_peak      <= '0;
+      zone_below     <= '0;
+      zone_above     <= '0;
+      zone_ambient   <= '0;
+      zone_bin       <= '0;
+      zone_saturated <= 1'b0;
+      zone_at_blank  <= 1'b0;
+      zone_gain      <= '0;
+      zone_offset    <= '0;
+    end else if (take) begin
+      zone_peak      <= peak[lane];
+      zone_below     <= below[lane];
+      zone_above     <= above[lane];
+      zone_ambient   <= ambient[lane];
+      zone_bin       <= peak_bin[lane];
+      zone_saturated <= saturated[lane];
+      zone_at_blank  <= at_blank[lane];
+      zone_gain      <= gains[zone];
+      zone_offset    <= offsets[zone];
+    end
+  end
+
+  // load the zone
+  assign curvature = {zone_peak, 1'b0} - 29'(zone_below) - 29'(zone_above);
+  assign slope     = 29'(zone_above) - 29'(zone_below);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       amplitude_raw <= '0;
     end else if (load) begin
-      amplitude_raw <= 29'(signed'(peak[lane])) - 29'(signed'(ambient[lane]));
+      amplitude_raw <= 29'(zone_peak) - 29'(zone_ambient);
     end
   end
 
@@ -105,7 +150,7 @@ module hst_fit (
     .denominator (curvature),
     .absolute    (busy && step == STEP_ABSOLUTE),
     .iterate     (busy && step > STEP_ABSOLUTE && step <= STEP_DIVIDE),
-    .zero        (at_blank[lane]),
+    .zero        (zone_at_blank),
     .quotient    (quotient),
     .negative    (negative)
   );
@@ -116,7 +161,7 @@ module hst_fit (
                         |amplitude_raw[27:24]  ? 24'hff_ffff :
                                                  amplitude_raw[23:0];
   assign gain_index   = 4'(STEP_MULTIPLY - step);
-  assign gain_bit     = gains[zone][gain_index];
+  assign gain_bit     = zone_gain[gain_index];
   assign product_next = {1'b0, product, 1'b0} + (gain_bit ? {2'b0, multiplicand} : 26'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,18 +177,14 @@ module hst_fit (
     end
   end
 
-  // The hand-over registers hold the zone until the next one ends, so the
-  // bin and the saturated flag are read from them in the last steps.
-  assign bin          = peak_bin[lane];
+  assign bin          = zone_bin;
 
   // assemble the position
   assign edge_bin     = bin == 9'd0 || bin == 9'd511;
   assign offset       = edge_bin ? 9'sd0 : negative ? -signed'({1'b0, quotient}) : signed'({1'b0, quotient});
-  assign position_sum = signed'({2'b0, bin, 8'b0}) + 19'(offset) + 19'(signed'(offsets[zone]));
+  assign position_sum = signed'({2'b0, bin, 8'b0}) + 19'(offset) + 19'(signed'(zone_offset));
 
-  // The position and flags are registered in the last multiply step, one
-  // cycle before the write, because the lane and zone selects reach across
-  // the north strip. The quotient and the hand-over registers are stable then.
+  // register the position and flags in the last multiply step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position       <= '0;
@@ -151,8 +192,8 @@ module hst_fit (
       saturated_held <= 1'b0;
     end else if (busy && step == STEP_MULTIPLY) begin
       position       <= position_sum[18] ? 18'd0 : position_sum[17:0];
-      edge_held      <= edge_bin || at_blank[lane];
-      saturated_held <= saturated[lane];
+      edge_held      <= edge_bin || zone_at_blank;
+      saturated_held <= zone_saturated;
     end
   end
 

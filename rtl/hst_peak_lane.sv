@@ -30,6 +30,8 @@ module hst_peak_lane (
   logic signed [27:0] odd;
   logic               pair_sat;
   logic signed [27:0] previous_odd;
+  logic               pair_pick_odd;
+  logic signed [27:0] pair_max;
 
   logic               first;
   logic               last;
@@ -48,6 +50,8 @@ module hst_peak_lane (
   logic [8:0]         limit;
   logic               even_blanked;
   logic               odd_blanked;
+  logic signed [27:0] even_value;
+  logic signed [27:0] odd_value;
 
   // Keep a copy of BLANK in the lane, so that the compare with the slice's
   // index stays local. The frame copy changes only at readout start, and the
@@ -63,34 +67,42 @@ module hst_peak_lane (
   // register the slice outputs, the blanked ones replaced
   assign even_blanked = {ro_index, 1'b0} < limit;
   assign odd_blanked  = {ro_index, 1'b1} < limit;
+  assign even_value   = even_blanked ? BLANKED : signed'(ro_data0);
+  assign odd_value    = odd_blanked ? BLANKED : signed'(ro_data1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid   <= 1'b0;
-      pair_index   <= '0;
-      even         <= '0;
-      odd          <= '0;
-      pair_sat     <= 1'b0;
-      previous_odd <= '0;
+      pair_valid    <= 1'b0;
+      pair_index    <= '0;
+      even          <= '0;
+      odd           <= '0;
+      pair_sat      <= 1'b0;
+      previous_odd  <= '0;
+      pair_pick_odd <= 1'b0;
+      pair_max      <= '0;
     end else begin
-      pair_valid   <= ro_valid;
+      pair_valid    <= ro_valid;
       // The index and the data load only with valid data, so that the lane's
       // registers hold known values while the slice sends nothing
       if (ro_valid) begin
-        pair_index   <= ro_index;
-        even         <= even_blanked ? BLANKED : ro_data0;
-        odd          <= odd_blanked ? BLANKED : ro_data1;
-        previous_odd <= odd;
+        pair_index    <= ro_index;
+        even          <= even_value;
+        odd           <= odd_value;
+        previous_odd  <= odd;
+        // Pick the pair's first maximum as it is registered, so that the
+        // search's cycle holds one compare
+        pair_pick_odd <= odd_value > even_value;
+        pair_max      <= odd_value > even_value ? odd_value : even_value;
       end
-      pair_sat     <= ro_sat;
+      pair_sat      <= ro_sat;
     end
   end
 
   // pick the first maximum of the pair and test it against the zone
   assign first     = pair_valid && pair_index == 8'd0;
   assign last      = pair_index == 8'd255;
-  assign pick_odd  = odd > even;
-  assign candidate = pick_odd ? odd : even;
+  assign pick_odd  = pair_pick_odd;
+  assign candidate = pair_max;
   assign replace   = first || (pair_valid && candidate > best);
 
   // accumulate the zone
