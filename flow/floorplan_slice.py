@@ -78,6 +78,8 @@ limit = plan.number("band_limit")
 for name in rows:
     while band_utilization(name) > limit:
         rows[name] += 1
+for name, extra in plan.pairs("band_extra_rows"):
+    rows[name] += int(extra[0])
 
 # Lay the bands out south to north
 total_rows = sum(rows.values()) + 2 * pair_rows

@@ -37,6 +37,11 @@ set bands {
   N {g_bank[3].}
 }
 set default_band C
+# Rows added to a band beyond its cell area. The 126 north ports' nets cross
+# band N to the side channels, and at 6.666 ns the placer packs bank 3's
+# logic against its SRAM's pins there, so the router left 44 to 96 shorts at
+# those pins (slice of the first 150 MHz build).
+set band_extra_rows {N 2}
 
 # Pins by edge, west to east
 set south_pins {clk_core rst_n scan_en scan_in seq_readout ts_valid ts_zone ts_bin ts_q st_ready st_busy}
