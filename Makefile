@@ -154,3 +154,4 @@ include flow/own_sim.mk
 include flow/reports.mk
 include flow/lines.mk
 include flow/lockstep.mk
+include flow/formal.mk
