@@ -49,7 +49,12 @@ rows = {name: max(int(plan.number("min_strip_rows")),
 # Slices on a multiple of the chip line pitch, strips on rows
 slice_y = plan.snap_up(margin + rows["south"] * row + halo, line_pitch)
 north_row = math.ceil((slice_y + slice_h + halo - margin) / row - 1e-9)
-total_rows = north_row + rows["north"]
+total_rows = round((plan.number("die_height") - 2 * margin) / row)
+if abs(total_rows * row + 2 * margin - plan.number("die_height")) > 1e-6:
+    raise RuntimeError(f"die height {plan.number('die_height')} um is not a whole number of rows")
+rows["north"] = total_rows - north_row
+if rows["north"] < int(plan.number("min_strip_rows")):
+    raise RuntimeError(f"the north strip gets only {rows['north']} rows inside the fixed outline")
 core_h = total_rows * row
 die_w = core_w + 2 * margin
 die_h = core_h + 2 * margin

@@ -21,6 +21,10 @@ set slice_halo 5.04
 # north strip overflowed at global route into the slices' free tracks
 set strip_utilization 0.40
 set min_strip_rows 8
+# The chip's floorplan holds the outline of release 1.4, so the die height is
+# fixed and the north strip takes the rows that the south strip and the
+# slices leave, whatever its utilization comes to
+set die_height 1490.58
 # scan, tree and timing repair over the synthesized area without buffers, and
 # at least the tree and timing repair over the scan netlist
 set growth 0.20
