@@ -94,6 +94,11 @@ proc repair_on_routes {message hold_margin} {
   }
   progress $message
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  # Run it twice: a buffer that the pass inserts to split a fanout is not
+  # sized in the same pass. In the first 150 MHz slice one such sg13g2_buf_1,
+  # splitting two SRAM data pins from their six antenna diodes, left both
+  # pins at 1.04 ns of slew against 0.60 ns, and 1.18 ns once routed.
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
   if {!$repair_inside_incremental} {
