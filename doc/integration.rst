@@ -30,18 +30,23 @@ slice's folder to read the top's netlist and SPEF below the slices.
      - ``<level>.v``
    * - SPEF, one per corner
      - ``<level>_<corner>.spef``
-   * - SDC, one per mode and corner
-     - ``<level>_<mode>_<corner>.sdc``
+   * - SDC, one per grade, mode and corner
+     - ``<level>_<grade>_<mode>_<corner>.sdc``
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, and the modes ``func``, ``shift`` and ``capture``.
+The grades are ``137p5`` (core period 7.272 ns) and ``150`` (6.666 ns). Both
+grades share one layout, so every view but the SDC serves both. Each SDC view
+holds its grade's core period as a number and reads without
+``CORE_PERIOD_NS``.
 Each Liberty view is written in a session with its corner alone, so the fast
 view holds the fast clock-to-output delays. Each SDC view reads in any STA
 tool on its own. It names, as the reference of every port budget, the clock
 pin of the register that sits nearest the level's mean clock arrival at its
 corner, the same pin that the block's sign-off uses (see Clocks). The view
 check of ``make views`` times every port group at the slow and fast corners
-under the SDC view and under the sign-off constraints and requires the same
+under the SDC view and under the sign-off constraints read at the view's
+grade and requires the same
 worst setup and hold slack within 1 ps.
 
 The LEF abstract covers every layer that the level uses over its whole

@@ -20,7 +20,7 @@ ECO_VIEW_OPENROAD := openroad -no_init -no_splash -threads $(ECO_VIEW_THREADS) -
 # Abstract, one corner a session. The session writes its copy of the
 # constraints to the logs, since the ECO's folder takes only the LEF and
 # Liberty views from here.
-ECO_ABSTRACT_ENV := LEVEL=hst_top OUT_DIR=$(ECO_BUILD) SDC=constraints/hst_top_func.sdc \
+ECO_ABSTRACT_ENV := LEVEL=hst_top OUT_DIR=$(ECO_BUILD) SDC=constraints/hst_top_func.sdc CORE_PERIOD_NS=$(CORE_PERIOD_NS) \
   SLICE_DIR=$(ECO_SLICE) WORK_DIR=$(ECO_VIEW_LOGS) THREADS=$(ECO_VIEW_THREADS)
 ECO_ABSTRACT_INPUTS := flow/abstract.tcl flow/common.tcl flow/rc.tcl flow/corner_rc.tcl \
   flow/config/kit.tcl flow/config/hst_top.tcl constraints/hst_top_func.sdc $(ECO_BUILD)/final.odb \
@@ -71,7 +71,7 @@ $(ECO_VIEWS)/hst_top_$(1)_$(2).sdc: scripts/view_constraints.tcl flow/config/kit
     /opt/signoff/sdc.tcl constraints/hst_top_$(1).sdc $(ECO_BUILD)/final.odb $(ECO_BUILD)/final_$(2).spef \
     $(ECO_SLICE)/hst_slice_$(firstword $(subst _, ,$(2))).lib
 	@mkdir -p $$(@D) $(ECO_VIEW_LOGS)
-	LEVEL=hst_top CORNER=$(2) SDC=constraints/hst_top_$(1).sdc DB=$(ECO_BUILD)/final.odb \
+	LEVEL=hst_top CORE_PERIOD_NS=$(CORE_PERIOD_NS) CORNER=$(2) SDC=constraints/hst_top_$(1).sdc DB=$(ECO_BUILD)/final.odb \
 	  SPEF=$(ECO_BUILD)/final_$(2).spef SLICE_DIR=$(ECO_SLICE) VIEW_SDC=$$@ \
 	  $(ECO_VIEW_OPENROAD) scripts/view_constraints.tcl > $(ECO_VIEW_LOGS)/hst_top_$(1)_$(2).log 2>&1 \
 	  || { rm -f $$@; tail -5 $(ECO_VIEW_LOGS)/hst_top_$(1)_$(2).log; exit 1; }
@@ -82,7 +82,7 @@ $(foreach mode,$(ECO_VIEW_MODES),$(foreach corner,$(ECO_VIEW_CORNERS),\
 
 # Check the views as the release's were checked, the top's sessions reading
 # the slice's own views, then see the check fail on each planted fault
-ECO_VIEWS_CHECK := $(PYTHON_EXE) scripts/views_check.py --views $(patsubst %/,%,$(dir $(ECO_VIEWS))) \
+ECO_VIEWS_CHECK := $(PYTHON_EXE) scripts/views_check.py --grade =$(CORE_PERIOD_NS) --views $(patsubst %/,%,$(dir $(ECO_VIEWS))) \
   --folder hst_top=$(notdir $(ECO_VIEWS)) --levels hst_top --slice $(ECO_SLICE) \
   --layout hst_top=$(ECO_BUILD) --layout hst_slice=$(ECO_SLICE)
 

@@ -8,6 +8,7 @@ set_thread_count 4
 namespace eval ::view {
   variable level $::env(LEVEL)
   variable corner $::env(CORNER)
+  variable period $::env(CORE_PERIOD_NS)
   variable sdc $::env(SDC)
   variable database $::env(DB)
   variable spef $::env(SPEF)
@@ -121,18 +122,33 @@ namespace eval ::view {
   }
 }
 
-# Rewrite the SDC: the helper's lines out, its results in their place, and a
-# section left with nothing but its heading dropped
+# Rewrite the SDC: the helper's lines out, its results in their place, a
+# section left with nothing but its heading dropped, and each setting read
+# from the environment given its value. The comment under such a setting's
+# heading describes the environment, so the value's origin replaces it.
 namespace eval ::view {
   set blocks {}
   set block {}
   set cut 0
+  set fixed {}
   foreach line [lrange $lines 1 end] {
     if {[string trim $line] eq ""} {
-      lappend blocks [list $block $cut]
+      lappend blocks [list $block $cut $fixed]
       set block {}
       set cut 0
+      set fixed {}
       continue
+    }
+    if {[regexp {^(\s*set\s+\w+\s+)\$(?:::)?env\((\w+)\)\s*$} $line -> head setting]} {
+      if {![info exists ::env($setting)]} {
+        error "$sdc reads $setting, which is not set"
+      }
+      lappend block "$head$::env($setting)"
+      lappend fixed $setting
+      continue
+    }
+    if {![string match "#*" [string trim $line]] && [string match {*env(*} $line]} {
+      error "$sdc reads the environment in a way the view can't fix: $line"
     }
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]
         || [regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s} $line]} {
@@ -150,17 +166,22 @@ namespace eval ::view {
     set line [string map [concat {*}[lmap use [lsort -integer -decreasing -index 0 $uses] {lrange $use 1 2}]] $line]
     lappend block $line
   }
-  lappend blocks [list $block $cut]
+  lappend blocks [list $block $cut $fixed]
 
   set body {}
   foreach entry $blocks {
-    lassign $entry block cut
+    lassign $entry block cut fixed
     if {![llength $block]} {
       continue
     }
     set commands [lsearch -all -inline -not -regexp $block {^\s*#}]
     if {$cut && ![llength $commands]} {
       continue
+    }
+    if {[llength $fixed]} {
+      set heading [expr {[string match "#*" [lindex $block 0]] ? [list [lindex $block 0]] : {}}]
+      set origins [lmap setting $fixed {format "# Taken from %s when the view was written." $setting}]
+      set block [concat $heading $origins $commands]
     }
     lappend body [join $block \n]
   }
@@ -170,6 +191,9 @@ namespace eval ::view {
     if {[regexp -line "^.*[string map {. \\.} $word].*$" $body found]} {
       error "the view of $sdc still needs the helper: $found"
     }
+  }
+  if {[regexp -line {^\s*[^#\s].*env\(.*$} $body found]} {
+    error "the view of $sdc still reads the environment: $found"
   }
   dict for {name text} $words {
     if {[regexp -line [format {^.*\$\{?%s\M.*$} $name] $body found]} {
@@ -185,7 +209,7 @@ namespace eval ::view {
     error "$sdc has no title line"
   }
   set checksum [lindex [exec md5sum $database] 0]
-  set header [list "$title, view at $corner" \
+  set header [list "$title, view for a core period of $period ns at $corner" \
     "# Written by scripts/view_constraints.tcl from $sdc for" \
     "# the layout $database (md5 $checksum)" \
     "# and its parasitics $spef." \

@@ -14,6 +14,15 @@ namespace eval ::check {
   variable figures [open $::env(FIGURES) w]
 }
 
+# Take the grade's period for the sign-off SDC only. A view SDC holds its
+# own, so it is read without one to show that it needs none.
+if {$::check::reading eq "signoff" && ![info exists ::env(CORE_PERIOD_NS)]} {
+  error "views: the sign-off SDC is read without CORE_PERIOD_NS"
+}
+if {$::check::reading ne "signoff" && [info exists ::env(CORE_PERIOD_NS)]} {
+  error "views: the view SDC is read with CORE_PERIOD_NS set"
+}
+
 proc ::check::progress {message} {
   puts "[clock format [clock seconds] -format %T] $message"
 }
@@ -87,6 +96,11 @@ set sta_gated_clock_checks_enabled 1
 # timer keeps reduced net models that a later set_load does not reach
 ::check::read_parasitics
 ::check::progress "read $::check::sdc"
+
+# Record the period of each clock
+foreach clock [all_clocks] {
+  ::check::figure clock [get_name $clock] [::check::ns [get_property $clock period]]
+}
 
 # Worst setup and hold slack from each data input and to each output
 namespace eval ::check {

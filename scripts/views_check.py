@@ -15,6 +15,10 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--levels", nargs="+", default=["hst_slice", "hst_top"])
 parser.add_argument("--corners", nargs="+",
                     default=["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"])
+parser.add_argument("--grade", action="append", required=True, metavar="NAME=PERIOD",
+                    help="grade whose view SDC files <level>_<NAME>_<mode>_<corner>.sdc are checked, and its "
+                         "core period in ns, given to every reading of a sign-off SDC as CORE_PERIOD_NS; an "
+                         "empty NAME checks views named <level>_<mode>_<corner>.sdc")
 parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--tolerance", type=float, default=0.010,
                     help="largest difference in ns between a port's figure on the Liberty view and on the "
@@ -33,14 +37,28 @@ parser.add_argument("--slice", help="folder of the slice's LEF and Liberty views
                                     "in place of the slice's views folder")
 parser.add_argument("--fault", choices=["corner", "lines", "reference"],
                     help="plant a bad view in the first level: its slow Liberty view as the fast one, a "
-                         "LEF whose Metal5 cover closes the chip lines, or a functional view SDC whose "
-                         "reference pin is 0.2 ns later than the mean clock arrival")
+                         "LEF whose Metal5 cover closes the chip lines, or a functional view SDC of the first "
+                         "grade whose reference pin is 0.2 ns later than the mean clock arrival")
 args = parser.parse_args()
+
+GRADES = {}
+for pair in args.grade:
+    name, _, period = pair.partition("=")
+    if name in GRADES:
+        parser.error(f"--grade {pair}: the grade is given twice")
+    try:
+        GRADES[name] = float(period)
+    except ValueError:
+        parser.error(f"--grade {pair}: no period in ns")
+    if GRADES[name] <= 0:
+        parser.error(f"--grade {pair}: the period must be positive")
 
 MODES = ["func", "shift", "capture"]
 # The view SDC is timed against the sign-off SDC at these corners
 SDC_CORNERS = [corner for corner in args.corners if corner in ("slow_1p08V_125C", "fast_1p32V_m40C")]
 HELPER_WORDS = ("sdc.tcl", "at_mean_arrival", "mean_clock_arrival")
+# Clock whose period is the grade's in the functional mode
+CORE_CLOCK = "clk_core"
 SAMPLE_PORTS = {"hst_slice": ["ro_valid", "ro_data0[0]", "st_ready", "scan_out[0]"],
                 "hst_top": ["res_valid", "res_data[0]", "apb_prdata[0]", "tdc_gate", "scan_out[10]"]}
 
@@ -75,6 +93,32 @@ def corner_view(corner):
     return corner.split("_")[0]
 
 
+def period_text(grade):
+    return f"{GRADES[grade]:g}"
+
+
+def grade_text(grade):
+    return f"{grade} ({period_text(grade)} ns)" if grade else f"{period_text(grade)} ns"
+
+
+def label_of(*parts):
+    """Parts of a label, an unnamed grade left out."""
+    return " ".join(part for part in parts if part)
+
+
+def environment(period=None, **values):
+    """The session's environment: CORE_PERIOD_NS only where given, never inherited."""
+    result = dict(os.environ, **values)
+    result.pop("CORE_PERIOD_NS", None)
+    if period is not None:
+        result["CORE_PERIOD_NS"] = period
+    return result
+
+
+def view_sdc_name(level, grade, mode, corner):
+    return "_".join(part for part in (level, grade, mode, corner) if part) + ".sdc"
+
+
 # Plant the fault in a copy of the views: links to every file, one replaced
 views = args.views
 if args.fault:
@@ -94,16 +138,20 @@ if args.fault:
         say(f"planted: {target} holds the slow view")
     elif args.fault == "reference":
         corner = SDC_CORNERS[0]
-        target = os.path.join(views, folder(level), f"{level}_func_{corner}.sdc")
+        grade = next(iter(GRADES))
+        target = os.path.join(views, folder(level), view_sdc_name(level, grade, "func", corner))
         os.remove(target)
-        environment = dict(os.environ, LEVEL=level, CORNER=corner, OFFSET="0.2",
-                           SDC=os.path.join(args.constraints, f"{level}_func.sdc"),
-                           DB=os.path.join(layout_folder(level), "final.odb"),
-                           SPEF=os.path.join(layout_folder(level), f"final_{corner}.spef"),
-                           SLICE_DIR=layout_folder("hst_slice"), VIEW_SDC=target)
+        planting = environment(period_text(grade), LEVEL=level, CORNER=corner, OFFSET="0.2",
+                               SDC=os.path.join(args.constraints, f"{level}_func.sdc"),
+                               DB=os.path.join(layout_folder(level), "final.odb"),
+                               SPEF=os.path.join(layout_folder(level), f"final_{corner}.spef"),
+                               SLICE_DIR=layout_folder("hst_slice"), VIEW_SDC=target)
         with open(os.path.join(args.out, "planted_sdc.log"), "w") as log:
-            subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/view_constraints.tcl"],
-                           env=environment, stdout=log, stderr=subprocess.STDOUT)
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
+                                     "scripts/view_constraints.tcl"],
+                                    env=planting, stdout=log, stderr=subprocess.STDOUT)
+        if result.returncode != 0:
+            fail(f"the planted view SDC {target} was not written, see {os.path.join(args.out, 'planted_sdc.log')}")
         say(f"planted: {target} refers to the register nearest 0.2 ns after the mean clock arrival")
     else:
         target = os.path.join(views, folder(level), f"{level}.lef")
@@ -120,26 +168,27 @@ if args.fault:
 slice_views = args.slice or os.path.join(views, "hst_slice")
 
 
-def view_sdc(level, mode, corner):
-    return os.path.join(views, folder(level), f"{level}_{mode}_{corner}.sdc")
+def view_sdc(level, grade, mode, corner):
+    return os.path.join(views, folder(level), view_sdc_name(level, grade, mode, corner))
 
 
 def session(job):
-    """Run one OpenROAD session on the views and return its figures, or None."""
-    level, corner, reading, ports, mode = job
-    name = f"{level}_{corner}_{reading}_{ports}_{mode}"
+    """Run one OpenROAD session on the views and return its figures, or None. It reads a view SDC, which
+    holds its grade's period, so it gets no CORE_PERIOD_NS."""
+    level, grade, corner, reading, ports, mode = job
+    name = "_".join(part for part in (level, grade, corner, reading, ports, mode) if part)
     figures_path = os.path.join(args.out, f"{name}.txt")
     log_path = os.path.join(args.out, f"{name}.log")
-    environment = dict(os.environ, LEVEL=level, VIEW_DIR=os.path.join(views, folder(level)), CORNER=corner,
-                       READING=reading, PORTS=ports, VIEW_SDC=view_sdc(level, mode, corner),
-                       FIGURES=figures_path, SLICE_DIR=slice_views)
+    values = environment(LEVEL=level, VIEW_DIR=os.path.join(views, folder(level)), CORNER=corner,
+                         READING=reading, PORTS=ports, VIEW_SDC=view_sdc(level, grade, mode, corner),
+                         FIGURES=figures_path, SLICE_DIR=slice_views)
     if os.path.exists(figures_path):
         os.remove(figures_path)
     started = time.time()
     with open(log_path, "w") as log:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
-                                 "flow/views_check.tcl"], env=environment, stdout=log, stderr=subprocess.STDOUT)
-    say(f"  read {level} {corner} {reading}, {ports} ports, {mode}: exit {result.returncode}, "
+                                 "flow/views_check.tcl"], env=values, stdout=log, stderr=subprocess.STDOUT)
+    say(f"  read {label_of(level, grade, corner, reading)}, {ports} ports, {mode}: exit {result.returncode}, "
         f"{time.time() - started:.0f} s")
     if result.returncode != 0 or not os.path.isfile(figures_path):
         with open(log_path) as log:
@@ -164,24 +213,27 @@ def session(job):
 
 
 def sdc_session(job):
-    """Time the view netlist under a view SDC or the sign-off SDC; return its port slacks, or None."""
-    level, corner, reading, mode = job
-    name = f"{level}_{corner}_{reading}_{mode}_sdc"
+    """Time the view netlist under a view SDC, or under the sign-off SDC at the grade's period; return its
+    port slacks, or None."""
+    level, grade, corner, reading, mode = job
+    name = "_".join(part for part in (level, grade, corner, reading, mode, "sdc") if part)
     figures_path = os.path.join(args.out, f"{name}.txt")
     log_path = os.path.join(args.out, f"{name}.log")
-    sdc = view_sdc(level, mode, corner) if reading == "view" else \
+    sdc = view_sdc(level, grade, mode, corner) if reading == "view" else \
         os.path.join(args.constraints, f"{level}_{mode}.sdc")
-    environment = dict(os.environ, LEVEL=level, VIEW_DIR=os.path.join(views, folder(level)), CORNER=corner,
-                       READING=reading, SDC=sdc, FIGURES=figures_path, SLICE_DIR=slice_views)
+    values = environment(period_text(grade) if reading == "signoff" else None,
+                         LEVEL=level, VIEW_DIR=os.path.join(views, folder(level)), CORNER=corner,
+                         READING=reading, SDC=sdc, FIGURES=figures_path, SLICE_DIR=slice_views)
     if os.path.exists(figures_path):
         os.remove(figures_path)
     started = time.time()
     with open(log_path, "w") as log:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
-                                 "scripts/view_sdc_check.tcl"], env=environment, stdout=log, stderr=subprocess.STDOUT)
-    say(f"  read {level} {corner} {mode} under the {'view' if reading == 'view' else 'sign-off'} SDC: "
+                                 "scripts/view_sdc_check.tcl"], env=values, stdout=log, stderr=subprocess.STDOUT)
+    say(f"  read {label_of(level, grade, corner, mode)} under the {'view' if reading == 'view' else 'sign-off'} SDC"
+        f"{'' if reading == 'view' else ' at ' + period_text(grade) + ' ns'}: "
         f"exit {result.returncode}, {time.time() - started:.0f} s")
-    figures = {"sdc": sdc, "delay": [], "port": {}, "mean": {}, "chosen": {}}
+    figures = {"sdc": sdc, "delay": [], "port": {}, "mean": {}, "chosen": {}, "clock": {}}
     if result.returncode == 0 and os.path.isfile(figures_path):
         with open(figures_path) as text:
             for words in (line.split() for line in text):
@@ -195,6 +247,8 @@ def sdc_session(job):
                     figures["all"] = [None if word == "none" else float(word) for word in words[1:3]]
                 elif words[0] in ("mean", "chosen"):
                     figures[words[0]][words[1]] = words[2]
+                elif words[0] == "clock":
+                    figures["clock"][words[1]] = None if words[2] == "none" else float(words[2])
                 elif words[0] == "helper":
                     figures["helper"] = " ".join(words[1:])
     if "helper" not in figures:
@@ -228,13 +282,36 @@ def helper_lines(path):
                 if any(word in line for word in HELPER_WORDS)]
 
 
+def environment_lines(path):
+    """Commands of a view SDC that read the environment, such as CORE_PERIOD_NS."""
+    with open(path) as text:
+        return [(number, line.strip()) for number, line in enumerate(text, 1)
+                if not line.lstrip().startswith("#") and re.search(r"\benv\(", line)]
+
+
 def slack_text(value):
     return "none" if value is None else f"{value:+.4f}"
 
 
-def compare_sdc(level, mode, corner, view, signoff):
-    """Port group by port group, worst setup and hold slack under the view SDC against the sign-off SDC."""
-    label = f"{level} {mode} {corner}"
+def compare_sdc(level, grade, mode, corner, view, signoff):
+    """Port group by port group, worst setup and hold slack under the view SDC against the sign-off SDC;
+    return how many of the group figures agree, and of how many."""
+    label = label_of(level, grade, mode, corner)
+    agreed = compared = 0
+
+    # Clocks and their periods, the core clock's at the grade's in the functional mode
+    say("    clocks: " + ", ".join(f"{clock} {'none' if period is None else f'{period:.3f}'} ns"
+                                  for clock, period in sorted(view["clock"].items())) + " under the view SDC")
+    if view["clock"] != signoff["clock"]:
+        fail(f"{label}: the view SDC's clocks {sorted(view['clock'].items())} differ from the sign-off SDC's "
+             f"{sorted(signoff['clock'].items())}")
+    if mode == "func":
+        for reading, figures in (("view", view), ("sign-off", signoff)):
+            period = figures["clock"].get(CORE_CLOCK)
+            if period is None or abs(period - GRADES[grade]) > 0.0005:
+                fail(f"{label}: {CORE_CLOCK} has a period of {period} ns under the {reading} SDC, "
+                     f"not the grade's {period_text(grade)} ns")
+
     if view["helper"] != "absent":
         fail(f"{label}: the session that read the view SDC had the sign-off helper ({view['helper']})")
     if signoff["helper"] == "absent":
@@ -247,7 +324,7 @@ def compare_sdc(level, mode, corner, view, signoff):
     if set(view["port"]) != set(signoff["port"]):
         fail(f"{label}: the two readings time different ports: "
              f"{' '.join(sorted(set(view['port']) ^ set(signoff['port'])))}")
-        return
+        return agreed, compared
 
     # Each port in the group of its first delay, groups in the SDC's order
     sections = section_labels(view["sdc"])
@@ -282,6 +359,8 @@ def compare_sdc(level, mode, corner, view, signoff):
                 difference = worst[0] - worst[1]
                 agree = abs(difference) <= args.sdc_tolerance
             agree = agree and abs(largest) <= args.sdc_tolerance
+            compared += 1
+            agreed += agree
             say(f"    {group[:36]:36s} {check:5s} worst {slack_text(worst[0])} against {slack_text(worst[1])} ns, "
                 f"largest port difference {largest * 1000:+.1f} ps{' at ' + where if where else ''}: "
                 f"{'pass' if agree else 'FAIL'}")
@@ -294,7 +373,9 @@ def compare_sdc(level, mode, corner, view, signoff):
         if None in pair or abs(pair[0] - pair[1]) > args.sdc_tolerance:
             fail(f"{label}: worst {check} slack over all paths is {slack_text(pair[0])} under the view SDC "
                  f"and {slack_text(pair[1])} ns under the sign-off SDC")
-    say(f"    all paths: setup {slack_text(view['all'][0])}, hold {slack_text(view['all'][1])} ns under both")
+    say(f"    all paths: setup {slack_text(view['all'][0])}, hold {slack_text(view['all'][1])} ns under the view SDC, "
+        f"{slack_text(signoff['all'][0])}, {slack_text(signoff['all'][1])} ns under the sign-off SDC")
+    return agreed, compared
 
 
 def gds_check(level, width, height):
@@ -330,25 +411,27 @@ def lef_cover(level, width):
         fail(f"{level}.lef: a Metal5 cover statement without DESIGNRULEWIDTH {width}: '{statement}'")
 
 
-def bound_ports(level):
+def bound_ports(level, grade):
     """Ports that a path exception of the functional SDC names, which a Liberty view can't carry."""
-    with open(view_sdc(level, "func", args.corners[0])) as text:
+    with open(view_sdc(level, grade, "func", args.corners[0])) as text:
         found = re.findall(r"^set_max_delay .*-(?:from|to) \[get_ports \{?([^}\]]+)\}?\]", text.read(), re.M)
     return {port for group in found for port in group.split()}
 
 
-def compare(level, corner, liberty, netlist, strict):
-    """Port by port, the Liberty view against the routed netlist; return the largest differences."""
-    excused = bound_ports(level)
+def compare(level, grade, corner, liberty, netlist, strict):
+    """Port by port, the Liberty view against the routed netlist under a grade's view SDC; return the
+    largest differences."""
+    context = label_of(level, grade, corner)
+    excused = bound_ports(level, grade)
     worst = {}
     for kind in ("in", "out"):
         for key, values in netlist[kind].items():
             other = liberty[kind].get(key)
             if other is None:
-                fail(f"{level} {corner}: {kind}put {key[0]} is a port of the netlist only")
+                fail(f"{context}: {kind}put {key[0]} is a port of the netlist only")
                 continue
             if (values[0] is None) != (other[0] is None):
-                fail(f"{level} {corner}: {kind}put {key[0]} {key[1]} is timed on "
+                fail(f"{context}: {kind}put {key[0]} {key[1]} is timed on "
                      f"{'the netlist' if other[0] is None else 'the Liberty view'} only")
                 continue
             if values[0] is None:
@@ -358,14 +441,14 @@ def compare(level, corner, liberty, netlist, strict):
             if label not in worst or abs(difference) > abs(worst[label][1]):
                 worst[label] = (key[0], difference)
         for key in sorted(set(liberty[kind]) - set(netlist[kind])):
-            fail(f"{level} {corner}: {kind}put {key[0]} is a port of the Liberty view only")
+            fail(f"{context}: {kind}put {key[0]} is a port of the Liberty view only")
     names = {("in", "max"): "input setup slack", ("in", "min"): "input hold slack",
              ("out", "max"): "output late arrival", ("out", "min"): "output early arrival"}
     for (kind, delay, bound), (port, difference) in sorted(worst.items()):
         name = names[(kind, delay)] + (", path exception" if bound else "")
         say(f"    {name:40s} largest difference {difference * 1000:+7.1f} ps at {port}")
         if strict and not bound and abs(difference) > args.tolerance:
-            fail(f"{level} {corner}: {names[(kind, delay)]} at {port} differs by {difference * 1000:+.1f} ps "
+            fail(f"{context}: {names[(kind, delay)]} at {port} differs by {difference * 1000:+.1f} ps "
                  f"between the Liberty view and the netlist")
     return worst
 
@@ -379,32 +462,38 @@ def worst_port(figures, kind, delay, column):
 # Check each level's views
 table = []
 samples = []
+agreement = {grade: [0, 0] for grade in GRADES}
 for level in args.levels:
     say(level if folder(level) == level else f"{level}, views in {os.path.join(views, folder(level))}")
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
     names += [f"{level}_{corner_view(corner)}.lib" for corner in args.corners]
     names += [f"{level}_{corner}.spef" for corner in args.corners]
-    names += [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in args.corners]
+    names += [view_sdc_name(level, grade, mode, corner) for grade in GRADES for mode in MODES
+              for corner in args.corners]
     missing = [name for name in names if not os.path.isfile(os.path.join(views, folder(level), name))
                or os.path.getsize(os.path.join(views, folder(level), name)) == 0]
     for name in missing:
         fail(f"missing or empty {os.path.join(views, folder(level), name)}")
     if missing:
         continue
-    say(f"  {len(names)} files")
+    say(f"  {len(names)} files, SDC views at {', '.join(grade_text(grade) for grade in GRADES)}")
 
-    # View SDCs that would still need the sign-off helper
-    for mode in MODES:
-        for corner in args.corners:
-            for number, line in helper_lines(view_sdc(level, mode, corner)):
-                fail(f"{level}_{mode}_{corner}.sdc line {number} still needs the sign-off helper: {line}")
+    # View SDCs that would still need the sign-off helper or the environment
+    for grade in GRADES:
+        for mode in MODES:
+            for corner in args.corners:
+                name = view_sdc_name(level, grade, mode, corner)
+                for number, line in helper_lines(view_sdc(level, grade, mode, corner)):
+                    fail(f"{name} line {number} still needs the sign-off helper: {line}")
+                for number, line in environment_lines(view_sdc(level, grade, mode, corner)):
+                    fail(f"{name} line {number} reads the environment: {line}")
 
-    # One session for each corner, reading and port condition, a few at a time
-    jobs = [(level, corner, reading, ports, "func") for corner in args.corners
+    # One session for each grade, corner, reading and port condition, a few at a time
+    jobs = [(level, grade, corner, reading, ports, "func") for grade in GRADES for corner in args.corners
             for reading in ("liberty", "netlist") for ports in ("ideal", "sdc")]
-    jobs += [(level, args.corners[0], "liberty", "sdc", mode) for mode in MODES[1:]]
-    sdc_jobs = [(level, corner, reading, mode) for mode in MODES for corner in SDC_CORNERS
-                for reading in ("view", "signoff")]
+    jobs += [(level, grade, args.corners[0], "liberty", "sdc", mode) for grade in GRADES for mode in MODES[1:]]
+    sdc_jobs = [(level, grade, corner, reading, mode) for grade in GRADES for mode in MODES
+                for corner in SDC_CORNERS for reading in ("view", "signoff")]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = dict(zip(jobs, pool.map(session, jobs)))
         sdc_results = dict(zip(sdc_jobs, pool.map(sdc_session, sdc_jobs)))
@@ -428,46 +517,52 @@ for level in args.levels:
         gds_check(level, width, height)
 
     # Port by port, first as the view was written, then with the SDC as given
-    for corner in args.corners:
-        for ports, strict in (("ideal", True), ("sdc", False)):
-            liberty = results[(level, corner, "liberty", ports, "func")]
-            netlist = results[(level, corner, "netlist", ports, "func")]
-            if liberty is None or netlist is None:
-                continue
-            say(f"  {corner}, {'ideal ports, no derate' if ports == 'ideal' else 'SDC as given'}:")
-            compare(level, corner, liberty, netlist, strict)
-            if ports != "sdc":
-                continue
-            if netlist["unannotated"][0] != "0":
-                fail(f"{level} {corner}: {netlist['unannotated'][0]} loaded drivers without parasitics")
-            for reading, figures in (("liberty", liberty), ("netlist", netlist)):
-                for warning in figures.get("setup_warning", []):
-                    fail(f"{level} {corner} {reading}: {warning}")
-                for endpoint in figures.get("untimed", []):
-                    if endpoint.split("/")[-1] in bound_ports(level):
-                        say(f"    untimed on the {reading} reading: {endpoint}, bound by a path exception")
-                    else:
-                        fail(f"{level} {corner} {reading}: untimed endpoint {endpoint}")
-                row = [level, corner, reading]
-                row += [worst_port(figures, "in", "max", 0), worst_port(figures, "in", "min", 0),
-                        worst_port(figures, "out", "max", 1), worst_port(figures, "out", "min", 1)]
-                table.append(row)
-            say(f"    netlist over all paths: setup {netlist['setup_all'][0]} ns, hold {netlist['hold_all'][0]} ns")
-            for port in SAMPLE_PORTS[level]:
-                for delay in ("max", "min"):
-                    values = [figures["out"].get((port, delay), [None])[0] for figures in (liberty, netlist)]
-                    samples.append((level, corner, port, delay, *values))
+    for grade in GRADES:
+        for corner in args.corners:
+            for ports, strict in (("ideal", True), ("sdc", False)):
+                liberty = results[(level, grade, corner, "liberty", ports, "func")]
+                netlist = results[(level, grade, corner, "netlist", ports, "func")]
+                if liberty is None or netlist is None:
+                    continue
+                label = label_of(level, grade, corner)
+                say(f"  {label_of(grade, corner)}, {'ideal ports, no derate' if ports == 'ideal' else 'SDC as given'}:")
+                compare(level, grade, corner, liberty, netlist, strict)
+                if ports != "sdc":
+                    continue
+                if netlist["unannotated"][0] != "0":
+                    fail(f"{label}: {netlist['unannotated'][0]} loaded drivers without parasitics")
+                for reading, figures in (("liberty", liberty), ("netlist", netlist)):
+                    for warning in figures.get("setup_warning", []):
+                        fail(f"{label} {reading}: {warning}")
+                    for endpoint in figures.get("untimed", []):
+                        if endpoint.split("/")[-1] in bound_ports(level, grade):
+                            say(f"    untimed on the {reading} reading: {endpoint}, bound by a path exception")
+                        else:
+                            fail(f"{label} {reading}: untimed endpoint {endpoint}")
+                    row = [level, grade, corner, reading]
+                    row += [worst_port(figures, "in", "max", 0), worst_port(figures, "in", "min", 0),
+                            worst_port(figures, "out", "max", 1), worst_port(figures, "out", "min", 1)]
+                    table.append(row)
+                say(f"    netlist over all paths: setup {netlist['setup_all'][0]} ns, "
+                    f"hold {netlist['hold_all'][0]} ns")
+                for port in SAMPLE_PORTS[level]:
+                    for delay in ("max", "min"):
+                        values = [figures["out"].get((port, delay), [None])[0] for figures in (liberty, netlist)]
+                        samples.append((level, grade, corner, port, delay, *values))
 
     # The view SDC against the sign-off SDC, which counts the budgets from the
     # register nearest the mean clock arrival
-    for mode in MODES:
-        for corner in SDC_CORNERS:
-            view = sdc_results[(level, corner, "view", mode)]
-            signoff = sdc_results[(level, corner, "signoff", mode)]
-            if view is None or signoff is None:
-                continue
-            say(f"  {mode} {corner}, view SDC against the sign-off SDC:")
-            compare_sdc(level, mode, corner, view, signoff)
+    for grade in GRADES:
+        for mode in MODES:
+            for corner in SDC_CORNERS:
+                view = sdc_results[(level, grade, corner, "view", mode)]
+                signoff = sdc_results[(level, grade, corner, "signoff", mode)]
+                if view is None or signoff is None:
+                    continue
+                say(f"  {label_of(grade, mode, corner)}, view SDC against the sign-off SDC at {period_text(grade)} ns:")
+                agreed, compared = compare_sdc(level, grade, mode, corner, view, signoff)
+                agreement[grade][0] += agreed
+                agreement[grade][1] += compared
 
 
 def cell(value):
@@ -475,21 +570,29 @@ def cell(value):
 
 
 say("")
-say("Worst boundary slack (ns) and its port, SDC as given")
+say("Worst boundary slack (ns) and its port, SDC view as given")
 for row in table:
-    say(f"  {row[0]:9s} {row[1]:15s} {row[2]:8s} in setup {cell(row[3])}, in hold {cell(row[4])}, "
-        f"out setup {cell(row[5])}, out hold {cell(row[6])}")
-say("Clock to output (ns), SDC as given: Liberty view, netlist")
-for level, corner, port, delay, liberty_value, netlist_value in samples:
+    say(f"  {row[0]:9s} {row[1]:5s} {row[2]:15s} {row[3]:8s} in setup {cell(row[4])}, in hold {cell(row[5])}, "
+        f"out setup {cell(row[6])}, out hold {cell(row[7])}")
+say("Clock to output (ns), SDC view as given: Liberty view, netlist")
+for level, grade, corner, port, delay, liberty_value, netlist_value in samples:
     if None in (liberty_value, netlist_value):
-        say(f"  {level:9s} {corner:15s} {port:14s} {delay} not timed")
+        say(f"  {level:9s} {grade:5s} {corner:15s} {port:14s} {delay} not timed")
     else:
-        say(f"  {level:9s} {corner:15s} {port:14s} {delay} {liberty_value:.3f} {netlist_value:.3f} "
+        say(f"  {level:9s} {grade:5s} {corner:15s} {port:14s} {delay} {liberty_value:.3f} {netlist_value:.3f} "
             f"({(liberty_value - netlist_value) * 1000:+.0f} ps)")
+say("View SDC against the sign-off SDC, worst setup and hold slack of each port group")
+for grade, (agreed, compared) in agreement.items():
+    say(f"  {grade_text(grade)}: {agreed} of {compared} figures agree within "
+        f"{args.sdc_tolerance * 1000:g} ps")
+    if not compared:
+        fail(f"{grade_text(grade)}: no port group of a view SDC was compared with the sign-off SDC")
 
 for failure in failures:
     say(f"FAIL {failure}")
-say("PASS every view read, timed and matched to its netlist" if not failures else f"{len(failures)} failures")
+say(f"PASS every view read, timed and matched to its netlist, SDC views at "
+    f"{', '.join(grade_text(grade) for grade in GRADES)}"
+    if not failures else f"{len(failures)} failures")
 with open(os.path.join(args.out, "views_check.rpt"), "w") as report:
     report.write("\n".join(lines) + "\n")
 sys.exit(1 if failures else 0)

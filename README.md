@@ -166,7 +166,7 @@ flow writes large databases there. A stage reruns when the content of its inputs
 | `make -f eco/eco.mk eco-blanking`, `eco-own-checks`, `eco-views` | at release 1.4's commit: the ECO's top in `build/hst_top_eco/` from the released top, the own checks on it, and its views in `build/views/hst_top_eco/` with the view check |
 | `make path-report` | the five worst setup and hold paths of each level and mode, and each interface's clock arrival, in `build/reports/` |
 | `make lines-check` | the reserved Metal5 lines drawn over each level's GDS under the kit's rules, and over each abstract under the router's check |
-| `make views` | the hand-off views of both levels in `build/views/<level>/`, with an SDC view for each mode and corner at 137.5 MHz, each read back and the SDC views compared with the sign-off SDC |
+| `make views` | the hand-off views of both levels in `build/views/<level>/`, with an SDC view for each grade (137.5 and 150 MHz), mode and corner, each read back and the SDC views compared with the sign-off SDC read at their grade's period; the planted faults run at 150 MHz |
 | `make scan-check x-check netlist-x-check rules-check flat-timing final-floorplan-check` | the own checks, each seen to fail on a planted fault; add `NETLIST_STAGE=final` for the routed netlists |
 | `make vectors` | the vector cases in `tests/cases/`, regenerated from the reference model |
 
