@@ -93,6 +93,7 @@ plan.report(f"core              {core_w:.2f} x {core_h:.2f} um, {total_rows} row
 
 y = margin
 names = [name for name, _ in bands]
+clearances = {name: float(value[0]) for name, value in plan.pairs("pin_edge_clearance")}
 sram_index = 0
 band_spans = {}
 gaps = []
@@ -108,6 +109,13 @@ for position, name in enumerate(names):
     plan.place_macro(inst, sram_x, y, orient)
     plan.report(f"{name:<18}{plain_name(inst)} at ({sram_x:.2f}, {y:.2f}) {orient}, "
                 f"pins face {'south' if faces_south else 'north'}")
+    faced = names[position - 1] if faces_south else names[position + 1] if position + 1 < len(names) else ""
+    if faced in clearances:
+        edge = y if faces_south else y + sram_h
+        span = (edge - clearances[faced], edge) if faces_south else (edge, edge + clearances[faced])
+        odb.dbBlockage_create(block, *[plan.to_dbu(value) for value in
+                                       (sram_x - halo, span[0], sram_x + sram_w + halo, span[1])])
+        plan.report(f"pin edge          {clearances[faced]:.2f} um kept clear of cells in band {faced}")
     first_of_pair = position + 1 < len(names) and names[position + 1] not in rows
     if first_of_pair:
         # No logic between the SRAMs of a pair

@@ -42,6 +42,12 @@ set default_band C
 # logic against its SRAM's pins there, so the router left 44 to 96 shorts at
 # those pins (slice of the first 150 MHz build).
 set band_extra_rows {N 2}
+# Cells kept this far from an SRAM's pin edge in a band. At bank 3's edge the
+# router reaches some pins only by a Metal4 drop into the SRAM, onto its own
+# VDD! and VSS! columns, when cells and diodes crowd the rows above the pins
+# (3 such shorts in the second 150 MHz slice, record "Slice routes at the
+# upper SRAM's pin edge").
+set pin_edge_clearance {N 5.0}
 
 # Pins by edge, west to east
 set south_pins {clk_core rst_n scan_en scan_in seq_readout ts_valid ts_zone ts_bin ts_q st_ready st_busy}
