@@ -87,6 +87,13 @@ set repair_inside_incremental [expr {$level eq "hst_slice"}]
 # its 0.30 pF, 15% over the repair's target.
 set route_slew_margin [expr {2 * $route_repair_margin}]
 set route_cap_margin [expr {2 * $route_repair_margin}]
+# The repair at global route leaves sg13g2_buf_1 out, and keeps 0.15 ns of
+# setup in hand. In the third 150 MHz slice a sg13g2_buf_1 fanout buffer
+# came out of routing at 0.19 pF and 1.21 ns of slew on a path that missed
+# 6.666 ns by 0.082 ns, and three clean builds of one netlist routed to
+# +0.377, +0.358 and -0.082 ns.
+set_dont_use sg13g2_buf_1
+set route_setup_margin 0.15
 proc repair_on_routes {message hold_margin} {
   global route_slew_margin route_cap_margin repair_inside_incremental
   if {$repair_inside_incremental} {
@@ -99,7 +106,7 @@ proc repair_on_routes {message hold_margin} {
   # splitting two SRAM data pins from their six antenna diodes, left both
   # pins at 1.04 ns of slew against 0.60 ns, and 1.18 ns once routed.
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -skip_last_gasp -setup_margin $::route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   if {!$repair_inside_incremental} {
     global_route -start_incremental
