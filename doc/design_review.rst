@@ -479,7 +479,7 @@ reviewer with no part in them, which gave rows D1 to D7.
        still a miss, and the release needs SIGNOFF PASS on all four
        configurations.
      - ``signoff lock``; the release runs of the four configurations
-     - open
+     - open: ``signoff lock`` passes (``1b12ce7``); the release runs are not run
    * - G2
      - The known failing classes were taken from release 1.3, but the
        sources are release 1.4's, whose worst path lies in a peak lane
@@ -517,7 +517,8 @@ reviewer with no part in them, which gave rows D1 to D7.
        cycles within 1,200, stated in the specification.
      - the bench's workload run at both periods; the lockstep test against
        release 1.4
-     - open
+     - closed: the workload run reports 1,164 cycles at both periods
+       and the lockstep test passes with res_ready high (``7861ec8``)
    * - D1
      - A frame starts only when the previous frame's last result is in the
        buffer. With the fit's select step that word comes four cycles
@@ -531,7 +532,8 @@ reviewer with no part in them, which gave rows D1 to D7.
        and the word follows four cycles later. ``STATUS.BUSY`` falls in the
        same cycle as in release 1.4.
      - the lockstep test against release 1.4 (``make lockstep-check``)
-     - open
+     - closed: lockstep runs with res_ready high and with random
+       stalls pass (``7861ec8``)
    * - D2
      - The pair maximum puts a 28-bit compare and select on the path from
        the slice's ``ro_*`` outputs into the lane's registers, which the

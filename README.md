@@ -116,11 +116,32 @@ Closed:
   has left the flow (`runs/eco_attempts.rst`). ECOs follow the procedure under `eco/`.
 
 Open:
-- Release 2.0, the 150 MHz grade. The sources hold the blanking change and the grade's configurations,
-  and `signoff lock` passes. No layout of 2.0 is built or signed off yet, and the figures above are
-  those of releases 1.3 and 1.4.
+- Release 2.0, the 150 MHz grade, is not built or signed off. The figures above are those of releases
+  1.3 and 1.4. What stands (records `grade150_trial.rst` and `grade150_builds.rst`):
+  - The sources hold the blanking change, the locked bench and limits, and the four configurations;
+    `signoff lock` passes, and the bench passes at both periods with a frame report time of 1,164
+    cycles (1,160 in release 1.4).
+  - The fit unit's select step and the lanes' registered pair maxima took the top's worst placed setup
+    at 6.666 ns from -0.427 to +0.314 ns, for 20,450 cells against the ceiling of 22,000.
+  - The lockstep test against release 1.4 (`make lockstep-check`) passes with `res_ready` high and under
+    random stalls. Its three runs in which the receiver stalls just after a frame's last word are
+    listed misses: the readout start waits for an empty buffer, so the added result latency moves the
+    next frames there (review row D8), which no added latency can avoid.
+  - The slice at 6.666 ns routes clean, but its sign-offs have so far failed: on two SRAM pins' slew
+    (first build, setup +0.377 ns at 150 MHz), then on slew, capacitance and a 0.082 ns setup miss
+    (third build). A fourth build, with the repair keeping `sg13g2_buf_1` out and 0.15 ns of setup in
+    hand, was running when this was written.
+  - The top does not yet route globally inside release 1.4's outline (3,695.52 x 1,490.58 um, now held
+    by the floorplan): 106 overflowing edges at the pin clusters of the top and of slice 2, and
+    -3.16 ns before repair. No top sign-off, flat timing, view or own check ran on 2.0.
+  - The surviving blanking mutant is proved equivalent at the fit unit's outputs (`make mutant-proof`).
 
 Known weaknesses (records in `runs/`):
+- The lockstep test runs at 7.272 ns with one fixed `pclk` phase a run, two-state, with scan off. At
+  6.666 ns three core periods nearly equal one `pclk` period of the locked bench, so its 150 MHz runs
+  sweep few phases of the crossing, while its 137.5 MHz runs still sweep them.
+- The view check's planted faults run at the 150 MHz grade only, and the typical-corner SDC views
+  are still not compared with the sign-off SDC.
 - Flat timing grounds the coupling of the 12 nets that join two slice ports (`top_rebuild.rst`).
 - The Metal5, TopMetal1 and TopMetal2 estimates were measured on `714dfd1` (`rc_calibration.rst`).
   A layout that routes much differently needs them measured again.
@@ -140,8 +161,10 @@ Known weaknesses (records in `runs/`):
 - The slices are assumed to run in lockstep, with `cfg_taps` unregistered in the top.
 - A `GUARD` write of 0x40 stores 0.
 - Surviving mutants, the tap sweep's reach and the bench's gaps are listed in `mutants.rst`. On the
-  patched RTL one more survives, `limit != 0` with a bit held at 1, which changes only a flag that the
-  edge rule sets already.
+  patched RTL one more survives, `limit != 0` with a bit held at 1. `make mutant-proof` proves it
+  equivalent at the fit unit's outputs. The top's ports rest on reading `hst_top.sv`, and in scan
+  capture the mutant's flag flop can differ and shift out, so it is not equivalent at the netlist in
+  test mode.
 - The ECO's transplant takes a routed net by its simulated function; only cones of at most 20 leaves
   are proved (857 larger ones in the run of record rest on 98,304 patterns), so sign-off's equivalence
   is what vouches for the result.
@@ -160,7 +183,7 @@ flow writes large databases there. A stage reruns when the content of its inputs
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model, bench at both grades' periods, bench from random starts 1 to 8, mutants, coverage, slice flow to placement with its floorplan and flow gate checks, and `signoff run --early` on both levels at both grades (2,040 s at `56364ef` on 15 cores shared with the release run; 17 min 45 s at `8b1d37e`) |
+| `make ci` | the test command: model, bench at both grades' periods, the lockstep test against release 1.4, the mutant proof, bench from random starts 1 to 8, mutants, coverage, slice flow to placement with its floorplan and flow gate checks, and `signoff run --early` on both levels at both grades (2,040 s at `56364ef` on 15 cores shared with the release run; 17 min 45 s at `8b1d37e`) |
 | `make slice`, `make top`; `make slice-backend`, `make top-backend` | each level to placement (the top on the slice's views); each level through clock tree, routing, fill and GDS, and its timing views, in `build/<level>/` |
 | `make signoff` | both levels to GDS at 6.666 ns, `signoff run --record` on the four configurations, and every own check, flat timing at both periods |
 | `make -f eco/eco.mk eco-blanking`, `eco-own-checks`, `eco-views` | at release 1.4's commit: the ECO's top in `build/hst_top_eco/` from the released top, the own checks on it, and its views in `build/views/hst_top_eco/` with the view check |
@@ -168,6 +191,8 @@ flow writes large databases there. A stage reruns when the content of its inputs
 | `make lines-check` | the reserved Metal5 lines drawn over each level's GDS under the kit's rules, and over each abstract under the router's check |
 | `make views` | the hand-off views of both levels in `build/views/<level>/`, with an SDC view for each grade (137.5 and 150 MHz), mode and corner, each read back and the SDC views compared with the sign-off SDC read at their grade's period; the planted faults run at 150 MHz |
 | `make scan-check x-check netlist-x-check rules-check flat-timing final-floorplan-check` | the own checks, each seen to fail on a planted fault; add `NETLIST_STAGE=final` for the routed netlists |
+| `make lockstep-check` | release 1.4's RTL and the working tree's side by side on the same stimulus, comparing the acquisition ports, APB and result words, with its listed misses and a planted-fault self-test |
+| `make mutant-proof` | the k-induction proof that the surviving blanking mutant leaves the fit unit's outputs unchanged, with a planted observable mutant that must fail |
 | `make vectors` | the vector cases in `tests/cases/`, regenerated from the reference model |
 
 ## Documents
