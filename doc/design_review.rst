@@ -506,7 +506,9 @@ reviewer with no part in them, which gave rows D1 to D7.
      - The slice's height may move within its die-area goal, and the top
        keeps its outline with the strips taking up the change.
      - the floorplan check and the die-area goals at both grades
-     - open
+     - open: the slice of ``1b9c126`` is 896.16 x 1,176.84 um inside its
+       goal, and the top is held at 3,695.52 x 1,490.58 um, but the top
+       does not route there yet
    * - G5
      - Freezing the cycle behaviour of every top port forbids a register
        stage on the readout and result path, whose only port is the result

@@ -127,10 +127,11 @@ Open:
     random stalls. Its three runs in which the receiver stalls just after a frame's last word are
     listed misses: the readout start waits for an empty buffer, so the added result latency moves the
     next frames there (review row D8), which no added latency can avoid.
-  - The slice at 6.666 ns routes clean, but its sign-offs have so far failed: on two SRAM pins' slew
-    (first build, setup +0.377 ns at 150 MHz), then on slew, capacitance and a 0.082 ns setup miss
-    (third build). A fourth build, with the repair keeping `sg13g2_buf_1` out and 0.15 ns of setup in
-    hand, was running when this was written.
+  - The slice of `1b9c126` (the slice that this branch builds) gives `SIGNOFF PASS` on `hst_slice` and
+    `hst_slice_150` with `--record`, from a clean checkout: setup +0.743 ns at 7.272 ns and +0.137 ns
+    at 6.666 ns, hold +0.038 ns, 19.797 and 21.485 mW, die 896.16 x 1,176.84 um (1,054,624 um2 against
+    the goal's 1,055,000). The lock group reads N/A there, and no `--release` run, own check or view
+    ran on it. Three earlier builds failed on weak repair buffers and on shorts at bank 3's pin edge.
   - The top does not yet route globally inside release 1.4's outline (3,695.52 x 1,490.58 um, now held
     by the floorplan): 106 overflowing edges at the pin clusters of the top and of slice 2, and
     -3.16 ns before repair. No top sign-off, flat timing, view or own check ran on 2.0.
@@ -140,6 +141,9 @@ Known weaknesses (records in `runs/`):
 - The lockstep test runs at 7.272 ns with one fixed `pclk` phase a run, two-state, with scan off. At
   6.666 ns three core periods nearly equal one `pclk` period of the locked bench, so its 150 MHz runs
   sweep few phases of the crossing, while its 137.5 MHz runs still sweep them.
+- The lockstep test keeps release 1.4's `hst_fit.sv` and `hst_peak_lane.sv` in `tests/lockstep/release14/`,
+  written from the release's commit by `lockstep.py --write-reference` with a checksum of every file, so
+  those two files repeat most of the RTL's lines by design.
 - The view check's planted faults run at the 150 MHz grade only, and the typical-corner SDC views
   are still not compared with the sign-off SDC.
 - Flat timing grounds the coupling of the 12 nets that join two slice ports (`top_rebuild.rst`).
