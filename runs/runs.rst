@@ -568,3 +568,47 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 0 (checker, sign-off routing and DRC)
      - 501,629
      - ``eco_blanking.rst`` (876 cells added and 47 diodes, 52 swept, 4,256 nets rerouted, chains 955 to 970 flops)
+   * - 150 MHz trial, merged RTL
+     - ``1b12ce7``
+     - slice, top
+     - slice to the tree, top placed on release 1.3's slice views
+     - -0.056 (slice, placed), +0.040 (slice, tree), -0.427 (top, placed)
+     - -0.136 (slice), -1.242 (top)
+     - 
+     - 
+     - 
+     - 
+     - ``grade150_trial.rst``
+   * - 150 MHz trial, select step and pair maximum
+     - ``7861ec8`` (RTL)
+     - top
+     - placement
+     - +0.314
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``grade150_trial.rst``
+   * - release 2.0 slice, fourth build
+     - ``1b9c126``
+     - slice
+     - sign-off at both grades
+     - +0.137 at 6.666 ns, +0.743 at 7.272 ns (sign-off)
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 298,563
+     - ``grade150_builds.rst`` (three earlier builds in the same record)
+   * - release 2.0 top, fixed outline
+     - ``1c4295b`` on the slice views of ``9b1e340``
+     - top
+     - global route
+     - -3.16 before repair
+     - 
+     - 
+     - 106 edges (132 with one antenna cell a net)
+     - 
+     - 
+     - ``grade150_builds.rst``
