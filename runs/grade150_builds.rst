@@ -132,5 +132,14 @@ are to cut it at its source: the pair maximum's compare on the slice-port
 path, which draws the lanes' logic against slice 2's pins, and the
 placement density at the top's own pins.
 
+A third trial, to tell the period from the RTL, built the same top with the
+flow's period at 7.272 ns, in the fixed outline and on the slice views of
+``1b9c126``. It placed with +0.556 ns (ideal clocks), and its global route
+also had to run extra iterations to remove overflow; the session ended
+before the count came out. The congestion therefore does not come from the
+placer's packing at 6.666 ns alone, but from release 2.0's logic in the
+north strip that the fixed outline leaves it (67 rows at 44%, against 69 at
+39.7% in release 1.3).
+
 Not done: the top was not routed at the fixed outline, and no top sign-off,
 flat timing or own check ran on release 2.0.
