@@ -275,11 +275,21 @@ foreach strip {north south} {
 # builder sets by the number of their registers. Each class hangs from a
 # buffer at the middle of its gates, fed beside the strip's tree from the
 # strip's tap. The builder gives a class with more gates than a leaf takes a
-# tree of its own; the buffer of a smaller class drives its gates directly,
-# so such a class is halved along the strip until it spans at most
-# gate_class_span. The trees below and behind the gates then make up most of
-# the difference in depth between the gates' branches and the ungated
-# registers' tree; what is left is trimmed below.
+# tree of its own, and the buffer of a smaller class drives its gates
+# directly. A class is cut at any gap along the strip wider than
+# gate_class_span, and then halved until it spans at most gate_class_span.
+# The trees below and behind the gates then make up most of the difference
+# in depth between the gates' branches and the ungated registers' tree; what
+# is left is trimmed below.
+#
+# In the build of 93245ea the register file's read gate, 1,800 um from the
+# result buffer's 16 word gates, drew the builder's root of their class to
+# the middle. The class came 0.180 ns late, and in the routed layout the read
+# data registers arrived at 2.71 ns and the word registers at up to 2.52 ns,
+# against at most 2.44 ns for every other register of the top. With that gap
+# cut, the register file's 76 byte gates over 1,600 um came 0.148 ns late
+# from the tap's input behind the builder's tree of five levels, so a class
+# with a tree of its own is halved by its span as well.
 set classes {}
 foreach input $gates {
   set output [lindex [lmap iterm [[$input getInst] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -288,10 +298,23 @@ foreach input $gates {
   dict lappend classes "[strip_of [lindex [$input getAvgXY] 2]] $levels" $input
 }
 proc split_class {inputs} {
-  global gate_class_span dbu clock_cluster_size
+  global gate_class_span dbu
   set sorted [lsort -integer -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $inputs]
-  set span [expr {[lindex [[lindex $sorted end] getAvgXY] 1] - [lindex [[lindex $sorted 0] getAvgXY] 1]}]
-  if {[llength $sorted] < 2 || [llength $sorted] > $clock_cluster_size || $span <= $gate_class_span * $dbu} {
+  set xs [lmap input $sorted {lindex [$input getAvgXY] 1}]
+
+  # Cut at the widest gap along the strip if it is wider than a class spans
+  set cut 0
+  for {set index 1} {$index < [llength $xs]} {incr index} {
+    if {$cut == 0 || [lindex $xs $index] - [lindex $xs $index-1] > [lindex $xs $cut] - [lindex $xs $cut-1]} {
+      set cut $index
+    }
+  }
+  if {$cut > 0 && [lindex $xs $cut] - [lindex $xs $cut-1] > $gate_class_span * $dbu} {
+    return [concat [split_class [lrange $sorted 0 $cut-1]] [split_class [lrange $sorted $cut end]]]
+  }
+
+  # Halve it until it fits the span
+  if {[llength $sorted] < 2 || [lindex $xs end] - [lindex $xs 0] <= $gate_class_span * $dbu} {
     return [list $sorted]
   }
   set half [expr {[llength $sorted] / 2}]
