@@ -391,7 +391,7 @@ proc hold_own_nets {hold} {
     [[$buffer findITerm X] getNet] setDoNotTouch $hold
   }
   foreach buffer [concat [list $root_buffer] $feed_buffers {*}[dict values $segments] [dict values $taps] \
-    [dict keys $class_buffers]] {
+    [dict keys $class_buffers] {*}[dict values $::class_delays]] {
     $buffer setDoNotTouch $hold
   }
 }
@@ -786,20 +786,79 @@ proc size_segments {} {
   }
 }
 
+# Delay stages of the weakest drive ahead of a class buffer, the newest
+# first. A class hung from the tap's input keeps its first stage there.
+set class_delays {}
+proc class_stages {buffer} {
+  global class_delays
+  return [expr {[dict exists $class_delays $buffer] ? [dict get $class_delays $buffer] : {}}]
+}
+proc replace_trunk_load {buffer old new} {
+  global trunk_loads class_buffers
+  set strip [lindex [dict get $class_buffers $buffer] 0]
+  set loads [dict get $trunk_loads $strip]
+  set index [lsearch -exact $loads $old]
+  if {$index >= 0} {
+    dict set trunk_loads $strip [lreplace $loads $index $index $new]
+  }
+}
+proc delay_class {buffer} {
+  global class_delays clock_buffers
+  set stages [class_stages $buffer]
+  set head [[lindex [concat $stages [list $buffer]] 0] findITerm A]
+  lassign [$buffer getLocation] x y
+  set stage [clock_buffer [$buffer getName]_delay_[expr {[llength $stages] + 1}] [lindex $clock_buffers 0] $x $y \
+    [$head getNet]]
+  $head disconnect
+  $head connect [[$stage findITerm X] getNet]
+  replace_trunk_load $buffer $head [$stage findITerm A]
+  dict set class_delays $buffer [concat [list $stage] $stages]
+}
+proc undelay_class {buffer} {
+  global class_delays
+  set stages [class_stages $buffer]
+  set stage [lindex $stages 0]
+  set next [[lindex [concat [lrange $stages 1 end] [list $buffer]] 0] findITerm A]
+  set net [[$stage findITerm A] getNet]
+  replace_trunk_load $buffer [$stage findITerm A] $next
+  $next disconnect
+  remove_buffers [list $stage]
+  $next connect $net
+  dict set class_delays $buffer [lrange $stages 1 end]
+}
+
 # Trim each gate class by the drive of its buffer, a weaker one for a class
 # whose registers come early, until the class lies within segment_tolerance
 # of its strip's ungated registers or a weaker drive takes it further away.
 # A class that comes late hangs from the tap's input instead, a buffer
-# earlier, and is trimmed again from the strongest drive.
+# earlier, and is trimmed again from the strongest drive. A class that is
+# still early at the weakest drive gets delay stages ahead of its buffer,
+# one at a time, up to class_delay_stages, and the last one comes out
+# again if it takes the class further away late. In the build of abc6548
+# the register file's read gate and three classes of its byte gates came
+# 0.07 to 0.21 ns early at the weakest drive; flat timing read the top's
+# registers from 2.072 ns against 2.174 ns for the slices' SRAMs, a spread
+# of 0.633 ns, and flat setup missed by 0.063 ns at 6.666 ns.
 set earlier {}
 proc trim_classes {} {
-  global class_buffers clock_buffers clock_root_buffer segment_tolerance taps trunk_loads earlier
+  global class_buffers clock_buffers clock_root_buffer segment_tolerance taps trunk_loads earlier \
+    class_delay_stages
   set trimmed {}
+  set delayed {}
   set done {}
-  for {set pass 0} {$pass <= 2 * [llength $clock_buffers]} {incr pass} {
+  set passes [expr {2 * [llength $clock_buffers] + $class_delay_stages + 2}]
+  for {set pass 0} {$pass <= $passes} {incr pass} {
     set changed 0
     dict for {buffer offset} [class_offsets] {
       if {[dict exists $done $buffer]} {
+        continue
+      }
+      if {[dict exists $delayed $buffer] && $offset > $segment_tolerance} {
+        if {abs([dict get $delayed $buffer]) < abs($offset)} {
+          undelay_class $buffer
+          incr changed
+        }
+        dict set done $buffer 1
         continue
       }
       if {[dict exists $trimmed $buffer] && $offset > $segment_tolerance} {
@@ -815,6 +874,10 @@ proc trim_classes {} {
       if {$offset < -$segment_tolerance && $index > 0} {
         dict set trimmed $buffer [list [[$buffer getMaster] getName] $offset]
         $buffer swapMaster [[ord::get_db] findMaster [lindex $clock_buffers $index-1]]
+        incr changed
+      } elseif {$offset < -$segment_tolerance && [llength [class_stages $buffer]] < $class_delay_stages} {
+        dict set delayed $buffer $offset
+        delay_class $buffer
         incr changed
       } elseif {$offset > $segment_tolerance && ![dict exists $earlier $buffer]} {
         set strip [lindex [dict get $class_buffers $buffer] 0]
@@ -835,7 +898,8 @@ proc trim_classes {} {
     estimate_parasitics -placement
   }
   dict for {buffer offset} [class_offsets] {
-    progress [format "%s: %s, registers %+.3f ns off the ungated ones" [$buffer getName] [[$buffer getMaster] getName] $offset]
+    progress [format "%s: %s, %d delay stages, registers %+.3f ns off the ungated ones" [$buffer getName] \
+      [[$buffer getMaster] getName] [llength [class_stages $buffer]] $offset]
   }
 }
 
@@ -991,8 +1055,8 @@ puts $report [format "target slow  %.3f ns: slice pins plus %.3f ns, the middle 
   [slice_targets] [expr {($early + $late) / 2}] $early $late $target_offset]
 dict for {buffer offset} [class_offsets] {
   lassign [dict get $class_buffers $buffer] strip inputs
-  puts $report [format "class  slow  %s: %d gates, %s, registers %+.3f ns off the strip's ungated ones" \
-    [$buffer getName] [llength $inputs] [[$buffer getMaster] getName] $offset]
+  puts $report [format "class  slow  %s: %d gates, %s, %d delay stages, registers %+.3f ns off the strip's ungated ones" \
+    [$buffer getName] [llength $inputs] [[$buffer getMaster] getName] [llength [class_stages $buffer]] $offset]
 }
 set stages [concat {*}[dict values $segments]]
 puts $report "stages [llength $stages] in delay segments ([join [lmap {trunk count} $counts {list $trunk $count}] {, }]) of $segment_buffer"

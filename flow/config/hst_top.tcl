@@ -133,8 +133,11 @@ set segment_pitch 200
 # A segment is drawn out until its strip's registers lie this close (ns) to
 # their target
 set segment_tolerance 0.02
-# A class of clock gates that no tree of its own serves spans at most this (um)
+# A class of clock gates spans at most this (um) along its strip
 set gate_class_span 600
+# Delay stages at most ahead of a class of clock gates that comes early at
+# the weakest drive
+set class_delay_stages 4
 # Leaf buffers further than this (um) from their registers' centre move there
 set leaf_distance 40.0
 # Core reset tree: buffers from the leaves up
