@@ -328,3 +328,59 @@ flow's class trim can only slow a class that comes early. The next change
 is to split a class of more gates than a leaf into classes that a buffer
 drives directly, as it already does for a class that spans more than
 600 um, and to judge it at the tree stage by the class offsets.
+
+
+Clock-gate classes of the top
+-----------------------------
+
+The late class of ``93245ea`` held the result buffer's 16 word gates and
+the register file's read gate, 1,800 um west of them. The class split kept
+a class of more than eight gates whole, so the builder made one tree over
+both, with its root at the middle and a repeater on the way to the read
+gate. In the routed layout the 32 ``read_data`` registers arrived at
+2.693 to 2.708 ns at slow and the word registers at up to 2.516 ns, against
+at most 2.439 ns for every other register of the top (its own timing,
+without the slices). Each change below was judged at the tree stage of the
+same placed top (the flow's class offsets, against the strip's ungated
+registers), and the last two also by flat timing after a full route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree of
+     - Change
+     - Classes at the tree stage
+     - Top registers at the tree stage
+   * - ``93245ea``
+     - none
+     - 17-gate class +0.180 ns
+     - not kept
+   * - trial
+     - cut a class at any gap wider than 600 um
+     - read gate alone -0.213 ns at the weakest drive, 76 byte gates
+       +0.149 ns from the tap's input
+     - 2.074 to 2.530 ns
+   * - trial
+     - also hang a late class from the segment's stages
+     - the lifted classes loaded the segment's buffers, its stage delay
+       rose from 0.20 to 0.43 ns and the north segment fell from three
+       stages to one; stopped
+     - not kept
+   * - ``abc6548``
+     - cut at gaps, and halve every class by span
+     - -0.212 to +0.020 ns, five classes early at the weakest drive
+     - 2.089 to 2.405 ns
+   * - ``4c6c61b``
+     - delay stages ahead of a class early at the weakest drive
+     - -0.055 to +0.028 ns, 6 delay stages in all
+     - 2.199 to 2.405 ns
+
+The build of ``abc6548`` (top rebuilt from its tree stage on the placed
+top of ``93245ea``, the slice of ``93245ea``) moved the problem to the
+other end. Flat timing read the top's registers at 2.072 to 2.432 ns at
+slow, under the slices' SRAMs (2.174 ns), for a spread of 0.633 ns, and
+flat setup at 6.666 ns missed by 0.063 ns in ``func``. The top's own worst
+setup path ran from the core reset's synchronizer into a byte register of
+the register file (+0.022 ns), whose class came early. The flow can only
+slow a class by a weaker drive down to ``sg13g2_buf_2``, so ``4c6c61b``
+puts delay stages of that drive ahead of such a class.

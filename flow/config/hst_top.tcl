@@ -106,6 +106,10 @@ set tree_repair_margin 30
 # Keep more hold margin than the slice: the TDC inputs lost 0.07 ns of hold
 # from global route to extraction
 set hold_margin 0.1
+# The same holds at global route: in the build of 4c6c61b the path from
+# tdc_bin[2] into its capture register came out of global route at the
+# margin of 0.1 ns and out of extraction at -0.016 ns at fast
+set route_hold_margin 0.15
 
 # Routing: TopMetal2 crosses the slices. TopMetal1's wires are wider than its
 # track pitch allows side by side, so the router gets half its tracks.
