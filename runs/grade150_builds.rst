@@ -384,3 +384,32 @@ setup path ran from the core reset's synchronizer into a byte register of
 the register file (+0.022 ns), whose class came early. The flow can only
 slow a class by a weaker drive down to ``sg13g2_buf_2``, so ``4c6c61b``
 puts delay stages of that drive ahead of such a class.
+
+The top of ``4c6c61b`` (rebuilt from its tree stage in the same folder)
+brought the classes in line. Flat timing passed at both periods::
+
+    func     slow  setup worst slack    0.111 ns  TNS     0.000 ns
+    clk_core slow  top register          4354 sinks 2.147 to 2.495 ns
+    clk_core slow  u_slice2 SRAM            8 sinks 2.151 to 2.228 ns
+    clk_core slow  u_slice1 register     1448 sinks 2.386 to 2.685 ns
+    clk_core slow  insertion 2.147 to 2.685 ns, spread 0.539 ns over 10178 sinks
+    func     fast  hold  worst slack    0.037 ns  TNS     0.000 ns
+    PASS flat timing
+
+(6.666 ns; setup +0.717 ns at 7.272 ns.) Its own final report, however,
+read hold at -0.016 ns at fast, on the path from ``tdc_bin[2]`` through
+its input buffer into ``u_tdc_capture.hit_bin[2]``, whose clock comes
+0.16 ns after the port budget's reference at fast. The global route's
+repair had left every hold path at its margin of 0.1 ns or more, so that
+path lost 0.116 ns to extraction. The top now repairs hold at global route
+with 0.15 ns of margin (``f449293``), and was built again from synthesis.
+
+The build of ``f449293`` in the same folder (the top from synthesis,
+since its configuration changed) came out of global route with hold at
++0.140 ns at fast and out of extraction at +0.001 ns, now on ``scan_en``
+into ``g_lane[0].u_lane.seq_readout`` (the flow times ``scan_en`` free in
+its functional view); the TDC input paths came out at +0.03 ns and more.
+Flat timing passed at both periods with a spread of 0.518 ns at slow
+(2.171 to 2.688 ns), setup +0.138 ns at 6.666 ns and +0.744 ns at
+7.272 ns, and hold +0.036 ns. These layouts are the ones that the clean
+build of the release repeats.
