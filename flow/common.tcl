@@ -43,6 +43,15 @@ proc read_constraints {} {
       set_false_path -setup -from [get_ports $port]
     }
   }
+  # Time the resets for hold as the test modes do, where the synchronizers
+  # are bypassed and each reset is a tester input at its clock's mean
+  # arrival; the functional constraints leave their hold out
+  if {[info exists ::test_mode_resets]} {
+    foreach {port clock} $::test_mode_resets {
+      unset_path_exceptions -hold -from [get_ports $port]
+      set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
+    }
+  }
   source $rc_script
   set_dont_use $dont_use
 }

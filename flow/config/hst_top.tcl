@@ -110,6 +110,11 @@ set hold_margin 0.1
 # tdc_bin[2] into its capture register came out of global route at the
 # margin of 0.1 ns and out of extraction at -0.016 ns at fast
 set route_hold_margin 0.15
+# Resets and their clocks for the repair's hold view. In the shift and
+# capture modes the build of f449293 missed removal by 0.019 ns at fast from
+# core_rst_n into its synchronizer's flops, a path that the functional
+# constraints leave out of hold and so out of every repair.
+set test_mode_resets {core_rst_n clk_core presetn pclk}
 
 # Routing: TopMetal2 crosses the slices. TopMetal1's wires are wider than its
 # track pitch allows side by side, so the router gets half its tracks.
