@@ -413,3 +413,27 @@ Flat timing passed at both periods with a spread of 0.518 ns at slow
 (2.171 to 2.688 ns), setup +0.138 ns at 6.666 ns and +0.744 ns at
 7.272 ns, and hold +0.036 ns. These layouts are the ones that the clean
 build of the release repeats.
+
+A clean checkout of ``f449293`` with an empty build folder then ran
+``make signoff``. Both levels came out byte for byte as in the build above
+(slice ``final.odb`` md5 ``397ddea2``, top ``658c6e46``), and:
+
+- ``SIGNOFF PASS hst_slice`` and ``SIGNOFF PASS hst_slice_150`` with
+  ``--record`` (28 passed each), and both passed ``--release`` from the
+  project's folder on the same layouts (30 passed each, the lock and record
+  groups among them);
+- every own check passed (rules, reserved lines, flat timing at both
+  periods with a spread of 0.518 ns);
+- ``SIGNOFF FAIL hst_top``: the slack group failed on removal in ``shift``
+  and ``capture``, -0.019 ns at fast and -0.003 ns at typical, from
+  ``core_rst_n`` into ``u_core_reset.meta`` and ``u_core_reset.held``.
+
+In the test modes the synchronizers are bypassed, and the constraints time
+each reset as a tester input at its clock's mean arrival. The functional
+constraints, which the flow's repairs read, keep the resets out of hold,
+so no stage ever repaired that path, and earlier builds passed it only by
+where their clocks fell. The flow's repair view now times the resets for
+hold as the test modes do (``a1cd38d``). Read that way, the routed top of
+``f449293`` shows the same miss (``held`` at -0.02 ns at fast), and one
+hold repair on its estimate puts a buffer on the reset's input that takes
+both flops to +0.36 ns. ``hst_top_150`` of this build was stopped.
