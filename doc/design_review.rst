@@ -480,7 +480,9 @@ flops were read the same way, which gave rows D9 to D14.
        still a miss, and the release needs SIGNOFF PASS on all four
        configurations.
      - ``signoff lock``; the release runs of the four configurations
-     - open: ``signoff lock`` passes (``1b12ce7``); the release runs are not run
+     - open: ``signoff lock`` passes (``1b12ce7``); ``hst_slice`` and
+       ``hst_slice_150`` pass their release runs on the layouts of
+       ``a1cd38d``, and the tops' release runs are not run
    * - G2
      - The known failing classes were taken from release 1.3, but the
        sources are release 1.4's, whose worst path lies in a peak lane
@@ -503,7 +505,10 @@ flops were read the same way, which gave rows D9 to D14.
      - flat timing at both periods on the layouts of release 2.0
      - open: 0.686 ns at slow on the layout of ``f143106``, with bank 2's
        SRAM fed 0.462 ns ahead against 0.30; early feeds are now drawn out
-       by buffer stages (``7794cfc``), not yet measured flat
+       by buffer stages (``7794cfc``), and the SRAMs arrive at 2.147 ns
+       and later. 0.518 ns on the top of ``f449293`` and 0.610 ns on the
+       top of ``a1cd38d``, whose own registers came out 0.13 ns earlier
+       than the tree stage's estimate (``grade150_builds.rst``)
    * - G4
      - At 47.8% the slice leaves no room for the grade's cells under the
        48% floorplan rule if its outline is also held.

@@ -437,3 +437,136 @@ hold as the test modes do (``a1cd38d``). Read that way, the routed top of
 ``f449293`` shows the same miss (``held`` at -0.02 ns at fast), and one
 hold repair on its estimate puts a buffer on the reset's input that takes
 both flops to +0.36 ns. ``hst_top_150`` of this build was stopped.
+
+
+Clean build of ``a1cd38d``
+--------------------------
+
+``make signoff`` ran in a clean checkout of ``a1cd38d`` with an empty build
+folder from 03:58 UTC (picture of its routed top in
+``runs/hst_top_2p0_final.png``, drawn by ``flow/picture.py``); the top's ``hst_top_150`` sign-off also ran beside
+it from the project's folder on the same layouts, to save the hour that
+the two top runs take one after the other. The slice came out byte for
+byte as before (``397ddea2``), the top as ``829dbc7b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup
+     - Hold
+     - Power
+   * - ``hst_slice``
+     - ``SIGNOFF PASS``, and ``--release`` passes (30 groups)
+     - +0.734 ns
+     - +0.033 ns
+     - 19.788 mW
+   * - ``hst_slice_150``
+     - ``SIGNOFF PASS``, and ``--release`` passes (30 groups)
+     - +0.128 ns
+     - +0.033 ns
+     - 21.476 mW
+   * - ``hst_top``
+     - ``SIGNOFF FAIL`` on one pin's capacitance
+     - +0.835 ns
+     - +0.016 ns
+     - 106.30 mW
+   * - ``hst_top_150``
+     - ``SIGNOFF FAIL`` on the same pin (29 passed, the lock group among
+       them, since this run was made from the project's folder)
+     - +0.229 ns
+     - +0.016 ns
+     - 115.56 mW
+
+The removal paths of the resets now pass (the slack group passes in every
+mode and corner at both periods). The top fails the electrical group::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place10541/X 303.9 fF (at most 300)
+
+``place10541`` is a ``sg13g2_buf_1`` that placement's repair put in the
+north strip on ``copy_taps[31]``, which runs down to the ``cfg_taps`` pins of
+slices 2 and 3 and carries two antenna diodes. The repair at global route
+leaves ``sg13g2_buf_1`` out of what it inserts, but keeps one already in
+place, and its 10% margin was not enough for this net. The same class of
+net (configuration to the slices) read 745 fF against 600 fF in an earlier
+build. The next change is to keep ``sg13g2_buf_1`` out of placement's
+repair too, or to size the drivers of the configuration nets by their
+routed load.
+
+Own checks: rule check (top 96.2% and slice 96.1% of the clock above the
+leaf level on Metal4 and Metal5), reserved lines, floorplan (slice 47.6%),
+four-state runs and scan shift (``clk_core`` chains 1,013 to 1,015 flops)
+pass. Flat timing fails on spread alone::
+
+    func     slow  setup worst slack    0.057 ns  TNS     0.000 ns
+    clk_core slow  top register          4354 sinks 2.079 to 2.371 ns
+    clk_core slow  u_slice1 register     1448 sinks 2.389 to 2.689 ns
+    clk_core slow  insertion 2.079 to 2.689 ns, spread 0.610 ns over 10178 sinks
+    func     fast  hold  worst slack    0.016 ns  TNS     0.000 ns
+    FAIL clock spread 0.610 ns at slow over 0.6 ns
+
+At the tree stage this top's registers spanned 2.210 to 2.421 ns with every
+class within 0.055 ns of its strip, against 2.199 to 2.405 ns for the top
+of ``f449293``. Routed and extracted, the top's own registers came out
+about 0.13 ns earlier than that estimate here (earliest the frame copy's
+gains at 1.980 ns, without the slices), and about 0.16 ns later in the top
+of ``f449293`` (latest 2.568 ns flat). The tree stage sizes the segments
+and trims the classes on placement estimates, and the routed clock of the
+north strip moves by more than the 0.08 ns of room between the slices'
+span and the limit. In this build the delay stages that trimmed the byte
+gates' classes (eight stages in all) left the north segment at two stages
+of 0.232 ns instead of three of 0.212 ns, its last stage driving the tap
+and the class buffers, 0.63 pF along the strip. The arrivals along the
+north trunk, read with the sign-off derates at slow on the tree stage's
+database (placement estimate) and on the routed one (extracted), show the
+difference growing stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Tree stage
+     - Routed
+     - Moved
+   * - ``clock_root/X``
+     - 0.255 ns
+     - 0.226 ns
+     - -0.029 ns
+   * - ``clock_north_segment_1/X``
+     - 0.588 ns
+     - 0.481 ns
+     - -0.107 ns
+   * - ``clock_north_segment_2/X``
+     - 0.846 ns
+     - 0.681 ns
+     - -0.165 ns
+   * - ``clock_north/X`` (the tap)
+     - 1.237 ns
+     - 1.023 ns
+     - -0.214 ns
+   * - a frame copy register
+     - 2.468 ns
+     - 2.207 ns
+     - -0.261 ns
+   * - a result buffer register
+     - 2.477 ns
+     - 2.181 ns
+     - -0.296 ns
+
+Each long trunk net, from the root to the first stage, between the
+stages and from the last stage to the tap and the classes, came out
+0.03 to 0.08 ns faster than its estimate. The estimate of the clock
+layers (``set_wire_rc -clock`` over Metal4 and Metal5) has not been
+measured against extraction for these nets, and the next step is that
+measurement, then the trim on the global route's estimate. The next change is to size the segments and trim the
+classes again on the global route's estimate of the clock nets, or on the
+routed database as a scripted stage, so that the spread is judged where
+it moves.
+
+The five worst setup paths of the top at 6.666 ns run from ``tdc_bin``
+into ``u_tdc_capture.hit_bin`` (+0.229 to +0.273 ns), through the hold
+buffers that the 0.15 ns margin put on those inputs; in ``shift`` and
+``capture`` the APB crossing into ``u_regfile.read_data`` is worst
+(+0.300 ns against the 6.666 ns bound). Hold is worst on shift hops from
+the result buffer into lane 3's input flops (+0.016 ns at fast).

@@ -1,50 +1,66 @@
 name,figure,value
 hst_slice,bench_hits_per_kcycle,1000
 hst_slice,bench_hits_per_kcycle_frame,505
-hst_slice,bench_report_cycles,1164
-hst_slice,cell_area_um2,298563
+hst_slice,bench_report_cycles,1165
+hst_slice,cell_area_um2,298752
 hst_slice,core_area_um2,1.00994e+06
 hst_slice,die_area_um2,1.05464e+06
 hst_slice,excepted_endpoints,0
 hst_slice,exceptions,3
-hst_slice,hold_slack_ns,0.038407
+hst_slice,hold_slack_ns,0.032922
 hst_slice,period_ns,7.272
-hst_slice,power_mw,19.7971
-hst_slice,setup_slack_ns,0.74308
+hst_slice,power_mw,19.7882
+hst_slice,setup_slack_ns,0.734341
 hst_slice,synth_cells,18015
 hst_slice,timed_endpoints,9743
-hst_slice,wire_length_um,939870
+hst_slice,wire_length_um,936302
 hst_slice_150,bench_hits_per_kcycle,1000
 hst_slice_150,bench_hits_per_kcycle_frame,505
-hst_slice_150,bench_report_cycles,1164
-hst_slice_150,cell_area_um2,298563
+hst_slice_150,bench_report_cycles,1165
+hst_slice_150,cell_area_um2,298752
 hst_slice_150,core_area_um2,1.00994e+06
 hst_slice_150,die_area_um2,1.05464e+06
 hst_slice_150,excepted_endpoints,0
 hst_slice_150,exceptions,3
-hst_slice_150,hold_slack_ns,0.038407
+hst_slice_150,hold_slack_ns,0.032922
 hst_slice_150,period_ns,6.666
-hst_slice_150,power_mw,21.4849
-hst_slice_150,setup_slack_ns,0.137081
+hst_slice_150,power_mw,21.4758
+hst_slice_150,setup_slack_ns,0.128341
 hst_slice_150,synth_cells,18015
 hst_slice_150,timed_endpoints,9743
-hst_slice_150,wire_length_um,939870
+hst_slice_150,wire_length_um,936302
 hst_top,bench_hits_per_kcycle,1000
 hst_top,bench_hits_per_kcycle_frame,505
-hst_top,bench_report_cycles,1160
-hst_top,cell_area_um2,490343
+hst_top,bench_report_cycles,1165
+hst_top,cell_area_um2,528522
 hst_top,core_area_um2,5.39043e+06
 hst_top,die_area_um2,5.50847e+06
-hst_top,excepted_endpoints,4710
+hst_top,excepted_endpoints,4764
 hst_top,exceptions,20
-hst_top,hold_slack_ns,0.051679
+hst_top,hold_slack_ns,0.016043
 hst_top,max_delays_ns,7.272
 hst_top,period_ns,7.272
-hst_top,power_mw,99.8448
-hst_top,setup_slack_ns,0.438851
-hst_top,synth_cells,19370
-hst_top,timed_endpoints,35889
-hst_top,wire_length_um,1.80002e+06
+hst_top,power_mw,106.297
+hst_top,setup_slack_ns,0.834766
+hst_top,synth_cells,21276
+hst_top,timed_endpoints,41226
+hst_top,wire_length_um,2.11852e+06
+hst_top_150,bench_hits_per_kcycle,1000
+hst_top_150,bench_hits_per_kcycle_frame,505
+hst_top_150,bench_report_cycles,1165
+hst_top_150,cell_area_um2,528522
+hst_top_150,core_area_um2,5.39043e+06
+hst_top_150,die_area_um2,5.50847e+06
+hst_top_150,excepted_endpoints,4764
+hst_top_150,exceptions,20
+hst_top_150,hold_slack_ns,0.016043
+hst_top_150,max_delays_ns,6.666
+hst_top_150,period_ns,6.666
+hst_top_150,power_mw,115.562
+hst_top_150,setup_slack_ns,0.228766
+hst_top_150,synth_cells,21276
+hst_top_150,timed_endpoints,41226
+hst_top_150,wire_length_um,2.11852e+06
 hst_top_eco,bench_hits_per_kcycle,1000
 hst_top_eco,bench_hits_per_kcycle_frame,505
 hst_top_eco,bench_report_cycles,1160

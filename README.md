@@ -135,14 +135,22 @@ Open:
     6.666 ns, hold +0.057 ns, 113.01 and 115.57 mW), and its `make views` passed (84 of 84 figures at
     each grade). Three own checks failed on that layout (routed four-state run, flat spread 0.686 ns,
     slice rule check), and their causes went into the sources.
-  - The build of `93245ea` passes sign-off on `hst_slice`, `hst_slice_150` and `hst_top` (top setup
-    +0.882 ns, hold +0.016 ns, 21,276 cells) and every own check but flat timing, whose spread is
-    still 0.686 ns at slow: the SRAMs now come at 2.157 ns and the latest sinks are top registers at
-    2.843 ns, behind a clock-gate class that gets a tree of its own and comes 0.180 ns late. The next
-    change splits such a class (record `grade150_builds.rst`). `hst_top_150` was still running when
-    the session ended.
-  - No `--release` run or integration figure of 2.0 exists yet, and the views were checked only on
-    the layout of `f143106`.
+  - The top's clock-gate classes are now cut by span and trimmed with delay stages (`abc6548`,
+    `4c6c61b`), hold is repaired at global route with 0.15 ns of margin (`f449293`), and the repairs
+    time the resets for hold as the test modes do (`a1cd38d`).
+  - The clean-checkout `make signoff` of `a1cd38d` (record `grade150_builds.rst`, "Clean build of
+    a1cd38d") gives `SIGNOFF PASS` on `hst_slice` and `hst_slice_150`, and both pass `--release`
+    (slice setup +0.734 and +0.128 ns, hold +0.033 ns, 19.788 and 21.476 mW). `hst_top` and
+    `hst_top_150` fail the electrical group on one pin, a `sg13g2_buf_1` from placement's repair that
+    drives `copy_taps[31]` to two slices at 303.9 fF against 300 fF. Their slack groups pass in every
+    mode (top setup +0.835 ns at 7.272 ns and +0.229 ns at 6.666 ns, hold +0.016 ns).
+  - On the same layouts every own check passes except flat timing, whose spread is 0.610 ns at slow
+    (2.079 to 2.689 ns). The top of `f449293` passed it at 0.518 ns, but failed removal from
+    `core_rst_n` in the test modes. The top's registers move by up to 0.16 ns from the tree stage's
+    placement estimate to the routed layout, in either direction, and the next change trims the
+    clock on the global route's estimate or on the routed database.
+  - No `--release` run of a top and no integration figure of 2.0 exists yet, and the views were
+    checked only on the layout of `f143106`.
   - The surviving blanking mutant is proved equivalent at the fit unit's outputs (`make mutant-proof`).
 
 Known weaknesses (records in `runs/`):
