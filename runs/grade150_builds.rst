@@ -556,10 +556,35 @@ difference growing stage by stage:
 
 Each long trunk net, from the root to the first stage, between the
 stages and from the last stage to the tap and the classes, came out
-0.03 to 0.08 ns faster than its estimate. The estimate of the clock
-layers (``set_wire_rc -clock`` over Metal4 and Metal5) has not been
-measured against extraction for these nets, and the next step is that
-measurement, then the trim on the global route's estimate. The next change is to size the segments and trim the
+0.03 to 0.08 ns faster than its estimate. Their wire capacitance at slow
+(``report_net``, placement estimate against the extracted SPEF) shows why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Estimate
+     - Extracted
+   * - ``clock_root_net`` (up the channel, 1,320 um, and to the south segment)
+     - 0.292 pF
+     - 0.184 pF
+   * - ``clock_north_segment_1_net``
+     - 0.055 pF
+     - 0.039 pF
+   * - ``clock_north_segment_2_net`` (tap and four classes along the strip)
+     - 0.597 pF
+     - 0.445 pF
+   * - ``clock_north_net`` (the tap's output)
+     - 0.463 pF
+     - 0.414 pF
+
+The clock estimate (``set_wire_rc -clock`` over Metal4 and Metal5, with
+each corner's scale) reads these long, lightly coupled nets 11% to 37%
+heavier than extraction does, more on the longer ones. The layer figures
+in ``runs/rc_calibration.rst`` were measured on signal nets. The next step
+is to measure the clock layers' capacitance on the trunk nets and give the
+tree stage an estimate that matches, then judge the spread again, or to
+trim on the global route's estimate. The next change is to size the segments and trim the
 classes again on the global route's estimate of the clock nets, or on the
 routed database as a scripted stage, so that the spread is judged where
 it moves.
