@@ -509,11 +509,15 @@ pass. Flat timing fails on spread alone::
 At the tree stage this top's registers spanned 2.210 to 2.421 ns with every
 class within 0.055 ns of its strip, against 2.199 to 2.405 ns for the top
 of ``f449293``. Routed and extracted, the top's own registers came out
-about 0.13 ns earlier than that estimate here (earliest the frame copy's
-gains at 1.980 ns, without the slices), and about 0.16 ns later in the top
-of ``f449293`` (latest 2.568 ns flat). The tree stage sizes the segments
-and trims the classes on placement estimates, and the routed clock of the
-north strip moves by more than the 0.08 ns of room between the slices'
+about 0.2 ns earlier than that estimate (the frame copy's gains at
+1.980 ns, without the slices). Flat timing reads the top's registers about
+0.1 ns later than the top's own timing does (the latest register of
+``93245ea`` at 2.708 ns in the one and 2.843 ns in the other), which gives
+the flat range of 2.079 to 2.371 ns above. The flat range of ``f449293``
+(2.223 to 2.568 ns) was not compared with that top's own timing.
+
+The tree stage sizes the segments and trims the classes on placement
+estimates, and the routed clock of the north strip moves by more than the 0.08 ns of room between the slices'
 span and the limit. In this build the delay stages that trimmed the byte
 gates' classes (eight stages in all) left the north segment at two stages
 of 0.232 ns instead of three of 0.212 ns, its last stage driving the tap

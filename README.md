@@ -146,9 +146,10 @@ Open:
     mode (top setup +0.835 ns at 7.272 ns and +0.229 ns at 6.666 ns, hold +0.016 ns).
   - On the same layouts every own check passes except flat timing, whose spread is 0.610 ns at slow
     (2.079 to 2.689 ns). The top of `f449293` passed it at 0.518 ns, but failed removal from
-    `core_rst_n` in the test modes. The top's registers move by up to 0.16 ns from the tree stage's
-    placement estimate to the routed layout, in either direction, and the next change trims the
-    clock on the global route's estimate or on the routed database.
+    `core_rst_n` in the test modes. The top's routed registers come out about 0.2 ns earlier than
+    the tree stage's placement estimate, which reads the clock trunk's long nets 11% to 37% heavier
+    than extraction does. The next change matches the clock estimate to extraction, or trims on the
+    global route's estimate.
   - No `--release` run of a top and no integration figure of 2.0 exists yet, and the views were
     checked only on the layout of `f143106`.
   - The surviving blanking mutant is proved equivalent at the fit unit's outputs (`make mutant-proof`).
