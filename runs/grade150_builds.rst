@@ -488,7 +488,11 @@ mode and corner at both periods). The top fails the electrical group::
 north strip on ``copy_taps[31]``, which runs down to the ``cfg_taps`` pins of
 slices 2 and 3 and carries two antenna diodes. The repair at global route
 leaves ``sg13g2_buf_1`` out of what it inserts, but keeps one already in
-place, and its 10% margin was not enough for this net. The same class of
+place, and its 10% margin was not enough for this net. The net runs
+930 um along the slices' north edge between the two pins. On the global
+route's database the placement estimate reads it at 0.211 pF (0.186 pF of
+wire), and extraction at 0.304 pF (0.279 pF of wire); the global route's
+own estimate, which the repair used, was not read. The same class of
 net (configuration to the slices) read 745 fF against 600 fF in an earlier
 build. The next change is to keep ``sg13g2_buf_1`` out of placement's
 repair too, or to size the drivers of the configuration nets by their
