@@ -597,6 +597,13 @@ classes again on the global route's estimate of the clock nets, or on the
 routed database as a scripted stage, so that the spread is judged where
 it moves.
 
+``make signoff`` in the clone ended with status 2 at about 05:55 UTC; its
+own ``hst_top_150`` run gave the same verdict as the one beside it
+(``SIGNOFF FAIL hst_top_150``, failed: electrical). ``make views`` then
+passed in the same clone: 84 of 84 port-group figures agree within 1 ps at
+each grade, and the planted corner, lines and reference faults were caught
+at 150 MHz.
+
 The five worst setup paths of the top at 6.666 ns run from ``tdc_bin``
 into ``u_tdc_capture.hit_bin`` (+0.229 to +0.273 ns), through the hold
 buffers that the 0.15 ns margin put on those inputs; in ``shift`` and

@@ -150,8 +150,8 @@ Open:
     the tree stage's placement estimate, which reads the clock trunk's long nets 11% to 37% heavier
     than extraction does. The next change matches the clock estimate to extraction, or trims on the
     global route's estimate.
-  - No `--release` run of a top and no integration figure of 2.0 exists yet, and the views were
-    checked only on the layout of `f143106`.
+  - `make views` passed on the layouts of `a1cd38d` (84 of 84 figures at each grade). No
+    `--release` run of a top and no integration figure of 2.0 exists yet.
   - The surviving blanking mutant is proved equivalent at the fit unit's outputs (`make mutant-proof`).
 
 Known weaknesses (records in `runs/`):
