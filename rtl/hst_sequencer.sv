@@ -56,11 +56,12 @@ module hst_sequencer
   assign window_live_last = window - 16'(window != '0);
   assign gap_live         = (latency > guard) ? latency - guard : '0;
 
-  // decode start, segment end and busy
+  // decode start, segment end and busy; the frame-start cycle counts as busy,
+  // so that busy stays high between frames that start back to back
   assign frame_start = state == IDLE && (run || once_pending) && ready && !results_pending;
   assign segment_end = remaining == '0;
   assign guard_done  = segment_end && (state == GUARD || (state == WINDOW && guard_length == '0));
-  assign busy        = state != IDLE || results_pending;
+  assign busy        = state != IDLE || results_pending || frame_start;
 
   // step through windows, guards, gaps and the drain
   always_comb begin
