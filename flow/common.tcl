@@ -54,6 +54,9 @@ proc read_constraints {} {
   }
   source $rc_script
   set_dont_use $dont_use
+  if {[info exists ::repair_dont_use]} {
+    set_dont_use $::repair_dont_use
+  }
 }
 
 # Load the previous stage's database

@@ -903,12 +903,43 @@ proc trim_classes {} {
   }
 }
 
+# Clock wires on the clock layers at a share of their estimated capacitance,
+# each direction's layers averaged as set_wire_rc -layers does
+proc clock_wire_cap {scale} {
+  global clock_layers
+  set tech [ord::get_db_tech]
+  foreach scene [sta::scenes] {
+    set figures {}
+    foreach name [split $clock_layers -] {
+      set layer [$tech findLayer $name]
+      dict lappend figures [$layer getDirection] \
+        [list [est::layer_resistance $layer $scene] [est::layer_capacitance $layer $scene]]
+    }
+    foreach direction {HORIZONTAL VERTICAL} command {est::set_h_wire_clk_rc_cmd est::set_v_wire_clk_rc_cmd} {
+      if {![dict exists $figures $direction]} {
+        error "no [string tolower $direction] layer among the clock layers $clock_layers"
+      }
+      set pairs [dict get $figures $direction]
+      $command $scene [mean [lmap pair $pairs {lindex $pair 0}]] \
+        [expr {$scale * [mean [lmap pair $pairs {lindex $pair 1}]]}]
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # Size, trim, and size and trim again, since a trimmed class moves its
-# strip's ungated registers a little
+# strip's ungated registers a little. The trunk's long nets extract lighter
+# than the estimate takes them, so the trim reads the clock wires at the
+# trunk's measured share of their capacitance.
+status "trees built"
+clock_wire_cap $trunk_wire_cap_scale
+status "trees built, clock wires at $trunk_wire_cap_scale of their capacitance"
 size_segments
 trim_classes
 size_segments
 trim_classes
+status "segments placed, clock wires at $trunk_wire_cap_scale of their capacitance"
+clock_wire_cap 1.0
 
 # Keep the repairs off the nets built here
 status "segments placed"

@@ -88,6 +88,12 @@ set synchronizer_first_stages {*.meta$*}
 set scan_bin 40.0
 set scan_band_gap 100.0
 
+# Placement's and the tree's repairs leave sg13g2_buf_1 out, as the global
+# route's does. In the build of a1cd38d one from placement drove
+# copy_taps[31] 930 um along the slices' north edge to two slices, estimated
+# at 0.211 pF and extracted at 0.304 pF against its 0.300 pF.
+set repair_dont_use {sg13g2_buf_1}
+
 # ---- Stages after placement ----
 
 # Clock tree: leaves of at most 8 sinks for the fanout limit, and each slice's
@@ -142,6 +148,11 @@ set segment_pitch 200
 # A segment is drawn out until its strip's registers lie this close (ns) to
 # their target
 set segment_tolerance 0.02
+# Trunk clock nets' wire capacitance against the estimate's. In the routed
+# top of a1cd38d the root, segment and tap nets extracted at 1.082 pF
+# against 1.407 pF estimated at the tree stage (0.63 to 0.89 net by net),
+# and the top's registers came out 0.2 ns earlier than the trim aimed.
+set trunk_wire_cap_scale 0.77
 # A class of clock gates spans at most this (um) along its strip
 set gate_class_span 600
 # Delay stages at most ahead of a class of clock gates that comes early at
