@@ -38,6 +38,7 @@ RUNS = [
     ("frame-stalls", ["+seed=8", "+ready=frame", "+cycles=40000", "+pclk_phase=12.5"]),
     ("resets", ["+seed=5", "+ready=high", "+resets", "+cycles=40000", "+pclk_phase=6.6"]),
     ("saturated", ["+seed=6", "+ready=random", "+saturate", "+cycles=8000", "+pclk_phase=14.4"]),
+    ("status-polls", ["+seed=9", "+ready=high", "+short", "+status_polls", "+cycles=80000", "+pclk_phase=5.3"]),
 ]
 # Runs that are known to differ, each with its cause. They still run and
 # report their mismatches, and the check fails if an unlisted run differs.
@@ -318,7 +319,10 @@ def describe(verdict):
             f"{int(f.get('run_clears', 0))} RUN clears ({int(f.get('run_clears_near', 0))} within 2 cycles "
             f"of a frame boundary), writes executed in acquisition {int(f.get('writes_in_acquisition', 0))}, "
             f"readout {int(f.get('writes_in_readout', 0))} and fits {int(f.get('writes_in_fits', 0))}, "
-            f"{int(f.get('saturated_words', 0))} saturated words: {verdict['line']}")
+            f"{int(f.get('saturated_words', 0))} saturated words, "
+            f"{int(f.get('status_reads', 0))} STATUS reads ({int(f.get('status_reads_at_start', 0))} in a "
+            f"release 1.4 frame-start cycle, {int(f.get('busy_answers', 0))} answers compared with BUSY set), "
+            f"{int(f.get('status_writes_at_start', 0))} STATUS writes in a frame-start cycle: {verdict['line']}")
 
 
 def same_as_reference(out, candidate):
@@ -348,14 +352,16 @@ def compare(options, repo, out):
         if verdict["mismatches"]:
             lines.append(f"first mismatch of each signal in {verdict['name']} (log {verdict['log']}):")
             lines += mismatch_lines(verdict)
-    total = {key: sum(int(v["figures"].get(key, 0)) for v in verdicts) for key in ("cycles", "pclk", "words")}
+    total = {key: sum(int(v["figures"].get(key, 0)) for v in verdicts)
+             for key in ("cycles", "pclk", "words", "status_reads_at_start")}
     lag = max((int(v["figures"].get("lag_max", 0)) for v in verdicts), default=0)
     listed = [v["name"] for v in verdicts if not v["passed"] and v["name"] in LISTED_MISSES]
     failed = [v["name"] for v in verdicts if not v["passed"] and v["name"] not in LISTED_MISSES]
     for name in listed:
         lines.append(f"listed miss {name}: {LISTED_MISSES[name]}")
     summary = (f"{len(verdicts)} runs, {total['cycles']} core cycles and {total['pclk']} pclk cycles compared, "
-               f"{total['words']} result words compared, largest lag {lag} cycles, {len(listed)} listed misses")
+               f"{total['words']} result words compared, {total['status_reads_at_start']} STATUS reads expected "
+               f"with BUSY set in a frame-start cycle, largest lag {lag} cycles, {len(listed)} listed misses")
     verdict = f"LOCKSTEP PASS: {summary}" if not failed else \
         f"LOCKSTEP FAIL: {', '.join(failed)} of {summary}"
     lines.append(verdict)

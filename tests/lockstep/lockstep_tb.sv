@@ -126,6 +126,7 @@ module lockstep_tb;
   bit tiny_frames;
   bit with_resets;
   bit saturate;
+  bit status_polls;
   int ready_duty;
   int gate_rate;
   int hit_spread;
@@ -139,6 +140,8 @@ module lockstep_tb;
   bit stimulus_on = 0;
   bit churn_on = 0;
   bit run_wanted = 0;
+  bit poll_due = 0;
+  bit churn_busy = 0;
   int mismatches = 0;
   longint first_mismatch = -1;
   longint core_cycles_compared = 0;
@@ -173,6 +176,14 @@ module lockstep_tb;
   int writes_in_readout = 0;
   int writes_in_fits = 0;
   int sat_probes_after = 0;
+  int status_reads = 0;
+  int status_reads_at_start = 0;
+  int status_writes_at_start = 0;
+  int busy_answers = 0;
+  int polls = 0;
+  int polls_at_start = 0;
+  longint old_frame_start = -1;
+  longint status_read_executed = -1;
 
   // Accepted words of release 1.4 not yet matched
   logic [47:0] old_words [$];
@@ -254,6 +265,8 @@ module lockstep_tb;
              writes_in_acquisition, writes_in_readout, writes_in_fits);
     $display("LOCKSTEP words valid_words %0d edge_words %0d dropped_words %0d saturated_words %0d",
              valid_words, edge_words, dropped_words, saturated_words);
+    $display("LOCKSTEP status status_reads %0d status_reads_at_start %0d status_writes_at_start %0d busy_answers %0d polls %0d polls_at_start %0d",
+             status_reads, status_reads_at_start, status_writes_at_start, busy_answers, polls, polls_at_start);
     if (mismatches == 0) begin
       $display("LOCKSTEP PASS seed %0d", seed);
     end else begin
@@ -288,6 +301,44 @@ module lockstep_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // STATUS.BUSY in a frame-start cycle
+  // ------------------------------------------------------------------
+
+  // From release 2.0 BUSY reads 1 in the cycle of a frame start, where
+  // release 1.4 read 0. A STATUS read executed in release 1.4's frame-start
+  // cycle is therefore expected back with bit 1 set. The flag follows the
+  // answer through release 1.4's read register and apb_prdata, so that it
+  // holds for exactly as long as apb_prdata holds that answer. A write of
+  // STATUS in that cycle gets no such allowance, and its answer must still
+  // match release 1.4's.
+  bit read_busy_set = 0;
+  bit answer_busy_set = 0;
+
+  always @(posedge clk_core) begin
+    if (u_reference.u_regfile.execute)
+      read_busy_set <= !u_reference.u_regfile.bus_write && u_reference.u_regfile.bus_address == 10'h002
+                       && u_reference.u_sequencer.frame_start;
+  end
+
+  always @(posedge pclk or negedge u_reference.apb_reset_n) begin
+    if (!u_reference.apb_reset_n) answer_busy_set <= 0;
+    else if (u_reference.u_apb_slave.refuse || u_reference.u_apb_slave.complete)
+      answer_busy_set <= read_busy_set && u_reference.u_apb_slave.complete;
+  end
+
+  function automatic logic [31:0] expected_prdata();
+    return old_apb_prdata | {30'b0, answer_busy_set, 1'b0};
+  endfunction
+
+  task automatic compare_prdata(string name);
+    if (new_apb_prdata !== expected_prdata())
+      mismatch(name, answer_busy_set ?
+               $sformatf("1.4 0x%0h, expected 0x%0h with BUSY set, new 0x%0h", old_apb_prdata, expected_prdata(),
+                         new_apb_prdata) :
+               $sformatf("1.4 0x%0h, new 0x%0h", old_apb_prdata, new_apb_prdata));
+  endtask
+
+  // ------------------------------------------------------------------
   // Cycle comparison
   // ------------------------------------------------------------------
 
@@ -309,11 +360,14 @@ module lockstep_tb;
               64'(u_candidate.u_sequencer.frame_start));
       compare("readout_start (internal)", 64'(u_reference.u_sequencer.readout_start),
               64'(u_candidate.u_sequencer.readout_start));
-      compare("apb_prdata", 64'(old_apb_prdata), 64'(new_apb_prdata));
+      compare_prdata("apb_prdata");
       compare("apb_pready", 64'(old_apb_pready), 64'(new_apb_pready));
       compare("apb_pslverr", 64'(old_apb_pslverr), 64'(new_apb_pslverr));
 
-      if (u_reference.u_sequencer.frame_start) frames_old++;
+      if (u_reference.u_sequencer.frame_start) begin
+        frames_old++;
+        old_frame_start = now;
+      end
       if (u_candidate.u_sequencer.frame_start) frames_new++;
       if (u_reference.u_sequencer.readout_start) readouts++;
       hits_taken += $countones(u_reference.u_tdc_capture.taken);
@@ -325,12 +379,13 @@ module lockstep_tb;
   always @(posedge pclk) begin
     if (compare_on) begin
       pclk_cycles_compared++;
-      compare("apb_prdata at pclk", 64'(old_apb_prdata), 64'(new_apb_prdata));
+      compare_prdata("apb_prdata at pclk");
       compare("apb_pready at pclk", 64'(old_apb_pready), 64'(new_apb_pready));
       compare("apb_pslverr at pclk", 64'(old_apb_pslverr), 64'(new_apb_pslverr));
-      if (old_apb_pready || new_apb_pready)
-        compare(apb_pwrite ? "apb_prdata as a write ends" : "apb_prdata as a read ends", 64'(old_apb_prdata),
-                64'(new_apb_prdata));
+      if (old_apb_pready || new_apb_pready) begin
+        compare_prdata(apb_pwrite ? "apb_prdata as a write ends" : "apb_prdata as a read ends");
+        if (old_apb_pready && answer_busy_set) busy_answers++;
+      end
     end
   end
 
@@ -683,7 +738,10 @@ module lockstep_tb;
     forever begin
       wait (churn_on);
       repeat (draw(apb_gap + 1)) @(posedge clk_core);
+      wait (!poll_due);
+      churn_busy = 1;
       if (churn_on) churn_access();
+      churn_busy = 0;
     end
   end
 
@@ -704,7 +762,7 @@ module lockstep_tb;
     if (!$value$plusargs("clear_lead=%d", clear_lead)) clear_lead = 7;
     forever begin
       @(posedge clk_core);
-      if (churn_on && run_wanted && u_reference.u_fit.busy && u_reference.u_fit.step == 5'd0
+      if (churn_on && run_wanted && !status_polls && u_reference.u_fit.busy && u_reference.u_fit.step == 5'd0
           && u_reference.u_fit.order == 4'd12 && chance(60)) begin
         delay = FIT_TAIL - clear_lead + int'(draw(17)) - 8;
         boundary = now + FIT_TAIL;
@@ -758,6 +816,73 @@ module lockstep_tb;
     if (u_reference.u_regfile.execute && u_reference.u_regfile.bus_write
         && u_reference.u_regfile.bus_address == 10'h002 && u_reference.u_regfile.bus_strobe[2])
       status_executed = now;
+    if (u_reference.u_regfile.execute && u_reference.u_regfile.bus_address == 10'h002) begin
+      if (!u_reference.u_regfile.bus_write) begin
+        status_reads++;
+        status_read_executed = now;
+        if (u_reference.u_sequencer.frame_start) begin
+          status_reads_at_start++;
+          note("release 1.4 executes a STATUS read in its frame-start cycle");
+        end
+      end else if (u_reference.u_sequencer.frame_start) begin
+        status_writes_at_start++;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // STATUS polled around a frame start
+  // ------------------------------------------------------------------
+
+  // Aim a STATUS read at release 1.4's next frame start, FIT_TAIL cycles
+  // after its last group of fits begins, or a cycle or two either side. The
+  // lead is corrected after each read that got the bus in time, from the
+  // cycle it executed in. RUN is not cleared near the boundary in such a run.
+  //
+  // The background traffic starts no access from the poll's request to its
+  // end. With a short gap it would otherwise keep the bus to itself, and an
+  // access left waiting behind the poll could write CTRL with a stale RUN
+  // after the stimulus has stopped.
+  int poll_offsets [8] = '{0, 0, -1, 0, 1, 0, -2, 2};
+  int poll_lead = 7;
+
+  initial begin
+    longint boundary;
+    longint executed;
+    bit on_time;
+    int offset;
+    int distance;
+    logic [31:0] ignored;
+    forever begin
+      @(posedge clk_core);
+      if (status_polls && churn_on && run_wanted && u_reference.u_fit.busy && u_reference.u_fit.step == 5'd0
+          && u_reference.u_fit.order == 4'd12) begin
+        boundary = now + FIT_TAIL;
+        offset = poll_offsets[polls % 8];
+        poll_due = 1;
+        wait (!churn_busy);
+        bus_take();
+        on_time = now <= boundary + offset - poll_lead;
+        while (now < boundary + offset - poll_lead) @(posedge clk_core);
+        status_read_executed = -1;
+        transfer(0, ADDR_STATUS, 32'd0, 4'h0, ignored);
+        executed = status_read_executed;
+        bus_give();
+        poll_due = 0;
+        polls++;
+
+        // measure against the frame start once it is past
+        while (now < boundary + 40) @(posedge clk_core);
+        if (executed >= 0 && old_frame_start >= boundary - 40) begin
+          distance = int'(executed - old_frame_start);
+          if (distance == 0) polls_at_start++;
+          note($sformatf("STATUS read %0d cycles from release 1.4's frame start", distance));
+          $display("cycle %0d: STATUS read %0d cycles from release 1.4's frame start, aimed at %0d", executed, distance,
+                   offset);
+          if (on_time && distance - offset >= -20 && distance - offset <= 20) poll_lead += distance - offset;
+        end
+      end
+    end
   end
 
   // ------------------------------------------------------------------
@@ -900,6 +1025,7 @@ module lockstep_tb;
     tiny_frames = $test$plusargs("tiny");
     with_resets = $test$plusargs("resets");
     saturate = $test$plusargs("saturate");
+    status_polls = $test$plusargs("status_polls");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     void'(draw(1));
 
@@ -912,10 +1038,11 @@ module lockstep_tb;
     retarget();
     for (int k = 0; k < 4; k++)
       for (int s = 0; s < 128; s++) due[k][s] = '0;
-    $display("lockstep seed %0d: %0d cycles, res_ready %s (duty %0d%%), %s frames%s%s, pclk phase %0.3f ns",
+    $display("lockstep seed %0d: %0d cycles, res_ready %s (duty %0d%%), %s frames%s%s%s, pclk phase %0.3f ns",
              seed, run_cycles, ready_mode, ready_duty, short_frames ? string'("short") : string'("normal"),
              with_resets ? string'(", core and APB resets") : string'(""),
-             saturate ? string'(", saturated frames") : string'(""), pclk_phase);
+             saturate ? string'(", saturated frames") : string'(""),
+             status_polls ? string'(", STATUS polled at frame starts") : string'(""), pclk_phase);
     $display("lockstep hits: gate rate %0d%%, latency up to %0d cycles, fixed hit every %0d cycles; APB gap up to %0d cycles",
              gate_rate, hit_spread, fixed_period, apb_gap);
 
@@ -987,6 +1114,9 @@ module lockstep_tb;
       mismatch("result count", $sformatf("%0d words of release 1.4 never sent by the new one", old_words.size()));
     if (frames_old != frames_new)
       mismatch("frame count", $sformatf("1.4 %0d, new %0d", frames_old, frames_new));
+    if (status_polls && status_reads_at_start == 0)
+      mismatch("STATUS polls", $sformatf("no STATUS read executed in a frame-start cycle of release 1.4 (%0d polls)",
+                                         polls));
     finish_run();
   end
 
