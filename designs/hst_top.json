@@ -69,7 +69,7 @@
       "+test=stall",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers",
+      "+test=registers +then=back_to_back",
       "+test=capture_reset",
       "+test=blank"
     ]

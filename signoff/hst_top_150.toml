@@ -85,9 +85,3 @@ reason = "scan flops are swapped in at the floorplan and stitched by location af
 # Activity for power
 [power]
 workload = "test=workload"
-
-# Coverage
-[[coverage.exclude]]
-module = "hst_fit"
-text = ["amplitude_raw[28] ? 24'd0"]
-reason = "the peak is the largest of the 512 filter outputs and the ambient the floor of their mean, so the amplitude before gain is never negative"

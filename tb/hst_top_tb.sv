@@ -9,6 +9,7 @@ module hst_top_tb;
 
   localparam real PCLK_PERIOD = 20.0;
   localparam real PCLK_PHASE = 3.913;
+  localparam real PCLK_LAG = 0.3;
   localparam int APB_TIMEOUT = 400;
   localparam int MAX_ERRORS = 25;
   localparam int RELEASE_SETTLE = 6;
@@ -113,14 +114,33 @@ module hst_top_tb;
     end
   end
 
+  // pclk runs free, or follows clk_core at a fixed lag while pclk_locked is
+  // set, so that every APB access lands in a known core cycle
+  logic pclk_free;
+  logic pclk_follow;
+  bit pclk_locked = 0;
+
   initial begin
-    pclk = 1'b0;
+    pclk_free = 1'b0;
     #(PCLK_PHASE);
     forever begin
       #(PCLK_PERIOD / 2.0);
-      if (clocks_on || pclk) pclk = ~pclk;
+      if (clocks_on || pclk_free) pclk_free = ~pclk_free;
     end
   end
+
+  initial pclk_follow = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (pclk_locked) begin
+      #(PCLK_LAG * period_ns);
+      pclk_follow = 1'b1;
+      #(period_ns / 2.0);
+      pclk_follow = 1'b0;
+    end
+  end
+
+  assign pclk = pclk_locked ? pclk_follow : pclk_free;
 
   // Watchdog
   always @(posedge clk_core) begin
@@ -286,9 +306,11 @@ module hst_top_tb;
         else if (!once_unsure && !regs.run && now - regs.run_cleared_at > 2)
           fail("frame started without RUN or ONCE");
         script = (scripts.size() > 0) ? scripts.pop_front() : null;
-        if (script != null && script.has_file) begin
-          acquiring.has_file = 1;
-          acquiring.file_words = script.file_words;
+        if (script != null) begin
+          if (script.has_file) begin
+            acquiring.has_file = 1;
+            acquiring.file_words = script.file_words;
+          end
         end
         if (traffic_retarget) retarget();
         $display("[%0d] frame %0d opens: WINDOW %0d GUARD %0d LATENCY %0d", now, acquiring.number,
@@ -319,7 +341,8 @@ module hst_top_tb;
 
   // Frame copy at the earliest readout start
   task automatic close_acquisition();
-    if (acquiring == null || phase != 3 || now != acquiring.drain_end + 1) return;
+    if (acquiring == null) return;
+    if (phase != 3 || now != acquiring.drain_end + 1) return;
     if (acquiring.number == racing_frame) begin
       acquiring.compute_either(racing_before, racing_after);
     end else begin
@@ -765,6 +788,25 @@ module hst_top_tb;
     wait_ready();
   endtask
 
+  // Both resets again, with test mode off and the hit and stream sources quiet
+  task automatic restart();
+    quiet();
+    ready_mode = READY_HIGH;
+    hit_after_reset = 0;
+    once_unsure = 0;
+    scripts.delete();
+    injected.delete();
+    wait (!request_pending);
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    cycles(3);
+    test_mode = 1'b0;
+    cycles(5);
+    #1.37 core_rst_n = 1'b1;
+    #11.1 presetn = 1'b1;
+    wait_ready();
+  endtask
+
   // Poll STATUS until READY, which the slices raise after their 256-cycle clear
   task automatic wait_ready();
     logic [31:0] status;
@@ -803,6 +845,18 @@ module hst_top_tb;
     while (frames_read < count && now < deadline) @(posedge clk_core);
     if (frames_read < count) fail($sformatf("only %0d of %0d frames reached readout", frames_read, count));
   endtask
+
+  // Words received of the oldest frame waiting for its results, -1 when there
+  // is none or, with a number given, it is another frame. Verilator may
+  // evaluate both sides of || and && in a loop condition, so a handle in a
+  // queue is tested here and not beside its use.
+  function automatic int oldest_received(int number = -1);
+    hst_frame f;
+    if (read_out.size() == 0) return -1;
+    f = read_out[0];
+    if (number >= 0 && f.number != number) return -1;
+    return f.received;
+  endfunction
 
   // Wait until no frame is running or waiting for its results
   task automatic wait_idle();
@@ -1250,7 +1304,7 @@ module hst_top_tb;
       repeat (3) random_write(0);
 
       // during the last fits, with the next frame about to start
-      while (frames_done <= n && !(read_out.size() > 0 && read_out[0].number == n && read_out[0].received >= 13))
+      while (frames_done <= n && oldest_received(n) < 13)
         @(posedge clk_core);
       if (n < frames - 1) random_write(0);
       $display("[%0d] config: frame %0d written at each stage", now, n);
@@ -1442,7 +1496,7 @@ module hst_top_tb;
           wait_read(1);
           cycles(300);
         end
-        default: while (read_out.size() == 0 || read_out[0].received < 5) @(posedge clk_core);
+        default: while (oldest_received() < 5) @(posedge clk_core);
       endcase
       $display("[%0d] core_reset: during %s", now, stages[stage]);
       #(delays[stage]) core_rst_n = 1'b0;
@@ -2145,6 +2199,58 @@ module hst_top_tb;
     end
   endtask
 
+  // Every tap at -1 over flat zones of 10 counts. The outputs are -70 inside
+  // and rise to -40 at both ends, so the peak lies at bin 0 with BLANK 0 and
+  // at bin 511 with BLANK 256, where it falls below the ambient. Zone 7 has a
+  // gain of 3 and zone 9 a hole at bins 400 to 406, whose output 0 at bin 403
+  // is the peak.
+  localparam int NEGATIVE_WINDOW = 1280;
+
+  task automatic negative_taps_setup();
+    set_timing(NEGATIVE_WINDOW, 4, 8);
+    write_reg(ADDR_TAPS, 32'hFFFF_FFFF);
+    write_reg(ADDR_TAPS + 12'h4, 32'hFFFF_FFFF);
+    write_reg(ADDR_TAPS + 12'h8, 32'h0);
+    write_reg(ADDR_THRESHOLD, 64);
+    for (int z = 0; z < ZONES; z++) begin
+      write_reg(ADDR_OFFSET + 12'(4 * z), 0);
+      write_reg(ADDR_GAIN + 12'(4 * z), (z == 7) ? 32'h300 : 32'h100);
+    end
+  endtask
+
+  // Whole word of one zone in the last frame, as worked out by hand
+  task automatic expect_word(int zone, bit valid, bit at_edge, int amplitude, int position);
+    logic [47:0] word = reported(zone);
+    logic [5:0] frame = 6'(finished[finished.size() - 1].number);
+    logic [47:0] expected = {4'(zone), valid, 1'b0, 1'b0, at_edge, 16'(amplitude), frame, 18'(position)};
+    if (word !== expected)
+      fail($sformatf("zone %0d: %s, expected %s", zone, word_text(word), word_text(expected)));
+  endtask
+
+  task automatic negative_taps_frame(int b);
+    hst_script s = blank_script(NEGATIVE_WINDOW);
+    for (int n = 0; n < FINE_BINS; n++) begin
+      put_counts(s, 0, n, 10);
+      put_counts(s, 7, n, 10);
+      put_counts(s, 9, n, (n >= 400 && n <= 406) ? 0 : 10);
+    end
+    write_reg(ADDR_BLANK, b);
+    one_frame(s);
+    $display("[%0d] blank: negative taps at BLANK %0d, %s", now, b, word_text(reported(0)));
+    if (TAPS != 7) return;
+
+    // BLANK 0: ambient floor(-35720 / 512) = -70; BLANK 256: floor(-17860 / 512) = -35
+    if (b == 0) begin
+      expect_word(0, 0, 1, 30, 0);
+      expect_word(7, 0, 1, 90, 0);
+      expect_word(9, 1, 0, 69, 256 * 403);
+    end else begin
+      expect_word(0, 0, 1, 0, 256 * 511);
+      expect_word(7, 0, 1, 0, 256 * 511);
+      expect_word(9, 0, 0, 34, 256 * 403);
+    end
+  endtask
+
   task automatic blank_random_write();
     int value;
     case ($urandom_range(5))
@@ -2407,7 +2513,7 @@ module hst_top_tb;
     near_far_script(s);
     scripts.push_back(s);
     write_reg(ADDR_CTRL, 32'h2);
-    while (!(read_out.size() > 0 && read_out[0].received >= 13)) @(posedge clk_core);
+    while (oldest_received() < 13) @(posedge clk_core);
     write_reg(ADDR_BLANK, NEAR_BLANK);
     wait_done(frames_done + 1);
     expect_near_far(0);
@@ -2467,9 +2573,7 @@ module hst_top_tb;
       wait_read(first_started + n + 1);
       cycles(40);
       blank_random_write();
-      while (frames_done <= first_done + n
-             && !(read_out.size() > 0 && read_out[0].number == first_started + n && read_out[0].received >= 13))
-        @(posedge clk_core);
+      while (frames_done <= first_done + n && oldest_received(first_started + n) < 13) @(posedge clk_core);
       if (n < 5) blank_random_write();
     end
     wait_done(first_done + 6);
@@ -2480,6 +2584,14 @@ module hst_top_tb;
     check_late_count();
     check_status_idle();
     traffic_edges = 0;
+    blank_end();
+
+    // negative taps, the peak of zone 0 above the ambient at BLANK 0 and below it at BLANK 256
+    blank_begin("negative taps at BLANK 0 and 256");
+    negative_taps_setup();
+    negative_taps_frame(0);
+    negative_taps_frame(256);
+    if (TAPS != 7) $display("[%0d] blank: the hand-worked words hold for 7 taps, checked against the model only", now);
     blank_end();
 
     // the model's case, which also checks the bench model against the file
@@ -2604,14 +2716,201 @@ module hst_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // STATUS.BUSY across frames that start back to back
+  // ------------------------------------------------------------------
+
+  localparam int BOUNDARY_BEFORE = 10;
+  localparam int BOUNDARY_AFTER = 5;
+  localparam int STATUS_SPACING = 12;
+
+  typedef struct {
+    longint start_cycle;
+    longint end_cycle;
+    logic [31:0] data;
+  } status_read_t;
+
+  int read_length;
+  int frame_period;
+  int boundary_offsets [int];
+
+  // Switch pclk over only while both sources are low
+  task automatic lock_pclk();
+    wait (!request_pending);
+    @(negedge pclk_free);
+    pclk_locked = 1;
+    $display("[%0d] back_to_back: pclk follows clk_core", now);
+  endtask
+
+  task automatic unlock_pclk();
+    wait (!request_pending);
+    forever begin
+      @(negedge pclk_follow);
+      if (!pclk_free) break;
+    end
+    pclk_locked = 0;
+    $display("[%0d] back_to_back: pclk runs free again", now);
+  endtask
+
+  // Read STATUS every STATUS_SPACING cycles from cycle first until a read
+  // starts after cycle last. A read issued straight after another waits for
+  // the old handshake to settle, so the spacing leaves room for that.
+  task automatic status_stream(longint first, longint last, bit busy, ref status_read_t reads [$]);
+    apb_result_t r;
+    logic [31:0] expected;
+    longint at = first;
+    do begin
+      while (now < at) @(posedge clk_core);
+      at += STATUS_SPACING;
+      apb_access(0, ADDR_STATUS, 0, 0, r);
+      expected = {14'b0, regs.sat_sticky, regs.late_sticky, 2'b0, 6'(frames_read), 6'b0, busy, 1'b1};
+      if (!r.done || r.error || r.rdata !== expected)
+        fail($sformatf("STATUS read from cycle %0d to %0d returned 0x%08h, pslverr %0d, expected 0x%08h",
+                       r.start_cycle, r.end_cycle, r.rdata, r.error, expected));
+      reads.push_back('{r.start_cycle, r.end_cycle, r.rdata});
+    end while (r.start_cycle <= last);
+  endtask
+
+  // Time the STATUS reads while idle: each must start on its cycle and take as long as the first
+  task automatic time_status_reads();
+    status_read_t reads [$];
+    status_stream(now + 4, now + 8 * STATUS_SPACING, 0, reads);
+    read_length = int'(reads[0].end_cycle - reads[0].start_cycle);
+    for (int i = 1; i < reads.size(); i++)
+      if (reads[i].start_cycle - reads[i - 1].start_cycle != STATUS_SPACING
+          || reads[i].end_cycle - reads[i].start_cycle != read_length)
+        fail($sformatf("STATUS read %0d on the locked pclk ran from cycle %0d to %0d, not %0d after the one before",
+                       i, reads[i].start_cycle, reads[i].end_cycle, STATUS_SPACING));
+    $display("[%0d] back_to_back: a STATUS read every %0d core cycles takes %0d of them", now, STATUS_SPACING,
+             read_length);
+  endtask
+
+  // Frames back to back under RUN, or under ONCE written in each readout. Each
+  // boundary gets a stream of STATUS reads that starts one cycle later than at
+  // the boundary before, so that over STATUS_SPACING boundaries every core
+  // cycle around the next S_0 is read.
+  task automatic back_to_back_case(bit once);
+    string label = once ? "pending ONCE" : "RUN";
+    int first = frames_started;
+    int frames = once ? STATUS_SPACING + 1 : STATUS_SPACING + 2;
+    int shift = 0;
+    int missing = 0;
+    longint previous = -1;
+    string counts = "";
+    boundary_offsets.delete();
+    $display("[%0d] back_to_back: %s, %0d frames", now, label, frames);
+    write_reg(ADDR_CTRL, once ? 32'h2 : 32'h1);
+
+    for (int n = 0; n < frames; n++) begin
+      longint opened, next_start, actual;
+      status_read_t reads [$];
+      string line = "";
+      wait_started(first + n + 1);
+      if (acquiring == null) begin
+        fail($sformatf("back_to_back: frame %0d not in acquisition", first + n));
+        return;
+      end
+      if (acquiring.number != first + n) begin
+        fail($sformatf("back_to_back: frame %0d in acquisition, expected %0d", acquiring.number, first + n));
+        return;
+      end
+      opened = acquiring.start[0];
+
+      // measure the period on the first pair of RUN frames
+      if (!once && n == 1) begin
+        frame_period = int'(opened - previous);
+        $display("[%0d] back_to_back: frames open every %0d cycles", now, frame_period);
+      end
+      previous = opened;
+
+      // stop after the last frame
+      if (n == frames - 1) begin
+        if (!once) write_reg(ADDR_CTRL, 32'h0);
+        break;
+      end
+      if (once) begin
+        wait_read(first + n + 1);
+        write_reg(ADDR_CTRL, 32'h2);
+      end
+      if (!once && n == 0) continue;
+
+      // read across the next frame start
+      next_start = opened + frame_period;
+      status_stream(next_start - BOUNDARY_BEFORE - read_length - STATUS_SPACING + shift, next_start + BOUNDARY_AFTER,
+                    1, reads);
+      wait_started(first + n + 2);
+      if (acquiring == null) begin
+        fail($sformatf("back_to_back: frame %0d did not open", first + n + 1));
+        return;
+      end
+      actual = acquiring.start[0];
+      if (actual != next_start)
+        $display("[%0d] back_to_back: frame %0d opened at cycle %0d, %0d from the period", now, first + n + 1,
+                 actual, actual - next_start);
+      foreach (reads[i]) begin
+        int offset = int'(reads[i].start_cycle - actual);
+        if (reads[i].end_cycle - reads[i].start_cycle != read_length)
+          fail($sformatf("STATUS read from cycle %0d took %0d cycles on the locked pclk, expected %0d",
+                         reads[i].start_cycle, reads[i].end_cycle - reads[i].start_cycle, read_length));
+        if (boundary_offsets.exists(offset)) boundary_offsets[offset]++;
+        else boundary_offsets[offset] = 1;
+        line = {line, $sformatf(" %0d:%0d", offset, reads[i].data[1])};
+      end
+      $display("[%0d] back_to_back: %s into frame %0d, reads started at S_0 offset:BUSY%s", now, label,
+               first + n + 1, line);
+      shift++;
+    end
+    wait_done(first + frames);
+
+    // every start from BOUNDARY_BEFORE + read_length ahead of S_0 to BOUNDARY_AFTER after it
+    for (int d = -BOUNDARY_BEFORE - read_length; d <= BOUNDARY_AFTER; d++) begin
+      if (!boundary_offsets.exists(d)) missing++;
+      counts = {counts, $sformatf(" %0d:%0d", d, boundary_offsets.exists(d) ? boundary_offsets[d] : 0)};
+    end
+    $display("[%0d] back_to_back: %s, reads per start offset%s", now, label, counts);
+    if (missing > 0)
+      fail($sformatf("back_to_back: %s left %0d start offsets without a STATUS read", label, missing));
+  endtask
+
+  task automatic test_back_to_back();
+    watchdog_limit = now + 100000;
+    set_timing(8, 0, 0);
+    ready_mode = READY_HIGH;
+    quiet();
+    lock_pclk();
+    time_status_reads();
+    frame_period = 0;
+    back_to_back_case(0);
+    if (frame_period <= 0) begin
+      fail("back_to_back: no frame period measured");
+      return;
+    end
+    wait_idle();
+    back_to_back_case(1);
+    wait_idle();
+    check_late_count();
+    check_status_idle();
+    unlock_pclk();
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
 
   bit started = 0;
+  string next_test;
+  bit handed_over = 0;
 
+  // A run may name a second test with +then=, which starts once the first has finished
   task automatic finish_run();
     if (read_out.size() != 0 || acquiring != null) fail("frames left without their results");
     $display("test %s: %0d frames reported, %0d errors", test_name, frames_done, errors);
+    if (next_test != "") begin
+      test_name = next_test;
+      next_test = "";
+      handed_over = 1;
+      return;
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -2619,6 +2918,7 @@ module hst_top_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("then=%s", next_test)) next_test = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     errors = 0;
@@ -2673,8 +2973,14 @@ module hst_top_tb;
     $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
 
     if (!(test_name inside {"workload", "vectors", "r1_sweep", "forward", "guard", "config", "stall", "core_reset",
-                            "apb_reset", "registers", "capture_reset", "blank"})) begin
+                            "apb_reset", "registers", "capture_reset", "blank", "back_to_back"})) begin
       fail($sformatf("unknown test %s", test_name));
+      next_test = "";
+      finish_run();
+    end
+    if (!(next_test inside {"", "back_to_back"}) || next_test == test_name) begin
+      fail($sformatf("unknown follow-up test %s", next_test));
+      next_test = "";
       finish_run();
     end
     if (test_name == "capture_reset") capture_power_up();
@@ -2775,6 +3081,21 @@ module hst_top_tb;
     wait (started);
     if (test_name == "blank") begin
       test_blank();
+      finish_run();
+    end
+  end
+
+  // Standalone, or after another test from a fresh power-up in functional mode
+  initial begin
+    wait (started);
+    if (next_test == "back_to_back") wait (handed_over);
+    if (test_name == "back_to_back") begin
+      if (handed_over) begin
+        $display("[%0d] test back_to_back follows", now);
+        watchdog_limit = now + 100000;
+        restart();
+      end
+      test_back_to_back();
       finish_run();
     end
   end
