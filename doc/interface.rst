@@ -318,16 +318,20 @@ Values written during a frame take effect as the last column says.
      - 0
      - Bit 0 ``RUN``: start frames back to back while set. Bit 1 ``ONCE``:
        writing 1 requests one frame, and a request written in the cycle of a
-       frame start asks for another frame. Reads as 0. Clearing ``RUN`` lets
-       the current frame finish. Takes effect at once.
+       frame start asks for another frame. Every frame start takes a pending
+       ``ONCE`` request. Reads as 0. Clearing ``RUN`` lets the current frame
+       finish. Takes effect at once.
    * - 0x008
      - ``STATUS``
      - RO, W1C
      - 0
      - Bit 0 ``READY``: all four slices have cleared their SRAMs. Bit 1
-       ``BUSY``: a frame is being acquired, read out or fitted. From release
-       2.0 it falls four cycles before the frame's last result enters the
-       buffer, in the cycle in which release 1.4 wrote it. Bits 13:8
+       ``BUSY``: a frame is being acquired, read out or fitted. It is also
+       high while the frame waits for the result buffer to empty, and in the
+       cycle of each frame start, so it stays high between frames that start
+       back to back. From release 2.0 it falls four cycles before the frame's
+       last result enters the buffer, in the cycle in which release 1.4
+       wrote it. Bits 13:8
        ``FRAME``: number of the next frame to be read out, modulo 64.
        Bit 16 ``LATE``: sticky, a hit was dropped. Bit 17 ``SAT``: sticky, a
        fitted result carried the saturated flag. Writing 1 clears a sticky bit. A
@@ -467,7 +471,7 @@ Choosing ``BLANK``:
 - The ambient leaves out the blanked bins but still divides by 512, so it is
   lower by ambient x ``BLANK`` / 512, and A higher by the same amount. A
   zone with no target reads valid once that share reaches ``THRESHOLD``:
-  with a flat background of 64 per output, from ``BLANK`` 120 at
+  with a flat background of 64 per output, from ``BLANK`` 121 at
   ``THRESHOLD`` 16. Raise ``THRESHOLD`` by the expected ambient x ``BLANK``
   / 512. ``BLANK`` is meant for the first bins of the zone, where the share
   is a few percent.
@@ -516,8 +520,10 @@ it never writes ``CTRL.ONCE`` twice before a frame starts.
        arrive after its last guard are dropped and counted.
    * - A frame requested while the previous frame's results are still being
        fitted
-     - The new frame starts only once the previous frame's last word is in
-       the buffer.
+     - The new frame starts in the cycle after the previous frame's last
+       result is decided, four cycles before that word enters the buffer (see
+       the specification, section Sequencer). The word is in the buffer
+       before the new frame's readout can start.
    * - ``LATE_COUNT`` cleared in a cycle with a dropped hit
      - The clear wins.
    * - A sticky ``STATUS`` bit set and cleared in one cycle
@@ -543,14 +549,19 @@ either can be asserted alone at any time.
        (``BLANK`` and its copies to 0). No result of the frame that the
        reset cut is sent, and the first frame after release is frame 0. ``res_valid``, ``tdc_gate`` and
        ``lt_strobe`` go low and ``lt_phase`` to 0. TDC hits are ignored and
-       not counted. After release each slice clears its SRAMs for 256 cycles
-       before ``READY`` is set.
+       not counted. After release each slice clears its SRAMs for 256 cycles.
+       ``READY`` is set at the 262nd rising ``clk_core`` edge after the
+       release, counting as the first the edge that samples ``core_rst_n``
+       high, and a ``STATUS`` read that the core executes after that edge
+       returns 1.
    * - ``core_rst_n`` and an APB access
      - The slave keeps a copy of the core reset in the ``pclk`` domain. It is
        set two ``pclk`` edges after ``core_rst_n`` falls and released four
        ``pclk`` edges after ``core_rst_n`` rises. An access whose access phase
        starts while the copy is set completes with ``apb_pslverr`` high, read
-       data 0 and no effect. An access that started before the copy was set
+       data 0 and no effect. The slave decides at the first ``pclk`` edge
+       that samples the access phase, on the copy's value in the cycle before
+       that edge. An access that started before the copy was set
        waits for the acknowledge. If the core reset came after the core
        executed it but before the slave saw the acknowledge, the core executes
        it again once its reset ends, so it takes effect once, on the register
@@ -559,7 +570,8 @@ either can be asserted alone at any time.
      - Only the APB slave's bus state returns to reset. A request already
        passed to the core is still executed once with the address, data and
        strobes it presented. The slave starts no new request until the
-       acknowledge of the old one has gone low.
+       acknowledge of the old one has gone low. Under ``presetn`` alone
+       ``apb_pready`` and ``apb_pslverr`` fall at the next ``pclk`` edge.
    * - First access after ``presetn`` ends
      - Served normally.
    * - First access after ``core_rst_n`` ends
@@ -569,8 +581,12 @@ either can be asserted alone at any time.
        ``READY`` shows the clearing.
 
 The core executes each APB access exactly once, or not at all when it ended
-with ``apb_pslverr``. An access whose completion is cut off by ``presetn`` is
-still executed, and its result is not reported.
+with ``apb_pslverr``. The slave passes an access to the core at the first
+``pclk`` edge that samples its access phase (``apb_psel`` and ``apb_penable``
+high) once the slave's own reset is released and no earlier request holds the
+handshake. An access that ``presetn`` cuts off after that edge is still
+executed, and its result is not reported. An access cut off before it is not
+executed.
 
 Ports before the first reset
 ----------------------------

@@ -34,6 +34,7 @@ From release 2.0 the fit unit gives the notice in that same cycle, five
 cycles before the word enters (section Zone select and pair maximum). At
 the start the sequencer copies ``WINDOW`` (W), ``GUARD`` (G) and
 ``LATENCY`` (L) and clears the ``HITS`` counters and the dropped-hit flags.
+The frame starts in cycle S_0 - 1.
 
 Sub-frame p opens its window in cycle S_p. ``tdc_gate`` is high in cycles S_p
 to S_p + W - 1, ``lt_strobe`` is high in cycle S_p alone, and ``lt_phase``
@@ -299,7 +300,9 @@ way, in the cycle in which release 1.4 wrote the saturated word; the zone's
 saturated flag is registered in step 0, before the earliest notice. With
 ``res_ready`` high, every frame therefore starts in the same cycle as in
 release 1.4, and so do ``tdc_gate``, ``lt_*``, the hit acceptance,
-``STATUS`` and the cycle at which each register write takes effect.
+``STATUS`` and the cycle at which each register write takes effect. The one
+exception is ``STATUS.BUSY`` in the cycle of a frame start, which reads 1
+from release 2.0 and read 0 in release 1.4.
 
 A readout starts only when the result buffer is empty. When the receiver
 holds ``res_ready`` low while the last words of a frame are in the buffer,
