@@ -572,14 +572,17 @@ legalize
 # Target of the top's registers: each slice's clock pin plus the midpoint of
 # its insertion delay, so that the top's registers fall in the middle of the
 # slices' own spread, less target_offset (ns). The sizing below reads the
-# placement's estimate, and on the routed, derated layout of 86119be the
-# top's registers came out 0.41 ns after that estimate at their latest
-# against 0.20 ns for the slices' sinks: flat timing read the top's
-# registers at 2.516 to 2.961 ns at slow and the slices' sinks at 2.351 to
-# 2.900 ns, a spread of 0.610 ns (at most 0.6). Moved 0.08 ns earlier, the
-# top's registers fall inside the slices' span with about 0.05 ns to spare
-# at either end.
-set target_offset 0.08
+# placement's estimate, which takes the trunk's long clock nets heavier
+# than extraction does (the four trunk nets of a1cd38d at 1.407 pF against
+# 1.082 pF). In that layout flat timing read the top's registers at 2.079
+# to 2.371 ns at slow, about 0.1 ns earlier than the tree stage's 2.210 to
+# 2.421 ns, and the slices' sinks at 2.147 to 2.689 ns, close to their
+# estimate, a spread of 0.610 ns (at most 0.6). The top's registers then
+# need 0.19 ns more to sit in the middle of the slices' span. A trim on the
+# clock wires at 0.77 of their capacitance, tried in the build of 6d54950,
+# drew the north segment out to three stages over 760 um at its second
+# sizing, and its classes then ended 0.27 ns early to 0.16 ns late.
+set target_offset -0.11
 proc slice_targets {} {
   global macro_clocks macro_clock_leads slow target_offset
   set targets {}
@@ -903,43 +906,12 @@ proc trim_classes {} {
   }
 }
 
-# Clock wires on the clock layers at a share of their estimated capacitance,
-# each direction's layers averaged as set_wire_rc -layers does
-proc clock_wire_cap {scale} {
-  global clock_layers
-  set tech [ord::get_db_tech]
-  foreach scene [sta::scenes] {
-    set figures {}
-    foreach name [split $clock_layers -] {
-      set layer [$tech findLayer $name]
-      dict lappend figures [$layer getDirection] \
-        [list [est::layer_resistance $layer $scene] [est::layer_capacitance $layer $scene]]
-    }
-    foreach direction {HORIZONTAL VERTICAL} command {est::set_h_wire_clk_rc_cmd est::set_v_wire_clk_rc_cmd} {
-      if {![dict exists $figures $direction]} {
-        error "no [string tolower $direction] layer among the clock layers $clock_layers"
-      }
-      set pairs [dict get $figures $direction]
-      $command $scene [mean [lmap pair $pairs {lindex $pair 0}]] \
-        [expr {$scale * [mean [lmap pair $pairs {lindex $pair 1}]]}]
-    }
-  }
-  estimate_parasitics -placement
-}
-
 # Size, trim, and size and trim again, since a trimmed class moves its
-# strip's ungated registers a little. The trunk's long nets extract lighter
-# than the estimate takes them, so the trim reads the clock wires at the
-# trunk's measured share of their capacitance.
-status "trees built"
-clock_wire_cap $trunk_wire_cap_scale
-status "trees built, clock wires at $trunk_wire_cap_scale of their capacitance"
+# strip's ungated registers a little
 size_segments
 trim_classes
 size_segments
 trim_classes
-status "segments placed, clock wires at $trunk_wire_cap_scale of their capacitance"
-clock_wire_cap 1.0
 
 # Keep the repairs off the nets built here
 status "segments placed"

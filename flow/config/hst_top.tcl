@@ -148,11 +148,6 @@ set segment_pitch 200
 # A segment is drawn out until its strip's registers lie this close (ns) to
 # their target
 set segment_tolerance 0.02
-# Trunk clock nets' wire capacitance against the estimate's. In the routed
-# top of a1cd38d the root, segment and tap nets extracted at 1.082 pF
-# against 1.407 pF estimated at the tree stage (0.63 to 0.89 net by net),
-# and the top's registers came out 0.2 ns earlier than the trim aimed.
-set trunk_wire_cap_scale 0.77
 # A class of clock gates spans at most this (um) along its strip
 set gate_class_span 600
 # Delay stages at most ahead of a class of clock gates that comes early at
