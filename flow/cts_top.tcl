@@ -830,70 +830,115 @@ proc undelay_class {buffer} {
   dict set class_delays $buffer [lrange $stages 1 end]
 }
 
-# Trim each gate class by the drive of its buffer, a weaker one for a class
-# whose registers come early, until the class lies within segment_tolerance
-# of its strip's ungated registers or a weaker drive takes it further away.
-# A class that comes late hangs from the tap's input instead, a buffer
-# earlier, and is trimmed again from the strongest drive. A class that is
-# still early at the weakest drive gets delay stages ahead of its buffer,
-# one at a time, up to class_delay_stages, and the last one comes out
-# again if it takes the class further away late. In the build of abc6548
-# the register file's read gate and three classes of its byte gates came
-# 0.07 to 0.21 ns early at the weakest drive; flat timing read the top's
-# registers from 2.072 ns against 2.174 ns for the slices' SRAMs, a spread
-# of 0.633 ns, and flat setup missed by 0.063 ns at 6.666 ns.
+# Positions of a class, from the earliest: hung from the tap's input at the
+# root buffer's drive, then from the tap's output at each drive from the
+# strongest to the weakest, then at the weakest with one delay stage more
+# at each step, up to class_delay_stages
 set earlier {}
+proc class_position {buffer} {
+  global earlier clock_buffers
+  if {[dict exists $earlier $buffer]} {
+    return 0
+  }
+  set index [lsearch $clock_buffers [[$buffer getMaster] getName]]
+  return [expr {[llength $clock_buffers] - $index + [llength [class_stages $buffer]]}]
+}
+proc last_class_position {} {
+  global clock_buffers class_delay_stages
+  return [expr {[llength $clock_buffers] + $class_delay_stages}]
+}
+
+# Move a class one position later or earlier
+proc class_later {buffer} {
+  global earlier clock_buffers class_buffers taps trunk_loads clock_root_buffer
+  if {[dict exists $earlier $buffer]} {
+    set strip [lindex [dict get $class_buffers $buffer] 0]
+    set input [$buffer findITerm A]
+    set loads [dict get $trunk_loads $strip]
+    set index [lsearch -exact $loads $input]
+    dict set trunk_loads $strip [lreplace $loads $index $index]
+    $input disconnect
+    $input connect [[[dict get $taps $strip] findITerm X] getNet]
+    $buffer swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    dict unset earlier $buffer
+    return
+  }
+  set index [lsearch $clock_buffers [[$buffer getMaster] getName]]
+  if {$index > 0} {
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $clock_buffers $index-1]]
+  } else {
+    delay_class $buffer
+  }
+}
+proc class_earlier {buffer} {
+  global earlier clock_buffers class_buffers taps trunk_loads clock_root_buffer
+  set index [lsearch $clock_buffers [[$buffer getMaster] getName]]
+  if {[llength [class_stages $buffer]] > 0} {
+    undelay_class $buffer
+  } elseif {$index < [llength $clock_buffers] - 1} {
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $clock_buffers $index+1]]
+  } else {
+    set strip [lindex [dict get $class_buffers $buffer] 0]
+    dict lappend trunk_loads $strip [$buffer findITerm A]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[[dict get $taps $strip] findITerm A] getNet]
+    $buffer swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    dict set earlier $buffer 1
+  }
+}
+
+# Trim each gate class a position at a time toward its strip's ungated
+# registers, until it lies within segment_tolerance of them. A class that
+# would step back to a position it had, or past the last one, settles on
+# the position where it lay closest. The positions carry over from one trim
+# to the next, so that a later trim can take back an earlier one. In the
+# build of abc6548 the register file's read gate and three classes of its
+# byte gates came 0.07 to 0.21 ns early at the weakest drive; flat timing
+# read the top's registers from 2.072 ns against 2.174 ns for the slices'
+# SRAMs, a spread of 0.633 ns. In the builds of 6d54950 and b543270 the
+# second sizing took the north segment from four stages to three, and the
+# trim, which could not take back its delay stages or a move to the tap's
+# input, left classes 0.32 ns early and 0.23 ns late.
 proc trim_classes {} {
-  global class_buffers clock_buffers clock_root_buffer segment_tolerance taps trunk_loads earlier \
-    class_delay_stages
-  set trimmed {}
-  set delayed {}
+  global segment_tolerance
+  set seen {}
   set done {}
-  set passes [expr {2 * [llength $clock_buffers] + $class_delay_stages + 2}]
-  for {set pass 0} {$pass <= $passes} {incr pass} {
+  set passes [expr {2 * [last_class_position] + 2}]
+  for {set pass 0} {$pass < $passes} {incr pass} {
     set changed 0
     dict for {buffer offset} [class_offsets] {
       if {[dict exists $done $buffer]} {
         continue
       }
-      if {[dict exists $delayed $buffer] && $offset > $segment_tolerance} {
-        if {abs([dict get $delayed $buffer]) < abs($offset)} {
-          undelay_class $buffer
-          incr changed
-        }
+      set position [class_position $buffer]
+      dict set seen $buffer $position $offset
+      if {abs($offset) <= $segment_tolerance} {
         dict set done $buffer 1
         continue
       }
-      if {[dict exists $trimmed $buffer] && $offset > $segment_tolerance} {
-        lassign [dict get $trimmed $buffer] last_master last_offset
-        if {abs($last_offset) < abs($offset)} {
-          $buffer swapMaster [[ord::get_db] findMaster $last_master]
-          dict set done $buffer 1
-          incr changed
-          continue
+      set next [expr {$offset < 0 ? $position + 1 : $position - 1}]
+      if {$next < 0 || $next > [last_class_position] || [dict exists $seen $buffer $next]} {
+        set best [lindex [lsort -real -index 1 [lmap {place miss} [dict get $seen $buffer] {
+          list $place [expr {abs($miss)}]
+        }]] 0 0]
+        while {[class_position $buffer] < $best} {
+          class_later $buffer
         }
-      }
-      set index [lsearch $clock_buffers [[$buffer getMaster] getName]]
-      if {$offset < -$segment_tolerance && $index > 0} {
-        dict set trimmed $buffer [list [[$buffer getMaster] getName] $offset]
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $clock_buffers $index-1]]
-        incr changed
-      } elseif {$offset < -$segment_tolerance && [llength [class_stages $buffer]] < $class_delay_stages} {
-        dict set delayed $buffer $offset
-        delay_class $buffer
-        incr changed
-      } elseif {$offset > $segment_tolerance && ![dict exists $earlier $buffer]} {
-        set strip [lindex [dict get $class_buffers $buffer] 0]
-        dict lappend trunk_loads $strip [$buffer findITerm A]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [[[dict get $taps $strip] findITerm A] getNet]
-        $buffer swapMaster [[ord::get_db] findMaster $clock_root_buffer]
-        dict set earlier $buffer 1
-        dict unset trimmed $buffer
-        incr changed
-      } else {
+        while {[class_position $buffer] > $best} {
+          class_earlier $buffer
+        }
         dict set done $buffer 1
+        if {$best != $position} {
+          incr changed
+        }
+        continue
       }
+      if {$next > $position} {
+        class_later $buffer
+      } else {
+        class_earlier $buffer
+      }
+      incr changed
     }
     if {$changed == 0} {
       break
@@ -901,17 +946,18 @@ proc trim_classes {} {
     estimate_parasitics -placement
   }
   dict for {buffer offset} [class_offsets] {
-    progress [format "%s: %s, %d delay stages, registers %+.3f ns off the ungated ones" [$buffer getName] \
-      [[$buffer getMaster] getName] [llength [class_stages $buffer]] $offset]
+    progress [format "%s: %s, position %d, %d delay stages, registers %+.3f ns off the ungated ones" \
+      [$buffer getName] [[$buffer getMaster] getName] [class_position $buffer] \
+      [llength [class_stages $buffer]] $offset]
   }
 }
 
-# Size, trim, and size and trim again, since a trimmed class moves its
-# strip's ungated registers a little
-size_segments
-trim_classes
-size_segments
-trim_classes
+# Size and trim three times, since a trimmed class moves its strip's
+# ungated registers, and a sized segment the classes
+foreach round {1 2 3} {
+  size_segments
+  trim_classes
+}
 
 # Keep the repairs off the nets built here
 status "segments placed"
