@@ -152,37 +152,98 @@ set changes [string trim [read $channel]]
 close $channel
 set report [open $out/clock_eco.rpt a]
 
-# Take the pairs out and route the joined nets again
+# Take the pairs out, split the own clock nets over the fanout limit, and
+# route the changed nets again
 set_routing_layers -signal Metal2-$route_top_layer -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {[dict size $changes] > 0} {
-  global_route -start_incremental
-  set joined {}
-  dict for {strip trio} $changes {
-    lassign [lmap name $trio {$block findInst $name}] ahead far behind
-    set source [[$ahead findITerm A] getNet]
-    set input [$behind findITerm A]
-    set gone [list [[$ahead findITerm X] getNet] [[$far findITerm X] getNet]]
-    $input disconnect
-    foreach inst [list $ahead $far] {
-      foreach iterm [$inst getITerms] {
-        $iterm disconnect
-      }
-      odb::dbInst_destroy $inst
+global_route -start_incremental
+set changed_nets {}
+dict for {strip trio} $changes {
+  lassign [lmap name $trio {$block findInst $name}] ahead far behind
+  set source [[$ahead findITerm A] getNet]
+  set input [$behind findITerm A]
+  set gone [list [[$ahead findITerm X] getNet] [[$far findITerm X] getNet]]
+  $input disconnect
+  foreach inst [list $ahead $far] {
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
     }
-    foreach net $gone {
-      odb::dbNet_destroy $net
-    }
-    $input connect $source
-    if {[$source getWire] ne "NULL"} {
-      odb::dbWire_destroy [$source getWire]
-    }
-    lappend joined [$source getName]
+    odb::dbInst_destroy $inst
   }
-  global_route -end_incremental -allow_congestion
-  progress "routed [join $joined {, }] again"
+  foreach net $gone {
+    odb::dbNet_destroy $net
+  }
+  $input connect $source
+  lappend changed_nets $source
+}
+
+# A tap with every class of its strip hung on its output drives more loads
+# than the fanout limit: the north tap of 6b2a11a drove the strip's tree and
+# nine classes. A twin of the driver beside it, on the same input, takes the
+# eastern half of the loads. Antenna diodes stay where they are.
+set twins {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_cell} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x]
+    }
+  }
+  if {[llength $loads] <= $clock_cluster_size} {
+    continue
+  }
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  set input [[$inst findITerm A] getNet]
+  [$twin findITerm A] connect $input
+  set output [odb::dbNet_create $block [$inst getName]_twin_net]
+  $output setSigType CLOCK
+  [$twin findITerm X] connect $output
+  set loads [lsort -real -index 1 $loads]
+  foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $output
+  }
+  lappend twins $twin
+  lappend changed_nets $net $input $output
+  puts $report [format "split  %s: %d loads, %d on the twin %s" [$net getName] [llength $loads] \
+    [expr {[llength $loads] - [llength $loads] / 2}] [$twin getName]]
+}
+
+# Legalize the twins alone, every other cell held where it is
+if {[llength $twins] > 0} {
+  global_connect
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $twins} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+foreach net [lsort -unique $changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+if {[llength $changed_nets] > 0} {
+  progress "routed [join [lsort -unique [lmap net $changed_nets {$net getName}]] {, }] again"
   detailed_route -output_drc $out/clock_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
   # Diodes on any net that the new wires break
