@@ -610,3 +610,111 @@ buffers that the 0.15 ns margin put on those inputs; in ``shift`` and
 ``capture`` the APB crossing into ``u_regfile.read_data`` is worst
 (+0.300 ns against the 6.666 ns bound). Hold is worst on shift hops from
 the result buffer into lane 3's input flops (+0.016 ns at fast).
+
+Top rebuilt with the BUSY change
+--------------------------------
+
+The sequencer now holds ``STATUS.BUSY`` high in the frame-start cycle
+(``1f19f53``), so the top was laid out again from its RTL. The build folder
+started empty on a new machine; the slice, rebuilt from synthesis, came out
+byte for byte as before (``final.odb`` md5 ``397ddea2``), and ``hst_slice``
+and ``hst_slice_150`` gave ``SIGNOFF PASS`` on it with the figures of the
+build of ``a1cd38d``. The top synthesizes to 21,265 cells (21,276 before).
+
+Four tops were built from that slice, each from the tree stage or earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Tree stage (placement estimate, slow)
+     - Result
+   * - ``6d54950``
+     - placement's and the tree's repairs leave ``sg13g2_buf_1`` out; the
+       segment sizing and class trim read the clock wires at 0.77 of their
+       capacitance
+     - second sizing took the north segment from 4 stages to 3 drawn out
+       by 760 um; classes 0.27 ns early to 0.16 ns late; north registers
+       2.151 to 2.717 ns on the plain estimate
+     - stopped in detailed routing
+   * - ``b543270``
+     - plain estimate again, ``target_offset`` -0.11 ns
+     - the same second sizing (3 stages, 828 um); classes 0.32 ns early to
+       0.23 ns late, since the trim could not take back a delay stage or
+       a move to the tap's input
+     - stopped at the tree stage
+   * - ``6b2a11a``
+     - a reversible class trim over three rounds of sizing and trimming
+     - classes within -0.04 to +0.18 ns; top registers 2.384 to
+       2.691 ns
+     - routed; flat spread 0.770 ns, hold -0.022 ns at fast
+   * - ``0bffb75`` and the last commit of this section
+     - a clock ECO stage on the routed top of ``6b2a11a``
+     - as ``6b2a11a``
+     - flat timing passes at both periods, ``SIGNOFF PASS`` at both grades
+
+No ``sg13g2_buf_1`` is left in the placed or the routed top, and the
+electrical group passes at both grades; ``copy_taps[31]`` is driven by a
+larger buffer.
+
+The routed top of ``6b2a11a`` moved against the tree stage's estimate the
+other way from the layout of ``a1cd38d``. Read at slow on the extraction
+(the pin's arrival midway between early and late, as the trim reads it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Tree stage
+     - Routed
+   * - ``clock_north_segment_1/X``
+     - 0.561 ns
+     - 0.655 ns
+   * - ``clock_north/X`` (the tap)
+     - 1.299 ns
+     - 1.352 ns
+   * - north registers, mean
+     - 2.510 ns
+     - 2.623 ns
+   * - ``clock_south/X``
+     - 1.996 ns
+     - 1.936 ns
+   * - south registers, mean
+     - 2.496 ns
+     - 2.441 ns
+   * - slices' clock pins
+     - 0.728 ns
+     - 0.619 to 0.632 ns
+
+The root net to the north segment came out 0.094 ns slower than estimated
+here and 0.107 ns faster in ``a1cd38d``, and the slices' feeds, on twice
+the spacing, 0.10 ns faster. Flat timing at 7.272 ns read the top's
+registers at 2.532 to 2.931 ns against 2.161 to 2.687 ns for the slices'
+sinks, a spread of 0.770 ns, and ``scan_in[9]`` missed hold by 0.022 ns at
+fast into a gain register behind the late registers. No setting of the tree
+stage's target can allow for a drift that changes its sign from one layout
+to the next, so the segments are now trimmed after detailed routing, on the
+extraction (``flow/clock_eco.tcl``).
+
+The clock ECO stage measures in one session and applies the plan in a
+second, since extraction drops the router's patches from the database. It
+takes out the pair of stages around a segment's farthest stage where that
+brings the strip's registers closer to the slices' pins plus the middle of
+their views' insertion delay; the stage behind the pair stands where the
+first of the pair stood, so the joined net keeps the removed net's path.
+On the routed top of ``6b2a11a``::
+
+    target slow  2.291 ns: slice pins plus 1.664 ns, the middle of the view's 1.419 to 1.909 ns
+    strip  north registers at 2.623 ns, +0.332 ns off the target, 4 stages, take out clock_north_segment_2 and clock_north_segment_3, 0.316 ns, to +0.016 ns off
+    strip  south registers at 2.441 ns, +0.150 ns off the target, 12 stages, take out clock_south_segment_5 and clock_south_segment_6, 0.232 ns, to -0.082 ns off
+    split  clock_north_net: 10 loads, 5 on the twin clock_north_twin
+    antenna nets      0
+    route markers     0
+
+The first sign-off of the ECO's layout (``0bffb75``) failed the electrical
+group on the fanout of ``clock_north/X``, 10 against 8: the reversible trim
+had left all nine north classes on the tap's output. The stage now also
+splits any of the top's own clock nets over the fanout limit between its
+driver and a twin beside it. With the split the north registers came about
+0.13 ns earlier than the plan predicted, still inside the slices' span.
