@@ -480,9 +480,10 @@ flops were read the same way, which gave rows D9 to D14.
        still a miss, and the release needs SIGNOFF PASS on all four
        configurations.
      - ``signoff lock``; the release runs of the four configurations
-     - open: ``signoff lock`` passes (``1b12ce7``); ``hst_slice`` and
-       ``hst_slice_150`` pass their release runs on the layouts of
-       ``a1cd38d``, and the tops' release runs are not run
+     - open: ``signoff lock`` passes; ``hst_slice`` and ``hst_slice_150``
+       pass their release runs on the slice of ``a1cd38d``, and all four
+       configurations give ``SIGNOFF PASS`` on the layouts of ``b0579c1``;
+       the tops' release runs are not run
    * - G2
      - The known failing classes were taken from release 1.3, but the
        sources are release 1.4's, whose worst path lies in a peak lane
@@ -506,9 +507,12 @@ flops were read the same way, which gave rows D9 to D14.
      - open: 0.686 ns at slow on the layout of ``f143106``, with bank 2's
        SRAM fed 0.462 ns ahead against 0.30; early feeds are now drawn out
        by buffer stages (``7794cfc``), and the SRAMs arrive at 2.147 ns
-       and later. 0.518 ns on the top of ``f449293`` and 0.610 ns on the
-       top of ``a1cd38d``, whose own registers came out 0.13 ns earlier
-       than the tree stage's estimate (``grade150_builds.rst``)
+       and later. 0.518 ns on the top of ``f449293``, 0.610 ns on the
+       top of ``a1cd38d`` and 0.770 ns on the routed top of ``6b2a11a``,
+       whose clock moved against the tree stage's estimate in opposite
+       directions; 0.532 ns on the top of ``b0579c1``, whose segments the
+       clock ECO stage trims on the extraction (``grade150_builds.rst``,
+       "Top rebuilt with the BUSY change"); open until the release run
    * - G4
      - At 47.8% the slice leaves no room for the grade's cells under the
        48% floorplan rule if its outline is also held.
@@ -560,8 +564,8 @@ flops were read the same way, which gave rows D9 to D14.
        (``2390afc``, record "150 MHz grade: first builds of release 2.0").
      - the top's global route and sign-off slack at 6.666 ns; flat timing
        of release 2.0
-     - met on the layout of ``f143106`` (``hst_top_150`` setup +0.221 ns);
-       open until the release run
+     - met on the layout of ``b0579c1`` (``hst_top_150`` setup +0.183 ns,
+       flat +0.114 ns at 6.666 ns); open until the release run
    * - D3
      - The APB crossing into ``u_regfile.read_data`` was named in the
        request but not in the specification's changes, and a core-side
@@ -570,7 +574,8 @@ flops were read the same way, which gave rows D9 to D14.
      - No read cycle is added. The path is to meet the bound by its
        structure and placement.
      - the slack groups of ``hst_top_150`` in ``shift`` and ``capture``
-     - met on the layout of ``f143106``; open until the release run
+     - met on the layouts of ``f143106`` and ``b0579c1``; open until the
+       release run
    * - D4
      - The crossing bound was written as one core period, but
        ``clk_core`` is 40 ns in ``shift`` and ``capture``.
@@ -617,7 +622,7 @@ flops were read the same way, which gave rows D9 to D14.
        closed by any added result latency while the readout start waits
        for an empty buffer. It is stated in the specification, and the
        acquisition ports are exact only with ``res_ready`` high.
-     - ``make lockstep-check``: five runs pass, the three stalled runs are
+     - ``make lockstep-check``: six runs pass, the three stalled runs are
        listed misses
      - open: listed miss
    * - D9
@@ -679,5 +684,5 @@ flops were read the same way, which gave rows D9 to D14.
        route for overflow.
      - hold in the top's sign-off and in flat timing; the global route's
        overflow
-     - met on the layout of ``f143106`` (hold +0.057 ns in sign-off and
-       +0.066 ns flat); open until the release run
+     - met on the layout of ``b0579c1`` (hold +0.039 ns in sign-off and
+       +0.037 ns flat); open until the release run

@@ -718,3 +718,45 @@ had left all nine north classes on the tap's output. The stage now also
 splits any of the top's own clock nets over the fanout limit between its
 driver and a twin beside it. With the split the north registers came about
 0.13 ns earlier than the plan predicted, still inside the slices' span.
+
+Sign-off of the layouts of ``b0579c1`` (``signoff run --record``, from the
+project's folder on the same build), and the own checks there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup
+     - Hold
+     - Power
+   * - ``hst_slice``
+     - ``SIGNOFF PASS`` (29 passed)
+     - +0.734 ns
+     - +0.033 ns
+     - 19.788 mW
+   * - ``hst_slice_150``
+     - ``SIGNOFF PASS`` (29 passed)
+     - +0.128 ns
+     - +0.033 ns
+     - 21.476 mW
+   * - ``hst_top``
+     - ``SIGNOFF PASS`` (30 passed)
+     - +0.789 ns
+     - +0.039 ns
+     - 113.14 mW
+   * - ``hst_top_150``
+     - ``SIGNOFF PASS`` (30 passed)
+     - +0.183 ns
+     - +0.039 ns
+     - 115.65 mW
+
+Flat timing passes at both periods (spread 0.532 ns at slow and 0.279 ns
+at fast, setup +0.720 ns at 7.272 ns and +0.114 ns at 6.666 ns, hold
++0.037 ns) and catches its planted clock delay. The rule check, the
+reserved lines in both layouts and abstracts, the floorplan check, scan
+shift on the routed netlists (``clk_core`` chains 1,013 to 1,015 flops) and
+the four-state runs pass, each catching its planted fault. ``make views``
+passes: 84 of 84 port-group figures agree within 1 ps at each grade. The
+``--release`` runs, ``make path-report`` and a clean checkout of ``b0579c1``
+were not run.

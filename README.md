@@ -49,9 +49,9 @@ since 1.0.
 | Top cells | 11,000 planned, 22,000 limit | 19,370 synthesized (19,374 at `ee153f0`, broken down by unit in the specification's Sizes section) | top sign-off, size | `56364ef`, `signoff_56364ef.rst` | within limit, 76% over plan |
 | Throughput | 1,000 hits per 1,000 cycles on the worst lane | 1,000 with the TDC gate open; 505 over the whole frame period | bench `test=workload`, both sign-off runs | `56364ef`, `signoff_56364ef.rst` | met |
 | Frame report time | at most 1,200 cycles | 1,160 | bench `test=workload` | `56364ef`, `signoff_56364ef.rst` | met |
-| Bench from random starts | every run passes | 120 of 120 runs, Verilator seeds 1 to 8 | `make bench-seeds-check` | `16791fe`, `mutants.rst` | met |
+| Bench from random starts | every run passes | 128 of 128 runs, Verilator seeds 1 to 8 | `make bench-seeds-check` | `6cdbb01` (`grade150_builds.rst`, "Top rebuilt with the BUSY change") | met |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels; survivors listed with reasons | sign-off mutants | `56364ef`, `signoff_56364ef.rst`; survivors at `16791fe`, `mutants.rst` | met |
-| Coverage | 90% of lines and branches | 100% at both levels, one unreachable arm excluded | sign-off coverage | `56364ef`, `signoff_56364ef.rst` | met |
+| Coverage | 90% of lines and branches | 100% at both levels; the top 592 of 592 lines and 232 of 232 branches at both grades with nothing excluded (release 1.3 excluded the fit's negative-amplitude arm, which blanking makes reachable) | sign-off coverage | top at `6cdbb01` (`grade150_builds.rst`, "Top rebuilt with the BUSY change"); slice `56364ef`, `signoff_56364ef.rst` | met |
 | Slice outline | 1,035,000 to 1,055,000 um2 | 896.16 x 1169.28 um, 1,047,858 um2 | slice sign-off, goals | `56364ef`, `signoff_56364ef.rst` | met |
 | Slice utilization, routed | 48% | 47.8%; bands S 16.3%, C 56.4%, N 36.9% | floorplan check | `56364ef`, `signoff_56364ef.rst` (47.8%); the bands from the check of `86119be`, in no record | met |
 | Slice setup and hold | 0 ns in every mode | setup +0.328 ns, hold +0.062 ns | slice sign-off | `56364ef`, `signoff_56364ef.rst` | met |
@@ -107,7 +107,7 @@ Closed:
 - The specification, interface, model and bench of release 1.4's blanking (`eco/blanking.patch`): the
   patched bench's 16 runs, its coverage and its mutants pass in sign-off. Review rows B1 to B5, C1 to
   C5, E1 and E4 are closed.
-- The model with its R1 sweep, the top bench (eleven runs), the slice bench, mutants and coverage in CI,
+- The model with its R1 sweep, the top bench (twelve runs, `back_to_back` after `registers` in one of them), the slice bench, mutants and coverage in CI,
   and constraints for `func`, `shift` and `capture`.
 - The RTL of release 1.3, frozen at `7ad9a86`. A change needs a reason from a report, the review table or
   a failing test (three since freeze, listed in `runs/history.rst`).
@@ -118,49 +118,52 @@ Closed:
 Open:
 - Release 2.0, the 150 MHz grade, is not released yet. The figures above are those of releases 1.3
   and 1.4. What stands (records `grade150_trial.rst` and `grade150_builds.rst`):
-  - The sources hold the blanking change, the locked bench and limits, and the four configurations;
+  - The sources hold the blanking change, the locked limits, the bench and the four configurations;
     `signoff lock` passes, and the bench passes at both periods with a frame report time of 1,165
-    cycles (1,160 in release 1.4). `make ci` passed at `02392cd`; after it the lanes' input flops
-    changed (`93245ea`), and their benches, lockstep test, mutants, mutant proof and four-state run passed.
-  - The fit unit's select step, the lanes' registered pair maxima and the lanes' input flops beside
-    the slices' pins bring the top to 21,276 cells against the ceiling of 22,000.
-  - The lockstep test against release 1.4 (`make lockstep-check`) passes with `res_ready` high and under
-    random stalls. Its three runs in which the receiver stalls just after a frame's last word are
-    listed misses: the readout start waits for an empty buffer, so the added result latency moves the
-    next frames there (review rows D8 and D10), which no added latency can avoid.
-  - The top now routes inside release 1.4's outline (3,695.52 x 1,490.58 um): the lanes take the
-    slices' `ro_*` into input flops, and the top routes Metal3 to Metal5 at the slice's adjustments.
-  - The clean-checkout `make signoff` of `f143106` gave `SIGNOFF PASS` on `hst_slice`,
-    `hst_slice_150`, `hst_top` and `hst_top_150` (top setup +0.827 ns at 7.272 ns and +0.221 ns at
-    6.666 ns, hold +0.057 ns, 113.01 and 115.57 mW), and its `make views` passed (84 of 84 figures at
-    each grade). Three own checks failed on that layout (routed four-state run, flat spread 0.686 ns,
-    slice rule check), and their causes went into the sources.
-  - The top's clock-gate classes are now cut by span and trimmed with delay stages (`abc6548`,
-    `4c6c61b`), hold is repaired at global route with 0.15 ns of margin (`f449293`), and the repairs
-    time the resets for hold as the test modes do (`a1cd38d`).
-  - The clean-checkout `make signoff` of `a1cd38d` (record `grade150_builds.rst`, "Clean build of
-    a1cd38d") gives `SIGNOFF PASS` on `hst_slice` and `hst_slice_150`, and both pass `--release`
-    (slice setup +0.734 and +0.128 ns, hold +0.033 ns, 19.788 and 21.476 mW). `hst_top` and
-    `hst_top_150` fail the electrical group on one pin, a `sg13g2_buf_1` from placement's repair that
-    drives `copy_taps[31]` to two slices at 303.9 fF against 300 fF. Their slack groups pass in every
-    mode (top setup +0.835 ns at 7.272 ns and +0.229 ns at 6.666 ns, hold +0.016 ns).
-  - On the same layouts every own check passes except flat timing, whose spread is 0.610 ns at slow
-    (2.079 to 2.689 ns). The top of `f449293` passed it at 0.518 ns, but failed removal from
-    `core_rst_n` in the test modes. The top's routed registers come out about 0.2 ns earlier than
-    the tree stage's placement estimate, which reads the clock trunk's long nets 11% to 37% heavier
-    than extraction does. The next change matches the clock estimate to extraction, or trims on the
-    global route's estimate.
-  - `make views` passed on the layouts of `a1cd38d` (84 of 84 figures at each grade). No
-    `--release` run of a top and no integration figure of 2.0 exists yet.
+    cycles (1,160 in release 1.4).
+  - `STATUS.BUSY` is high in the cycle of each frame start, so it stays high between frames that
+    start back to back (`1f19f53`). The bench's `back_to_back` test reads STATUS in every core
+    cycle around such starts, with `RUN` and with a pending `ONCE`, and fails on the previous
+    sequencer. The lockstep test expects that one corrected value against release 1.4.
+  - The top synthesizes to 21,261 cells in sign-off's count, against the ceiling of 22,000.
+  - The lockstep test against release 1.4 (`make lockstep-check`) passes with `res_ready` high, under
+    random stalls and in its STATUS polling run. Its three runs in which the receiver stalls just
+    after a frame's last word are listed misses: the readout start waits for an empty buffer, so the
+    added result latency moves the next frames there (review rows D8 and D10), which no added
+    latency can avoid.
+  - The layouts of record are the slice of `a1cd38d` (byte for byte the same from every build since)
+    and the top of `b0579c1`, built from synthesis in a build folder that started empty: the tree
+    stage on its placement estimate, then the clock ECO stage on the extracted routed top, which
+    took out two stage pairs of the delay segments and split the north tap's net (record
+    `grade150_builds.rst`, "Top rebuilt with the BUSY change"). The top's stages up to routing ran
+    at `6b2a11a`, whose flow files up to routing are those of `b0579c1`; no clean checkout of
+    `b0579c1` was built. On these layouts:
+    - `SIGNOFF PASS` on `hst_slice` (+0.734 ns, hold +0.033 ns, 19.788 mW) and `hst_slice_150`
+      (+0.128 ns, 21.476 mW), and on `hst_top` (+0.789 ns, hold +0.039 ns, 113.14 mW) and `hst_top_150` (+0.183 ns, 115.65 mW);
+    - flat timing passes at both periods: spread 0.532 ns at slow (2.156 to 2.688 ns, the top's
+      registers 2.248 to 2.470 ns) and 0.279 ns at fast, setup +0.720 ns at 7.272 ns and +0.114 ns
+      at 6.666 ns, hold +0.037 ns;
+    - the rule check (clock above the leaf level on Metal4 and Metal5: top 95.2%, slice 96.1%),
+      reserved lines, floorplan (slice 47.6%), scan shift (`clk_core` chains 1,013 to 1,015 flops)
+      and the four-state runs on the routed netlists pass, each catching its planted fault;
+    - `make views` passes (84 of 84 port-group figures agree within 1 ps at each grade, and its
+      planted corner, lines and reference faults are caught at 150 MHz).
+  - Not run on these layouts: the `--release` runs of all four configurations, `make path-report`
+    and the integration figures of 2.0, so release 2.0 is not released.
   - The surviving blanking mutant is proved equivalent at the fit unit's outputs (`make mutant-proof`).
 
 Known weaknesses (records in `runs/`):
 - The lockstep test runs at 7.272 ns with one fixed `pclk` phase a run, two-state, with scan off. At
   6.666 ns three core periods nearly equal one `pclk` period of the locked bench, so its 150 MHz runs
   sweep few phases of the crossing, while its 137.5 MHz runs still sweep them.
-- The lockstep test keeps release 1.4's `hst_fit.sv` and `hst_peak_lane.sv` in `tests/lockstep/release14/`,
-  written from the release's commit by `lockstep.py --write-reference` with a checksum of every file, so
-  those two files repeat most of the RTL's lines by design.
+- The lockstep test keeps release 1.4's `hst_fit.sv`, `hst_peak_lane.sv` and `hst_sequencer.sv` in
+  `tests/lockstep/release14/`, written from the release's commit by `lockstep.py --write-reference` with a
+  checksum of every file, so those files repeat most of the RTL's lines by design.
+- The clock ECO stage (`flow/clock_eco.tcl`) can only take delay out, a pair of segment stages at a time
+  (0.23 and 0.32 ns in the layout of record), and plans before it splits a net over the fanout limit,
+  whose lighter loads moved the north strip a further 0.13 ns early there. A strip that routes early
+  has no remedy after routing. The tree stage's estimate moved against the routed clock by -0.2 ns in
+  one layout and +0.1 ns in the next.
 - The view check's planted faults run at the 150 MHz grade only, and the typical-corner SDC views
   are still not compared with the sign-off SDC.
 - Flat timing grounds the coupling of the 12 nets that join two slice ports (`top_rebuild.rst`).
