@@ -612,3 +612,14 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 
      - 
      - ``grade150_builds.rst``
+   * - release 2.0 top with the BUSY change and the clock ECO
+     - ``b0579c1`` (stages to routing at ``6b2a11a``), slice of ``a1cd38d``
+     - top
+     - sign-off at both grades
+     - +0.183 at 6.666 ns, +0.789 at 7.272 ns (sign-off)
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 541,080
+     - ``grade150_builds.rst``, "Top rebuilt with the BUSY change"
