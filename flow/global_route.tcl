@@ -19,8 +19,11 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # Put an antenna cell beside each input of the hardened blocks and beside each
-# gate that they drive, since their abstracts carry no antenna values for the
-# checker and the repair to weigh
+# gate that they drive. The checker and the repair see neither the wire and
+# gates inside a block nor its abstract's antenna values in full: an SRAM's own
+# wire takes up to 41% of the limit, which the repair's margin does not cover.
+# Inputs tied to a constant get none, since each has a tie cell of its own
+# beside the pin.
 set antenna_master [[ord::get_db] findMaster $antenna_cell]
 foreach mterm [$antenna_master getMTerms] {
   if {[$mterm getSigType] eq "SIGNAL"} {
@@ -34,6 +37,14 @@ proc add_antenna {net x y} {
   $inst setPlacementStatus PLACED
   [$inst findITerm $antenna_input] connect $net
 }
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set ::block_antennas 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $protected_blocks} {
@@ -45,6 +56,9 @@ foreach inst [$block getInsts] {
       continue
     }
     if {[$iterm isInputSignal]} {
+      if {[tied $net]} {
+        continue
+      }
       set box [$iterm getBBox]
       add_antenna $net [$box xMin] [$box yMin]
     } else {

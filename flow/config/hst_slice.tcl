@@ -113,7 +113,8 @@ set macro_stage_limit 3
 # overflowed on Metal3 once repair had added its buffers, at 0.3 and above.
 set route_top_layer TopMetal1
 set route_layer_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.5}
-set protected_blocks {}
+# SRAM pins get antenna cells at global route
+set protected_blocks [list $sram]
 
 # Final views
 set macro_gds [list $sram_gds]
