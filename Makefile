@@ -149,6 +149,7 @@ clean:
 include flow/checks.mk
 include flow/backend.mk
 include flow/signoff.mk
+include flow/antenna.mk
 include flow/views.mk
 include flow/own_sim.mk
 include flow/reports.mk

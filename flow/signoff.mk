@@ -32,7 +32,7 @@ signoff:
 	fi; \
 	exit $$status
 
-own-checks: rules-check lines-check flat-timing final-floorplan-check x-check scan-check netlist-x-check
+own-checks: rules-check lines-check flat-timing final-floorplan-check x-check scan-check netlist-x-check antenna-check
 
 # Clock layers, padding and reserved tracks on the routed databases, each
 # rule seen to fail on a planted fault, with a short record in runs/. The
