@@ -153,8 +153,11 @@ close $channel
 set report [open $out/clock_eco.rpt a]
 
 # Take the pairs out, split the own clock nets over the fanout limit, and
-# route the changed nets again
-set_routing_layers -signal Metal2-$route_top_layer -clock $clock_layers
+# route the changed nets again. Every net routed here is a clock net above the
+# leaf level, so signals get the clock layers too: the router took the split
+# tap's nets for signals and put 427 um of TopMetal2 and 842 um of Metal3 on
+# them, which left 94.8% of the top's upper clock on Metal4 and Metal5.
+set_routing_layers -signal $clock_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -242,6 +245,10 @@ foreach net [lsort -unique $changed_nets] {
   }
 }
 global_route -end_incremental -allow_congestion
+
+# Give the detailed router the level's layers back, since it checks every
+# net's guides against them
+set_routing_layers -signal Metal2-$route_top_layer -clock $clock_layers
 if {[llength $changed_nets] > 0} {
   progress "routed [join [lsort -unique [lmap net $changed_nets {$net getName}]] {, }] again"
   detailed_route -output_drc $out/clock_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
