@@ -59,7 +59,7 @@ $(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/gds.sum
 endef
 
 $(eval $(call backend_stages,slice,hst_slice,,flow/cts.tcl,route))
-$(eval $(call backend_stages,top,hst_top,$(BUILD)/hst_slice/final.gds,flow/cts_top.tcl,clock_eco))
+$(eval $(call backend_stages,top,hst_top,$(BUILD)/hst_slice/final.gds,flow/cts_top.tcl,timing_eco))
 
 # The top's clock segments trimmed on the extracted routed layout: one
 # session measures and plans, another applies the plan and routes again
@@ -69,6 +69,15 @@ $(BUILD)/hst_top/clock_eco.odb: $(BUILD)/hst_top/clock_eco.sum
 	$(top_ENV) ECO_STEP=measure $(TIMED) $(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(top_OUT)/clock_eco.log
 	$(top_ENV) ECO_STEP=apply $(TIMED) $(OPENROAD) flow/clock_eco.tcl 2>&1 | tee -a $(top_OUT)/clock_eco.log
 	@cat $(top_OUT)/clock_eco.rpt
+
+# Delay cells on paths short of setup trimmed on the extracted routed top, in
+# the same two sessions
+$(BUILD)/hst_top/timing_eco.sum: flow/timing_eco.tcl flow/corner_rc.tcl $(top_OPENROAD) $(BUILD)/hst_top/clock_eco.odb FORCE
+	$(checksum)
+$(BUILD)/hst_top/timing_eco.odb: $(BUILD)/hst_top/timing_eco.sum
+	$(top_ENV) ECO_STEP=measure $(TIMED) $(OPENROAD) flow/timing_eco.tcl 2>&1 | tee $(top_OUT)/timing_eco.log
+	$(top_ENV) ECO_STEP=apply $(TIMED) $(OPENROAD) flow/timing_eco.tcl 2>&1 | tee -a $(top_OUT)/timing_eco.log
+	@cat $(top_OUT)/timing_eco.rpt
 
 # The slice's views come from the routed slice, each corner in a session of its own
 $(BUILD)/hst_slice/abstract.sum: $(BUILD)/hst_slice/final.odb \
