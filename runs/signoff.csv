@@ -2,33 +2,33 @@ name,figure,value
 hst_slice,bench_hits_per_kcycle,1000
 hst_slice,bench_hits_per_kcycle_frame,505
 hst_slice,bench_report_cycles,1165
-hst_slice,cell_area_um2,298752
+hst_slice,cell_area_um2,301013
 hst_slice,core_area_um2,1.00994e+06
 hst_slice,die_area_um2,1.05464e+06
 hst_slice,excepted_endpoints,0
 hst_slice,exceptions,3
-hst_slice,hold_slack_ns,0.032922
+hst_slice,hold_slack_ns,0.045173
 hst_slice,period_ns,7.272
-hst_slice,power_mw,19.7882
-hst_slice,setup_slack_ns,0.734341
+hst_slice,power_mw,19.792
+hst_slice,setup_slack_ns,0.689927
 hst_slice,synth_cells,18015
 hst_slice,timed_endpoints,9743
-hst_slice,wire_length_um,936302
+hst_slice,wire_length_um,933318
 hst_slice_150,bench_hits_per_kcycle,1000
 hst_slice_150,bench_hits_per_kcycle_frame,505
 hst_slice_150,bench_report_cycles,1165
-hst_slice_150,cell_area_um2,298752
+hst_slice_150,cell_area_um2,301013
 hst_slice_150,core_area_um2,1.00994e+06
 hst_slice_150,die_area_um2,1.05464e+06
 hst_slice_150,excepted_endpoints,0
 hst_slice_150,exceptions,3
-hst_slice_150,hold_slack_ns,0.032922
+hst_slice_150,hold_slack_ns,0.045173
 hst_slice_150,period_ns,6.666
-hst_slice_150,power_mw,21.4758
-hst_slice_150,setup_slack_ns,0.128341
+hst_slice_150,power_mw,21.482
+hst_slice_150,setup_slack_ns,0.083928
 hst_slice_150,synth_cells,18015
 hst_slice_150,timed_endpoints,9743
-hst_slice_150,wire_length_um,936302
+hst_slice_150,wire_length_um,933318
 hst_top,bench_hits_per_kcycle,1000
 hst_top,bench_hits_per_kcycle_frame,505
 hst_top,bench_report_cycles,1165
