@@ -32,35 +32,35 @@ hst_slice_150,wire_length_um,933318
 hst_top,bench_hits_per_kcycle,1000
 hst_top,bench_hits_per_kcycle_frame,505
 hst_top,bench_report_cycles,1165
-hst_top,cell_area_um2,541079
+hst_top,cell_area_um2,543995
 hst_top,core_area_um2,5.39043e+06
 hst_top,die_area_um2,5.50847e+06
-hst_top,excepted_endpoints,4764
+hst_top,excepted_endpoints,4766
 hst_top,exceptions,20
-hst_top,hold_slack_ns,0.038883
+hst_top,hold_slack_ns,0.044637
 hst_top,max_delays_ns,7.272
 hst_top,period_ns,7.272
-hst_top,power_mw,113.14
-hst_top,setup_slack_ns,0.788638
+hst_top,power_mw,106.455
+hst_top,setup_slack_ns,0.659996
 hst_top,synth_cells,21261
-hst_top,timed_endpoints,41226
-hst_top,wire_length_um,2.08914e+06
+hst_top,timed_endpoints,41227
+hst_top,wire_length_um,2.10787e+06
 hst_top_150,bench_hits_per_kcycle,1000
 hst_top_150,bench_hits_per_kcycle_frame,505
 hst_top_150,bench_report_cycles,1165
-hst_top_150,cell_area_um2,541079
+hst_top_150,cell_area_um2,543995
 hst_top_150,core_area_um2,5.39043e+06
 hst_top_150,die_area_um2,5.50847e+06
-hst_top_150,excepted_endpoints,4764
+hst_top_150,excepted_endpoints,4766
 hst_top_150,exceptions,20
-hst_top_150,hold_slack_ns,0.038883
+hst_top_150,hold_slack_ns,0.044637
 hst_top_150,max_delays_ns,6.666
 hst_top_150,period_ns,6.666
-hst_top_150,power_mw,115.653
-hst_top_150,setup_slack_ns,0.182638
+hst_top_150,power_mw,115.737
+hst_top_150,setup_slack_ns,0.053995
 hst_top_150,synth_cells,21261
-hst_top_150,timed_endpoints,41226
-hst_top_150,wire_length_um,2.08914e+06
+hst_top_150,timed_endpoints,41227
+hst_top_150,wire_length_um,2.10787e+06
 hst_top_eco,bench_hits_per_kcycle,1000
 hst_top_eco,bench_hits_per_kcycle_frame,505
 hst_top_eco,bench_report_cycles,1160
