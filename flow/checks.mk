@@ -19,7 +19,8 @@ ci:
 
 ci-checks: top-mutants-check slice-mutants-check slice-function-check top-function-check model-check \
   slice-150-function-check top-150-function-check bench-seeds-check floorplan-check flow-gate-check \
-  slice-early-check top-early-check slice-150-early-check top-150-early-check lockstep-check mutant-proof
+  slice-early-check top-early-check slice-150-early-check top-150-early-check lockstep-check mutant-proof \
+  antenna-self-test
 
 # Regenerate the vector cases from the reference model
 vectors:
