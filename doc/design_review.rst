@@ -512,7 +512,9 @@ flops were read the same way, which gave rows D9 to D14.
        whose clock moved against the tree stage's estimate in opposite
        directions; 0.532 ns on the top of ``b0579c1``, whose segments the
        clock ECO stage trims on the extraction (``grade150_builds.rst``,
-       "Top rebuilt with the BUSY change"); open until the release run
+       "Top rebuilt with the BUSY change"); 0.547 ns on the top of
+       ``a8609cc``, where the stage kept both segments
+       (``antenna_gds.rst``); open until the release run
    * - G4
      - At 47.8% the slice leaves no room for the grade's cells under the
        48% floorplan rule if its outline is also held.

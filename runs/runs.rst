@@ -623,3 +623,25 @@ clocks up to placement. Area is the standard-cell area without fill.
      - 0
      - 541,080
      - ``grade150_builds.rst``, "Top rebuilt with the BUSY change"
+   * - release 2.0 slice with antenna cells at the SRAM pins
+     - ``6f998d0``
+     - slice
+     - sign-off at both grades
+     - +0.084 at 6.666 ns, +0.690 at 7.272 ns (sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 301,013
+     - ``antenna_gds.rst``
+   * - release 2.0 top on that slice, clock ECO on the clock layers, timing ECO
+     - ``a8609cc`` (stages to routing at ``6f998d0``)
+     - top
+     - sign-off at both grades
+     - +0.054 at 6.666 ns, +0.660 at 7.272 ns (sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 543,995
+     - ``antenna_gds.rst``

@@ -68,6 +68,7 @@ since 1.0.
 | Top clock above the leaf level on Metal4 and Metal5 | at least 95% | 95.1% (95.3% in release 1.2), with 14 delay stages | rule check | `56364ef`, `rules_hst_top.txt` | met |
 | Top padding, reserved tracks | 0, 0 | 0, 0 | rule check | `56364ef`, `rules_hst_top.txt` | met |
 | Top DRC, LVS, routing, antennas, IR drop | no violation, 1.0% drop | all pass | top sign-off | `56364ef`, `signoff_56364ef.rst` | met |
+| Antenna ratio on the GDS, with the wire and gates inside the SRAMs and slices | at most 200 on every gate, a diode counting only from the metal that joins it | no gate over at either level (the slice of `b5d2931`: 4 gates on two SRAM input nets, at 262.0 and 213.1) | `make antenna-check` | slice of `6f998d0`, top of `a8609cc`, `antenna_gds.rst` | met; not measured on releases 1.0 to 1.4 |
 | Top power | recorded | 99.85 mW (99.71 mW in release 1.2), each slice at the power of its own run | top sign-off | `56364ef`, `signoff_56364ef.rst`; `c5ffc19` in `history.rst` | recorded |
 | Flat timing, slack | setup and hold met in every mode | setup +0.343 ns (func), +0.563 ns (shift, capture); hold +0.052 ns at fast | flat timing (`scripts/flat_timing.tcl`) | `56364ef`, `signoff_56364ef.rst` | met |
 | Flat timing, clock | spread at most 0.6 ns, insertion at most 5.1 ns | spread 0.562 ns at slow (2.188 to 2.750 ns) and 0.297 ns at fast over 9,585 sinks (0.569 ns in release 1.2, 0.610 ns in release 1.0) | flat timing | `56364ef`, `signoff_56364ef.rst`; release 1.0 in `top_target_offset.rst` | met |
@@ -111,6 +112,10 @@ Closed:
   and constraints for `func`, `shift` and `capture`.
 - The RTL of release 1.3, frozen at `7ad9a86`. A change needs a reason from a report, the review table or
   a failing test (three since freeze, listed in `runs/history.rst`).
+- Antenna ratios on the GDS, with the wire and gates inside the SRAMs and slices counted: the slice
+  puts an antenna cell beside every SRAM input and every gate that an SRAM output drives, and
+  `make antenna-check` finds no gate over the limit on the layouts of record at either level, where
+  the slice of `b5d2931` had two SRAM input nets at 262.0 and 213.1 against 200 (`antenna_gds.rst`).
 
 - The ECO stage of the flow (`make slice-eco`, `make top-eco`), which never ran on a database of record,
   has left the flow (`runs/eco_attempts.rst`). ECOs follow the procedure under `eco/`.
@@ -131,26 +136,32 @@ Open:
     after a frame's last word are listed misses: the readout start waits for an empty buffer, so the
     added result latency moves the next frames there (review rows D8 and D10), which no added
     latency can avoid.
-  - The layouts of record are the slice of `a1cd38d` (byte for byte the same from every build since)
-    and the top of `b0579c1`, built from synthesis in a build folder that started empty: the tree
-    stage on its placement estimate, then the clock ECO stage on the extracted routed top, which
-    took out two stage pairs of the delay segments and split the north tap's net (record
-    `grade150_builds.rst`, "Top rebuilt with the BUSY change"). The top's stages up to routing ran
-    at `6b2a11a`, whose flow files up to routing are those of `b0579c1`; no clean checkout of
-    `b0579c1` was built. On these layouts:
-    - `SIGNOFF PASS` on `hst_slice` (+0.734 ns, hold +0.033 ns, 19.788 mW) and `hst_slice_150`
-      (+0.128 ns, 21.476 mW), and on `hst_top` (+0.789 ns, hold +0.039 ns, 113.14 mW) and `hst_top_150` (+0.183 ns, 115.65 mW);
-    - flat timing passes at both periods: spread 0.532 ns at slow (2.156 to 2.688 ns, the top's
-      registers 2.248 to 2.470 ns) and 0.279 ns at fast, setup +0.720 ns at 7.272 ns and +0.114 ns
-      at 6.666 ns, hold +0.037 ns;
-    - the rule check (clock above the leaf level on Metal4 and Metal5: top 95.2%, slice 96.1%),
+  - The layouts of record are the slice of `6f998d0` and the top of `a8609cc`, built from synthesis
+    in a build folder that started empty (record `antenna_gds.rst`). The slice puts an antenna cell
+    beside every SRAM input and beside every gate that an SRAM output drives. The top's stages up
+    to routing ran at `6f998d0`, whose flow files up to routing are those of `a8609cc`. Its clock
+    ECO stage kept both strips' segments, split the north tap's net and routed the changed clock
+    nets on Metal4 and Metal5, and its timing ECO stage shortened the one delay cell on a path
+    under 0.1 ns of setup. No clean checkout of `a8609cc` was built. On these layouts:
+    - `SIGNOFF PASS` on `hst_slice` (+0.690 ns, hold +0.045 ns, 19.792 mW) and `hst_slice_150`
+      (+0.084 ns, 21.482 mW), and on `hst_top` (+0.660 ns, hold +0.045 ns, 106.45 mW) and `hst_top_150` (+0.054 ns, 115.74 mW);
+    - flat timing passes at both periods: spread 0.547 ns at slow (2.149 to 2.696 ns, the top's
+      registers 2.255 to 2.594 ns) and 0.275 ns at fast, setup +0.690 ns at 7.272 ns and +0.084 ns
+      at 6.666 ns, hold +0.045 ns;
+    - the rule check (clock above the leaf level on Metal4 and Metal5: top 96.4%, slice 96.1%),
       reserved lines, floorplan (slice 47.6%), scan shift (`clk_core` chains 1,013 to 1,015 flops)
       and the four-state runs on the routed netlists pass, each catching its planted fault;
+    - the antenna check on the GDS finds no gate over its limit at either level, and fails on the
+      slice of `b5d2931` and on its own planted cases;
     - `make views` passes (84 of 84 port-group figures agree within 1 ps at each grade, and its
       planted corner, lines and reference faults are caught at 150 MHz).
   - Not run on these layouts: the `--release` runs of all four configurations, `make path-report`
     and the integration figures of 2.0, so release 2.0 is not released.
   - The surviving blanking mutant is proved equivalent at the fit unit's outputs (`make mutant-proof`).
+- `tool:` sign-off's antenna group runs check_antennas, which sees an SRAM pin's gate area but
+  neither the SRAM's own wire nor its gates, and its DRC group runs no antenna deck. It passed the
+  slice of `b5d2931`, whose GDS had two nets over the limit. `make antenna-check`, a strict copy of
+  the kit's antenna deck run on each level's GDS, stands in (`antenna_gds.rst`).
 
 Known weaknesses (records in `runs/`):
 - The lockstep test runs at 7.272 ns with one fixed `pclk` phase a run, two-state, with scan off. At
@@ -159,10 +170,12 @@ Known weaknesses (records in `runs/`):
 - The lockstep test keeps release 1.4's `hst_fit.sv`, `hst_peak_lane.sv` and `hst_sequencer.sv` in
   `tests/lockstep/release14/`, written from the release's commit by `lockstep.py --write-reference` with a
   checksum of every file, so those files repeat most of the RTL's lines by design.
+- The timing ECO stage (`flow/timing_eco.tcl`) only shortens delay cells on paths short of setup;
+  any other miss after routing has no scripted remedy.
 - The clock ECO stage (`flow/clock_eco.tcl`) can only take delay out, a pair of segment stages at a time
-  (0.23 and 0.32 ns in the layout of record), and plans before it splits a net over the fanout limit,
-  whose lighter loads moved the north strip a further 0.13 ns early there. A strip that routes early
-  has no remedy after routing. The tree stage's estimate moved against the routed clock by -0.2 ns in
+  (0.24 and 0.32 ns in the layout of record, where it kept both strips 0.10 and 0.13 ns late), and
+  plans before it splits a net over the fanout limit, whose lighter loads moved the north strip of
+  `b0579c1` a further 0.13 ns early. A strip that routes early has no remedy after routing. The tree stage's estimate moved against the routed clock by -0.2 ns in
   one layout and +0.1 ns in the next.
 - The view check's planted faults run at the 150 MHz grade only, and the typical-corner SDC views
   are still not compared with the sign-off SDC.
@@ -182,6 +195,8 @@ Known weaknesses (records in `runs/`):
 - The path report (`make path-report`) has no planted fault, and the typical-corner SDC views are not
   compared with the sign-off SDC.
 - An antenna round at the top has run over 40 minutes on one tile, on one thread (`top_rebuild.rst`).
+- SRAM inputs tied to a constant get no antenna cell. The antenna check on the GDS passes them, but
+  a tie cell placed far from its pin would have only that check to catch it.
 - The slices are assumed to run in lockstep, with `cfg_taps` unregistered in the top.
 - A `GUARD` write of 0x40 stores 0.
 - Surviving mutants, the tap sweep's reach and the bench's gaps are listed in `mutants.rst`. On the
@@ -207,7 +222,7 @@ flow writes large databases there. A stage reruns when the content of its inputs
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model, bench at both grades' periods, the lockstep test against release 1.4, the mutant proof, bench from random starts 1 to 8, mutants, coverage, slice flow to placement with its floorplan and flow gate checks, and `signoff run --early` on both levels at both grades (2,040 s at `56364ef` on 15 cores shared with the release run; 17 min 45 s at `8b1d37e`) |
+| `make ci` | the test command: model, bench at both grades' periods, the lockstep test against release 1.4, the mutant proof, bench from random starts 1 to 8, mutants, coverage, slice flow to placement with its floorplan and flow gate checks, the antenna check's planted cases, and `signoff run --early` on both levels at both grades (2,040 s at `56364ef` on 15 cores shared with the release run; 17 min 45 s at `8b1d37e`) |
 | `make slice`, `make top`; `make slice-backend`, `make top-backend` | each level to placement (the top on the slice's views); each level through clock tree, routing, fill and GDS, and its timing views, in `build/<level>/` |
 | `make signoff` | both levels to GDS at 6.666 ns, `signoff run --record` on the four configurations, and every own check, flat timing at both periods |
 | `make -f eco/eco.mk eco-blanking`, `eco-own-checks`, `eco-views` | at release 1.4's commit: the ECO's top in `build/hst_top_eco/` from the released top, the own checks on it, and its views in `build/views/hst_top_eco/` with the view check |
@@ -215,6 +230,7 @@ flow writes large databases there. A stage reruns when the content of its inputs
 | `make lines-check` | the reserved Metal5 lines drawn over each level's GDS under the kit's rules, and over each abstract under the router's check |
 | `make views` | the hand-off views of both levels in `build/views/<level>/`, with an SDC view for each grade (137.5 and 150 MHz), mode and corner, each read back and the SDC views compared with the sign-off SDC read at their grade's period; the planted faults run at 150 MHz |
 | `make scan-check x-check netlist-x-check rules-check flat-timing final-floorplan-check` | the own checks, each seen to fail on a planted fault; add `NETLIST_STAGE=final` for the routed netlists |
+| `make antenna-check` | the antenna ratio of every gate on each level's GDS, with the wire and gates inside its macros, under a strict copy of the kit's antenna deck that counts a diode only from the metal that joins it; its planted cases run first |
 | `make lockstep-check` | release 1.4's RTL and the working tree's side by side on the same stimulus, comparing the acquisition ports, APB and result words, with its listed misses and a planted-fault self-test |
 | `make mutant-proof` | the k-induction proof that the surviving blanking mutant leaves the fit unit's outputs unchanged, with a planted observable mutant that must fail |
 | `make vectors` | the vector cases in `tests/cases/`, regenerated from the reference model |
